@@ -1,0 +1,56 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+# In capture every group mux passes tap 0, so one clock serves the whole top
+# and every slice.
+create_clock -name test_clk -period 10000 [get_ports test_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+set_case_analysis 1 [get_ports scan_mode]  ;# test clocks, SRAMs bypassed
+set_case_analysis 0 [get_ports scan_en]    ;# flops capture their functional D input
+# The tap select is scan_en registered on the falling edge of tap 3, so it is
+# low through every capture cycle and each group mux passes tap 0. Its flop
+# drives the select from QN, which is then high.
+set_case_analysis 1 [get_pins u_test_clock_control.shift_select_reg/QN]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# SCAN PORTS
+set test_outside [at_mean_arrival test_clk]
+set_input_delay {*}$test_outside -max 4000 [get_ports scan_in[*]]
+set_input_delay {*}$test_outside -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$test_outside -max 4000 [get_ports scan_out[*]]
+set_output_delay {*}$test_outside -min 0 [get_ports scan_out[*]]
+
+# FUNCTIONAL PORTS
+set ingress_inputs [get_ports {ingress_*_valid ingress_*_flit[*]}]
+set_input_delay {*}$test_outside -max 420 $ingress_inputs
+set_input_delay {*}$test_outside -min 0 $ingress_inputs
+set_output_delay {*}$test_outside -max 420 [get_ports ingress_*_credit]
+set_output_delay {*}$test_outside -min 0 [get_ports ingress_*_credit]
+set egress_outputs [get_ports {egress_*_valid egress_*_flit[*]}]
+set_output_delay {*}$test_outside -max 380 $egress_outputs
+set_output_delay {*}$test_outside -min 0 $egress_outputs
+set_input_delay {*}$test_outside -max 380 [get_ports egress_*_credit]
+set_input_delay {*}$test_outside -min 0 [get_ports egress_*_credit]
+set_input_delay {*}$test_outside -max 2000 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$test_outside -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$test_outside -max 2000 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$test_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# RESETS
+# reset_sync holds its output inactive in scan mode. The ports still reach its
+# clear pins, and that path is bounded, not timed.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]  ;# asynchronous assertion, bounded above

@@ -1,0 +1,19 @@
+# The flow times the functional mode with scan_en and scan_mode left free, so
+# that the shift paths through SI and the ring registers on the group 0 clock
+# are placed and repaired too. Sign-off holds each mode by its own case analysis.
+set ::flow_scan_free 1
+source constraints/allreduce_engine.func.sdc
+
+# The ring ports meet core_clk only through the ring registers' clock mux,
+# which selects the group 0 clock in scan mode alone. Shift and capture time
+# them against test_clk, so the flow drops their core_clk paths.
+set_false_path -from [get_clocks core_clk] -to [get_ports {ring_out_valid ring_out_data[*]}]
+set_false_path -from [get_ports {ring_in_valid ring_in_data[*]}] -to [get_clocks core_clk]
+
+# scan_mode changes only with every clock stopped.
+set_false_path -from [get_ports scan_mode]
+
+# scan_en settles over many test clock cycles between shift and capture, and
+# every mode holds it constant. Its own paths are dropped, while the shift data
+# paths through SI stay timed.
+set_false_path -from [get_ports scan_en]

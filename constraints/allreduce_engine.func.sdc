@@ -1,0 +1,76 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+# core_clk reaches the top's registers and every slice through the group clock
+# muxes, which select it in this mode. test_clk is idle.
+create_clock -name core_clk -period 941 [get_ports core_clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+# The flow leaves both test controls free so that placement and repair also see
+# the shift paths and the ring registers on the group 0 clock.
+if {![info exists ::flow_scan_free]} {
+    set_case_analysis 0 [get_ports scan_mode]  ;# functional clocks, SRAMs in use
+    set_case_analysis 0 [get_ports scan_en]    ;# flops take their functional D input
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# INGRESS
+set core_outside [at_mean_arrival core_clk]
+set ingress_inputs [get_ports {ingress_*_valid ingress_*_flit[*]}]
+set_input_delay {*}$core_outside -max 420 $ingress_inputs
+set_input_delay {*}$core_outside -min 0 $ingress_inputs
+set_output_delay {*}$core_outside -max 420 [get_ports ingress_*_credit]
+set_output_delay {*}$core_outside -min 0 [get_ports ingress_*_credit]
+
+# EGRESS
+set egress_outputs [get_ports {egress_*_valid egress_*_flit[*]}]
+set_output_delay {*}$core_outside -max 380 $egress_outputs
+set_output_delay {*}$core_outside -min 0 $egress_outputs
+set_input_delay {*}$core_outside -max 380 [get_ports egress_*_credit]
+set_input_delay {*}$core_outside -min 0 [get_ports egress_*_credit]
+
+# SCAN PORTS
+# The chains do not shift in this mode. Their ports keep the shift budget's
+# share of the period (40%) so that every port stays timed.
+set_input_delay {*}$core_outside -max 376 [get_ports scan_in[*]]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$core_outside -max 376 [get_ports scan_out[*]]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
+
+# RING
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 2000 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$ring_outside -max 2000 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# CLOCK CROSSINGS
+# The top ring node reaches the top counters by a request and acknowledge
+# handshake and reads them as a snapshot qualified by a synchronised valid. Both
+# hold their data for several cycles, so each crossing is bounded to one core
+# period instead of being timed against an unrelated edge.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]  ;# asynchronous clocks, bounded above
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]  ;# asynchronous clocks, bounded above
+
+# RESETS
+# Both resets assert asynchronously at the clear pins of the top's and every
+# slice's reset_sync and release through its two flops, so the port paths are
+# bounded, not timed.
+set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]  ;# asynchronous assertion, bounded above

@@ -1,0 +1,61 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+# In shift the top drives the slice's core_clk pin from test_clk through its
+# stagger tap, and the ring registers follow it through their clock mux.
+create_clock -name test_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+set_case_analysis 1 [get_ports scan_mode]  ;# test clocks, SRAMs bypassed
+set_case_analysis 1 [get_ports scan_en]    ;# flops take SI, clock gates held open
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The kit's SRAM views are typical only, so their delays carry 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# SCAN PORTS
+set test_outside [at_mean_arrival test_clk]
+set_input_delay {*}$test_outside -max 4000 [get_ports scan_in[*]]
+set_input_delay {*}$test_outside -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$test_outside -max 4000 [get_ports scan_out[*]]
+set_output_delay {*}$test_outside -min 0 [get_ports scan_out[*]]
+
+# FUNCTIONAL PORTS
+set_input_delay {*}$test_outside -max 620 [get_ports {in_valid in_flit[*]}]
+set_input_delay {*}$test_outside -min 0 [get_ports {in_valid in_flit[*]}]
+set_input_delay {*}$test_outside -max 500 [get_ports out_credit]
+set_input_delay {*}$test_outside -min 0 [get_ports out_credit]
+set_output_delay {*}$test_outside -max 500 [get_ports {in_credit out_valid out_flit[*]}]
+set_output_delay {*}$test_outside -min 0 [get_ports {in_credit out_valid out_flit[*]}]
+set_input_delay {*}$test_outside -max 2000 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$test_outside -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$test_outside -max 2000 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$test_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# SHIFT PATHS ONLY
+# With scan_en high every scan flop samples SI and every clock gate is held open
+# by its test enable, so functional D inputs and gate enables are never sampled
+# in this mode. The scan shift simulation holds scan_en high in every shift
+# cycle, which is what this exception relies on.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+set_false_path -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == ENA"]
+
+# RESETS
+# reset_sync holds its output inactive in scan mode. The ports still reach its
+# clear pins, and that path is bounded, not timed.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]  ;# asynchronous assertion, bounded above

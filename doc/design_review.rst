@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before design work, each
+time by working concrete cases through it and recomputing its budgets. The
+first review gave R1 to R11 and the second S1 to S5. The fixes are in the
+specification, and each row names the bench run (by its plusargs) or the make
+target that covers it. Cases that held when checked are listed at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A slot freed by a last contribution is reused by a block whose first
+       contribution is top-k with pairs only in beat 0, so a single fresh flag
+       per slot clears and the next contribution adds the old block's sums in
+       the other three rows.
+     - high
+     - One fresh bit per row, cleared by that row's first write. The block
+       exponent travels with the last beats into the requantizer buffer.
+     - ``make model`` (pipeline model), ``test=mixed``
+   * - R2
+     - Two top-k first contributions to one new block arrive on adjacent
+       cycles, the second is looked up before the first allocation lands, and
+       both allocate slots that never complete.
+     - high
+     - Lookup, allocation and count update in one issue stage.
+     - ``make model`` (pipeline model), ``test=mixed``
+   * - R3
+     - A first contribution that finds the table full stalls at the queue
+       head in front of the last contributions that would free slots, and
+       through the shared links all slices stop.
+     - high
+     - Drop with credit returned and counted, instead of a stall. The sender
+       rule became group shares under S1.
+     - ``make model`` (message model), ``test=shares``
+   * - R4
+     - With the first write at cycle 7 a top-k flit's fourth beat lands at
+       cycle 10, past the 8-cycle limit, and a spine register would add one
+       more.
+     - high
+     - Five register edges to the first write, the adder writing the regfile
+       directly and no register on the spine. Latency counts to the last beat
+       that holds the flit's data.
+     - ``make latency``
+   * - R5
+     - Rank-ordered traffic in groups of two completes a block every 4 cycles
+       against a drain of one per 8, so the buffer fills and the slice runs at
+       two thirds of its rate, which the plan said could not happen.
+     - medium
+     - The claim is corrected. Full rate holds while completions average one
+       per 8 cycles, and bursts stall last contributions at issue.
+     - ``test=workload``, ``test=single``
+   * - R6
+     - A ring write lowers a group's expected count below the count of a
+       block in flight, so the block completes twice or never.
+     - medium
+     - The expected count is copied into the slot at allocation, and an update
+       applies only to later blocks.
+     - ``test=groups``
+   * - R7
+     - ``scan_en`` changes while tap 0 is low and tap 3 still high, so the
+       group 3 multiplexer gives slices 3 and 7 an extra or runt edge, which
+       constant case analysis in sign-off cannot show.
+     - high
+     - The tap select is ``scan_en`` registered on the falling edge of tap 3,
+       and ``scan_en`` is timed against that register.
+     - ``make scan-sim``, shift and capture timing in ``make signoff``
+   * - R8
+     - The first completion after power-up reads residual rows that had not been
+       written, and a core reset during write-back leaves a residual half old
+       and half new.
+     - high
+     - A residual-valid bit per block, cleared by core reset and set by the
+       fourth write. Core reset discards error feedback.
+     - ``make reset-sim``, ``test=reset``
+   * - R9
+     - Taps 200 ps apart with 100 ps of spread per group leave only 100 ps
+       between groups, and the delay cells slow 1.8 times from FF to SS, not
+       1.65.
+     - high
+     - Spacing is measured at the flops, latest of one group to earliest of
+       the next, at FF and SS with OCV. The tap step is derived from it.
+     - ``make check-stagger``
+   * - R10
+     - With the merges at the east end a 50 um spine carries about 1,350 wires
+       between columns 2 and 3, 74% of its M4 and M6 tracks.
+     - medium
+     - A merge in front of each column, so only merged links run east, and a
+       70 um spine. The broadcast buses take M6 first.
+     - ``make route-top``
+   * - R11
+     - A 130 um slice puts the planned cells and macros at 50.4%, outside the
+       utilisation window.
+     - medium
+     - The side is 126 um, derived again from the first synthesis.
+     - ``make check-floorplan``
+   * - S1
+     - Two contributors of a group start on different blocks of one slice.
+       The first fills the table, the second's first contributions are all
+       dropped, and each then counts 32 open blocks that the other never
+       sends, so both wait forever. A limit per sender does not bound a
+       shared table.
+     - high
+     - A slot share per group in the group table. Contributors open a group's
+       blocks in one common order within its share, and the slice drops and
+       counts a first contribution over the share.
+     - ``make model`` (message model with and without the rule),
+       ``test=shares``
+   * - S2
+     - An all-zero first contribution with scale 2^-127 fixes the block
+       exponent so low that later contributions saturate, and the
+       reference model repeats the error.
+     - high
+     - A minimum exponent per group, and the block exponent is the larger of
+       it and the first contribution's scale.
+     - ``test=groups``
+   * - S3
+     - An MXFP8 head issues before its tail has arrived, and beats 2 and 3
+       then add stale data, since nothing stalls after issue.
+     - high
+     - An MXFP8 contribution issues only with its tail in the slice. Both
+       flits then take 8 cycles.
+     - ``test=credits``, ``make latency``
+   * - S4
+     - A core reset in mid-traffic clears a FIFO that holds two flits, so
+       either the sender keeps two stale credits and the link hangs, or new
+       credits on top of them overflow the FIFO. Egress has the same fault.
+     - high
+     - Core reset clears both ends of each link. Senders start at zero
+       credits, and a receiver issues its full count after its reset ends.
+     - ``test=reset``, ``make model`` (message model)
+   * - S5
+     - For column 3 the arbiter's grant must cross about 490 um of spine and
+       return to pop the FIFO in one cycle, which takes about 590 ps of wire
+       alone.
+     - high
+     - Arbiters and credit counters at the west end beside the FIFOs. The
+       select travels with the data, and only the data multiplexers sit at
+       the slices.
+     - ``make place-top``, ``make signoff`` (timing)
+
+Checked and found to hold: flit and row widths, the add-and-forward loop at SS
+with about 200 ps of slack, the IR split of 0.6% and 1.8% at 1x power, 28 mW of
+SRAM power per slice, the slice pin count against its port edge, and macro pin
+edges facing the logic.

@@ -1,0 +1,1315 @@
+Compressed all-reduce engine
+============================
+
+The engine reduces gradient blocks for one half of the switch's port
+crossbar. Contributions arrive on four 192-bit ingress links, are steered by
+block address to one of eight identical reduce slices and summed there in
+32-bit fixed point. When a block has all its contributions, the slice adds
+the block's error-feedback residual, requantizes it to MXFP8 with stochastic
+rounding and sends it out on one of four 96-bit egress links. The kit is
+ASAP7 and the core clock is 1.0625 GHz (941 ps).
+
+The top level ``allreduce_engine`` holds the link ports, the steering, the
+egress merges, the ring node of the register ring and the test clock control.
+It instantiates eight copies of the hardened partition ``reduce_slice``, each
+with four two-port partial-sum regfiles and two single-port residual SRAMs, so
+the engine places 48 macros. The planned size is 231,000 cells.
+
+The ports and ring registers are listed in the interface document, and the
+integration notes cover what the rest of the chip must provide.
+
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Planned cells
+     - Macros
+   * - top
+     - ``allreduce_engine``
+     - 1
+     - 15,000 (top logic)
+     - 8 ``reduce_slice``
+   * - partition
+     - ``reduce_slice``
+     - 8, one GDS
+     - 27,000
+     - 4 ``fakeregfile_128x64``, 2 ``fakeram_256x128``
+
+Lanes per slice (``LANES``) is 8. The kit macros fix this, because a
+partial-sum row holds two 32-bit lanes (one 64-bit regfile word) and a residual
+row holds eight BF16 values (one 128-bit SRAM word). The RTL keeps ``LANES`` as
+a parameter, but the kit has no macro of the widths that fewer lanes would
+need. If the first synthesis lands far from the planned cell counts, we
+correct the counts here and neither pad nor cut the function.
+
+Slice units, in pipeline order:
+
+- ``ingress_queue`` holds the slice port register and a 4-flit queue, and
+  returns credits to the top.
+- ``block_tracker`` owns issue. It holds the 32-slot table, allocates and
+  frees slots, counts contributions and applies the group table.
+- ``block_decoder`` expands MXFP8 or top-k data into eight aligned 32-bit
+  lanes in two stages.
+- ``partial_sum_accumulator`` reads, adds and writes the four partial-sum
+  regfiles, with the forwarding select in front of the adder.
+- ``requantizer`` adds the residual, sets the new scale, rounds to E4M3 and
+  writes the new residual back.
+- ``egress_packer`` packs a result into three flits toward the top.
+- ``slice_ring_node`` is the slice's stop on the register ring.
+- ``slice_config`` holds the group table, seeds, commands, counters and
+  snapshots, and carries configuration from the ring clock to the core clock.
+- ``memory_bist`` runs March C- on the six macros.
+
+Top units:
+
+- ``ingress_port`` (four) holds the input register, the 4-flit FIFO, the
+  credit return and the slice hash.
+- ``ingress_steering`` sits at the west end beside the FIFOs. It holds one
+  round-robin arbiter and one credit counter per slice. Only a 4:1 data
+  multiplexer per slice sits at the slices.
+- ``egress_merge`` (four) sits in front of each column and merges the
+  column's two slices onto one egress link.
+- ``top_ring_node`` is hop 0 of the ring and holds the top registers.
+- ``test_clock_control`` holds the stagger delay line and the group clock
+  multiplexers.
+
+Wrappers, one module each, shared by both levels: ``sram_2p_128x64``,
+``sram_1p_256x128``, ``clock_gate``, ``clock_mux``, ``sync_2ff``,
+``reset_sync`` and ``shift_clock_delay``. Only the wrappers instantiate kit
+macros and kit clock cells. The regfile model of the kit has the wrong ports
+and its fakeram model ORs writes, so the testbench carries behavioural models of
+both macros under the macro names, with the pins of the LEF.
+
+.. list-table:: Macro models
+   :header-rows: 1
+
+   * - Macro
+     - Read
+     - Write
+   * - ``fakeregfile_128x64``
+     - Registered. At a rising ``rclk`` edge with ``ren_in`` high,
+       ``rdata_out`` takes the addressed row and holds it otherwise.
+     - At a rising ``wclk`` edge with ``wen_in`` high, bits under
+       ``wmask_in`` are replaced. A write at one edge is seen by a read at
+       the next edge. A read and a write of one row at the same edge return
+       the old data.
+   * - ``fakeram_256x128``
+     - At a rising ``clk`` edge with ``ce_in`` high and ``we_in`` low,
+       ``rd_out`` takes the addressed row.
+     - At a rising ``clk`` edge with ``ce_in`` and ``we_in`` high, the row is
+       replaced and ``rd_out`` holds.
+
+
+Formats
+-------
+
+Ingress flits
+~~~~~~~~~~~~~
+
+An ingress flit is 192 bits and begins with a 24-bit header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [1:0]
+     - kind: 01 MXFP8 head, 10 MXFP8 tail, 11 top-k, 00 reserved
+   * - [6:2]
+     - reduction group (0 to 31)
+   * - [16:7]
+     - global block address ``a[9:0]``
+   * - [20:17]
+     - pair count (top-k only, 1 to 8)
+   * - [23:21]
+     - reserved, ignored
+
+An MXFP8 contribution is a head and a tail. The head carries the E8M0 scale
+at [31:24] and elements 0 to 19 (element i at [32+8i +: 8]). The tail carries
+elements 20 to 31 at [127:32], element i at [32+8(i-20) +: 8], and its bits
+[191:128] are ignored. A head and its tail travel on one link, head first,
+and no flit of another packet comes between them on that link. The tail may
+follow after any gap. The flit that follows a head on its link is taken as the
+tail whatever its header says. Senders still give it kind 10 and copy the
+other header fields of the head.
+
+A top-k contribution is one flit with up to eight pairs. Pair j (0 to 7) lies
+at [24+21j +: 21] and holds a 5-bit element index at its bits [20:16] and a
+BF16 value at [15:0]. Pairs at or above the pair count are ignored. If two
+pairs of one flit carry the same index, the pair with the higher j is used and
+the other is ignored.
+
+A first flit of kind 00 or 10, or a top-k flit with a pair count of 0 or above
+8, is a protocol error. The slice drops it at issue, returns its credit and
+counts it in ``CNT_PROTO_ERR``.
+
+Slice select
+~~~~~~~~~~~~
+
+The ingress port computes the slice as ``a[2:0] ^ a[5:3] ^ a[8:6]`` and the
+local block as ``a[9:3]``. The map is one to one, so each slice owns 128 of
+the 1,024 blocks. A tail goes to the slice of its head.
+
+Results
+~~~~~~~
+
+A result is three 96-bit flits, sent in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flit
+     - Contents
+   * - 0
+     - [1:0] kind 01, [6:2] group, [16:7] block address, [23:17] zero,
+       [31:24] new scale, [95:32] elements 0 to 7 (element i at [32+8i +: 8])
+   * - 1
+     - elements 8 to 19, element i at [8(i-8) +: 8]
+   * - 2
+     - elements 20 to 31, element i at [8(i-20) +: 8]
+
+
+Pipeline and latency
+--------------------
+
+Register edges are counted from cycle 0, the cycle in which a flit is
+presented at an ingress port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 1
+     - ingress register at the west edge, slice hash computed on the way in
+   * - 2
+     - FIFO bypass, west-end arbitration, spine, data multiplexer, slice port
+       register
+   * - 3
+     - issue of a top-k flit: tracker lookup, allocation and count update,
+       decoder stage 1
+   * - 4
+     - decoder stage 2, regfile read address and fresh flag captured (stage R)
+   * - 5
+     - read data, forward select, 32-bit add with saturation, regfile write of
+       the first beat (stage A)
+
+A contribution is four beats of eight lanes, and beat k holds elements 8k to
+8k+7 (lane l is element 8k+l). Beats leave the issue stage one per cycle, so
+the n-th beat of a contribution is written n cycles after the first. A top-k
+contribution that is not the last of its block issues only the beats whose
+rows hold a valid pair, in increasing beat order (1 to 4 beats). MXFP8
+contributions and last contributions issue all four beats. The issue stage
+takes the next contribution in the cycle after the last beat of the previous
+one.
+
+An MXFP8 contribution issues only when its tail is in the slice, either in the
+queue or in the port register. With the tail presented one cycle after the
+head, the tail reaches the port register at edge 3, the contribution issues at
+edge 4 and its beats are written at edges 6 to 9.
+
+Latency counts from the cycle in which a flit is presented at an ingress port
+to the write of the last beat that holds its data, without contention.
+
+- A top-k flit takes 8 cycles (last beat at edge 8).
+- An MXFP8 head takes 8 cycles, since its last data is in beat 2 (elements 16
+  to 19), written at edge 8.
+- An MXFP8 tail, presented in cycle 1, takes 8 cycles (beat 3 at edge 9).
+
+The limit is 8 cycles, so there is no spare cycle. A long path must be fixed
+by logic or placement, not by another register. If a sender leaves a gap
+between head and tail, the head waits and its latency grows by the gap, while
+the tail still takes 8 cycles.
+
+
+Numerics
+--------
+
+The reference model follows these rules bit for bit.
+
+Lanes
+~~~~~
+
+A partial sum lane S is 32-bit two's complement, and its value is
+S * 2^(be - 143), where ``be`` is the block exponent (8 bits). Lanes with no
+element (top-k lanes without a pair) contribute 0.
+
+Block exponent
+~~~~~~~~~~~~~~
+
+The first contribution of a block sets ``be`` to the larger of the group's
+minimum exponent and the scale of the contribution.
+
+- The scale of an MXFP8 contribution is min(x, 254), where x is its E8M0
+  scale field.
+- The scale of a top-k contribution is the largest clamp(Eeff, 1, 254) over
+  its valid pairs, less 8, and at least 0. Here Eeff is the BF16 exponent
+  field.
+
+The offset of 143 leaves 6 bits of headroom above the largest element of the
+first contribution, enough for 64 contributions at that scale. The group's
+minimum exponent exists because a zero or very small first contribution (for
+example an all-zero block with scale 2^-127) would otherwise fix a block
+exponent at which later contributions saturate. Software sets the
+minimum exponent to cover the largest contribution it expects in the group.
+
+Alignment
+~~~~~~~~~
+
+An E4M3 element {s, e[3:0], m[2:0]} has the integer int = m if e is 0, else
+8 + m, and eeff = 1 if e is 0, else e. Its aligned magnitude is
+A = int << (eeff + x - be + 6), or int >> -(eeff + x - be + 6) when the shift
+is negative. Bits shifted out are truncated.
+
+A BF16 value {s, E[7:0], m[6:0]} has int = m if E is 0, else 128 + m, and
+Eeff = 1 if E is 0, else E. Its aligned magnitude is
+A = int << (Eeff - be + 9), truncated the same way when the shift is
+negative.
+
+A lane is clamped to the magnitude 2^31 - 1 and flagged as an overflow when A
+is 2^31 or more, when an E4M3 element is NaN (e = 15, m = 7), when a BF16
+exponent is 255 or when the MXFP8 scale field is 255. The contribution is then
+C = -A if s is set, else A.
+
+Accumulation
+~~~~~~~~~~~~
+
+The adder forms S + C in 33 bits and saturates to 2^31 - 1 or -2^31, flagging
+an overflow. The first write of a row uses S = 0. The overflow counter adds
+the number of lanes flagged in a beat, and a lane that was clamped and also
+saturated in one beat counts once.
+
+Row ``slot * 4 + beat`` of the partial-sum memory holds a beat. Regfile j
+(0 to 3) holds lane 2j in bits [31:0] and lane 2j+1 in bits [63:32].
+
+Requantization
+~~~~~~~~~~~~~~
+
+The residual of a block is eight BF16 values per beat. For each lane:
+
+1. The residual r is aligned to ``be`` as above, giving R (a zero residual
+   gives 0, and an exponent of 255 or a magnitude of 2^31 or more clamps to
+   2^31 - 1 and counts as an overflow). A block whose residual-valid bit is
+   clear reads its residual as zero.
+2. T = S + R is formed exactly in 33 bits.
+
+For the block, M is the largest abs(T) over its 32 lanes. If M is 0, the new
+scale is 0, all element codes are 0x00 and all residuals 0x0000. Otherwise,
+with p = floor(log2 M), the new scale is x_new = clamp(p + be - 24, 0, 254)
+and d = be - x_new - 16, so that an element's value is y = T * 2^d.
+
+For each lane with A = abs(T) > 0, q = floor(log2 A) and the E4M3 exponent
+before rounding is e0 = q + d + 7. The position of the E4M3 LSB in T units is
+L = q - 3 if e0 >= 1, else L = -9 - d.
+
+- If L <= 0, the value is exact and Y = A.
+- Otherwise Qt = A >> L, f is the 8 bits of A at positions L-1 down to L-8
+  (positions below 0 read as 0), u is the low byte of the lane's LFSR, and
+  Y = (Qt + (f + u >= 256)) << L.
+
+Y is then encoded with y = Y * 2^d. A value above 448 is clamped to 448 (code
+0x7E with the sign) and Y becomes 448 * 2^-d. A normal value has
+e = floor(log2 y) + 7 (1 to 15) and the three bits below its leading one as m.
+A value below 2^-6 is subnormal, with e = 0 and m = y * 2^9. The sign is that
+of T, and a zero magnitude gives 0x00. Rounding can carry into the next
+exponent, or raise a subnormal to the smallest normal, and encoding Y directly
+covers both.
+
+The new residual is D = T - (-Y if T < 0 else Y), with value
+D * 2^(be - 143). It is written as BF16: 0x0000 if D is 0, otherwise with
+qd = floor(log2 abs(D)) the exponent is E = qd + be - 16. E <= 0 flushes to
+0x0000, E >= 255 gives 0x7F7F with the sign, and otherwise m is the 7 bits
+below the leading one of abs(D) (truncated, or padded with zeros when qd < 7).
+
+Stochastic rounding
+~~~~~~~~~~~~~~~~~~~
+
+Each lane has a 16-bit Galois LFSR that shifts right:
+``next = (s >> 1) ^ (s[0] ? 16'hB400 : 0)``. Beats are quantized from beat 0
+to beat 3. Lane l uses the low byte of its state for element 8k + l of beat k and then
+steps once, so a requantized block steps each LFSR four times, including
+when M is 0 or no rounding was needed. After core reset lane l holds
+16'hACE1 + l. Writing a seed loads the state at once, and a seed of 0 loads
+16'h0001.
+
+Results therefore depend on the order of contributions at a slice (the first
+one sets ``be`` unless the minimum exponent dominates) and on the order of
+completions at a slice (each one steps the LFSRs).
+
+
+Slot life cycle
+---------------
+
+The slot table
+~~~~~~~~~~~~~~
+
+The tracker has 32 slots. A slot holds a valid bit, the local block tag
+(7 bits), the group (5), the count of contributions so far (7), the expected
+count (7) and the block exponent (8). The accumulator holds one fresh bit per
+partial-sum row (128 bits). Lookup uses the block tag alone, so a contribution
+whose group differs from that of its slot is counted in that slot.
+
+At issue of a contribution to local block b of group g:
+
+- On a hit, the count goes up by one. If it reaches the expected count, the
+  contribution is the last and the slot is freed at this edge.
+- On a miss, the first matching rule applies. A disabled group is a protocol
+  error drop (``CNT_PROTO_ERR``). A group that already holds its slot share is
+  a share drop (``CNT_SHARE_DROP``). A full table is a table-full drop
+  (``CNT_TABLE_FULL``). Otherwise the lowest-numbered free slot is allocated
+  with count 1, the expected count of the group and the block exponent, and
+  the four fresh bits of the slot are set. If the expected count is 1, the
+  contribution is also the last, and the slot is freed at once without a
+  regfile write.
+- A drop returns the credits of the contribution and issues no beat.
+
+Lookup, allocation and update happen in the issue stage, so the contribution
+in the next cycle sees them and no bypass is needed there. Each group has an
+in-use slot counter that counts up on allocation and down whenever a slot is
+freed, and a completed-block counter (8 bits, wrapping) that counts last
+contributions.
+
+The expected count, the block exponent and the share test are taken from the
+group table at allocation. A group-table write therefore applies only to
+blocks allocated after it reaches the core.
+
+Fresh bits and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The forwarding select is the only bypass in the accumulator. The adder writes
+the regfile directly and also loads a copy register. At the end of stage R a
+beat captures two flags.
+
+- fwd is set when the row of the beat is the row written at that same edge
+  by the beat in stage A, and that beat writes the regfile.
+- fresh is the fresh bit of the row (before the edge) with fwd clear.
+
+In stage A the operand is the copy register if fwd is set, else zero if fresh
+is set, else the regfile read data. A beat of a contribution that is not the
+last writes the sum to its row, loads the copy register and clears the fresh
+bit of the row. The regfile is read only for a beat with neither flag set. The
+regfile therefore sees no read and write of one row at the same edge.
+
+Per-row fresh bits are needed because a slot is reused at once after a last
+contribution, and a top-k first contribution may write only some of its rows.
+A fresh row reads as zero whatever the regfile or the copy register holds.
+
+Completion and the stall at issue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last contribution is recognised at issue from the count. Its four beats do
+not write the regfile. They go from stage A into the input buffer of the
+requantizer with the block exponent, group and block address, so the slot can be
+reused in the next cycle and a completed block needs no second read.
+
+The input buffer holds two blocks. An entry is reserved at issue of a last
+contribution and released when the block's fourth residual row has been
+written. A last contribution issues only when an entry is free. This is the
+only stall for traffic at issue, apart from an MXFP8 head waiting for its tail,
+the one-cycle stall for a free-group command and the BIST hold. Nothing stalls
+after issue. Blocks are requantized in issue order.
+
+Residual memory and interlock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Residuals live in the two single-port SRAMs. The bank is bit 6 of the local
+block and the row is ``block[5:0] * 4 + beat``. Lane l of a row is at
+[16l +: 16].
+
+The residual-valid vector holds one bit per local block (128). Core reset and
+the end of BIST clear it, and the fourth residual write of a block sets it. A
+core reset therefore discards the error feedback, and nothing reads an
+unwritten row.
+
+Each block takes four read and four write port cycles. Reads of block n+1 may
+use the port while block n is between its reads and writes, and writes of
+block n win over reads of block n+1. The requantizer interlocks on a block
+whose residual is still being written. It does not read the rows of a block
+while an earlier buffer entry with the same local block still has residual
+rows to write, and it has no bypass for this case.
+
+Free-group command
+~~~~~~~~~~~~~~~~~~
+
+The ``free group`` command frees all valid slots of a group at once. Their
+partial sums are discarded and no result is sent. The tracker applies it
+between contributions, in a cycle with no issue, and stalls issue for that one
+cycle. Beats issued before the command can still write rows of a freed slot in
+the next two cycles. If such a slot is allocated again at the edge of one of
+those writes, the allocation sets the row's fresh bit and wins over the
+write's clear, so the new block reads zero there.
+
+The message flow and the accumulator pipeline are checked in Murphi by
+``make model``, at the smallest sizes at which requests collide. The models
+carry the slot table, the per-row fresh bits, the stall and the bypass above,
+and nothing else.
+
+
+Throughput
+----------
+
+A slice accepts one contribution per 4 cycles (eight elements per cycle). The
+requantizer needs eight port cycles per block, so a slice completes at most
+one block per 8 cycles. The accumulator keeps its full rate while completions
+average at most one per 8 cycles, for example in groups of two or more
+contributors with their contributions interleaved. The workload run is of
+this kind.
+
+Two buffer entries hold one block per 8 cycles only if an entry is released
+within 16 cycles of the issue that reserved it. We budget the requantizer to
+that. With issue at cycle I, residual reads take cycles I+1 to I+4, the last
+beat reaches the buffer at I+5, and the rows are written in cycles I+13 to
+I+16, which leaves eight cycles for the sum, the scale, rounding and encoding.
+The reads of the next block then fall in I+9 to I+12, clear of those writes.
+
+A burst of completions, such as groups of one contributor or rank-ordered
+traffic in groups of two, fills the buffer. The first two last contributions
+issue at the full rate, and each later one waits at issue until an entry is
+released, so the slice falls to one contribution per 8 cycles until the burst
+ends. Results stay exact. The locked goals are a contribution interval of at
+most 4.0 cycles in the workload and a requantization interval of at most 8.0
+cycles with single-contribution groups.
+
+The credit loop of the queue must keep pace with issue. A flit removed from the
+queue at edge e frees a credit that the west-end arbiter uses for a flit loaded
+into the port register at edge e+3 at the latest (e+4 for the second of two
+flits removed at one edge). Flits leave the queue when their last beat issues
+or when they are dropped.
+
+At the top, eight slices taking an MXFP8 packet every 4 cycles need all four
+ingress links in each cycle. An egress link carries two slices at three flits
+per block each, at most 0.75 flits per cycle.
+
+
+Open blocks and group shares
+----------------------------
+
+A block is open at a sender from its first contribution until its result has
+come back. An enabled group g has a slot share (0 to 32) per slice, and
+software keeps the shares of enabled groups at or below 32 in total. All
+contributors of a group open that group's blocks at a slice in one common
+order, keep at most share(g) of them open at that slice, and open the next one
+only when a result has come back.
+
+Under this rule a group holds at most its share of slots, so the
+table does not fill and no legal first contribution is dropped. To see this,
+take the last block in the common order that holds a slot, and a contributor
+that has sent to it. That contributor has sent to all blocks that hold a
+slot, because they all come earlier in the order, and none of them has a
+result yet. All of them are therefore open at that contributor, and their
+number is at most share(g).
+
+A rule per sender alone is not enough. With two contributors that start on
+different blocks, each can fill its count with blocks that the other never
+reaches, so no block completes and both wait forever.
+
+The slice enforces the share and never stalls on a full table. A first
+contribution of a group that already holds share(g) slots is dropped, its
+credit returned and the drop counted. A first contribution that finds the
+table full is treated the same way under a separate counter. Stalling instead
+would hold the queue head in front of the last contributions that free slots
+and, through the shared links, the other slices. A share above 32 does not
+limit the group, and the table-full drop then applies.
+
+
+Link credits
+------------
+
+The links are credit based, with one credit per flit. A credit is a
+single-cycle pulse on the credit wire, one credit per cycle at most. A
+receiver counts the credits it owes and sends one pulse in each cycle in
+which it owes one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Receiver and buffer
+     - Credits after reset
+     - Sender's counter
+   * - ingress n
+     - ``ingress_port`` FIFO, 4 flits
+     - 4 on ``ingress_n_credit``
+     - the crossbar's sender
+   * - top to slice s
+     - slice queue, 4 flits
+     - 4 on ``in_credit``
+     - west end of ``ingress_steering``
+   * - slice s to merge
+     - merge input buffer, 3 flits
+     - 3 on ``out_credit``
+     - ``egress_packer``
+   * - egress n
+     - the downstream's buffer
+     - the downstream's depth on ``egress_n_credit``
+     - ``egress_merge`` n
+
+A receiver returns a credit when a flit leaves its buffer (for the slice
+queue, when the flit has issued fully or been dropped). Core reset clears both
+ends of all links, inside the engine and outside it. A sender's counter starts
+at 0, and a receiver owes its full count when its reset ends. The
+first pulse is therefore in the first cycle after the release.
+
+Each level releases its reset through a separate two-flop synchroniser, so two
+ends of a link can leave reset one cycle apart. A credit pulse passes through
+at least two registers (the output register of the receiver and the input
+register of the sender) before it is counted, so that skew loses no credit.
+
+Round trips, without contention:
+
+- Ingress. A flit presented in cycle 0 passes the FIFO bypass at edge 2 and
+  its credit is presented on ``ingress_n_credit`` in cycle 2. A partner that
+  needs at most 2 cycles from a credit to the flit it releases keeps the link
+  at one flit per cycle with 4 credits.
+- Egress. A credit presented on ``egress_n_credit`` in cycle u is registered
+  at the east edge, carried to the merge and counted, and the flit it releases
+  is presented on ``egress_n_valid`` no later than cycle u+4. A downstream
+  that takes L cycles from receiving a flit to presenting its credit needs
+  L + 4 credits for one flit per cycle, and 0.75 times that for the peak
+  result rate.
+
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous at the ports.
+Each level synchronises each one in its domain with ``reset_sync`` (two
+flops, asynchronous assertion, synchronous release), and all other registers
+reset synchronously from the synchronised reset, because no ASAP7 scan flop
+has an asynchronous reset. In ``scan_mode`` the output of ``reset_sync`` is
+held inactive so that scan controls all flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``core_rst_n``
+     - Ingress FIFOs, steering counters and arbiters, slice queues, the slot
+       table (all free), fresh bits (all set), decoder and accumulator
+       pipeline, requantizer buffer and state, residual-valid vector, LFSR
+       states, egress packers, merges and their counters, core-side counters
+       and snapshots, snapshot valid, the group table (all groups disabled,
+       shares 0, minimum exponents 0), BIST state, the ack of the handshake.
+     - All ring-domain registers. Partial-sum and residual memory contents,
+       which are no longer read because of the fresh bits and the
+       residual-valid vector.
+   * - ``ring_rst_n``
+     - Ring node pipeline registers (a word in flight is lost), word parity,
+       the request of the handshake and its ack synchroniser, ``SCRATCH``.
+     - All core-domain registers, including the group table and seeds, and
+       the hold registers of the handshake.
+
+A ring reset does not clear the hold registers, so a write caught by it is
+applied whole or not at all. A core reset drops ack. If the request is still
+high when the core leaves reset, the core applies the held write again, which
+is harmless because core-side writes are idempotent within one handshake.
+
+Minimum lengths. ``core_rst_n`` must stay low for at least 8 ``core_clk``
+cycles and 4 ``ring_clk`` cycles, and ``ring_rst_n`` for at least 4
+``ring_clk`` cycles and 8 ``core_clk`` cycles. Both minimums are therefore
+16 ns. The ring-clock term covers the synchronisers of the other domain in the
+handshake and the snapshot valid, which must see the level change before the
+reset domain restarts, so that no transfer between the clocks is left half
+done. The core-clock term covers the two-flop release and the pipeline.
+
+No port accepts a transfer while the logic behind it is in reset, including
+the synchroniser cycles.
+
+- During core reset ``ingress_n_credit``, ``egress_n_valid``, and the slices'
+  ``in_credit`` and ``out_valid`` are low, and ``ingress_n_valid`` and
+  ``egress_n_credit`` are ignored.
+- During ring reset ``ring_out_valid`` is low and ``ring_in_valid`` is
+  ignored.
+
+The synchronised reset ends no later than the third rising edge of its clock
+after the port rises. A ring word presented after that edge is taken by all
+nodes. On the links the first transfer after a core reset follows the first
+credit, so no transfer can arrive early.
+
+
+Clock-domain crossings
+----------------------
+
+``core_clk`` and ``ring_clk`` are asynchronous. Top and slices share
+``core_clk``, and the crossings below exist at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+   * - ring
+     - core
+     - request of the configuration handshake
+     - synchroniser (``sync_2ff``)
+   * - ring
+     - core
+     - address and data hold registers
+     - qualified by the synchronised request
+   * - core
+     - ring
+     - ack of the handshake
+     - synchroniser
+   * - core
+     - ring
+     - snapshot valid
+     - synchroniser
+   * - core
+     - ring
+     - snapshot registers
+     - qualified by the synchronised snapshot valid
+   * - port
+     - core, ring
+     - ``core_rst_n``, ``ring_rst_n``
+     - reset (``reset_sync`` in each domain)
+   * - port
+     - all
+     - ``scan_mode``
+     - static, changed only with the clocks stopped
+
+The handshake is four-phase on levels. The ring side holds address and data
+and raises the request. The core side, seeing the synchronised request high
+with its ack low, applies the write once and raises ack. The ring side drops
+the request on the synchronised ack, and the core drops ack when the
+synchronised request is low. The ring side is busy while the request or the
+synchronised ack is high.
+
+Counters cross as a snapshot. A snapshot command (itself sent over the
+handshake) loads all snapshot registers in one core cycle. Snapshot valid is
+low in that load cycle, and high afterwards until the next core reset or load.
+The ring side reads the held values, qualified by the synchronised valid.
+
+In ``scan_mode`` the ring-domain registers of each level run on that level's
+core clock pin through a ``clock_mux``, so they shift in their stagger group
+and no crossing is live.
+
+
+Ring
+----
+
+The ring is 16 data bits and a valid at 250 MHz, one register stage per node.
+The order is the top node, slices 0, 1, 2, 3, 7, 6, 5 and 4, and then an exit
+register in the top that drives ``ring_out``. A word therefore leaves
+``ring_out`` 10 ``ring_clk`` cycles after it enters, and the spacing between
+words is kept. Frames are addressed by hop count, so the slices stay
+identical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Node
+     - top
+     - slice 0
+     - slice 1
+     - slice 2
+     - slice 3
+     - slice 7
+     - slice 6
+     - slice 5
+     - slice 4
+
+A frame is two valid words in order, a header and then its data, not
+necessarily in consecutive cycles. Each node tracks the parity of valid
+words since ring reset to tell headers from data.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [15:12]
+     - hop
+   * - [11:10]
+     - op: 00 write, 01 read, 10 broadcast write, 11 response
+   * - [9]
+     - E, the error flag
+   * - [8:0]
+     - register address
+
+A node acts on each header as follows, and the data word follows it.
+
+- A response (op 11) is forwarded unchanged.
+- A write or read with hop other than 0 is forwarded with the hop less one.
+- A write with hop 0 is applied and forwarded as a response with hop 0 and
+  the data unchanged. A write to a core-side register while the handshake is
+  busy, to an unknown address or to a read-only register is not applied, and
+  E is set in the response.
+- A read with hop 0 is forwarded as a response with hop 0 and the register
+  value as data. A read of a write-only register returns 0 with E clear. A
+  read of an unknown address, or of a snapshot register while the synchronised
+  snapshot valid is low, returns 0 and sets E.
+- Each slice applies a broadcast write, or sets E under the same conditions
+  as a write, and forwards it with only E changed. The top node forwards it
+  without applying it, and the hop is ignored.
+
+Nodes set E but do not clear it. A frame with a hop above 8 reaches no node and
+leaves ``ring_out`` as a request with its hop reduced by 9.
+
+A handshake is busy for up to 7 ring cycles after the data word of a write to
+a core-side register (two synchronisers each way and the apply in the core). A
+controller must leave at least 6 idle ring cycles between the data word of one
+frame and the header of the next frame that reaches a core-side register of
+the same node, including broadcasts and snapshot reads after a snapshot
+command. The next data word then arrives 8 cycles after the last. A frame
+that breaks the rule comes back with E set.
+
+The slice and top register maps are in the interface document.
+
+
+BIST
+----
+
+COMMAND bit 9 starts BIST in a slice. The slice stops issuing, so flits wait in
+the queue and credits stop. When the accumulator pipeline, the requantizer and
+the packer are empty, the slice runs March C- on all six macros at once,
+with the regfiles on their two ports and the residual SRAMs on their one port:
+up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). The data is
+solid all-zero and all-one, all bits are compared, and each macro has a sticky
+fail bit. Ten operations per row over 256 rows make the residual SRAMs set the
+length, at 2,560 core cycles of port operations after the drain.
+
+At the end all slots are freed, all fresh bits are set, the residual-valid
+vector is cleared and ``done`` is set, and issue resumes. A start while BIST
+runs is ignored. Blocks open at the start lose their partial sums, and their
+later contributions allocate new slots that cannot complete until the group is
+freed.
+
+In ``scan_mode`` each wrapper bypasses its macro. The read data is a wrapper
+flop that captures the write data in each cycle, so the logic on both sides is
+testable, and the macro enables are held low.
+
+
+Test modes and scan
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clock of group k
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - tap k of ``test_clk``
+   * - ``capture``
+     - 1
+     - 0
+     - tap 0 of ``test_clk``
+
+Scan uses SDFHx* flops. Their only output is QN, so chains invert. Clock
+gating uses ``clock_gate`` with its test enable on ``scan_en``. In ``shift``
+the functional D inputs and clock-gate enables are not sampled, because
+``scan_en`` selects SI, and the shift constraints remove those checks with one
+commented exception. The scan shift simulation holds ``scan_en`` high in every
+shift cycle to back it.
+
+Chains hold at most 400 flops and are balanced within 5% over the whole
+design. Slices and top are stitched separately, each chain stays in one
+stagger group, and no chain ends on the first stage of a synchroniser. A DLLx1
+lockup latch goes wherever a chain must cross groups. A level has
+ceil(flops / 400) chains or more, set at the first synthesis. The starting
+values are 18 per slice and 12 at the top, and the top's ``scan_in`` and
+``scan_out`` are 12 + 8 * 18 = 156 bits wide. Bits [11:0] are the top's
+chains, and bits [12 + 18s +: 18] pass straight to slice s. Scan ports stand in
+the RTL with their outputs tied low.
+
+Stagger groups
+~~~~~~~~~~~~~~
+
+Group k (0 to 3) is column k, that is slices k and k+4. The top's
+registers shift with group 0. ``test_clock_control`` sits at the spine centre.
+Its delay line (``shift_clock_delay``, kit cells kept through synthesis) gives
+taps 0 to 3, and each group has one ``clock_mux`` pair that selects the
+group's clock by mode. The group multiplexers drive the same tree in all
+modes.
+
+The tap select is not ``scan_en`` itself. It is a copy of ``scan_en``
+registered on the falling edge of tap 3, in ``scan_mode`` only. The
+multiplexers therefore switch only while every tap is low, and no group sees
+an extra or runt edge between shift and capture. ``scan_en`` is timed against
+that register. ``scan_mode`` changes only with both clocks stopped.
+
+Spacing is measured at the flops. The earliest shift-clock arrival in group
+k+1 must be at least 200 ps after the latest in group k, at FF and at SS with
+OCV. The step between taps follows from:
+
+- a spread of up to 100 ps within a group (the skew limit),
+- 5% OCV on an FF insertion of about 350 ps in each of the two groups, about
+  35 ps,
+- 5% early derate on the step itself.
+
+The step must be at least (200 + 100 + 35) / 0.95 = 353 ps at FF, and we
+build 360 ps. The delay cells slow 1.8 times from FF to SS, so the step is
+about 650 ps at SS and tap 3 lags tap 0 by about 1.95 ns. The window in which
+all taps are low then lasts about 3 ns of the 5 ns low phase at SS.
+
+Tester timing follows from the taps. Group 3's registers see ``test_clk`` up
+to about 2.55 ns late at SS (1.95 ns of taps and 595 ps of insertion), and
+group 0's as little as about 0.35 ns at FF. The tester drives ``scan_in`` and
+``scan_en`` 3.5 ns after the rising edge of ``test_clk``, which is after the
+latest group's edge and within the 4 ns budget of the earliest, at both
+corners. It strobes ``scan_out`` 0.5 ns before the next rising edge.
+``test_clk`` runs at 100 MHz with a duty cycle between 40% and 60%. In
+``capture`` all groups take tap 0, so capture has no stagger.
+
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is a near-square with its ports on the south edge of its frame,
+on M5. Its side follows from 54% utilisation of cells and macros over the
+core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 27,000 cells at about 0.17 um2, with scan and buffers
+     - 4,590
+   * - four ``fakeregfile_128x64``, 8.36 x 33.6 um
+     - 1,124
+   * - two ``fakeram_256x128``, 16.72 x 84 um
+     - 2,809
+   * - total
+     - 8,523
+   * - core at 54%
+     - 15,783
+
+The side is sqrt(15,783) = 125.6 um, and we use 126 um. A 130 um slice would
+be at 50.4% and outside the window of 54% +-1 that the floorplan check allows.
+The flow derives the side again from the synthesized area, and this table is
+corrected with the first synthesis.
+
+Macros, in the slice's frame:
+
+- The two residual SRAMs stand flush with the north edge at the west and east
+  sides (x 0 to 16.72 and 109.28 to 126, y 42 to 126). Their pins lie on the
+  west edge of the LEF on M4, so the west one is mirrored (MY) and the east
+  one is in R0, and both face inward. Bank 0 is west.
+- The four regfiles form a row across the middle, between the residual SRAMs,
+  in R0 with their pins facing west, each beside the lane logic of its two
+  lanes. The add-and-forward loop is the reason for this placement.
+- The queue, decoder, tracker and packer lie along the port edge, and the
+  requantizer sits north of the regfiles between the residual SRAMs.
+
+Each macro gets a hard keep-out of 1.08 um. On its pin side a further 2.7 um
+band is filled by global placement to at most 30%, which leaves room for five
+hold buffers on each input. A regfile has 146 inputs along its 33.6 um pin
+edge, and 730 BUFx2-sized buffers take 53 um2 of the 63 um2 left free in the
+band.
+
+The pin edge holds 368 signal pins. At four M5 tracks (0.192 um) each they
+take 71 um of the 126 um edge. From west to east the order is scan in, ring
+in, ``in_valid`` and ``in_flit``, clocks and resets at the centre,
+``out_flit``, ``out_valid``, ``out_credit`` and ``in_credit``, ring out and
+scan out.
+
+Top
+~~~
+
+Slices sit in two rows of four with a central spine. The north row (slices 0
+to 3, west to east) is in R0 and the south row (slices 4 to 7) in MX, so the
+port edges of all slices face the spine, and slice k+4 lies below slice k. The
+top routes M1 to M7, and vertical top routes cross over the slices on M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - um
+   * - width
+     - 30 (west end) + 4 x 126 + 3 x 12 (channels) + 30 (east end)
+     - 600
+   * - height
+     - 9 (south margin) + 126 + 70 (spine) + 126 + 9 (north margin)
+     - 340
+
+The west end holds the ingress pins (776), input registers, FIFOs and the
+steering arbiters beside them. Each column has its egress merge in the spine
+in front of it, and the east end holds the egress output registers and pins.
+The ring node sits under the north edge at its centre, and the test pins
+and ``core_clk`` are on the south edge, ``core_clk`` at its centre. The
+channels between slices in a row are 12 um wide and hold no logic.
+
+Spine
+~~~~~
+
+The horizontal tracks of the spine are M4 (48 nm pitch) and M6 (64 nm). M2 is
+left to the cells in the spine. In 70 um that is 1,458 + 1,093 = 2,551 tracks.
+The most crowded cut is between columns 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires between columns 2 and 3
+     - Count
+   * - four broadcast buses of flit bits
+     - 768
+   * - valid and link select of slices 3 and 7
+     - 6
+   * - ``in_credit`` of slices 3 and 7
+     - 2
+   * - three merged egress links (96 data, valid, credit)
+     - 294
+   * - ring links from slice 2 to 3 and from slice 7 to 6
+     - 34
+   * - total
+     - 1,104
+
+That is 43% of the tracks. The broadcast buses take M6 first (774 of 1,093)
+and the rest goes on M4. Scan chains reach each column from the south edge
+on M7 and do not run along the spine, and the group clocks and resets add only
+a few wires. A 50 um spine would be at 61%.
+
+
+Clocks and timing budgets
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Modes
+   * - ``core_clk``
+     - 941 ps
+     - ``func``
+   * - ``ring_clk``
+     - 4.0 ns, asynchronous to ``core_clk``
+     - ``func``
+   * - ``test_clk``
+     - 10.0 ns
+     - ``shift``, ``capture``
+
+Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+The setup uncertainty is 28 ps and the hold uncertainty 8 ps. The macros have
+typical-only views and get a further 10% derate, so timing figures
+through them are estimates.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+The functional insertion delay from the ``core_clk`` port to any flop is at
+most 595 ps, to match the neighbouring crossbar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget (ps)
+     - Estimate
+   * - top, port to slice ``core_clk`` pin
+     - 340
+     - about 410 um of buffered route at 0.6 ps/um (250), the group
+       multiplexer pair (60), the root buffer (30)
+   * - slice, pin to flop
+     - 220
+     - four buffer levels and a clock gate over 190 um
+   * - margin
+     - 35
+     -
+
+The clock enters at the centre of the south edge and runs north to the spine
+centre, where the group multiplexers sit and the tree branches to the eight
+slice pins and the top's registers.
+
+Skew is at most 100 ps over the whole design in ``func`` and within each group
+in ``shift``. We split it as 30 ps between the eight slice pins, 50 ps inside a
+slice and 20 ps of margin. The top's registers are balanced into the same
+window. The two slices of a group sit at mirror positions across the spine,
+which keeps their pins matched in shift. The sign-off command counts only a
+level's own registers, so ``make check-clock`` measures insertion and skew to
+all flops at each corner and mode.
+
+Add-and-forward loop
+~~~~~~~~~~~~~~~~~~~~
+
+The loop on a partial-sum row must close in one cycle behind the regfile read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 941
+   * - setup uncertainty
+     - -28
+   * - regfile clock to output, 218 with 10% derate
+     - -240
+   * - forward select
+     - -35
+   * - 32-bit parallel-prefix add with saturation
+     - -300
+   * - regfile write setup, 50 with 10% derate
+     - -55
+   * - 5% OCV on the path's cells
+     - -30
+   * - wires to and from the macro pins
+     - -50
+   * - slack
+     - 203
+
+The macro figures are estimates from typical-only views.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers. The budgets
+of the top are locked, and those of the slice are ours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Input delay
+     - Output delay
+     - Mode
+   * - top
+     - ``ingress_*``
+     - 420 ps
+     - 420 ps
+     - ``func``
+   * - top
+     - ``egress_*``
+     - 380 ps
+     - 380 ps
+     - ``func``
+   * - top
+     - ``ring_*``
+     - 2.0 ns
+     - 2.0 ns
+     - ``func``
+   * - top
+     - ``scan_*``
+     - 4.0 ns
+     - 4.0 ns
+     - ``shift``
+   * - slice
+     - ``in_valid``, ``in_flit``
+     - 620 ps
+     -
+     - ``func``
+   * - slice
+     - ``out_credit``
+     - 500 ps
+     -
+     - ``func``
+   * - slice
+     - ``in_credit``, ``out_valid``, ``out_flit``
+     -
+     - 500 ps
+     - ``func``
+   * - slice
+     - ``ring_*``
+     - 2.0 ns
+     - 2.0 ns
+     - ``func``
+   * - slice
+     - ``scan_*``
+     - 4.0 ns
+     - 4.0 ns
+     - ``shift``
+
+The input budget of the slice comes from the edge-2 path. From a FIFO head
+register at the west end, the select travels through the bypass multiplexer,
+the arbiter with its credit test, about 490 um of spine to column 3 and the
+4:1 data multiplexer. At SS that is about 45 + 30 + 120 + 300 + 40 ps, plus 5%
+OCV, or 560 ps, which fits in the 620 ps given to the top. The slice keeps
+293 ps (941 - 28 - 620) from its pin to the port register. Only the data
+multiplexers sit at the slices, so the grant does not cross the spine and the
+FIFO pop stays local to the west end.
+
+``in_credit`` travels the same 490 um back to the west end, which fits in the
+500 ps given to the top. ``out_flit``, ``out_valid`` and ``out_credit`` run
+only to the merge in front of the column.
+
+Drivers and loads
+~~~~~~~~~~~~~~~~~
+
+All inputs, clocks included, are driven by a BUFx4 of the LVT library in the
+constraints of both levels, and all outputs have a 10 fF load. That is the
+input flop of the partner and about 50 um of route at 0.17 fF/um. At the slice
+boundary the top places a buffer within a few microns of each slice pin, so
+the same figures hold there.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+SLVT is at most 25% of cells, and LVT is unrestricted. Flops and the clock
+tree use LVT.
+
+
+Power
+-----
+
+For IR analysis each two-port regfile counts 4 mW and each single-port SRAM
+6 mW when active, and each macro 0.2 mW in shift. These are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Per slice
+     - Eight slices
+   * - ``func``
+     - 4 x 4 + 2 x 6 = 28 mW
+     - 224 mW
+   * - ``shift``
+     - 6 x 0.2 = 1.2 mW
+     - 9.6 mW
+
+The rest of the power comes from the workload run on the final netlist, which
+``make signoff`` reports per level.
+
+Static IR drop must stay within 3% per rail at 1.25 times the power of the
+worse of two workloads, all slices accumulating and requantizing random data,
+and random-pattern shift. The drops of the two levels add, so we share the
+limit out at 1x power as 0.6% to the slice and 1.8% to the top. Static drop
+scales with current, so (0.6 + 1.8) x 1.25 = 3.0%. At the typical 0.7 V that
+is 4.2 mV and 12.6 mV at 1x. The sign-off command judges the functional
+workload, and ``make ir-shift`` runs the same analysis with the activity of
+the scan shift simulation.
+
+The slice has M1/M2 rails and M5 and M6 straps, and its power pins are its M6
+straps. The top has M7 straps over everything and an M8/M9 mesh fed from a
+bump array at 50 um pitch over the whole die. M8 and M9 carry nothing else.
+The bump columns alternate VDD and VSS. On the 600 x 340 um die that is 12
+columns (x = 25 to 575 um) of 7 bumps (y = 20 to 320 um), 42 bumps per rail,
+with the bumps of one rail 50 um apart in a column. The sign-off IR analysis
+is fed at one point per bump on the M9 strap below it.
+
+
+Verification plan
+-----------------
+
+The self-checking testbench drives only the top's ports and runs under
+Verilator. Each run is named by its plusargs, prints ``BENCH PASS`` last when
+it passes, and has a watchdog. All runs together stay under 40 seconds. Runs
+in which several links meet at one slice use data whose result does not depend
+on the order (a minimum exponent at or above the scale of all contributions,
+and sums that E4M3 represents exactly), and legal traffic follows the
+open-block rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``test=workload``
+     - Random MXFP8 and top-k traffic on all slices in groups of two or more
+       with interleaved contributors. Prints ``FIGURE
+       contribution_interval_cycles`` and gives the activity for power.
+   * - ``test=single``
+     - Single-contribution groups. Prints ``FIGURE requant_interval_cycles``.
+       A completion burst stalls last contributions at issue with exact
+       results, and a block completing twice in a row meets the residual
+       interlock.
+   * - ``test=mixed``
+     - MXFP8 and top-k in one block, back-to-back top-k beats to one row,
+       duplicate indices, slot reuse after a partial top-k first contribution,
+       first contributions to one block on adjacent cycles.
+   * - ``test=credits``
+     - Slow egress credit return on all links, ingress senders at their
+       credit limit, no more credits returned than a buffer holds, MXFP8 tails
+       sent after gaps.
+   * - ``test=shares``
+     - Two contributors per group on different links in one common order with
+       shares, no drop and no deadlock. A group over its share, a full table
+       that does not stall other links, the free-group command.
+   * - ``test=groups``
+     - A group-table write with the group's blocks in flight, a zero first
+       contribution with the minimum exponent, a disabled group, a
+       contribution to a block of another group.
+   * - ``test=overflow``
+     - Alignment clamp, adder saturation, NaN, scale 255, residual overflow,
+       and the overflow counter saturating.
+   * - ``test=ring``
+     - All ring registers, hops 0 to 9, broadcast, E on an unknown address,
+       a busy handshake, a snapshot read before valid and a write to a
+       read-only register.
+   * - ``test=bist``
+     - BIST on all slices with done set and no fail, and a start with
+       traffic running.
+   * - ``test=reset``
+     - Each reset alone in mid-traffic with an access in the first cycle after
+       it ends, the link credit rule, a core reset during residual write-back,
+       and ring words lost only on ring reset.
+   * - ``test=reset_min``
+     - Resets at their minimum length alone and together from a random state,
+       and in each cycle of a ring-to-core transfer.
+   * - ``test=steering``
+     - Several links to one slice, two slices on one egress link, and the
+       round-robin order.
+
+Each counterexample of the Murphi models becomes a case in one of these runs.
+
+Further checks of the project are make targets. Figures that come from them are
+kept in the run records, not here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+   * - ``make model``
+     - both Murphi models, outside CI
+   * - ``make bench``
+     - all bench runs on the RTL
+   * - ``make latency``
+     - each flit's last partial-sum write within the latency limit,
+       probing inside the design, and seen to fail with the limit lowered to 7
+   * - ``make check-floorplan``
+     - utilisation, keep-outs, pin sides, macro orientation, chain length and
+       balance, routing layers
+   * - ``make route-top``
+     - global-route congestion of the top, spine track use
+   * - ``make check-clock``
+     - insertion and skew to all flops at each corner and mode, SLVT share
+   * - ``make check-stagger``
+     - tap spacing at the flops at FF and SS on the routed top
+   * - ``make scan-sim``
+     - scan shift through all chains on the final netlists, across shift and
+       capture changes
+   * - ``make reset-sim``
+     - four-state simulation (Icarus) in which no control output is unknown
+       after reset, including the first completion
+   * - ``make ir-shift``
+     - static IR with the shift activity
+   * - ``make flat-timing``
+     - flat timing across the hierarchy
+   * - ``make signoff``
+     - all levels from a clean checkout to GDS, the sign-off command and all
+       the checks above

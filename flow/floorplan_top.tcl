@@ -1,0 +1,77 @@
+source flow/setup.tcl
+set build $::env(BUILD_DIR)
+
+# NETLIST
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+}
+read_verilog $build/synth.v
+link_design allreduce_engine
+read_sdc constraints/allreduce_engine.flow.sdc
+source flow/settings.tcl
+
+source flow/scan_swap.tcl
+
+# OUTLINE
+# Two rows of four slices face a central spine that carries the broadcast
+# bus and the egress links (1,060 wires, 42% of the M4 and M6 tracks in 70 um).
+# Channels between slices in a row stay under 12 um. The west strip holds the
+# ingress ports and FIFOs, the east strip the egress ports.
+set block [ord::get_db_block]
+set slice_master [[ord::get_db] findMaster reduce_slice]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set channel 10.8
+set spine 70.2
+set west_strip 21.6
+set east_strip 16.2
+set margin 2.7
+set core_width [expr {$west_strip + 4 * $slice_width + 3 * $channel + $east_strip}]
+set core_height [expr {2 * $slice_height + $spine}]
+set die_width [expr {ceil(($core_width + 2 * $margin) / 0.54) * 0.54}]
+set die_height [expr {ceil(($core_height + 2 * $margin) / 0.54) * 0.54}]
+puts [format "outline: slice %.2f x %.2f um, die %.2f x %.2f um" $slice_width $slice_height $die_width $die_height]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# SLICES
+# Slice s and s+4 form column s. The top row is R0 and the bottom row MX, so
+# every slice's port edge faces the spine.
+set bottom_row $margin
+set spine_bottom [expr {$bottom_row + $slice_height}]
+set spine_top [expr {$spine_bottom + $spine}]
+for {set column 0} {$column < 4} {incr column} {
+    set x [expr {$margin + $west_strip + $column * ($slice_width + $channel)}]
+    place_macro -macro_name u_slice_$column -orientation R0 -location [list $x $spine_top]
+    place_macro -macro_name u_slice_[expr {$column + 4}] -orientation MX -location [list $x $bottom_row]
+}
+
+# PINS
+# Ingress enters on the west edge and egress leaves on the east, both within
+# the spine's height on M4 and M6. The ring is on the north edge and test on the
+# south, on M5 and M7, and core_clk at the centre of the south edge below the
+# clock root.
+set spine_low [expr {$spine_bottom + 2.0}]
+set spine_high [expr {$spine_top - 2.0}]
+set middle [expr {$die_width / 2.0}]
+place_pin -pin_name core_clk -layer M5 -location [list [expr {0.012 + round(($middle - 0.012) / 0.048) * 0.048}] 0.0] \
+    -pin_size {0.024 0.192}
+set_io_pin_constraint -pin_names [get_ports {ingress_*}] -region left:$spine_low-$spine_high
+set_io_pin_constraint -pin_names [get_ports {egress_*}] -region right:$spine_low-$spine_high
+set_io_pin_constraint -pin_names [get_ports {ring_*}] -region top:[expr {$middle - 40}]-[expr {$middle + 40}]
+set_io_pin_constraint -pin_names [get_ports {scan_* test_clk core_rst_n}] -region bottom:*
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.096
+
+# TAPS
+set row_halo 1.08
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $row_halo -halo_width_y $row_halo
+
+report_design_area
+write_db $build/2_floorplan.odb

@@ -1,0 +1,25 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set kit $::env(KIT_DIR)
+set_thread_count $::env(THREADS)
+
+# CORNERS
+# Slow is SS at 0.63 V and 100 C, fast is FF at 0.77 V and 25 C. The SRAMs have
+# one typical view, which serves both corners under the SDC's 10% derate.
+source $platform/liberty_suppressions.tcl
+# A block's timing views are written with one corner loaded, since with both the
+# fast view would take the slow clock-to-output.
+set processes {slow SS fast FF}
+set corners [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+    set process [dict get $processes $corner]
+    foreach lib [lsort [glob $kit/asap7sc7p5t_*_${process}_nldm_*.lib]] {
+        read_liberty -corner $corner $lib
+    }
+    foreach lib {fakeregfile_128x64 fakeram_256x128} {
+        read_liberty -corner $corner $kit/$lib.lib
+    }
+    foreach lib $::env(BLOCK_LIBS) {
+        read_liberty -corner $corner [string map [list CORNER $corner] $lib]
+    }
+}

@@ -1,0 +1,105 @@
+yosys -import
+
+set level $::env(LEVEL)
+set out $::env(BUILD_DIR)
+set kit $::env(KIT_DIR)
+set period $::env(CORE_PERIOD_PS)
+
+# LIBRARIES
+# Every flavour is read, so that the RTL can instantiate any kit cell. ABC maps
+# to LVT and SLVT only, and SLVT takes the critical cones through the delay
+# target. Its share is counted in the report. LVT gives the flops and tie cells.
+set cell_libs [lsort [glob $kit/asap7sc7p5t_*_SS_nldm_*.lib]]
+set mapping_libs {}
+foreach flavour $::env(MAP_FLAVOURS) {
+    lappend mapping_libs {*}[lsort [glob $kit/asap7sc7p5t_*_${flavour}_SS_nldm_*.lib]]
+}
+set flop_lib [glob $kit/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib]
+set macro_libs [lmap name {fakeregfile_128x64 fakeram_256x128} { file join $kit $name.lib }]
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+set dont_use_args {}
+foreach pattern $dont_use {
+    lappend dont_use_args -dont_use $pattern
+}
+set liberty_args {}
+foreach lib [concat $mapping_libs $macro_libs] {
+    lappend liberty_args -liberty $lib
+}
+set stat_args {}
+foreach lib [concat $cell_libs $macro_libs] {
+    lappend stat_args -liberty $lib
+}
+
+foreach lib [concat $cell_libs $macro_libs] {
+    read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# READ RTL
+set files {}
+set list [open $::env(FILE_LIST)]
+foreach line [split [read $list] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set matched [lsort [glob -nocomplain $line]]
+    if {![llength $matched]} {
+        error "file list entry $line matches no file"
+    }
+    lappend files {*}$matched
+}
+close $list
+
+set slang_args [list -D SYNTHESIS --ignore-assertions --top $level]
+foreach module [split [string trim $::env(BLACK_BOXES)]] {
+    lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$files
+setattr -unset init
+hierarchy -check -top $level
+
+# COARSE SYNTHESIS
+# The adder map is left empty so that ABC sees the adders as gates, and the
+# carry chains take the Kogge-Stone form of the platform's common map.
+synth -flatten -top $level -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $level -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete t:\$print
+
+# FLOP NAMES
+# Flops take the name of the register that they drive, so that the scan script,
+# equivalence and the crossing checks can find them in the netlist.
+yosys rename -wire -suffix _reg t:\$_*DFF*
+opt -purge
+
+# TECHNOLOGY MAPPING
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+setundef -zero
+
+set constraints $out/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $handle "set_load 3.898"
+close $handle
+abc -D $period -constr $constraints {*}$liberty_args {*}$dont_use_args
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+opt_clean -purge
+
+# BLACK BOX INSTANCES
+# A hardened block is instantiated with its defaults, and the netlist readers
+# downstream take no parameters on a cell, so they are dropped here.
+foreach module [split [string trim $::env(BLACK_BOXES)]] {
+    set dump [tee -q -s result.string dump t:$module]
+    set names [lsort -unique [lmap {match name} [regexp -all -inline {parameter \\(\S+)} $dump] { set name }]]
+    foreach name $names {
+        setparam -unset $name t:$module
+    }
+}
+
+# REPORTS
+tee -o $out/synth_check.txt check -mapped
+tee -o $out/synth_stat.txt stat {*}$stat_args
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v

@@ -1,0 +1,24 @@
+// Two-flop synchronizer for a single level signal.
+module sync_2ff (
+  input  logic clk,
+  input  logic rst,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= d;
+      stage2 <= stage1;
+    end
+  end
+
+  assign q = stage2;
+
+endmodule

@@ -1,0 +1,40 @@
+// Round-robin arbiter whose priority moves to the requester after the last grant.
+module round_robin_arbiter #(
+  parameter int WIDTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] request,
+  input  logic             advance,   // grant taken this cycle
+  output logic [WIDTH-1:0] grant
+);
+
+  logic [WIDTH-1:1] after_last;      // requesters behind the last grant
+  logic [WIDTH-1:1] after_grant;
+  logic [WIDTH-1:0] masked_request;
+  logic [WIDTH-1:0] masked_grant;
+  logic [WIDTH-1:0] plain_grant;
+
+  // LOWEST REQUEST
+  assign masked_request = request & {after_last, 1'b0};
+
+  assign masked_grant = masked_request & (~masked_request + WIDTH'(1));
+
+  assign plain_grant = request & (~request + WIDTH'(1));
+
+  assign grant = (masked_request != '0) ? masked_grant : plain_grant;
+
+  // POINTER
+  for (genvar i = 1; i < WIDTH; i++) begin : position
+    assign after_grant[i] = (grant[i-1:0] != '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      after_last <= '0;
+    end else if (advance) begin
+      after_last <= after_grant;
+    end
+  end
+
+endmodule

@@ -1,0 +1,128 @@
+// Ring controller that sends frames and checks each response in order.
+`timescale 1ns/1ps
+
+module ring_agent (
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        random_mode,
+  input  logic        checks_on,
+  output logic        ring_in_valid,
+  output logic [15:0] ring_in_data,
+  input  logic        ring_out_valid,
+  input  logic [15:0] ring_out_data,
+  output int          errors
+);
+
+  // EXPECTED RESPONSES
+  // flags: [0] data not checked, [1] E flag not checked, [2] may be lost on a ring reset
+  typedef struct packed {
+    logic [15:0] header;
+    logic [15:0] data;
+    logic [7:0]  flags;
+  } response_t;
+
+  response_t   expected [$];
+  logic        second_word;
+  logic [15:0] held_header;
+  logic [15:0] last_header;
+  logic [15:0] last_data;
+  int          responses;
+  longint      ring_cycle;
+  int          in_reset;
+
+  initial begin
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    second_word = 1'b0;
+    errors = 0;
+    responses = 0;
+    ring_cycle = 0;
+    in_reset = 0;
+  end
+
+  function automatic int pending();
+    return expected.size();
+  endfunction
+
+  // SEND ONE FRAME
+  // Words are driven on the falling edge so that the node samples them at the next rising edge.
+  task automatic send(input logic [15:0] header, input logic [15:0] data,
+                      input logic [15:0] expect_header, input logic [15:0] expect_data,
+                      input logic [7:0] flags, input int gap);
+    response_t response;
+    response.header = expect_header;
+    response.data = expect_data;
+    response.flags = flags;
+    @(negedge ring_clk);
+    expected.push_back(response);
+    ring_in_valid = 1'b1;
+    ring_in_data = header;
+    @(negedge ring_clk);
+    ring_in_data = data;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    repeat (gap) @(negedge ring_clk);
+  endtask
+
+  task automatic random_words(input int count);
+    repeat (count) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'($urandom);
+      ring_in_data = 16'($urandom);
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+  endtask
+
+  // RESPONSE CHECK
+  always @(posedge ring_clk) begin
+    response_t front;
+    logic [15:0] header_mask;
+    ring_cycle <= ring_cycle + 1;
+    if (!ring_rst_n) begin
+      second_word = 1'b0;
+      in_reset++;
+      if (checks_on && in_reset > 1 && ring_out_valid) begin
+        $display("ERROR: ring cycle %0d ring_out_valid during ring reset", ring_cycle);
+        errors++;
+      end
+      while (expected.size() > 0) begin
+        front = expected.pop_front();
+        if (checks_on && !front.flags[2]) begin
+          $display("ERROR: ring reset with the response to header %04h still due", front.header);
+          errors++;
+        end
+      end
+    end else begin
+      in_reset = 0;
+    end
+    if (ring_rst_n && ring_out_valid && !random_mode) begin
+      if (!second_word) begin
+        held_header = ring_out_data;
+        second_word = 1'b1;
+      end else begin
+        second_word = 1'b0;
+        last_header = held_header;
+        last_data = ring_out_data;
+        responses++;
+        if (expected.size() == 0) begin
+          if (checks_on) begin
+            $display("ERROR: ring cycle %0d unexpected frame %04h %04h", ring_cycle, held_header, ring_out_data);
+            errors++;
+          end
+        end else begin
+          front = expected.pop_front();
+          header_mask = front.flags[1] ? 16'hFDFF : 16'hFFFF;
+          if (checks_on && (((held_header ^ front.header) & header_mask) != 0 ||
+                            (!front.flags[0] && ring_out_data != front.data))) begin
+            $display("ERROR: ring cycle %0d response %04h %04h, expected %04h %04h%s", ring_cycle,
+                     held_header, ring_out_data, front.header, front.data, front.flags[0] ? " (data not checked)" : "");
+            errors++;
+          end
+        end
+      end
+    end
+  end
+
+endmodule
