@@ -92,6 +92,8 @@ module block_tracker (
   logic [7:0]  busy_be;
   logic [4:0]  busy_group;
   logic        busy_mxfp8;
+  logic [9:0]  busy_block;
+  logic [7:0]  busy_scale;
   logic [2:0]  beat_pipe;         // beats in the accumulator stages
 
   logic idle;
@@ -113,7 +115,7 @@ module block_tracker (
     end
   end
 
-  // Exponent 0 counts as 1 and 255 as 254, then 8 below it, floored at 0
+  // Pair scale is the exponent clamped to 1..254, less 8 and floored at 0
   for (genvar j = 0; j < 8; j++) begin : lift
     logic [7:0] exponent;
     logic [7:0] clamped;
@@ -243,7 +245,7 @@ module block_tracker (
   assign beat_be             = !idle ? busy_be : hit ? hit_be : alloc_be;
   assign beat_group          = !idle ? busy_group : hit ? hit_group : head_group;
   assign beat_first_of_block = start && !hit;
-  assign beat_block          = head_block;
+  assign beat_block          = !idle ? busy_block : head_block;
 
   // QUEUE POP
   logic finish;
@@ -253,12 +255,17 @@ module block_tracker (
   assign finish     = beat_valid && remaining_next == 4'd0;
   assign drop       = drop_proto || drop_share || drop_full;
   assign pair_flits = idle ? is_mxfp8 : busy_mxfp8;
-  assign issue_pop  = (finish || drop) && !pair_flits;
-  assign issue_pop2 = (finish || drop) && pair_flits;
+  // An MXFP8 head leaves the queue with beat 2, its last reader, so that its credit
+  // goes back one cycle early. Without that the credit loop allows only 2 pairs in 9 cycles.
+  logic head_done;
+
+  assign head_done  = beat_valid && !idle && busy_mxfp8 && beat_index == 2'd2;
+  assign issue_pop  = ((finish || drop) && !pair_flits) || head_done || (finish && !idle && busy_mxfp8);
+  assign issue_pop2 = drop && pair_flits;
 
   // DECODER DATA
   assign beat_mxfp8      = pair_flits;
-  assign beat_scale      = head_scale;
+  assign beat_scale      = !idle ? busy_scale : head_scale;
   assign beat_pairs      = head_flit[191:24];
   assign beat_pair_valid = pair_valid;
 
@@ -267,7 +274,7 @@ module block_tracker (
       2'd0:    beat_elements = head_flit[95:32];
       2'd1:    beat_elements = head_flit[159:96];
       2'd2:    beat_elements = {tail_flit[63:32], head_flit[191:160]};
-      default: beat_elements = tail_flit[127:64];
+      default: beat_elements = head_flit[127:64];  // the tail is the head by beat 3
     endcase
   end
 
@@ -287,6 +294,8 @@ module block_tracker (
       busy_be    <= beat_be;
       busy_group <= beat_group;
       busy_mxfp8 <= is_mxfp8;
+      busy_block <= head_block;
+      busy_scale <= head_scale;
     end
   end
 

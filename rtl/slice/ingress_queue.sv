@@ -51,11 +51,13 @@ module ingress_queue (
   logic [191:0] entry [DEPTH];
 
   // HEAD AND SECOND
-  // With an empty queue the port register is the head, and with one entry it is the second
+  // With an empty queue the port register is the head, and with one entry it is the second.
+  // The second flit's data is taken from the queue alone, because the tail of an MXFP8 pair is read
+  // only by beats 2 and 3, and by then it has moved from the port register into the queue.
   assign head_valid   = count != 3'd0 || port_valid;
   assign head_flit    = (count == 3'd0) ? port_flit : entry[read_pointer];
   assign second_valid = count >= 3'd2 || (count == 3'd1 && port_valid);
-  assign second_flit  = (count == 3'd1) ? port_flit : entry[read_pointer + 2'd1];
+  assign second_flit  = entry[read_pointer + 2'd1];
 
   // POP AND PUSH
   logic [1:0] removed;
