@@ -4,8 +4,10 @@ Design review
 The plan was reviewed twice against the requirements before design work, each
 time by working concrete cases through it and recomputing its budgets. The
 first review gave R1 to R11 and the second S1 to S5. The fixes are in the
-specification, and each row names the bench run (by its plusargs) or the make
-target that covers it. Cases that held when checked are listed at the end.
+specification, and each row names the bench run (by its plusargs), the make
+target or the model counterexample that covers it. The counterexamples are
+listed under Counterexamples in Protocol and pipeline models. Targets marked
+planned do not exist yet. Cases that held when checked are listed at the end.
 
 .. list-table::
    :header-rows: 1
@@ -24,14 +26,14 @@ target that covers it. Cases that held when checked are listed at the end.
      - high
      - One fresh bit per row, cleared by that row's first write. The block
        exponent travels with the last beats into the requantizer buffer.
-     - ``make model`` (pipeline model), ``test=mixed``
+     - ``make model-faults`` (``fresh_per_slot``), ``test=mixed``
    * - R2
      - Two top-k first contributions to one new block arrive on adjacent
        cycles, the second is looked up before the first allocation lands, and
        both allocate slots that never complete.
      - high
      - Lookup, allocation and count update in one issue stage.
-     - ``make model`` (pipeline model), ``test=mixed``
+     - ``make model-faults`` (``late_tracker_update``), ``test=mixed``
    * - R3
      - A first contribution that finds the table full stalls at the queue
        head in front of the last contributions that would free slots, and
@@ -39,7 +41,7 @@ target that covers it. Cases that held when checked are listed at the end.
      - high
      - Drop with credit returned and counted, instead of a stall. The sender
        rule became group shares under S1.
-     - ``make model`` (message model), ``test=shares``
+     - ``make model`` (message model), ``test=table``
    * - R4
      - With the first write at cycle 7 a top-k flit's fourth beat lands at
        cycle 10, past the 8-cycle limit, and a spine register would add one
@@ -56,14 +58,14 @@ target that covers it. Cases that held when checked are listed at the end.
      - medium
      - The claim is corrected. Full rate holds while completions average one
        per 8 cycles, and bursts stall last contributions at issue.
-     - ``test=workload``, ``test=single``
+     - ``test=workload``, ``test=requant``
    * - R6
      - A ring write lowers a group's expected count below the count of a
        block in flight, so the block completes twice or never.
      - medium
      - The expected count is copied into the slot at allocation, and an update
        applies only to later blocks.
-     - ``test=groups``
+     - ``test=ring``
    * - R7
      - ``scan_en`` changes while tap 0 is low and tap 3 still high, so the
        group 3 multiplexer gives slices 3 and 7 an extra or runt edge, which
@@ -71,7 +73,8 @@ target that covers it. Cases that held when checked are listed at the end.
      - high
      - The tap select is ``scan_en`` registered on the falling edge of tap 3,
        and ``scan_en`` is timed against that register.
-     - ``make scan-sim``, shift and capture timing in ``make signoff``
+     - ``make scan-sim`` and shift and capture timing in ``make signoff``
+       (both planned)
    * - R8
      - The first completion after power-up reads residual rows that had not been
        written, and a core reset during write-back leaves a residual half old
@@ -79,7 +82,7 @@ target that covers it. Cases that held when checked are listed at the end.
      - high
      - A residual-valid bit per block, cleared by core reset and set by the
        fourth write. Core reset discards error feedback.
-     - ``make reset-sim``, ``test=reset``
+     - ``test=resets``, ``make reset-sim`` (planned)
    * - R9
      - Taps 200 ps apart with 100 ps of spread per group leave only 100 ps
        between groups, and the delay cells slow 1.8 times from FF to SS, not
@@ -87,19 +90,21 @@ target that covers it. Cases that held when checked are listed at the end.
      - high
      - Spacing is measured at the flops, latest of one group to earliest of
        the next, at FF and SS with OCV. The tap step is derived from it.
-     - ``make check-stagger``
+       Liberty gives about 2.2 for the HB4xp67 line that was built.
+     - ``make check-stagger`` (planned)
    * - R10
      - With the merges at the east end a 50 um spine carries about 1,350 wires
        between columns 2 and 3, 74% of its M4 and M6 tracks.
      - medium
      - A merge in front of each column, so only merged links run east, and a
        70 um spine. The broadcast buses take M6 first.
-     - ``make route-top``
+     - ``make route-top`` (planned)
    * - R11
      - A 130 um slice puts the planned cells and macros at 50.4%, outside the
        utilisation window.
      - medium
-     - The side is 126 um, derived again from the first synthesis.
+     - The side is derived from the synthesized area. The first synthesis
+       gives a 154.4 um core at 54%.
      - ``make check-floorplan``
    * - S1
      - Two contributors of a group start on different blocks of one slice.
@@ -111,8 +116,8 @@ target that covers it. Cases that held when checked are listed at the end.
      - A slot share per group in the group table. Contributors open a group's
        blocks in one common order within its share, and the slice drops and
        counts a first contribution over the share.
-     - ``make model`` (message model with and without the rule),
-       ``test=shares``
+     - ``make model``, ``make model-faults`` (``no_sender_rule``,
+       ``repeat_open_block``), ``test=table``
    * - S2
      - An all-zero first contribution with scale 2^-127 fixes the block
        exponent so low that later contributions saturate, and the
@@ -120,14 +125,15 @@ target that covers it. Cases that held when checked are listed at the end.
      - high
      - A minimum exponent per group, and the block exponent is the larger of
        it and the first contribution's scale.
-     - ``test=groups``
+     - ``test=mixed``
    * - S3
      - An MXFP8 head issues before its tail has arrived, and beats 2 and 3
        then add stale data, since nothing stalls after issue.
      - high
      - An MXFP8 contribution issues only with its tail in the slice. Both
        flits then take 8 cycles.
-     - ``test=credits``, ``make latency``
+     - ``make model-faults`` (``mxfp8_tail_late``), ``test=mixed``,
+       ``test=credits``, ``make latency``
    * - S4
      - A core reset in mid-traffic clears a FIFO that holds two flits, so
        either the sender keeps two stale credits and the link hangs, or new
@@ -135,7 +141,9 @@ target that covers it. Cases that held when checked are listed at the end.
      - high
      - Core reset clears both ends of each link. Senders start at zero
        credits, and a receiver issues its full count after its reset ends.
-     - ``test=reset``, ``make model`` (message model)
+       The partners leave reset within a bound after the engine.
+     - ``test=resets``, ``test=credits``, ``make model-faults``
+       (``reset_release_skew``)
    * - S5
      - For column 3 the arbiter's grant must cross about 490 um of spine and
        return to pop the FIFO in one cycle, which takes about 590 ps of wire
@@ -144,9 +152,46 @@ target that covers it. Cases that held when checked are listed at the end.
      - Arbiters and credit counters at the west end beside the FIFOs. The
        select travels with the data, and only the data multiplexers sit at
        the slices.
-     - ``make place-top``, ``make signoff`` (timing)
+     - ``make place-top``, ``make signoff`` (timing, planned)
 
 Checked and found to hold: flit and row widths, the add-and-forward loop at SS
 with about 200 ps of slack, the IR split of 0.6% and 1.8% at 1x power, 28 mW of
 SRAM power per slice, the slice pin count against its port edge, and macro pin
 edges facing the logic.
+
+Later changes
+-------------
+
+The RTL, the testbench, the models and the first synthesis changed the plan
+in the points below after the reviews. Each is in the specification, and
+none of them has been reviewed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Change
+     - Where specified
+     - Covered by
+   * - A requantizer buffer entry is released when its block enters pass 2,
+       and pass 2 starts are at least 8 cycles apart.
+     - Completion and the stall at issue, Throughput
+     - ``test=requant``, ``test=workload``
+   * - An MXFP8 head leaves the slice queue when beat 2 issues.
+     - Throughput
+     - ``test=workload``
+   * - The link partners leave reset within 2 cycles of the engine.
+     - Link credits
+     - ``make model-faults`` (``reset_release_skew``), all runs
+   * - A contributor never reopens a block it holds open, and a core reset
+       ends all reductions.
+     - Open blocks and group shares
+     - ``make model-faults`` (``repeat_open_block``)
+   * - The first synthesis more than doubles the slice, which grows the
+       slice to 157.1 um and the die to about 704 x 390 um, and uses up the
+       clock insertion margin.
+     - Levels and units, Floorplan, Insertion and skew
+     - ``make synth-slice``, ``make check-floorplan``
+   * - 26 scan chains per slice and 20 in the top.
+     - Test modes and scan
+     - ``make check-floorplan``

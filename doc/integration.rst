@@ -2,7 +2,7 @@ Integrating the engine
 ======================
 
 The switch carries two engines, one per half of its port crossbar. Each is a
-hard block of about 600 x 340 um with its ingress links on the west edge,
+hard block of about 704 x 390 um with its ingress links on the west edge,
 egress links on the east, the ring on the north and test on the south. The
 block routes signals up to M7 and needs the chip's bumps over its whole area
 on M8 and M9. These notes say what each engine expects from the chip around
@@ -46,7 +46,9 @@ Each must stay low for at least the minimum length given under Resets in the
 specification. A core reset alone leaves the ring and its registers working,
 and a ring reset alone leaves traffic running. After a core reset the group
 table, seeds and counters are back at their reset values, so the controller
-writes them again before traffic starts.
+writes them again before traffic starts. A core reset also ends every
+reduction in progress, and the contributors must forget their open blocks
+(Open blocks and group shares in the specification).
 
 The link partners reset their ends of the links with the engine's
 ``core_rst_n``:
@@ -54,9 +56,11 @@ The link partners reset their ends of the links with the engine's
 - The crossbar's senders on ``ingress_n`` clear their credit counters to zero.
 - The downstream of ``egress_n`` empties its receive buffer and, when its
   reset ends, returns its full credit count on ``egress_n_credit``.
-- A partner synchronises ``core_rst_n`` with no more than two flops on
-  ``core_clk`` and counts credits from its release. The engine's first
-  credit pulse then always lands after the partner has left reset.
+- Each partner leaves reset within the bound given under Link credits in the
+  specification, counted from the rise of ``core_rst_n`` at the engine, so
+  that the engine's first credit pulse never reaches a partner that is still
+  in reset. A partner that synchronises the reset itself must budget its
+  synchroniser and the skew of the reset tree within that bound.
 
 No other way of restoring credits is supported. A partner that keeps its
 counter across an engine reset can overflow the engine's FIFO, and one that
@@ -73,8 +77,9 @@ specification.
   engine after reset. To keep a link at one flit per cycle it must send the
   next flit within two cycles of a credit pulse.
 - A downstream must provide enough credits to cover its credit latency
-  plus the engine's, as derived there. Fewer credits only lower the egress
-  rate, and the engine then waits at issue as described for bursts.
+  plus the engine's, as derived there, and no more than the engine's egress
+  counter holds. Fewer credits only lower the egress rate, and the engine
+  then waits at issue as described for bursts.
 - An MXFP8 head and its tail go on one link, head first, with nothing between
   them. The tail should follow at once, since the slice issues nothing else
   while the head waits.
@@ -106,8 +111,9 @@ document.
 - Counters are read as a snapshot. The controller writes the snapshot command,
   waits the frame spacing, and then reads the counters and ``STATUS``.
 - The controller resets its frame state with ``ring_rst_n``, and after a
-  ring reset it sends its first word only once the reset has ended as stated
-  under Resets in the specification.
+  ring reset it holds its first word back as stated under Resets in the
+  specification. A word sent too early leaves the ring misparsed until the
+  next ring reset.
 
 A typical bring-up after both resets:
 
@@ -123,10 +129,10 @@ A typical bring-up after both resets:
 Scan and stagger groups
 -----------------------
 
-The engine has full scan with its chains on ``scan_in[155:0]`` and
-``scan_out[155:0]`` on the south edge. Bits [11:0] are the top's chains and
-bits [12 + 18s +: 18] are those of slice s. The chain counts are set at the
-first synthesis and the widths follow them.
+The engine has full scan with its chains on ``scan_in[227:0]`` and
+``scan_out[227:0]`` on the south edge. Bits [19:0] are the top's own 20
+chains and bits [20 + 26s +: 26] are the 26 chains of slice s. All chains
+hold about 385 flops.
 
 .. list-table::
    :header-rows: 1
@@ -178,9 +184,11 @@ cells. Drop in the package and bumps is outside it.
 Hand-off views
 --------------
 
-``make views`` builds the views below from each level's final routed database
-into ``build/views/<level>/``. ``make signoff`` rebuilds everything from a clean
-checkout first. Nothing in the list is committed.
+The views below will be built by ``make views`` from each level's final
+routed database into ``build/views/<level>/``, and ``make signoff`` will
+rebuild everything from a clean checkout first. Neither target exists yet,
+and so far the flow reaches placement and the slice abstract
+(``make abstract-slice``). Nothing in the list is committed.
 
 .. list-table::
    :header-rows: 1
@@ -209,8 +217,8 @@ checkout first. Nothing in the list is committed.
      - committed in ``constraints/``, one file per level and mode
    * - IR reports
      - both
-     - The functional workload comes from ``make signoff`` and the shift
-       workload from ``make ir-shift``.
+     - The functional workload will come from ``make signoff`` and the shift
+       workload from ``make ir-shift`` (both planned).
 
 The measured figures of each view (timing, power, IR) are kept in the run
 records. Until all levels sign off, the README's table of targets says which

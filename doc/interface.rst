@@ -133,13 +133,14 @@ Top ports
      - ring word
    * - ``scan_in``
      - in
-     - 156
+     - 228
      - group clock
      - south
-     - chain inputs, bits [11:0] the top's chains, bits [12 + 18s +: 18] slice s
+     - chain inputs, bits [19:0] the top's own chains, bits [20 + 26s +: 26]
+       slice s
    * - ``scan_out``
      - out
-     - 156
+     - 228
      - group clock
      - south
      - chain outputs, same order
@@ -246,12 +247,12 @@ the spine.
      - ring word
    * - ``scan_in``
      - in
-     - 18
+     - 26
      - group clock
      - chain inputs
    * - ``scan_out``
      - out
-     - 18
+     - 26
      - group clock
      - chain outputs, tied low in the RTL
    * - ``scan_en``
@@ -382,7 +383,10 @@ specification.
 Top registers
 -------------
 
-The top node is hop 0 and does not apply broadcasts.
+The top node is hop 0 and does not apply broadcasts. ``STATUS`` is read like
+the counters, from the snapshot. ``COMMAND`` is write-only, and ``ID``, the
+counters and ``STATUS`` are read-only, so the access rules below apply to
+them.
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +475,8 @@ Where requests meet
      - Kept, and the sum does not depend on it.
    * - A completion whose residual rows are still being written
      - The requantizer waits to read that block's residual until the earlier
-       entry's fourth row is written, so the new block reads the new residual.
+       block's fourth row is written, even when the earlier block has already
+       left the input buffer, so the new block reads the new residual.
        Other blocks are not held up beyond the shared port.
      - Completion order is kept.
    * - A first contribution that finds the slot table full
@@ -502,7 +507,7 @@ Where requests meet
        targets the slice wait. BIST starts once the pipeline, requantizer and
        packer are empty, which needs egress credits. At the end all slots are
        freed and the error feedback is discarded. Blocks open at the start
-       lose their partial sums and must be freed with ``free group``.
+       lose their partial sums and send no result.
      -
    * - A core-side write while the handshake is busy
      - The write is not applied, and the frame returns as a response with E

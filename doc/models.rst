@@ -85,6 +85,11 @@ Left out:
 - a second group competing for the table. The share argument of the
   specification covers it, and with one group the share check and the
   full-table check are reached separately only in the variants.
+- the early release of a requantizer buffer entry. The model holds an entry
+  until its residual rows are written and interlocks between entries, while
+  the design releases the entry when the block enters pass 2 and keeps the
+  interlock on the block through the later stages. ``test=requant`` covers
+  that case.
 
 Pipeline model
 --------------
@@ -155,8 +160,7 @@ for requantizer room.
 Decisions
 ---------
 
-Writing the models settled these points, which the specification should
-state:
+Writing the models settled these points, and the specification states them:
 
 - A core reset ends a reduction. Contributors forget their open blocks and
   start again, because no result of a block open at the reset will come.
@@ -206,7 +210,7 @@ Counterexamples
 ``make model-faults`` builds one variant per rule of the design with that rule
 switched off, and passes only if each fails with its expected message. The
 traces below count edges (pipeline) or steps (messages) from the end of
-reset. Each one is also a bench case under the name given.
+reset. The last column gives the bench run that covers the same case.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +218,7 @@ reset. Each one is also a bench case under the name given.
 
    * - Variant
      - Trace
-     - Bench case
+     - Bench run
    * - ``no_sender_rule`` (each sender may open 2 blocks in any order, no
        share check, 2 slots, 4 blocks)
      - Contributor 1 opens blocks 3 and 0 and contributor 0 opens blocks 1
@@ -223,66 +227,66 @@ reset. Each one is also a bench case under the name given.
        their credits returned. Each contributor now holds its limit of open
        blocks, and each of blocks 1 and 3 waits for the other contributor.
        Deadlock.
-     - ``full_table_mixed_order``: the same traffic shows the drops in
-       CNT_TABLE_FULL, and with a common order and shares it completes with
-       no drop.
+     - ``test=table``: a full table shows the drops in ``CNT_TABLE_FULL``,
+       and all links opening one group's blocks in a common order within the
+       share complete with no drop.
    * - ``reset_release_skew`` (credits may reach a sender still in reset)
      - After reset the top leaves reset first and issues 2 credits on link
        0. One reaches crossbar sender 0 while that sender is still in reset
        and is lost. The sender leaves reset with 1 of 2 credits, and the
        conservation check fails. If every pulse arrives early the link hangs.
-     - ``reset_credit_skew``: release the bench's ingress sender 1 to 6
-       cycles after the engine and check that it still counts 4 credits.
+     - Every run, most often ``test=resets`` and ``test=handshake``: the
+       bench's senders leave reset with the pin and fail on a credit within
+       2 cycles of it. A sender released late is not in the bench.
    * - ``repeat_open_block`` (2 addresses in a 6-position order, share 3)
      - Contributor 0 opens positions 0, 1 and 2, that is block 0, block 1
        and block 0 of the next round, which the share allows. Position 2 hits
        the slot of round 1, and block 0 completes with two contributions of
        contributor 0 and none of contributor 1.
-     - ``reopen_open_block``: one contributor sends the next round of a
-       block before the result of the current one. The result counts the
-       wrong contributions, so legal traffic must never do this.
+     - None. The result counts the wrong contributions by design, so the
+       generated traffic of every run keeps to the rule instead.
    * - ``no_forward``
      - Edge 2: contribution 1 of block 0 (row 0 only) allocates slot 0.
        Edge 3: contribution 2 (rows 0 and 1) issues. Edge 4: contribution 1
        writes row 0 while contribution 2 reads it and gets the old contents,
        with the fresh bit still set, so it adds to 0. At edge 7 the last
        contribution's row 0 sum is 2 instead of 3.
-     - ``same_row_back_to_back``: one-row top-k contributions to one row on
-       adjacent cycles, then a full one.
+     - ``test=mixed``: one-row top-k contributions to one row on adjacent
+       cycles, then a full one.
    * - ``fresh_per_slot`` (R1)
      - Edge 2: contribution 1 of block 0 (row 0 only) allocates slot 0.
        Edge 3: contribution 2 (rows 0 and 1) issues. Edge 4: row 0 is
        written and clears the slot's single fresh flag. Edge 5: row 1 of
        contribution 2 is read although block 0 never wrote it.
-     - ``partial_first_contribution``: reuse a slot after a block whose
-       first contribution is top-k with pairs in beat 0 only.
+     - ``test=mixed``: slot reuse after a block whose first contribution is
+       top-k with pairs in beat 0 only.
    * - ``late_tracker_update`` (R2)
      - Edge 2: a top-k first contribution to block 0 allocates slot 0.
        Edge 3: the next top-k contribution to block 0 does not see that
        allocation and allocates slot 1, so block 0 holds two slots.
-     - ``first_contributions_back_to_back``
+     - ``test=mixed``: first contributions to one block on adjacent cycles.
    * - ``mxfp8_tail_late`` (issue without the tail)
      - An MXFP8 last contribution issues with only its head in the slice.
        Its last beat takes elements that have not arrived, and the row sum
        reaching the requantizer is short of the expected one.
-     - ``mxfp8_tail_gap``: leave 1 to 3 idle cycles between head and tail.
+     - ``test=mixed`` and ``test=credits``: idle cycles between head and
+       tail.
 
-Two of these are faults of the specification rather than checks of a rule
-it already has:
+Two of these found faults of the specification rather than checking a rule
+it already had, and the specification now carries both fixes:
 
-- ``reset_release_skew``: the link credit rule does not order the release of
+- ``reset_release_skew``: the link credit rule did not order the release of
   the two ends. A receiver that leaves reset first and issues its credits
-  loses them at a sender that is still in reset. The rule needs a bound, for
-  example that the sender end leaves reset no later than the first credit
-  pulse reaches it. Inside the engine the two registers on the slice credit
-  path should absorb the one-cycle skew of two synchronisers on one clock,
-  which the model does not check. The crossbar end needs the bound in the
-  integration rules.
-- ``repeat_open_block``: the open-block rule allows a contributor to open
+  loses them at a sender that is still in reset. Link credits in the
+  specification now bounds the release of the partners against the
+  engine's first credit pulse. Inside the engine the two registers on the
+  slice credit path absorb the one-cycle skew of two synchronisers on one
+  clock, which the model does not check.
+- ``repeat_open_block``: the open-block rule allowed a contributor to open
   the next round of a block while it holds the current round open, when the
-  common order repeats an address within share(g) positions. The rule needs
-  the condition that a contributor never opens a block address that it
-  already holds open.
+  common order repeats an address within share(g) positions. Open blocks and
+  group shares in the specification now adds that a contributor never opens
+  a block address that it already holds open.
 
 The models in the repository keep both fixes, so that ``make model`` passes.
 The credit is not delivered to a sender in reset (it waits), and the common

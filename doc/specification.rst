@@ -13,7 +13,9 @@ The top level ``allreduce_engine`` holds the link ports, the steering, the
 egress merges, the ring node of the register ring and the test clock control.
 It instantiates eight copies of the hardened partition ``reduce_slice``, each
 with four two-port partial-sum regfiles and two single-port residual SRAMs, so
-the engine places 48 macros. The planned size is 231,000 cells.
+the engine places 48 macros. From the first synthesis the engine is about
+8 x 61,000 cells in the slices plus about 28,000 in the top's own logic, or
+about 516,000 cells.
 
 The ports and ring registers are listed in the interface document, and the
 integration notes cover what the rest of the chip must provide.
@@ -29,24 +31,38 @@ Levels and units
      - Module
      - Copies
      - Planned cells
+     - First synthesis
      - Macros
    * - top
      - ``allreduce_engine``
      - 1
-     - 15,000 (top logic)
+     - 28,000 (own logic)
+     - 27,985 cells, 7,712 flops
      - 8 ``reduce_slice``
    * - partition
      - ``reduce_slice``
      - 8, one GDS
-     - 27,000
+     - 61,000
+     - 60,894 cells, 10,035 flops
      - 4 ``fakeregfile_128x64``, 2 ``fakeram_256x128``
+
+The first-synthesis figures are printed by ``make synth-slice`` and
+``make synth-top``. The plan had estimated 27,000 cells per slice and 15,000
+in the top (231,000 in all). We corrected the planned counts to the
+synthesized ones and neither padded nor cut the function. The locked size
+limit of the slice allows 81,000 synthesized cells. Two units make up most of
+the slice:
+
+- ``requantizer`` with 4,490 flops, for the two-block input buffer
+  (2 x 32 x 32 bits), the buffer of abs(T) for pass 2 and the pipeline,
+- ``slice_config`` with 1,494 flops, for the group table, the counters and
+  their snapshots.
 
 Lanes per slice (``LANES``) is 8. The kit macros fix this, because a
 partial-sum row holds two 32-bit lanes (one 64-bit regfile word) and a residual
 row holds eight BF16 values (one 128-bit SRAM word). The RTL keeps ``LANES`` as
 a parameter, but the kit has no macro of the widths that fewer lanes would
-need. If the first synthesis lands far from the planned cell counts, we
-correct the counts here and neither pad nor cut the function.
+need.
 
 Slice units, in pipeline order:
 
@@ -409,8 +425,11 @@ requantizer with the block exponent, group and block address, so the slot can be
 reused in the next cycle and a completed block needs no second read.
 
 The input buffer holds two blocks. An entry is reserved at issue of a last
-contribution and released when the block's fourth residual row has been
-written. A last contribution issues only when an entry is free. This is the
+contribution and released when the block's last beat moves into the quantize
+stages (pass 2), about 4 cycles before the block's last residual row is
+written. The entry's data is no longer needed once pass 2 holds it, and the
+residual interlock below follows the block through the later stages. A last
+contribution issues only when an entry is free. This is the
 only stall for traffic at issue, apart from an MXFP8 head waiting for its tail,
 the one-cycle stall for a free-group command and the BIST hold. Nothing stalls
 after issue. Blocks are requantized in issue order.
@@ -431,8 +450,9 @@ Each block takes four read and four write port cycles. Reads of block n+1 may
 use the port while block n is between its reads and writes, and writes of
 block n win over reads of block n+1. The requantizer interlocks on a block
 whose residual is still being written. It does not read the rows of a block
-while an earlier buffer entry with the same local block still has residual
-rows to write, and it has no bypass for this case.
+while an earlier block with the same local block still has residual rows to
+write, whether or not that block still holds its buffer entry, and it has no
+bypass for this case.
 
 Free-group command
 ~~~~~~~~~~~~~~~~~~
@@ -448,7 +468,8 @@ write's clear, so the new block reads zero there.
 The message flow and the accumulator pipeline are checked in Murphi by
 ``make model``, at the smallest sizes at which requests collide. The models
 carry the slot table, the per-row fresh bits, the stall and the bypass above,
-and nothing else.
+and nothing else. Their sizes, what they leave out, the decisions they forced
+and their counterexamples are in Protocol and pipeline models.
 
 
 Throughput
@@ -458,15 +479,18 @@ A slice accepts one contribution per 4 cycles (eight elements per cycle). The
 requantizer needs eight port cycles per block, so a slice completes at most
 one block per 8 cycles. The accumulator keeps its full rate while completions
 average at most one per 8 cycles, for example in groups of two or more
-contributors with their contributions interleaved. The workload run is of
-this kind.
+contributors with their contributions interleaved. The run ``test=workload``
+is of this kind.
 
-Two buffer entries hold one block per 8 cycles only if an entry is released
-within 16 cycles of the issue that reserved it. We budget the requantizer to
-that. With issue at cycle I, residual reads take cycles I+1 to I+4, the last
-beat reaches the buffer at I+5, and the rows are written in cycles I+13 to
-I+16, which leaves eight cycles for the sum, the scale, rounding and encoding.
-The reads of the next block then fall in I+9 to I+12, clear of those writes.
+Two buffer entries sustain one block per 8 cycles only if an entry comes free
+again within 16 cycles of the issue that reserved it, including the cycles
+from its release to the next issue. Released after its last residual write,
+an entry allows only one block per 9.5 cycles. It is therefore released when
+the block's last beat enters pass 2, about 4 cycles before that write.
+
+Pass 2 starts are kept at least 8 cycles apart. Without this, two blocks that
+reach pass 2 four cycles apart write back to back, lock the reads of the next
+pair out of the port and settle at one block per 10 cycles.
 
 A burst of completions, such as groups of one contributor or rank-ordered
 traffic in groups of two, fills the buffer. The first two last contributions
@@ -474,13 +498,21 @@ issue at the full rate, and each later one waits at issue until an entry is
 released, so the slice falls to one contribution per 8 cycles until the burst
 ends. Results stay exact. The locked goals are a contribution interval of at
 most 4.0 cycles in the workload and a requantization interval of at most 8.0
-cycles with single-contribution groups.
+cycles with single-contribution groups. ``make bench`` prints both, and the
+RTL gives 4.000 in ``test=workload`` and 8.000 in ``test=requant``.
 
-The credit loop of the queue must keep pace with issue. A flit removed from the
-queue at edge e frees a credit that the west-end arbiter uses for a flit loaded
-into the port register at edge e+3 at the latest (e+4 for the second of two
-flits removed at one edge). Flits leave the queue when their last beat issues
-or when they are dropped.
+The credit loop of the queue must keep pace with issue. The loop runs through
+the slice's ``in_credit`` register, the credit register at the west end and
+the credit counter, so a flit removed from the queue at edge e lets the next
+flit reach the port register at edge e+4. A top-k flit leaves the queue when
+its last beat issues. An MXFP8 head leaves when beat 2 issues, since that is
+its last reader, and the tail leaves when beat 3 issues. A dropped flit, or a
+dropped head and tail, leaves at once.
+
+With 4 entries the early head removal gives exactly one MXFP8 contribution
+per 4 cycles. Removing the head with its tail after beat 3 gave two pairs per
+9 cycles (4.5 in ``test=workload``). The loop has no margin, and a fifth
+queue entry would give one cycle.
 
 At the top, eight slices taking an MXFP8 packet every 4 cycles need all four
 ingress links in each cycle. An egress link carries two slices at three flits
@@ -495,7 +527,13 @@ come back. An enabled group g has a slot share (0 to 32) per slice, and
 software keeps the shares of enabled groups at or below 32 in total. All
 contributors of a group open that group's blocks at a slice in one common
 order, keep at most share(g) of them open at that slice, and open the next one
-only when a result has come back.
+only when a result has come back. A contributor never opens a block address
+that it already holds open. A common order that repeats an address only after
+more than share(g) positions keeps to this.
+
+A core reset ends every reduction in progress. No result of a block open at
+the reset will come, so contributors forget their open blocks and start
+again. Without this the rule would hold them forever.
 
 Under this rule a group holds at most its share of slots, so the
 table does not fill and no legal first contribution is dropped. To see this,
@@ -507,7 +545,10 @@ number is at most share(g).
 
 A rule per sender alone is not enough. With two contributors that start on
 different blocks, each can fill its count with blocks that the other never
-reaches, so no block completes and both wait forever.
+reaches, so no block completes and both wait forever. The message model
+shows this deadlock, and it shows a block completing with the wrong
+contributions when a contributor reopens a block that it holds open
+(Protocol and pipeline models, Counterexamples).
 
 The slice enforces the share and never stalls on a full table. A first
 contribution of a group that already holds share(g) slots is dropped, its
@@ -547,32 +588,38 @@ which it owes one.
      - ``egress_packer``
    * - egress n
      - the downstream's buffer
-     - the downstream's depth on ``egress_n_credit``
-     - ``egress_merge`` n
+     - the downstream's depth on ``egress_n_credit``, at most 15
+     - ``egress_merge`` n, 4 bits
 
 A receiver returns a credit when a flit leaves its buffer (for the slice
-queue, when the flit has issued fully or been dropped). Core reset clears both
-ends of all links, inside the engine and outside it. A sender's counter starts
-at 0, and a receiver owes its full count when its reset ends. The
-first pulse is therefore in the first cycle after the release.
+queue, as given under Throughput). Core reset clears both ends of all links,
+inside the engine and outside it. A sender's counter starts at 0, and a
+receiver owes its full count when its reset ends.
 
-Each level releases its reset through a separate two-flop synchroniser, so two
-ends of a link can leave reset one cycle apart. A credit pulse passes through
-at least two registers (the output register of the receiver and the input
-register of the sender) before it is counted, so that skew loses no credit.
+A credit that reaches a sender still in reset is lost, so the release of the
+two ends is bounded. The engine's first credit pulse leaves no earlier than
+the third ``core_clk`` cycle after ``core_rst_n`` rises at the engine (two
+synchroniser cycles and the credit register). The link partners outside (the
+crossbar's senders and the egress downstream) must therefore leave reset no
+later than 2 ``core_clk`` cycles after ``core_rst_n`` rises at the engine.
+Inside the engine, the top and each slice synchronise ``core_rst_n``
+separately, so they can leave reset one cycle apart. The slice credit path
+has two registers (the slice's ``in_credit`` register and the west-end
+register) before the counter, which absorbs that difference.
 
 Round trips, without contention:
 
 - Ingress. A flit presented in cycle 0 passes the FIFO bypass at edge 2 and
-  its credit is presented on ``ingress_n_credit`` in cycle 2. A partner that
-  needs at most 2 cycles from a credit to the flit it releases keeps the link
-  at one flit per cycle with 4 credits.
+  its credit is presented on ``ingress_n_credit`` in cycle 2 at the earliest.
+  A partner that needs at most 2 cycles from a credit to the flit it releases
+  keeps the link at one flit per cycle with 4 credits.
 - Egress. A credit presented on ``egress_n_credit`` in cycle u is registered
   at the east edge, carried to the merge and counted, and the flit it releases
-  is presented on ``egress_n_valid`` no later than cycle u+4. A downstream
-  that takes L cycles from receiving a flit to presenting its credit needs
-  L + 4 credits for one flit per cycle, and 0.75 times that for the peak
-  result rate.
+  is presented on ``egress_n_valid`` no earlier than cycle u+4. A
+  downstream that takes L cycles from receiving a flit to presenting its
+  credit needs L + 4 credits for one flit per cycle, and 0.75 times that for
+  the peak result rate. The merge's credit counter has 4 bits, so a
+  downstream may give at most 15 credits.
 
 
 Resets
@@ -629,10 +676,12 @@ the synchroniser cycles.
 - During ring reset ``ring_out_valid`` is low and ``ring_in_valid`` is
   ignored.
 
-The synchronised reset ends no later than the third rising edge of its clock
-after the port rises. A ring word presented after that edge is taken by all
-nodes. On the links the first transfer after a core reset follows the first
-credit, so no transfer can arrive early.
+After ``ring_rst_n`` rises, the first ring word must not be sampled before
+the third rising edge of ``ring_clk`` after the deassertion, because each
+node's reset synchroniser holds the node for two cycles. A header word sent
+earlier is ignored, its data word is then taken as a header, and the ring is
+misparsed until the next ring reset. On the links the first transfer after a
+core reset follows the first credit, so no transfer can arrive early.
 
 
 Clock-domain crossings
@@ -697,12 +746,13 @@ and no crossing is live.
 Ring
 ----
 
-The ring is 16 data bits and a valid at 250 MHz, one register stage per node.
-The order is the top node, slices 0, 1, 2, 3, 7, 6, 5 and 4, and then an exit
-register in the top that drives ``ring_out``. A word therefore leaves
-``ring_out`` 10 ``ring_clk`` cycles after it enters, and the spacing between
-words is kept. Frames are addressed by hop count, so the slices stay
-identical.
+The ring is 16 data bits and a valid at 250 MHz. The order is the top node,
+slices 0, 1, 2, 3, 7, 6, 5 and 4, and then an exit register in the top that
+drives ``ring_out``. A slice node is one register stage. The top node has an
+input register behind the pins and its node register, and the exit register
+adds a third. A word therefore leaves ``ring_out`` 11 ``ring_clk`` cycles
+after it enters, and the spacing between words is kept. Frames are addressed
+by hop count, so the slices stay identical.
 
 .. list-table::
    :header-rows: 1
@@ -790,9 +840,9 @@ length, at 2,560 core cycles of port operations after the drain.
 
 At the end all slots are freed, all fresh bits are set, the residual-valid
 vector is cleared and ``done`` is set, and issue resumes. A start while BIST
-runs is ignored. Blocks open at the start lose their partial sums, and their
-later contributions allocate new slots that cannot complete until the group is
-freed.
+runs is ignored. Blocks open at the start lose their partial sums and send no
+result. As after a core reset, contributors forget those blocks, and a later
+contribution to one of them starts a new block.
 
 In ``scan_mode`` each wrapper bypasses its macro. The read data is a wrapper
 flop that captures the write data in each cycle, so the logic on both sides is
@@ -833,11 +883,30 @@ Chains hold at most 400 flops and are balanced within 5% over the whole
 design. Slices and top are stitched separately, each chain stays in one
 stagger group, and no chain ends on the first stage of a synchroniser. A DLLx1
 lockup latch goes wherever a chain must cross groups. A level has
-ceil(flops / 400) chains or more, set at the first synthesis. The starting
-values are 18 per slice and 12 at the top, and the top's ``scan_in`` and
-``scan_out`` are 12 + 8 * 18 = 156 bits wide. Bits [11:0] are the top's
-chains, and bits [12 + 18s +: 18] pass straight to slice s. Scan ports stand in
-the RTL with their outputs tied low.
+ceil(flops / 400) chains or more, and the counts follow from the first
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flops
+     - Chains
+     - Flops per chain
+   * - slice
+     - 10,035
+     - 26
+     - 385 to 386
+   * - top
+     - about 7,700
+     - 20
+     - about 385
+
+All chains of the design are therefore within 5% of each other. The slice has
+``scan_in[25:0]`` and ``scan_out[25:0]``. The top's ``scan_in`` and
+``scan_out`` are 20 + 8 x 26 = 228 bits wide. Bits [19:0] are the top's own
+chains, and bits [20 + 26s +: 26] pass straight to slice s. Scan ports stand
+in the RTL with their outputs tied low.
 
 Stagger groups
 ~~~~~~~~~~~~~~
@@ -848,6 +917,10 @@ Its delay line (``shift_clock_delay``, kit cells kept through synthesis) gives
 taps 0 to 3, and each group has one ``clock_mux`` pair that selects the
 group's clock by mode. The group multiplexers drive the same tree in all
 modes.
+
+The kit has no clock multiplexer cell, so ``clock_mux`` is an AO22x2 with an
+INVx1 on the select. Its select must change only while both clock inputs are
+low.
 
 The tap select is not ``scan_en`` itself. It is a copy of ``scan_en``
 registered on the falling edge of tap 3, in ``scan_mode`` only. The
@@ -864,13 +937,17 @@ OCV. The step between taps follows from:
   35 ps,
 - 5% early derate on the step itself.
 
-The step must be at least (200 + 100 + 35) / 0.95 = 353 ps at FF, and we
-build 360 ps. The delay cells slow 1.8 times from FF to SS, so the step is
-about 650 ps at SS and tap 3 lags tap 0 by about 1.95 ns. The window in which
-all taps are low then lasts about 3 ns of the 5 ns low phase at SS.
+The step must be at least (200 + 100 + 35) / 0.95 = 353 ps at FF. The delay
+line has 6 HB4xp67 cells per tap, which Liberty puts at about 290 ps per tap
+at FF and 640 ps at SS without wires. That is short of 353 ps at FF, so the
+spacing holds only if the routed delay line and the group trees add the
+difference, or the spread within a group stays under about 40 ps. The
+spacing is therefore measured on the routed layout, and the cells per tap are
+raised if it falls short. Tap 3 lags tap 0 by about 1.9 ns at SS, and the
+window in which all taps are low lasts about 3 ns of the 5 ns low phase.
 
 Tester timing follows from the taps. Group 3's registers see ``test_clk`` up
-to about 2.55 ns late at SS (1.95 ns of taps and 595 ps of insertion), and
+to about 2.5 ns late at SS (1.9 ns of taps and 595 ps of insertion), and
 group 0's as little as about 0.35 ns at FF. The tester drives ``scan_in`` and
 ``scan_en`` 3.5 ns after the rising edge of ``test_clk``, which is after the
 latest group's edge and within the 4 ns budget of the earliest, at both
@@ -885,37 +962,40 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is a near-square with its ports on the south edge of its frame,
-on M5. Its side follows from 54% utilisation of cells and macros over the
-core.
+The slice is a square with its ports on the south edge of its frame, on M5.
+Its side follows from 54% utilisation of cells and macros over the core. The
+first synthesis gives 60,894 cells of 7,887 um2. The floorplan stage counts
+them after the swap to scan flops and adds 3% for placement repair.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - 27,000 cells at about 0.17 um2, with scan and buffers
-     - 4,590
+   * - cells with scan flops and repair allowance
+     - about 8,900
    * - four ``fakeregfile_128x64``, 8.36 x 33.6 um
      - 1,124
    * - two ``fakeram_256x128``, 16.72 x 84 um
      - 2,809
    * - total
-     - 8,523
+     - about 12,830
    * - core at 54%
-     - 15,783
+     - about 23,760
 
-The side is sqrt(15,783) = 125.6 um, and we use 126 um. A 130 um slice would
-be at 50.4% and outside the window of 54% +-1 that the floorplan check allows.
-The flow derives the side again from the synthesized area, and this table is
-corrected with the first synthesis.
+The side is sqrt(23,760) = 154.1 um, rounded up to an even number of rows,
+which gives a core of 154.4 um and, with a margin of 1.35 um on each side, a
+die of 157.1 um. The floorplan stage derives the side again from each
+synthesized netlist and prints it on its ``outline:`` line. The floorplan
+check holds the utilisation within 54% +-1.
 
-Macros, in the slice's frame:
+Macros, in the frame of the slice's core:
 
 - The two residual SRAMs stand flush with the north edge at the west and east
-  sides (x 0 to 16.72 and 109.28 to 126, y 42 to 126). Their pins lie on the
-  west edge of the LEF on M4, so the west one is mirrored (MY) and the east
-  one is in R0, and both face inward. Bank 0 is west.
+  sides (x 0 to 16.72 and about 137.7 to 154.4, y about 70.4 to 154.4).
+  Their pins lie on the west edge of the LEF on M4, so the west one is
+  mirrored (MY) and the east one is in R0, and both face inward. Bank 0 is
+  west.
 - The four regfiles form a row across the middle, between the residual SRAMs,
   in R0 with their pins facing west, each beside the lane logic of its two
   lanes. The add-and-forward loop is the reason for this placement.
@@ -928,8 +1008,8 @@ hold buffers on each input. A regfile has 146 inputs along its 33.6 um pin
 edge, and 730 BUFx2-sized buffers take 53 um2 of the 63 um2 left free in the
 band.
 
-The pin edge holds 368 signal pins. At four M5 tracks (0.192 um) each they
-take 71 um of the 126 um edge. From west to east the order is scan in, ring
+The pin edge holds 384 signal pins. At four M5 tracks (0.192 um) each they
+take 74 um of the 157 um edge. From west to east the order is scan in, ring
 in, ``in_valid`` and ``in_flit``, clocks and resets at the centre,
 ``out_flit``, ``out_valid``, ``out_credit`` and ``in_credit``, ring out and
 scan out.
@@ -949,18 +1029,23 @@ top routes M1 to M7, and vertical top routes cross over the slices on M7.
      - Derivation
      - um
    * - width
-     - 30 (west end) + 4 x 126 + 3 x 12 (channels) + 30 (east end)
-     - 600
+     - 2.7 (margin) + 21.6 (west end) + 4 x 157.1 + 3 x 10.8 (channels) +
+       16.2 (east end) + 2.7 (margin)
+     - 704.2
    * - height
-     - 9 (south margin) + 126 + 70 (spine) + 126 + 9 (north margin)
-     - 340
+     - 2.7 (margin) + 157.1 + 70.2 (spine) + 157.1 + 2.7 (margin)
+     - 389.9
+
+Both are rounded up to whole rows. The top floorplan takes the slice size from
+the slice abstract, so the die follows each new slice outline.
 
 The west end holds the ingress pins (776), input registers, FIFOs and the
 steering arbiters beside them. Each column has its egress merge in the spine
 in front of it, and the east end holds the egress output registers and pins.
 The ring node sits under the north edge at its centre, and the test pins
 and ``core_clk`` are on the south edge, ``core_clk`` at its centre. The
-channels between slices in a row are 12 um wide and hold no logic.
+channels between slices in a row are 10.8 um wide, within the 12 um limit,
+and hold no logic.
 
 Spine
 ~~~~~
@@ -1030,15 +1115,19 @@ most 595 ps, to match the neighbouring crossbar.
      - Budget (ps)
      - Estimate
    * - top, port to slice ``core_clk`` pin
-     - 340
-     - about 410 um of buffered route at 0.6 ps/um (250), the group
+     - 380
+     - about 480 um of buffered route at 0.6 ps/um (290), the group
        multiplexer pair (60), the root buffer (30)
    * - slice, pin to flop
-     - 220
-     - four buffer levels and a clock gate over 190 um
+     - 215
+     - four buffer levels and a clock gate over about 230 um
    * - margin
-     - 35
+     - 0
      -
+
+The larger die of the first synthesis used up the margin. The route in the
+top grew from about 410 um to about 480 um, so the slice tree must stay
+within 215 ps, and the cap is checked on the routed layout.
 
 The clock enters at the centre of the south edge and runs north to the spine
 centre, where the group multiplexers sit and the tree branches to the eight
@@ -1049,8 +1138,8 @@ in ``shift``. We split it as 30 ps between the eight slice pins, 50 ps inside a
 slice and 20 ps of margin. The top's registers are balanced into the same
 window. The two slices of a group sit at mirror positions across the spine,
 which keeps their pins matched in shift. The sign-off command counts only a
-level's own registers, so ``make check-clock`` measures insertion and skew to
-all flops at each corner and mode.
+level's own registers, so ``make check-clock`` (planned) measures insertion
+and skew to all flops at each corner and mode.
 
 Add-and-forward loop
 ~~~~~~~~~~~~~~~~~~~~
@@ -1145,16 +1234,16 @@ of the top are locked, and those of the slice are ours.
 
 The input budget of the slice comes from the edge-2 path. From a FIFO head
 register at the west end, the select travels through the bypass multiplexer,
-the arbiter with its credit test, about 490 um of spine to column 3 and the
-4:1 data multiplexer. At SS that is about 45 + 30 + 120 + 300 + 40 ps, plus 5%
-OCV, or 560 ps, which fits in the 620 ps given to the top. The slice keeps
-293 ps (941 - 28 - 620) from its pin to the port register. Only the data
-multiplexers sit at the slices, so the grant does not cross the spine and the
-FIFO pop stays local to the west end.
+the arbiter with its credit test, about 575 um of spine to column 3 and the
+4:1 data multiplexer. At SS that is about 45 + 30 + 120 + 350 + 40 ps, plus 5%
+OCV, or 615 ps, which fits in the 620 ps given to the top with little to
+spare. The slice keeps 293 ps (941 - 28 - 620) from its pin to the port
+register. Only the data multiplexers sit at the slices, so the grant does not
+cross the spine and the FIFO pop stays local to the west end.
 
-``in_credit`` travels the same 490 um back to the west end, which fits in the
-500 ps given to the top. ``out_flit``, ``out_valid`` and ``out_credit`` run
-only to the merge in front of the column.
+``in_credit`` travels the same 575 um back to the west end, about 350 ps,
+which fits in the 500 ps given to the top. ``out_flit``, ``out_valid`` and
+``out_credit`` run only to the merge in front of the column.
 
 Drivers and loads
 ~~~~~~~~~~~~~~~~~
@@ -1192,7 +1281,7 @@ For IR analysis each two-port regfile counts 4 mW and each single-port SRAM
      - 9.6 mW
 
 The rest of the power comes from the workload run on the final netlist, which
-``make signoff`` reports per level.
+``make signoff`` (planned) will report per level.
 
 Static IR drop must stay within 3% per rail at 1.25 times the power of the
 worse of two workloads, all slices accumulating and requantizing random data,
@@ -1200,16 +1289,18 @@ and random-pattern shift. The drops of the two levels add, so we share the
 limit out at 1x power as 0.6% to the slice and 1.8% to the top. Static drop
 scales with current, so (0.6 + 1.8) x 1.25 = 3.0%. At the typical 0.7 V that
 is 4.2 mV and 12.6 mV at 1x. The sign-off command judges the functional
-workload, and ``make ir-shift`` runs the same analysis with the activity of
-the scan shift simulation.
+workload, and ``make ir-shift`` (planned) runs the same analysis with the
+activity of the scan shift simulation.
 
 The slice has M1/M2 rails and M5 and M6 straps, and its power pins are its M6
 straps. The top has M7 straps over everything and an M8/M9 mesh fed from a
 bump array at 50 um pitch over the whole die. M8 and M9 carry nothing else.
-The bump columns alternate VDD and VSS. On the 600 x 340 um die that is 12
-columns (x = 25 to 575 um) of 7 bumps (y = 20 to 320 um), 42 bumps per rail,
-with the bumps of one rail 50 um apart in a column. The sign-off IR analysis
-is fed at one point per bump on the M9 strap below it.
+The bump columns alternate VDD and VSS, and the array is centred on the die.
+On the die of about 704.2 x 389.9 um that is 14 columns (x about 27 to
+677 um) of 7 bumps (y about 45 to 345 um), 49 bumps per rail, with the bumps
+of one rail 50 um apart in a column. The power grid stage prints the array on
+its ``bumps:`` line. The sign-off IR analysis is fed at one point per bump on
+the M9 strap below it.
 
 
 Verification plan
@@ -1217,99 +1308,143 @@ Verification plan
 
 The self-checking testbench drives only the top's ports and runs under
 Verilator. Each run is named by its plusargs, prints ``BENCH PASS`` last when
-it passes, and has a watchdog. All runs together stay under 40 seconds. Runs
-in which several links meet at one slice use data whose result does not depend
-on the order (a minimum exponent at or above the scale of all contributions,
-and sums that E4M3 represents exactly), and legal traffic follows the
-open-block rule.
+it passes, and has a watchdog. ``make bench`` builds the testbench once and
+runs all of them, and together they should stay under 40 seconds. The
+stimulus and expected results of each run are generated by the reference
+model into ``tests/cases/`` (``make cases``). Runs in which several links meet
+at one slice use data whose result does not depend on the order (a minimum
+exponent at or above the scale of all contributions, and sums that E4M3
+represents exactly), and legal traffic follows the open-block rule.
+
+In every run the ingress senders fail the run on a credit that arrives within
+2 cycles of the release of ``core_rst_n`` or that would take them above the
+FIFO depth, and the scoreboard checks every result and the counters.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 78
 
    * - Run
      - Checks
    * - ``test=workload``
-     - Random MXFP8 and top-k traffic on all slices in groups of two or more
-       with interleaved contributors. Prints ``FIGURE
+     - MXFP8 traffic on all slices in groups of four contributors,
+       interleaved so that completions average one per 8 cycles, with some
+       all-zero blocks and a zero seed. Prints ``FIGURE
        contribution_interval_cycles`` and gives the activity for power.
-   * - ``test=single``
-     - Single-contribution groups. Prints ``FIGURE requant_interval_cycles``.
-       A completion burst stalls last contributions at issue with exact
-       results, and a block completing twice in a row meets the residual
-       interlock.
+   * - ``test=requant``
+     - Single-contribution groups of MXFP8 and top-k blocks. Prints ``FIGURE
+       requant_interval_cycles``. The completion burst stalls last
+       contributions at issue with exact results, and a block that completes
+       several times in a row meets the residual interlock.
    * - ``test=mixed``
-     - MXFP8 and top-k in one block, back-to-back top-k beats to one row,
-       duplicate indices, slot reuse after a partial top-k first contribution,
-       first contributions to one block on adjacent cycles.
-   * - ``test=credits``
-     - Slow egress credit return on all links, ingress senders at their
-       credit limit, no more credits returned than a buffer holds, MXFP8 tails
-       sent after gaps.
-   * - ``test=shares``
-     - Two contributors per group on different links in one common order with
-       shares, no drop and no deadlock. A group over its share, a full table
-       that does not stall other links, the free-group command.
-   * - ``test=groups``
-     - A group-table write with the group's blocks in flight, a zero first
-       contribution with the minimum exponent, a disabled group, a
-       contribution to a block of another group.
+     - Random MXFP8 and top-k traffic with gaps and late tails, slot reuse
+       after a partial top-k first contribution, first contributions to one
+       block and beats to one row on adjacent cycles, zero and small first
+       contributions against the minimum exponent, duplicate indices,
+       protocol errors and disabled groups, and a late tail on one link while
+       two other links wait for the same slice.
    * - ``test=overflow``
-     - Alignment clamp, adder saturation, NaN, scale 255, residual overflow,
-       and the overflow counter saturating.
+     - NaN, scale 255 and infinite BF16 inputs, alignment past 2^31, sums
+       saturating both ways, the new scale clamped at 254 and at 0, elements
+       at 448, residuals at the largest finite BF16, residual overflow on
+       read-back, and the overflow counter.
+   * - ``test=credits``
+     - Slow random egress credit return, random ingress gaps, order-free
+       blocks from every link to two slices, and a core reset after which the
+       downstream gives three credits per link and exactly three flits leave.
+   * - ``test=table``
+     - A full table on one slice while the others keep going, a group over
+       its share, the free-group command, and all links opening one group's
+       blocks in a common order within its share with no drop and no
+       deadlock.
    * - ``test=ring``
-     - All ring registers, hops 0 to 9, broadcast, E on an unknown address,
-       a busy handshake, a snapshot read before valid and a write to a
-       read-only register.
+     - Snapshot reads before the first snapshot, ``SCRATCH`` of every node by
+       hop, broadcast, unknown and write-only addresses, a hop beyond the
+       ring, a response frame, a write and a broadcast inside the handshake,
+       counters that tell the hops apart, and an expected count changed with
+       blocks in flight.
    * - ``test=bist``
-     - BIST on all slices with done set and no fail, and a start with
-       traffic running.
-   * - ``test=reset``
-     - Each reset alone in mid-traffic with an access in the first cycle after
-       it ends, the link credit rule, a core reset during residual write-back,
-       and ring words lost only on ring reset.
-   * - ``test=reset_min``
-     - Resets at their minimum length alone and together from a random state,
-       and in each cycle of a ring-to-core transfer.
-   * - ``test=steering``
-     - Several links to one slice, two slices on one egress link, and the
-       round-robin order.
+     - BIST on all slices with done set and no fail, a second start during
+       the run, a block left open at the start, and traffic after BIST.
+   * - ``test=resets``
+     - Runs from random start values (``verilator+rand+reset+2``,
+       ``verilator+seed+11``). Each reset alone in mid-traffic with an access
+       in the first cycle after it ends, a core reset during residual
+       write-back, ring words lost only on ring reset, both resets at their
+       minimum length with an ingress flit at the first credit, and a core
+       reset with egress credits withheld.
+   * - ``test=handshake``
+     - Core, ring and both resets at their minimum length in each cycle of a
+       ring-to-core transfer, each followed by a ring-side and a core-side
+       access, and traffic afterwards.
 
-Each counterexample of the Murphi models becomes a case in one of these runs.
+Each counterexample of the Murphi models is covered by one of these runs, as
+listed in Protocol and pipeline models.
 
-Further checks of the project are make targets. Figures that come from them are
-kept in the run records, not here.
+Further checks of the project are make targets. Those marked planned do not
+exist yet, and no figure in the documents comes from them. Other figures of
+the existing targets are kept in the run records.
 
 .. list-table::
    :header-rows: 1
+   :widths: 28 58 14
 
    * - Target
      - Checks
-   * - ``make model``
-     - both Murphi models, outside CI
+     - Status
    * - ``make bench``
      - all bench runs on the RTL
+     -
    * - ``make latency``
-     - each flit's last partial-sum write within the latency limit,
-       probing inside the design, and seen to fail with the limit lowered to 7
-   * - ``make check-floorplan``
-     - utilisation, keep-outs, pin sides, macro orientation, chain length and
-       balance, routing layers
+     - each flit's last partial-sum write within the latency limit, probing
+       inside the design
+     -
+   * - ``make latency_limit_check``
+     - the latency test fails with the limit lowered to 7
+     -
+   * - ``make model``
+     - both Murphi models, outside CI
+     -
+   * - ``make model-faults``
+     - each model variant with one rule switched off fails with its message
+     -
+   * - ``make synth-slice``, ``make synth-top``
+     - synthesis of each level, with cells, flops, area and SLVT share
+     -
+   * - ``make place-slice``, ``make place-top``
+     - floorplan, power grid and placement of each level
+     -
+   * - ``make check-floorplan``, ``make check-floorplan-top``
+     - utilisation, keep-outs, hold room, pin sides, macro orientation,
+       chain length and balance, routing layers
+     -
+   * - ``make check-floorplan-bad``
+     - the floorplan check rejects a damaged slice floorplan
+     -
    * - ``make route-top``
      - global-route congestion of the top, spine track use
+     - planned
    * - ``make check-clock``
      - insertion and skew to all flops at each corner and mode, SLVT share
+     - planned
    * - ``make check-stagger``
      - tap spacing at the flops at FF and SS on the routed top
+     - planned
    * - ``make scan-sim``
      - scan shift through all chains on the final netlists, across shift and
        capture changes
+     - planned
    * - ``make reset-sim``
      - four-state simulation (Icarus) in which no control output is unknown
        after reset, including the first completion
+     - planned
    * - ``make ir-shift``
      - static IR with the shift activity
+     - planned
    * - ``make flat-timing``
      - flat timing across the hierarchy
+     - planned
    * - ``make signoff``
      - all levels from a clean checkout to GDS, the sign-off command and all
        the checks above
+     - planned
