@@ -161,8 +161,11 @@ module partial_sum_accumulator #(
     end else begin
       if (a_write)
         fresh_row[a_row] <= 1'b0;
-      if (beat_valid && beat_first_of_block)
-        fresh_row[{beat_slot, 2'b00} +: 4] <= 4'b1111;
+      // Constant selects per slot, because Verilator misreads the Yosys form of a variable-base part-select write.
+      for (int s = 0; s < ROWS / 4; s++) begin
+        if (beat_valid && beat_first_of_block && beat_slot == 5'(s))
+          fresh_row[s*4 +: 4] <= 4'b1111;
+      end
     end
   end
 

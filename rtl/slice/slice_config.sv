@@ -128,13 +128,16 @@ module slice_config #(
       grp_min_exp  <= '0;
       grp_share    <= '0;
     end else if (apply) begin
-      if (hold_addr[8:5] == 4'b0000) begin
-        grp_expected[hold_addr[4:0]*7 +: 7] <= write_expected;
-        grp_enable[hold_addr[4:0]]          <= hold_data[7] && write_expected != 7'd0 && write_expected <= 7'd64;
-      end
-      if (hold_addr[8:5] == 4'b0001) begin
-        grp_min_exp[hold_addr[4:0]*8 +: 8] <= hold_data[7:0];
-        grp_share[hold_addr[4:0]*6 +: 6]   <= hold_data[13:8];
+      // Constant selects per group, because Verilator misreads the Yosys form of a variable-base part-select write.
+      for (int g = 0; g < 32; g++) begin
+        if (hold_addr == 9'h000 + 9'(g)) begin
+          grp_expected[g*7 +: 7] <= write_expected;
+          grp_enable[g]          <= hold_data[7] && write_expected != 7'd0 && write_expected <= 7'd64;
+        end
+        if (hold_addr == 9'h020 + 9'(g)) begin
+          grp_min_exp[g*8 +: 8] <= hold_data[7:0];
+          grp_share[g*6 +: 6]   <= hold_data[13:8];
+        end
       end
     end
   end
