@@ -205,6 +205,11 @@ the spine.
      - 192
      - ``core_clk``
      - ingress flit
+   * - ``in_scale``
+     - in
+     - 8
+     - ``core_clk``
+     - contribution scale of ``in_flit``, read only for a first flit
    * - ``in_credit``
      - out
      - 1
@@ -266,8 +271,13 @@ the spine.
      - static
      - test mode, also moves the ring-domain registers onto ``core_clk``
 
-The top drives ``in_valid`` and ``in_flit`` through the slice's 4:1 data
-multiplexer from the west-end FIFO registers, with no register in between.
+The top drives ``in_valid``, ``in_flit`` and ``in_scale`` through the slice's
+4:1 data multiplexer from the west-end FIFO registers, with no register in
+between. The ingress port forms ``in_scale`` from its pins ahead of the input
+register and carries it with the flit through the FIFO. It is the scale of
+the contribution as defined under Block exponent in the specification (the
+MXFP8 or the top-k rule by the flit's kind), and the slice ignores it on a
+tail.
 The other slice ports connect to registers of the top near the slice, except
 ``in_credit``, which is registered at the west end.
 

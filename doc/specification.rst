@@ -85,7 +85,8 @@ Slice units, in pipeline order:
 Top units:
 
 - ``ingress_port`` (four) holds the input register, the 4-flit FIFO, the
-  credit return and the slice hash.
+  credit return, the slice hash and the contribution scale, which travels
+  with the flit to the slice.
 - ``ingress_steering`` sits at the west end beside the FIFOs. It holds one
   round-robin arbiter and one credit counter per slice. Only a 4:1 data
   multiplexer per slice sits at the slices.
@@ -203,13 +204,14 @@ presented at an ingress port.
    * - Edge
      - Stage
    * - 1
-     - ingress register at the west edge, slice hash computed on the way in
+     - ingress register at the west edge, slice hash and contribution scale
+       computed on the way in
    * - 2
      - FIFO bypass, west-end arbitration, spine, data multiplexer, slice port
        register
    * - 3
      - issue of a top-k flit: tracker lookup, allocation and count update,
-       decoder stage 1
+       decoder stage 1, with the scale already in the slice port register
    * - 4
      - decoder stage 2, regfile read address and fresh flag captured (stage R)
    * - 5
@@ -426,7 +428,7 @@ reused in the next cycle and a completed block needs no second read.
 
 The input buffer holds two blocks. An entry is reserved at issue of a last
 contribution and released when the block's last beat moves into the quantize
-stages (pass 2), about 4 cycles before the block's last residual row is
+stages (pass 2), about 5 cycles before the block's last residual row is
 written. The entry's data is no longer needed once pass 2 holds it, and the
 residual interlock below follows the block through the later stages. A last
 contribution issues only when an entry is free. This is the
@@ -486,7 +488,7 @@ Two buffer entries sustain one block per 8 cycles only if an entry comes free
 again within 16 cycles of the issue that reserved it, including the cycles
 from its release to the next issue. Released after its last residual write,
 an entry allows only one block per 9.5 cycles. It is therefore released when
-the block's last beat enters pass 2, about 4 cycles before that write.
+the block's last beat enters pass 2, about 5 cycles before that write.
 
 Pass 2 starts are kept at least 8 cycles apart. Without this, two blocks that
 reach pass 2 four cycles apart write back to back, lock the reads of the next
@@ -1008,9 +1010,9 @@ hold buffers on each input. A regfile has 146 inputs along its 33.6 um pin
 edge, and 730 BUFx2-sized buffers take 53 um2 of the 63 um2 left free in the
 band.
 
-The pin edge holds 384 signal pins. At four M5 tracks (0.192 um) each they
-take 74 um of the 157 um edge. From west to east the order is scan in, ring
-in, ``in_valid`` and ``in_flit``, clocks and resets at the centre,
+The pin edge holds 392 signal pins. At four M5 tracks (0.192 um) each they
+take 75 um of the 157 um edge. From west to east the order is scan in, ring
+in, ``in_valid``, ``in_flit`` and ``in_scale``, clocks and resets at the centre,
 ``out_flit``, ``out_valid``, ``out_credit`` and ``in_credit``, ring out and
 scan out.
 
@@ -1059,8 +1061,8 @@ The most crowded cut is between columns 2 and 3.
 
    * - Wires between columns 2 and 3
      - Count
-   * - four broadcast buses of flit bits
-     - 768
+   * - four broadcast buses of flit and scale bits
+     - 800
    * - valid and link select of slices 3 and 7
      - 6
    * - ``in_credit`` of slices 3 and 7
@@ -1070,12 +1072,12 @@ The most crowded cut is between columns 2 and 3.
    * - ring links from slice 2 to 3 and from slice 7 to 6
      - 34
    * - total
-     - 1,104
+     - 1,136
 
-That is 43% of the tracks. The broadcast buses take M6 first (774 of 1,093)
+That is 45% of the tracks. The broadcast buses take M6 first (806 of 1,093)
 and the rest goes on M4. Scan chains reach each column from the south edge
 on M7 and do not run along the spine, and the group clocks and resets add only
-a few wires. A 50 um spine would be at 61%.
+a few wires. A 50 um spine would be at 62%.
 
 
 Clocks and timing budgets
@@ -1207,7 +1209,7 @@ of the top are locked, and those of the slice are ours.
      - 4.0 ns
      - ``shift``
    * - slice
-     - ``in_valid``, ``in_flit``
+     - ``in_valid``, ``in_flit``, ``in_scale``
      - 620 ps
      -
      - ``func``

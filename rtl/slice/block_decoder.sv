@@ -82,8 +82,7 @@ module block_decoder #(
   // STAGE 1 REGISTERS
   logic             stage1_valid;
   logic             stage1_clk;
-  logic             stage1_mxfp8;
-  logic [7:0]       stage1_scale;
+  logic [8:0]       stage1_offset;   // shift before the block exponent is taken off
   logic [7:0]       stage1_be;
   logic [LANES-1:0] stage1_present;
   logic [LANES-1:0] stage1_sign;
@@ -107,8 +106,7 @@ module block_decoder #(
   );
 
   always_ff @(posedge stage1_clk) begin
-    stage1_mxfp8    <= beat_mxfp8;
-    stage1_scale    <= beat_scale;
+    stage1_offset   <= beat_mxfp8 ? 9'(beat_scale) + 9'd14 : 9'd17;
     stage1_be       <= beat_be;
     stage1_present  <= unpack_present;
     stage1_sign     <= unpack_sign;
@@ -121,8 +119,7 @@ module block_decoder #(
   // The shifter works on u = shift + 8, so right shifts of up to 8 bits use the same left shifter
   logic signed [10:0] shift_base;
 
-  assign shift_base = stage1_mxfp8 ? $signed({3'd0, stage1_scale}) + 11'sd14 - $signed({3'd0, stage1_be})
-                                   : 11'sd17 - $signed({3'd0, stage1_be});
+  assign shift_base = $signed({2'd0, stage1_offset}) - $signed({3'd0, stage1_be});
 
   logic [LANES*32-1:0] align_c;
   logic [LANES-1:0]    align_ovf;

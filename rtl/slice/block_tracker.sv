@@ -7,6 +7,7 @@ module block_tracker (
   // QUEUE HEAD
   input  logic           head_valid,
   input  logic [191:0]   head_flit,
+  input  logic [7:0]     head_scale,      // contribution scale from the top
   input  logic           second_valid,
   input  logic [191:0]   second_flit,
   output logic           issue_pop,       // remove one flit
@@ -57,14 +58,14 @@ module block_tracker (
   logic [9:0] head_block;
   logic [6:0] head_tag;
   logic [3:0] head_pair_count;
-  logic [7:0] head_scale;
+  logic [7:0] head_scale_field;
 
   assign head_kind       = head_flit[1:0];
   assign head_group      = head_flit[6:2];
   assign head_block      = head_flit[16:7];
   assign head_tag        = head_flit[16:10];
   assign head_pair_count = head_flit[20:17];
-  assign head_scale      = head_flit[31:24];
+  assign head_scale_field = head_flit[31:24];
 
   // Only the element bytes of the tail are read
   /* verilator lint_off UNUSEDSIGNAL */
@@ -81,6 +82,7 @@ module block_tracker (
   logic [7:0]  slot_be       [32];
 
   logic [5:0]  in_use [32];       // allocated slots per group
+  logic [31:0] at_share;          // in_use at or above the group's share
   logic [1:0]  rq_credit;         // free requantizer buffer entries
   logic        cmd_pending;
   logic [4:0]  cmd_group;
@@ -103,7 +105,6 @@ module block_tracker (
   logic [20:0] pair        [8];
   logic [7:0]  pair_valid;
   logic [3:0]  pair_beats;
-  logic [7:0]  pair_lift   [8];
 
   always_comb begin
     pair_beats = 4'd0;
@@ -115,32 +116,14 @@ module block_tracker (
     end
   end
 
-  // Pair scale is the exponent clamped to 1..254, less 8 and floored at 0
-  for (genvar j = 0; j < 8; j++) begin : lift
-    logic [7:0] exponent;
-    logic [7:0] clamped;
-
-    assign exponent     = pair[j][14:7];
-    assign clamped      = (exponent == 8'd0) ? 8'd1 : (exponent == 8'd255) ? 8'd254 : exponent;
-    assign pair_lift[j] = (pair_valid[j] && clamped > 8'd8) ? clamped - 8'd8 : 8'd0;
-  end
-
   // CONTRIBUTION SCALE
   function automatic logic [7:0] larger(input logic [7:0] x, input logic [7:0] y);
     return (x > y) ? x : y;
   endfunction
 
-  logic [7:0] topk_scale;
-  logic [7:0] mxfp8_scale;
-  logic [7:0] contribution_scale;
   logic [7:0] alloc_be;
 
-  assign topk_scale = larger(larger(larger(pair_lift[0], pair_lift[1]), larger(pair_lift[2], pair_lift[3])),
-                             larger(larger(pair_lift[4], pair_lift[5]), larger(pair_lift[6], pair_lift[7])));
-
-  assign mxfp8_scale        = (head_scale == 8'd255) ? 8'd254 : head_scale;
-  assign contribution_scale = (head_kind == KIND_HEAD) ? mxfp8_scale : topk_scale;
-  assign alloc_be           = larger(grp_min_exp[head_group*8 +: 8], contribution_scale);
+  assign alloc_be = larger(grp_min_exp[head_group*8 +: 8], head_scale);
 
   // GROUP CHECKS
   logic [31:0] group_open;
@@ -150,7 +133,7 @@ module block_tracker (
   always_comb begin
     for (int g = 0; g < 32; g++) begin
       group_open[g]   = grp_enable[g] && grp_expected[g*7 +: 7] != 7'd0 && grp_expected[g*7 +: 7] <= 7'd64;
-      group_full[g]   = in_use[g] >= grp_share[g*6 +: 6];
+      group_full[g]   = at_share[g];
       group_single[g] = grp_expected[g*7 +: 7] == 7'd1;
     end
   end
@@ -181,22 +164,10 @@ module block_tracker (
   assign hit_final = |(slot_hit & slot_final);
 
   // FREE SLOT
-  logic [31:0] free_below;
+  // The lowest free slot and the full flag are registered, so issue only reads them.
   logic [31:0] alloc_onehot;
   logic [4:0]  alloc_slot;
   logic        table_full;
-
-  always_comb begin
-    free_below = ~slot_valid;
-    for (int span = 1; span < 32; span = span * 2)
-      free_below = free_below | (free_below << span);
-    alloc_onehot = ~slot_valid & ~(free_below << 1);
-    alloc_slot = 5'd0;
-    for (int s = 0; s < 32; s++)
-      alloc_slot = alloc_slot | (5'(s) & {5{alloc_onehot[s]}});
-  end
-
-  assign table_full = &slot_valid;
 
   // ISSUE DECISION
   logic is_mxfp8;
@@ -265,7 +236,7 @@ module block_tracker (
 
   // DECODER DATA
   assign beat_mxfp8      = pair_flits;
-  assign beat_scale      = !idle ? busy_scale : head_scale;
+  assign beat_scale      = !idle ? busy_scale : head_scale_field;
   assign beat_pairs      = head_flit[191:24];
   assign beat_pair_valid = pair_valid;
 
@@ -295,7 +266,7 @@ module block_tracker (
       busy_group <= beat_group;
       busy_mxfp8 <= is_mxfp8;
       busy_block <= head_block;
-      busy_scale <= head_scale;
+      busy_scale <= head_scale_field;
     end
   end
 
@@ -359,16 +330,100 @@ module block_tracker (
   end
 
   // GROUP SLOT COUNTERS
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 32; g++) begin
+  // Both neighbours of each count and their share tests are formed ahead of issue, which only selects one.
+  logic [31:0] group_alloc;
+  logic [31:0] group_release;
+  logic [31:0] group_clear;
+
+  for (genvar g = 0; g < 32; g++) begin : group_count
+    logic [5:0] share;
+    logic [5:0] count_up;
+    logic [5:0] count_down;
+
+    assign share      = grp_share[g*6 +: 6];
+    assign count_up   = in_use[g] + 6'd1;
+    assign count_down = in_use[g] - 6'd1;
+
+    assign group_alloc[g]   = alloc && head_group == 5'(g);
+    assign group_release[g] = hit_update && last && hit_group == 5'(g);
+    assign group_clear[g]   = take_command && cmd_group == 5'(g);
+
+    always_ff @(posedge clk) begin
       if (rst || bist_clear) begin
-        in_use[g] <= 6'd0;
-      end else if (take_command && cmd_group == 5'(g)) begin
-        in_use[g] <= 6'd0;
-      end else if (alloc && head_group == 5'(g)) begin
-        in_use[g] <= in_use[g] + 6'd1;
-      end else if (hit_update && last && hit_group == 5'(g)) begin
-        in_use[g] <= in_use[g] - 6'd1;
+        in_use[g]   <= 6'd0;
+        at_share[g] <= share == 6'd0;
+      end else if (group_clear[g]) begin
+        in_use[g]   <= 6'd0;
+        at_share[g] <= share == 6'd0;
+      end else if (group_alloc[g]) begin
+        in_use[g]   <= count_up;
+        at_share[g] <= count_up >= share;
+      end else if (group_release[g]) begin
+        in_use[g]   <= count_down;
+        at_share[g] <= count_down >= share;
+      end else begin
+        at_share[g] <= in_use[g] >= share;
+      end
+    end
+  end
+
+  // FREE SLOT UPDATE
+  logic [31:0] free_mask;
+  logic [31:0] free_after_alloc;
+  logic [31:0] free_after_command;
+  logic [31:0] second_free;
+  logic [31:0] command_free;
+  logic [31:0] below_lowest;      // slots under the lowest free one
+  logic        freed_lower;
+  logic        slot_free;
+
+  function automatic logic [31:0] lowest_of(input logic [31:0] mask);
+    logic [31:0] at_or_below;
+    at_or_below = mask;
+    for (int span = 1; span < 32; span = span * 2)
+      at_or_below = at_or_below | (at_or_below << span);
+    return mask & ~(at_or_below << 1);
+  endfunction
+
+  function automatic logic [4:0] encode(input logic [31:0] onehot);
+    logic [4:0] index;
+    index = 5'd0;
+    for (int s = 0; s < 32; s++)
+      index = index | (5'(s) & {5{onehot[s]}});
+    return index;
+  endfunction
+
+  always_comb begin
+    for (int s = 0; s < 32; s++)
+      free_after_command[s] = !slot_valid[s] || slot_group[s] == cmd_group;
+  end
+
+  assign free_mask        = ~slot_valid;
+  assign free_after_alloc = free_mask & ~alloc_onehot;
+  assign second_free      = lowest_of(free_after_alloc);
+  assign command_free     = lowest_of(free_after_command);
+  assign below_lowest     = alloc_onehot - 32'd1;
+  assign slot_free        = hit_update && last;
+  assign freed_lower      = |(slot_hit & below_lowest);
+
+  always_ff @(posedge clk) begin
+    if (rst || bist_clear) begin
+      alloc_onehot <= 32'd1;
+      alloc_slot   <= 5'd0;
+      table_full   <= 1'b0;
+    end else if (take_command) begin
+      alloc_onehot <= command_free;
+      alloc_slot   <= encode(command_free);
+      table_full   <= free_after_command == 32'd0;
+    end else if (alloc) begin
+      alloc_onehot <= second_free;
+      alloc_slot   <= encode(second_free);
+      table_full   <= free_after_alloc == 32'd0;
+    end else if (slot_free) begin
+      table_full <= 1'b0;
+      if (freed_lower || table_full) begin
+        alloc_onehot <= slot_hit;
+        alloc_slot   <= hit_slot;
       end
     end
   end

@@ -50,6 +50,7 @@ module partial_sum_accumulator #(
   logic                r_valid;
   logic [ROW_BITS-1:0] r_row;
   logic                r_last;
+  logic                r_first;
   logic [7:0]          r_be;
   logic [4:0]          r_group;
   logic [9:0]          r_block;
@@ -82,15 +83,17 @@ module partial_sum_accumulator #(
   always_ff @(posedge clk) begin
     r_row   <= {beat_slot, beat_index};
     r_last  <= beat_last;
+    r_first <= beat_first_of_block;
     r_be    <= beat_be;
     r_group <= beat_group;
     r_block <= beat_block;
   end
 
-  // The row written at this edge reads from the copy register, and a fresh row reads as zero
+  // The row written at this edge reads from the copy register, and a fresh row reads as zero.
+  // A first beat sets its slot's fresh bits only at the end of stage R, so it counts as fresh itself.
   assign a_write   = a_valid && !a_last;
   assign r_forward = a_write && a_row == r_row;
-  assign r_fresh   = fresh_row[r_row] && !r_forward;
+  assign r_fresh   = (fresh_row[r_row] || r_first) && !r_forward;
 
   assign rf_rd_en   = r_valid && !r_forward && !r_fresh;
   assign rf_rd_addr = r_row;
@@ -115,23 +118,37 @@ module partial_sum_accumulator #(
   end
 
   // ADD AND SATURATE
+  // Only operands of equal sign can overflow, and then the sum's sign bit alone picks the limit.
+  // The sign cases are known before the carries, so saturation adds one gate after the adder.
   logic [LANES*32-1:0] lane_sum;
   logic [LANES-1:0]    add_ovf;
 
   for (genvar l = 0; l < LANES; l++) begin : lane
     logic [31:0] operand;
+    logic [31:0] addend;
     logic [31:0] raw_sum;
+    logic        both_positive;
+    logic        both_negative;
+    logic        high;
+    logic        low;
 
     assign operand = ({32{a_forward}} & copy_sum[l*32 +: 32]) | ({32{a_read}} & rf_rd_data[l*32 +: 32]);
+    assign addend  = lane_c[l*32 +: 32];
 
     prefix_adder #(.WIDTH(32)) adder (
       .a       (operand),
-      .b       (lane_c[l*32 +: 32]),
+      .b       (addend),
       .sum     (raw_sum),
       .overflow(add_ovf[l])
     );
 
-    assign lane_sum[l*32 +: 32] = add_ovf[l] ? {operand[31], {31{!operand[31]}}} : raw_sum;
+    assign both_positive = !operand[31] && !addend[31];
+    assign both_negative = operand[31] && addend[31];
+    assign high          = both_positive && raw_sum[31];
+    assign low           = both_negative && !raw_sum[31];
+
+    assign lane_sum[l*32 +: 31] = (raw_sum[30:0] | {31{high}}) & ~{31{low}};
+    assign lane_sum[l*32 + 31]  = both_negative || (raw_sum[31] && !both_positive);
   end
 
   assign rf_wr_en   = a_write;
@@ -154,16 +171,19 @@ module partial_sum_accumulator #(
   end
 
   // FRESH BIT UPDATE
-  // An allocation sets its rows after any write to them at the same edge, which is a beat of a slot freed by command
+  // An allocation sets its rows after any write to them at the same edge, which is a beat of a slot freed by command.
+  // The set comes from stage R, one edge after issue, and still follows every such write.
   always_ff @(posedge clk) begin
     if (rst || bist_clear) begin
       fresh_row <= '1;
     end else begin
-      if (a_write)
-        fresh_row[a_row] <= 1'b0;
-      // Constant selects per slot, because Verilator misreads the Yosys form of a variable-base part-select write.
+      // Constant selects per row, because Verilator misreads the Yosys form of a variable-base part-select write.
+      for (int row = 0; row < ROWS; row++) begin
+        if (a_write && a_row == ROW_BITS'(row))
+          fresh_row[row] <= 1'b0;
+      end
       for (int s = 0; s < ROWS / 4; s++) begin
-        if (beat_valid && beat_first_of_block && beat_slot == 5'(s))
+        if (r_valid && r_first && r_row[ROW_BITS-1:2] == (ROW_BITS-2)'(s))
           fresh_row[s*4 +: 4] <= 4'b1111;
       end
     end

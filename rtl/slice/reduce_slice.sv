@@ -11,6 +11,7 @@ module reduce_slice #(
   // INGRESS
   input  logic                   in_valid,
   input  logic [191:0]           in_flit,
+  input  logic [7:0]             in_scale,
   output logic                   in_credit,
 
   // EGRESS
@@ -77,6 +78,7 @@ module reduce_slice #(
   logic         issue_pop2;
   logic         head_valid;
   logic [191:0] head_flit;
+  logic [7:0]   head_scale;
   logic         second_valid;
   logic [191:0] second_flit;
 
@@ -86,11 +88,13 @@ module reduce_slice #(
     .scan_en     (scan_en),
     .in_valid    (in_valid),
     .in_flit     (in_flit),
+    .in_scale    (in_scale),
     .in_credit   (in_credit),
     .issue_pop   (issue_pop),
     .issue_pop2  (issue_pop2),
     .head_valid  (head_valid),
     .head_flit   (head_flit),
+    .head_scale  (head_scale),
     .second_valid(second_valid),
     .second_flit (second_flit)
   );
@@ -134,6 +138,7 @@ module reduce_slice #(
     .scan_en            (scan_en),
     .head_valid         (head_valid),
     .head_flit          (head_flit),
+    .head_scale         (head_scale),
     .second_valid       (second_valid),
     .second_flit        (second_flit),
     .issue_pop          (issue_pop),

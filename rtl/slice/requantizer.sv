@@ -42,7 +42,7 @@ module requantizer #(
 
   // ENTRY STATE
   // Two entries in issue order. An entry is released once its last beat has moved into the
-  // quantize stages, four cycles before that beat's residual row is written, because release
+  // quantize stages, five cycles before that beat's residual row is written, because release
   // at the write would hold the loop through the tracker's credit to one block per 9.5 cycles.
   logic [1:0] occupied;
   logic [1:0] read_done;
@@ -97,11 +97,13 @@ module requantizer #(
   logic       q2_valid;
   logic       q3_valid;
   logic       q4_valid;
+  logic       q5_valid;
   logic [6:0] q1_local;
   logic [6:0] q2_local;
   logic [6:0] q3_local;
   logic [6:0] q4_local;
-  logic [1:0] q4_beat;
+  logic [6:0] q5_local;
+  logic [1:0] q5_beat;
 
   logic [6:0] read_local;
   logic       older_same;
@@ -114,19 +116,20 @@ module requantizer #(
   assign pending_same = (q1_valid && q1_local == read_local)
                      || (q2_valid && q2_local == read_local)
                      || (q3_valid && q3_local == read_local)
-                     || (q4_valid && q4_local == read_local);
+                     || (q4_valid && q4_local == read_local)
+                     || (q5_valid && q5_local == read_local);
   assign read_go      = occupied[read_entry] && !read_done[read_entry]
-                     && !q4_valid && !older_same && !pending_same;
+                     && !q5_valid && !older_same && !pending_same;
 
   // SRAM PORT
-  // Writes from Q4 always take the port, and reads fill the other cycles.
-  logic [LANES*16-1:0] q4_wdata;
+  // Writes from Q5 always take the port, and reads fill the other cycles.
+  logic [LANES*16-1:0] q5_wdata;
 
-  assign rs_we    = q4_valid;
-  assign rs_addr  = q4_valid ? {q4_local[5:0], q4_beat} : {read_local[5:0], read_row};
-  assign rs_en[0] = q4_valid ? !q4_local[6] : (read_go && !read_local[6]);
-  assign rs_en[1] = q4_valid ? q4_local[6] : (read_go && read_local[6]);
-  assign rs_wdata = q4_wdata;
+  assign rs_we    = q5_valid;
+  assign rs_addr  = q5_valid ? {q5_local[5:0], q5_beat} : {read_local[5:0], read_row};
+  assign rs_en[0] = q5_valid ? !q5_local[6] : (read_go && !read_local[6]);
+  assign rs_en[1] = q5_valid ? q5_local[6] : (read_go && read_local[6]);
+  assign rs_wdata = q5_wdata;
 
   // RESIDUAL VALID VECTOR
   logic [127:0] residual_valid;
@@ -134,8 +137,12 @@ module requantizer #(
   always_ff @(posedge clk) begin
     if (rst || bist_clear) begin
       residual_valid <= '0;
-    end else if (q4_valid && q4_beat == 2'd3) begin
-      residual_valid[q4_local] <= 1'b1;
+    end else begin
+      // Constant selects, because Verilator misreads the Yosys form of a variable-index write.
+      for (int b = 0; b < 128; b++) begin
+        if (q5_valid && q5_beat == 2'd3 && q5_local == 7'(b))
+          residual_valid[b] <= 1'b1;
+      end
     end
   end
 
@@ -144,6 +151,8 @@ module requantizer #(
   logic       read_tag_entry;
   logic [1:0] read_tag_beat;
   logic       read_tag_bank;
+  logic       read_tag_ok;
+  logic [8:0] read_tag_amount;
   logic       p1_valid;
   logic       p1_entry;
   logic [1:0] p1_beat;
@@ -168,6 +177,8 @@ module requantizer #(
     read_tag_entry <= read_entry;
     read_tag_beat  <= read_row;
     read_tag_bank  <= read_local[6];
+    read_tag_ok    <= residual_valid[read_local];
+    read_tag_amount <= 9'(entry_be[read_entry]) + 9'd22;
     p1_entry       <= read_tag_entry;
     p1_beat        <= read_tag_beat;
     p2_entry       <= p1_entry;
@@ -204,22 +215,30 @@ module requantizer #(
 
   // Starts are kept eight cycles apart. Two blocks that arrive four cycles apart would otherwise
   // write back to back, lock the reads of the next pair out and settle at one block per 10 cycles.
-  assign quant_start      = !quant_active && quant_spacing == 3'd0 && quant_ready[quant_entry]
-                         && !result_filling && (!res_valid || res_ready);
+  // A block may start in the cycle its scale is formed, because Q1 only reads the buffer and the
+  // scale terms are first used in Q2. Waiting for the ready bit instead moves the writes one cycle
+  // further from the next block's reads and gives one block per 8.5 cycles.
+  logic quant_entry_ready;
+
+  assign quant_entry_ready = quant_ready[quant_entry] || (p3_last && p3_entry == quant_entry);
+  assign quant_start       = !quant_active && quant_spacing == 3'd0 && quant_entry_ready
+                          && !result_filling && (!res_valid || res_ready);
   assign quant_issue      = quant_active || quant_start;
   assign quant_issue_beat = quant_active ? quant_beat : 2'd0;
   assign rq_release       = quant_issue && quant_issue_beat == 2'd3;
 
   // Q STAGE TAGS
-  logic       q1_entry;
-  logic [1:0] q1_beat;
-  logic [1:0] q2_beat;
-  logic [1:0] q3_beat;
-  logic [7:0] q1_be;
-  logic [7:0] q2_be;
-  logic [7:0] q3_be;
-  logic [4:0] q1_clamp_shift;
-  logic [4:0] q2_clamp_shift;
+  // Q1 only reads the buffer bank, so the leading one and the exponent add get a stage of their own.
+  logic        q1_entry;
+  logic [1:0]  q1_beat;
+  logic [1:0]  q2_beat;
+  logic [1:0]  q3_beat;
+  logic [1:0]  q4_beat;
+  logic [7:0]  q1_be;
+  logic [7:0]  q2_be;
+  logic [7:0]  q3_be;
+  logic [7:0]  q4_be;
+  logic [31:0] q2_clamp_value;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -227,11 +246,13 @@ module requantizer #(
       q2_valid <= 1'b0;
       q3_valid <= 1'b0;
       q4_valid <= 1'b0;
+      q5_valid <= 1'b0;
     end else begin
       q1_valid <= quant_issue;
       q2_valid <= q1_valid;
       q3_valid <= q2_valid;
       q4_valid <= q3_valid;
+      q5_valid <= q4_valid;
     end
   end
 
@@ -240,16 +261,18 @@ module requantizer #(
     q1_beat        <= quant_issue_beat;
     q1_local       <= entry_block[quant_entry][9:3];
     q1_be          <= entry_be[quant_entry];
-    q1_clamp_shift <= entry_clamp_shift[quant_entry];
     q2_beat        <= q1_beat;
     q2_local       <= q1_local;
     q2_be          <= q1_be;
-    q2_clamp_shift <= q1_clamp_shift;
+    q2_clamp_value <= 32'd7 << entry_clamp_shift[q1_entry];
     q3_beat        <= q2_beat;
     q3_local       <= q2_local;
     q3_be          <= q2_be;
     q4_beat        <= q3_beat;
     q4_local       <= q3_local;
+    q4_be          <= q3_be;
+    q5_beat        <= q4_beat;
+    q5_local       <= q4_local;
   end
 
   // Q STAGE CLOCKS
@@ -257,6 +280,7 @@ module requantizer #(
   logic q2_clk;
   logic q3_clk;
   logic q4_clk;
+  logic q5_clk;
 
   clock_gate q1_gate (
     .clk        (clk),
@@ -286,15 +310,20 @@ module requantizer #(
     .gclk       (q4_clk)
   );
 
+  clock_gate q5_gate (
+    .clk        (clk),
+    .enable     (q4_valid),
+    .test_enable(scan_en),
+    .gclk       (q5_clk)
+  );
+
   // LANES
   logic [LANES*16-1:0] read_word;
   logic [LANES-1:0]    lane_overflow;
   logic [31:0]         lane_magnitude [LANES];
   logic [LANES*8-1:0]  lane_code;
-  logic                read_ok;
 
   assign read_word = read_tag_bank ? rs_rdata_1 : rs_rdata_0;
-  assign read_ok   = residual_valid[entry_block[read_tag_entry][9:3]];
 
   for (genvar l = 0; l < LANES; l++) begin : lane
     requant_lane #(.LFSR_RESET(16'hACE1 + 16'(l))) datapath (
@@ -304,25 +333,26 @@ module requantizer #(
       .bank_from_input(bank_input),
       .in_sum         (rq_sum[l*32 +: 32]),
       .p1_clk         (p1_clk),
+      .p1_bank        ({read_tag_entry, read_tag_beat}),
       .res_word       (read_word[l*16 +: 16]),
-      .res_ok         (read_ok),
-      .p1_be          (entry_be[read_tag_entry]),
+      .res_ok         (read_tag_ok),
+      .p1_amount_base (read_tag_amount),
       .p1_overflow    (lane_overflow[l]),
       .p2_clk         (p2_clk),
-      .p2_bank        ({p1_entry, p1_beat}),
       .p3_magnitude   (lane_magnitude[l]),
       .q1_clk         (q1_clk),
       .q1_bank        ({quant_entry, quant_issue_beat}),
-      .q1_exp_offset  (entry_exp_offset[quant_entry]),
-      .q1_sub_shift   (entry_sub_shift[quant_entry]),
       .q2_clk         (q2_clk),
-      .q2_step        (q1_valid),
-      .q2_code        (lane_code[l*8 +: 8]),
+      .q2_exp_offset  (entry_exp_offset[q1_entry]),
+      .q2_sub_shift   (entry_sub_shift[q1_entry]),
       .q3_clk         (q3_clk),
-      .q3_clamp_shift (q2_clamp_shift),
+      .q3_step        (q2_valid),
+      .q3_clamp_value (q2_clamp_value),
+      .q3_code        (lane_code[l*8 +: 8]),
       .q4_clk         (q4_clk),
-      .q4_be          (q3_be),
-      .q4_residual    (q4_wdata[l*16 +: 16]),
+      .q5_clk         (q5_clk),
+      .q5_be          (q4_be),
+      .q5_residual    (q5_wdata[l*16 +: 16]),
       .seed_load      (seed_load[l]),
       .seed_value     (seed_value)
     );
@@ -356,17 +386,20 @@ module requantizer #(
   end
 
   // BLOCK SCALE
-  logic [4:0] max_leading;
-  logic       max_found;
-  logic [8:0] scale_sum;          // p + be
-  logic       scale_low;
-  logic       scale_high;
-  logic [9:0] block_d;            // signed element exponent offset
-  logic [6:0] block_exp_offset;
-  logic [5:0] block_sub_shift;
-  logic [5:0] block_clamp_shift;
-  logic [7:0] block_scale;
-  logic [7:0] p3_be;
+  // The terms of be are formed beside the leading one, which then only meets 5-bit compares and adds.
+  // With p the leading one, the scale is p + be - 24 clamped to 0..254 and d = be - scale - 16.
+  logic [4:0]  max_leading;
+  logic        max_found;
+  logic [7:0]  p3_be;
+  logic [9:0]  low_limit;          // 24 - be, the scale is 0 below it
+  logic [9:0]  high_limit;         // 278 - be, the scale is 254 above it
+  logic [8:0]  scale_base;         // be - 24
+  logic        scale_low;
+  logic        scale_high;
+  logic [7:0]  block_scale;
+  logic [6:0]  block_exp_offset;   // d + 6
+  logic [4:0]  block_sub_shift;    // -6 - d, floored at 0
+  logic [4:0]  block_clamp_shift;  // 6 - d, floored at 0
 
   leading_one #(.WIDTH(32)) block_leading (
     .value   (block_or),
@@ -374,35 +407,43 @@ module requantizer #(
     .found   (max_found)
   );
 
-  assign p3_be      = entry_be[p3_entry];
-  assign scale_sum  = 9'(max_leading) + 9'(p3_be);
-  assign scale_low  = scale_sum < 9'd24;
-  assign scale_high = scale_sum > 9'd278;
+  function automatic logic [4:0] floor_shift(input logic [5:0] value);
+    return value[5] ? 5'd0 : value[4:0];
+  endfunction
 
-  always_comb begin
-    if (scale_low) begin
-      block_d     = 10'(p3_be) - 10'sd16;
-      block_scale = 8'd0;
-    end else if (scale_high) begin
-      block_d     = 10'(p3_be) - 10'sd270;
-      block_scale = 8'd254;
-    end else begin
-      block_d     = 10'sd8 - 10'(max_leading);
-      block_scale = 8'(scale_sum - 9'd24);
-    end
-  end
+  assign p3_be      = entry_be[p3_entry];
+  assign low_limit  = 10'd24 - 10'(p3_be);
+  assign high_limit = 10'd278 - 10'(p3_be);
+  assign scale_base = 9'(p3_be) - 9'd24;
+  assign scale_low  = $signed({5'd0, max_leading}) < $signed(low_limit);
+  assign scale_high = $signed({5'd0, max_leading}) > $signed(high_limit);
 
   // d lies in -23..8, so the derived shifts fit six signed bits
-  assign block_exp_offset  = 7'(block_d + 10'sd6);
-  assign block_sub_shift   = 6'(-10'sd6 - block_d);
-  assign block_clamp_shift = 6'(10'sd6 - block_d);
+  always_comb begin
+    if (scale_low) begin
+      block_scale       = 8'd0;
+      block_exp_offset  = 7'(10'(p3_be) - 10'd10);
+      block_sub_shift   = floor_shift(6'(10'd10 - 10'(p3_be)));
+      block_clamp_shift = floor_shift(6'(10'd22 - 10'(p3_be)));
+    end else if (scale_high) begin
+      block_scale       = 8'd254;
+      block_exp_offset  = 7'(10'(p3_be) - 10'd264);
+      block_sub_shift   = floor_shift(6'(10'd264 - 10'(p3_be)));
+      block_clamp_shift = floor_shift(6'(10'd276 - 10'(p3_be)));
+    end else begin
+      block_scale       = 8'(scale_base + 9'(max_leading));
+      block_exp_offset  = 7'd14 - 7'(max_leading);
+      block_sub_shift   = floor_shift(6'(10'(max_leading) - 10'd14));
+      block_clamp_shift = floor_shift(6'(10'(max_leading) - 10'd2));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (p3_last) begin
       entry_scale[p3_entry]       <= max_found ? block_scale : 8'd0;
       entry_exp_offset[p3_entry]  <= block_exp_offset;
-      entry_sub_shift[p3_entry]   <= block_sub_shift[5] ? 5'd0 : block_sub_shift[4:0];
-      entry_clamp_shift[p3_entry] <= block_clamp_shift[5] ? 5'd0 : block_clamp_shift[4:0];
+      entry_sub_shift[p3_entry]   <= block_sub_shift;
+      entry_clamp_shift[p3_entry] <= block_clamp_shift;
     end
   end
 
@@ -411,7 +452,7 @@ module requantizer #(
   logic [3:0] code_clk;
 
   for (genvar k = 0; k < 4; k++) begin : code_bank
-    assign code_enable[k] = q1_valid && q1_beat == 2'(k);
+    assign code_enable[k] = q2_valid && q2_beat == 2'(k);
 
     clock_gate code_gate (
       .clk        (clk),
@@ -491,11 +532,11 @@ module requantizer #(
 
       if (quant_start) begin
         result_filling <= 1'b1;
-      end else if (q1_valid && q1_beat == 2'd3) begin
+      end else if (q2_valid && q2_beat == 2'd3) begin
         result_filling <= 1'b0;
       end
 
-      if (q1_valid && q1_beat == 2'd3) begin
+      if (q2_valid && q2_beat == 2'd3) begin
         res_valid <= 1'b1;
       end else if (res_ready) begin
         res_valid <= 1'b0;
@@ -504,6 +545,6 @@ module requantizer #(
   end
 
   assign busy = |occupied || read_valid || p1_valid || p2_valid || p3_last
-             || q1_valid || q2_valid || q3_valid || q4_valid || res_valid;
+             || q1_valid || q2_valid || q3_valid || q4_valid || q5_valid || res_valid;
 
 endmodule

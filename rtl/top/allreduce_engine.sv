@@ -102,6 +102,7 @@ module allreduce_engine (
   logic [3:0]        link_credit;
   logic [3:0]        head_valid;
   logic [3:0][191:0] head_flit;
+  logic [3:0][7:0]   head_scale;
   logic [3:0][7:0]   head_target;
   logic [3:0]        head_opens;
   logic [3:0]        head_pop;
@@ -126,6 +127,7 @@ module allreduce_engine (
       .pop          (head_pop[n]),
       .head_valid   (head_valid[n]),
       .head_flit    (head_flit[n]),
+      .head_scale   (head_scale[n]),
       .head_target  (head_target[n]),
       .head_opens   (head_opens[n]),
       .flit_received(ingress_flit_received[n])
@@ -136,6 +138,7 @@ module allreduce_engine (
   logic [7:0]        slice_in_valid;
   logic [7:0][1:0]   slice_in_link;
   logic [7:0][191:0] slice_in_flit;
+  logic [7:0][7:0]   slice_in_scale;
   logic [7:0]        slice_in_credit;
 
   ingress_steering u_ingress_steering (
@@ -154,8 +157,10 @@ module allreduce_engine (
   for (genvar s = 0; s < 8; s++) begin : slice_input
     slice_input_mux u_mux (
       .link_flit  (head_flit),
+      .link_scale (head_scale),
       .link_select(slice_in_link[s]),
-      .slice_flit (slice_in_flit[s])
+      .slice_flit (slice_in_flit[s]),
+      .slice_scale(slice_in_scale[s])
     );
   end
 
@@ -282,6 +287,7 @@ module allreduce_engine (
     .ring_rst_n    (ring_rst_n),
     .in_valid      (slice_in_valid[0]),
     .in_flit       (slice_in_flit[0]),
+    .in_scale      (slice_in_scale[0]),
     .in_credit     (slice_in_credit[0]),
     .out_valid     (slice_out_valid[0]),
     .out_flit      (slice_out_flit[0]),
@@ -303,6 +309,7 @@ module allreduce_engine (
     .ring_rst_n    (ring_rst_n),
     .in_valid      (slice_in_valid[1]),
     .in_flit       (slice_in_flit[1]),
+    .in_scale      (slice_in_scale[1]),
     .in_credit     (slice_in_credit[1]),
     .out_valid     (slice_out_valid[1]),
     .out_flit      (slice_out_flit[1]),
@@ -324,6 +331,7 @@ module allreduce_engine (
     .ring_rst_n    (ring_rst_n),
     .in_valid      (slice_in_valid[2]),
     .in_flit       (slice_in_flit[2]),
+    .in_scale      (slice_in_scale[2]),
     .in_credit     (slice_in_credit[2]),
     .out_valid     (slice_out_valid[2]),
     .out_flit      (slice_out_flit[2]),
@@ -345,6 +353,7 @@ module allreduce_engine (
     .ring_rst_n    (ring_rst_n),
     .in_valid      (slice_in_valid[3]),
     .in_flit       (slice_in_flit[3]),
+    .in_scale      (slice_in_scale[3]),
     .in_credit     (slice_in_credit[3]),
     .out_valid     (slice_out_valid[3]),
     .out_flit      (slice_out_flit[3]),
@@ -366,6 +375,7 @@ module allreduce_engine (
     .ring_rst_n    (ring_rst_n),
     .in_valid      (slice_in_valid[4]),
     .in_flit       (slice_in_flit[4]),
+    .in_scale      (slice_in_scale[4]),
     .in_credit     (slice_in_credit[4]),
     .out_valid     (slice_out_valid[4]),
     .out_flit      (slice_out_flit[4]),
@@ -387,6 +397,7 @@ module allreduce_engine (
     .ring_rst_n    (ring_rst_n),
     .in_valid      (slice_in_valid[5]),
     .in_flit       (slice_in_flit[5]),
+    .in_scale      (slice_in_scale[5]),
     .in_credit     (slice_in_credit[5]),
     .out_valid     (slice_out_valid[5]),
     .out_flit      (slice_out_flit[5]),
@@ -408,6 +419,7 @@ module allreduce_engine (
     .ring_rst_n    (ring_rst_n),
     .in_valid      (slice_in_valid[6]),
     .in_flit       (slice_in_flit[6]),
+    .in_scale      (slice_in_scale[6]),
     .in_credit     (slice_in_credit[6]),
     .out_valid     (slice_out_valid[6]),
     .out_flit      (slice_out_flit[6]),
@@ -429,6 +441,7 @@ module allreduce_engine (
     .ring_rst_n    (ring_rst_n),
     .in_valid      (slice_in_valid[7]),
     .in_flit       (slice_in_flit[7]),
+    .in_scale      (slice_in_scale[7]),
     .in_credit     (slice_in_credit[7]),
     .out_valid     (slice_out_valid[7]),
     .out_flit      (slice_out_flit[7]),

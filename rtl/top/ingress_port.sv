@@ -11,6 +11,7 @@ module ingress_port (
   input  logic         pop,           // head taken by the steering
   output logic         head_valid,
   output logic [191:0] head_flit,
+  output logic [7:0]   head_scale,    // contribution scale
   output logic [7:0]   head_target,   // one-hot slice
   output logic         head_opens,    // MXFP8 head, its tail follows on this link
 
@@ -33,9 +34,51 @@ module ingress_port (
   // The flit after an MXFP8 head is its tail whatever its header says
   assign is_mxfp8_head = !tail_expected && (link_flit[1:0] == KIND_MXFP8_HEAD);
 
+  // CONTRIBUTION SCALE
+  // The top-k maximum is formed here from the pins, because the slice's issue stage has no time for it.
+  // Clamping and the offset of 8 are monotonic, so they are applied once to the largest exponent.
+  logic [7:0] pair_exponent [8];
+  logic [7:0] pair_largest;
+  logic [7:0] largest_exponent;
+  logic [7:0] largest_clamped;
+  logic [7:0] topk_scale;
+  logic [7:0] mxfp8_scale;
+  logic [7:0] link_scale;
+
+  for (genvar j = 0; j < 8; j++) begin : pair_max
+    logic       valid;
+    logic [7:0] wins;
+
+    assign valid            = 4'(j) < link_flit[20:17];
+    assign pair_exponent[j] = valid ? link_flit[24 + 21*j + 7 +: 8] : 8'd0;
+
+    // One comparator per pair of pairs, with ties going to the lower position
+    for (genvar k = 0; k < 8; k++) begin : against
+      if (k < j) begin : lower
+        assign wins[k] = pair_exponent[j] > pair_exponent[k];
+      end else begin : upper
+        assign wins[k] = pair_exponent[j] >= pair_exponent[k];
+      end
+    end
+
+    assign pair_largest[j] = &wins;
+  end
+
+  always_comb begin
+    largest_exponent = 8'd0;
+    for (int j = 0; j < 8; j++)
+      largest_exponent = largest_exponent | (pair_exponent[j] & {8{pair_largest[j]}});
+  end
+
+  assign largest_clamped = (largest_exponent == 8'd0) ? 8'd1 : (largest_exponent == 8'd255) ? 8'd254 : largest_exponent;
+  assign topk_scale      = (largest_clamped > 8'd8) ? largest_clamped - 8'd8 : 8'd0;
+  assign mxfp8_scale     = (link_flit[31:24] == 8'd255) ? 8'd254 : link_flit[31:24];
+  assign link_scale      = (link_flit[1:0] == KIND_MXFP8_HEAD) ? mxfp8_scale : topk_scale;
+
   // INPUT REGISTER
   logic         input_valid;
   logic [191:0] input_flit;
+  logic [7:0]   input_scale;
   logic [7:0]   input_target;
   logic         input_opens;
 
@@ -59,27 +102,28 @@ module ingress_port (
   end
 
   always_ff @(posedge clk) begin
-    input_flit <= link_flit;
+    input_flit  <= link_flit;
+    input_scale <= link_scale;
   end
 
   assign flit_received = input_valid;
 
   // FLIT BUFFER
   logic         buffer_valid;
-  logic [200:0] buffer_head;
+  logic [208:0] buffer_head;
   logic         bypass;
 
   assign bypass = !buffer_valid;
 
   link_fifo #(
-    .WIDTH(201),
+    .WIDTH(209),
     .DEPTH(4)
   ) u_buffer (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
     .push      (input_valid && !(bypass && pop)),
-    .push_data ({input_opens, input_target, input_flit}),
+    .push_data ({input_scale, input_opens, input_target, input_flit}),
     .pop       (pop && !bypass),
     .head_valid(buffer_valid),
     .head_data (buffer_head)
@@ -90,6 +134,7 @@ module ingress_port (
   assign head_flit   = bypass ? input_flit : buffer_head[191:0];
   assign head_target = bypass ? input_target : buffer_head[199:192];
   assign head_opens  = bypass ? input_opens : buffer_head[200];
+  assign head_scale  = bypass ? input_scale : buffer_head[208:201];
 
   // CREDIT RETURN
   link_credit_return #(
