@@ -23,7 +23,7 @@ sdc = ["constraints/reduce_slice.capture.sdc"]
 # The slice's own budgets, derived in the specification from the top's spine
 # paths. They bind the slice's SDC and are not part of the locked limits.
 [[timing.port]]
-name = ["in_valid", "in_flit*"]
+name = ["in_valid", "in_flit*", "in_scale*"]
 modes = ["func"]
 input_ns = [0.0, 0.62]
 
