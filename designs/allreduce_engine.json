@@ -89,7 +89,8 @@
       "+test=ring",
       "+test=bist",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=handshake"
+      "+test=handshake",
+      "+test=groups"
     ]
   },
   "spec": "doc/specification.rst",

@@ -117,7 +117,7 @@ planned do not exist yet. Cases that held when checked are listed at the end.
        blocks in one common order within its share, and the slice drops and
        counts a first contribution over the share.
      - ``make model``, ``make model-faults`` (``no_sender_rule``,
-       ``repeat_open_block``), ``test=table``
+       ``repeat_open_block``), ``test=table``, ``test=groups``
    * - S2
      - An all-zero first contribution with scale 2^-127 fixes the block
        exponent so low that later contributions saturate, and the
@@ -152,7 +152,8 @@ planned do not exist yet. Cases that held when checked are listed at the end.
      - Arbiters and credit counters at the west end beside the FIFOs. The
        select travels with the data, and only the data multiplexers sit at
        the slices.
-     - ``make place-top``, ``make signoff`` (timing, planned)
+     - ``test=credits`` (four links into slice 7 at the full rate),
+       ``make place-top``, ``make signoff`` (timing, planned)
 
 Checked and found to hold: flit and row widths, the add-and-forward loop at SS
 with about 200 ps of slack, the IR split of 0.6% and 1.8% at 1x power, 28 mW of
@@ -186,7 +187,7 @@ none of them has been reviewed yet.
    * - A contributor never reopens a block it holds open, and a core reset
        ends all reductions.
      - Open blocks and group shares
-     - ``make model-faults`` (``repeat_open_block``)
+     - ``make model-faults`` (``repeat_open_block``), ``test=table``
    * - The first synthesis more than doubles the slice, which grows the
        slice to 157.1 um and the die to about 704 x 390 um, and uses up the
        clock insertion margin.

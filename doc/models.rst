@@ -229,7 +229,8 @@ reset. The last column gives the bench run that covers the same case.
        Deadlock.
      - ``test=table``: a full table shows the drops in ``CNT_TABLE_FULL``,
        and all links opening one group's blocks in a common order within the
-       share complete with no drop.
+       share complete with no drop. ``test=groups``: every group is held to
+       its share on slice 0.
    * - ``reset_release_skew`` (credits may reach a sender still in reset)
      - After reset the top leaves reset first and issues 2 credits on link
        0. One reaches crossbar sender 0 while that sender is still in reset
@@ -243,8 +244,10 @@ reset. The last column gives the bench run that covers the same case.
        and block 0 of the next round, which the share allows. Position 2 hits
        the slot of round 1, and block 0 completes with two contributions of
        contributor 0 and none of contributor 1.
-     - None. The result counts the wrong contributions by design, so the
-       generated traffic of every run keeps to the rule instead.
+     - ``test=table``: one link sends two contributions to an open block of
+       slice 0, which completes without the other link, and the other link's
+       contribution then opens a new block. The traffic of every other case
+       keeps to the rule.
    * - ``no_forward``
      - Edge 2: contribution 1 of block 0 (row 0 only) allocates slot 0.
        Edge 3: contribution 2 (rows 0 and 1) issues. Edge 4: contribution 1

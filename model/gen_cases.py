@@ -14,6 +14,7 @@ from reference import (BLOCKS, ELEMENTS, GROUPS, KIND_HEAD, KIND_TOPK, LANES, LI
 END, RING, TRAFFIC, DRAIN, WAIT, CORE_RESET, RING_RESET, BOTH_RESET = range(8)
 EPOCH, EGRESS, FIG_START, FIG_STOP, POLL, CREDITS, EGRESS_SEEN, RANDOM = range(8, 16)
 CHECKS, ORDERED, OPEN_LIMIT, RING_SYNC, RING_CYCLES, NO_RESULT = range(16, 22)
+RESET_READS, GAP, INTERVAL = range(22, 25)
 
 NO_DATA_CHECK = 0x01
 NO_ERROR_CHECK = 0x02
@@ -199,13 +200,14 @@ class Case:
         self.command(RING_CYCLES, 8)
 
     def check_counters(self, registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO, REG_TABLE_FULL, REG_SHARE_DROP,
-                                        REG_OVERFLOW), groups=(), top=True):
+                                        REG_OVERFLOW), groups=(), top=True, group_hops=range(1, 9)):
         self.snapshot()
         for hop in range(1, 9):
             for address in registers:
                 self.read(hop, address)
-            for g in groups:
-                self.read(hop, REG_GROUP_DONE + g)
+            if hop in group_hops:
+                for g in groups:
+                    self.read(hop, REG_GROUP_DONE + g)
         if top:
             self.read(0, TOP_ID)
             for n in range(LINKS):
@@ -640,6 +642,28 @@ def credits(case):
     case.command(ORDERED, 1)
     case.command(CREDITS, 4)
 
+    # All four links feed slice 7 at the far end of the spine with MXFP8 packets, so every slice credit
+    # crosses the spine and the west-end arbiter holds each head until its tail. The slice must still
+    # take one contribution per 4 cycles.
+    case.configure(12, 4, min_exp=150, share=8)
+    case.ring_sync()
+    for n in range(48):
+        items = order_free_block(rng, 12, global_address(7, 10 + n), 4, 150, mxfp8_share=1.0)
+        for link in range(LINKS):
+            case.contribution(link, items[link], process=False, opens=1)
+    case.settle_order_free()
+    case.command(ORDERED, 0)
+    case.command(TRAFFIC, case.phase)
+    case.phase += 1
+    case.command(WAIT, 60)
+    case.command(FIG_START)
+    case.command(WAIT, 400)
+    case.command(FIG_STOP, 0)
+    case.command(INTERVAL, 7 | (4080 << 16))
+    case.command(DRAIN, 50)
+    case.command(ORDERED, 1)
+    case.command(CREDITS, 4)
+
 
 def table(case):
     rng = case.rng
@@ -698,8 +722,22 @@ def table(case):
     case.command(ORDERED, 0)
     case.traffic()
     case.command(ORDERED, 1)
+
+    # A contributor that reopens a block it holds open (slice 0). Lookup by tag counts both of its
+    # contributions in one slot, so the block completes without the other contributor, whose
+    # contribution then opens a new block.
+    case.configure(7, 2, share=3, limit=0)
+    case.ring_sync()
+    twice = global_address(0, 77)
+    case.topk(0, 7, twice, random_pairs(rng))
+    case.topk(0, 7, twice, random_pairs(rng))
+    case.traffic()
+    case.topk(1, 7, twice, random_pairs(rng))
+    case.traffic()
+    case.topk(0, 7, twice, random_pairs(rng))
+    case.traffic()
     case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO, REG_TABLE_FULL, REG_SHARE_DROP),
-                        groups=(1, 2, 3, 4, 5))
+                        groups=(1, 2, 3, 4, 5, 7))
 
 
 def ring(case):
@@ -829,6 +867,34 @@ def bist(case):
     case.traffic()
     case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_STATUS), top=False)
 
+    # BIST started while slice 0 requantizes single-contribution blocks. Every block is used once, so the
+    # results do not depend on where the start falls. The open block of group 17 loses its partial sum,
+    # and no result leaves for at least the 2,560 cycles of port operations. The upper bound allows the
+    # drain and the first result's own latency.
+    case.configure(16, 1, share=4, limit=0)
+    case.configure(17, 2, share=4, limit=0)
+    case.ring_sync()
+    for n, wait in enumerate((110, 113, 117)):
+        kept = global_address(0, 120 + n)
+        case.contribution(0, random_item(rng, 17, kept), opens=1)
+        case.traffic()
+        for k in range(36):
+            case.contribution(0, random_item(rng, 16, global_address(0, 10 + 36 * n + k)), opens=1)
+        case.command(GAP, 0, 0, 0)
+        case.command(TRAFFIC, case.phase)
+        case.phase += 1
+        case.command(WAIT, wait)
+        case.write(hop_of_slice(0), REG_COMMAND, 0x200)
+        case.model.slices[0].bist()
+        case.command(DRAIN, 50)
+        case.command(GAP, 2560 | ((2560 + 128) << 16), 1, 0)
+        case.command(POLL, 0x00FF | (60 << 16), 0, ring_header(hop_of_slice(0), OP_READ, REG_STATUS), 0, 0, 0x0001)
+        for _ in range(2):
+            case.contribution(0, random_item(rng, 17, kept), opens=1)
+        case.traffic()
+    case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO, REG_STATUS), groups=(16, 17),
+                        group_hops=(1,), top=False)
+
 
 def resets(case):
     rng = case.rng
@@ -910,6 +976,48 @@ def resets(case):
     case.command(DRAIN, 50)
     case.command(CREDITS, 4)
 
+    # Snapshot reads of slice 0 run back to back into a core reset. A word that the node takes after the
+    # reset edge must read 0, both while the synchronised snapshot valid is still high and after it falls.
+    for lead, address in ((4, REG_CONTRIB), (5, REG_COMPLETE), (6, REG_PROTO), (5, REG_GROUP_DONE + 1)):
+        setup()
+        for n in range(2 + lead):
+            case.contribution(0, random_item(rng, 1, global_address(0, 30 + n)), opens=1)
+        case.add(0, [header(0b00, 1, global_address(0, 40))])
+        case.traffic()
+        case.snapshot()
+        case.command(RESET_READS, (lead << 16) | CORE_RESET_PS, 8, ring_header(1, OP_READ, address), 0,
+                     ring_header(0, OP_RESPONSE, address), case.value(1, address))
+        case.new_epoch()
+        case.command(WAIT, 30)
+        case.command(CREDITS, 4)
+    case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO, REG_TABLE_FULL, REG_SHARE_DROP,
+                                   REG_OVERFLOW, REG_STATUS), groups=range(GROUPS), group_hops=(1,))
+
+    # Core reset while the merge holds results without credits and the slice queue and link FIFO are
+    # full. After it each sender holds exactly 4 credits, and nothing from before the reset arrives.
+    case.command(EGRESS, 3 | (1 << 16))
+    case.core_reset()
+    setup()
+    for n in range(16):
+        case.contribution(0, random_item(rng, 1, global_address(4, 40 + n)), opens=1)
+    case.traffic(settle=None)
+    case.command(WAIT, 400)
+    case.command(EGRESS_SEEN, 0 | (3 << 8))
+    case.core_reset()
+    case.command(EGRESS, 3)
+    case.command(WAIT, 30)
+    case.command(CREDITS, 4)
+    setup()
+    for s in range(SLICES):
+        for n in range(3):
+            case.contribution(s % 4, random_item(rng, 1, global_address(s, 40 + n)), opens=1)
+    case.traffic()
+    for link in range(LINKS):
+        case.command(EGRESS_SEEN, link | (18 << 8))
+    case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO), top=True)
+    case.command(EGRESS, 12)
+    case.command(CREDITS, 4)
+
 
 def handshake(case):
     rng = case.rng
@@ -950,6 +1058,98 @@ def handshake(case):
     case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE), top=False)
 
 
+def groups(case):
+    rng = case.rng
+    case.start()
+
+    # Every group enabled with one contribution per block
+    for g in range(GROUPS):
+        case.configure(g, 1, share=2, limit=0)
+    case.ring_sync()
+
+    # Slice 0 completes a different number of blocks in each group, and group 9 wraps its counter.
+    # Group 4 completes one block six times in a row, so each completion waits for the residual of the last.
+    sequence = [(9, n % 96) for n in range(256)] + [(4, 127)] * 6
+    counts = [1 + (g * 5) % 12 for g in range(GROUPS)]
+    for position in range(max(counts)):
+        for g in range(GROUPS):
+            if position < counts[g]:
+                sequence.append((g, (position * GROUPS + g) % 96))
+    done = [0] * GROUPS
+    for g, local in sequence:
+        done[g] += 1
+    # The last completion sets bit 3 of its group's counter while group 13 keeps it clear
+    assert done[sequence[-1][0]] & 8 and not done[13] & 8
+    for g, local in sequence:
+        case.contribution(0, random_item(rng, g, global_address(0, local)), opens=1)
+    case.traffic()
+    case.check_counters(groups=range(GROUPS), group_hops=(1,), top=False)
+
+    # Every group disabled, by the enable bit or by an expected count of 0 or above 64
+    for g in range(GROUPS):
+        if g in (3, 17, 26, 30):
+            value = 0x80
+        elif g in (5, 22, 31):
+            value = 0x80 | (65 + g)
+        else:
+            value = 1
+        case.broadcast(REG_GROUP_A + g, value)
+    case.ring_sync()
+    for g in range(GROUPS):
+        case.contribution(0, random_item(rng, g, global_address(0, 64 + g)))
+    case.traffic(settle=50)
+    case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO, REG_TABLE_FULL, REG_SHARE_DROP), top=False)
+
+    # Each group opens its share of blocks and its next first contribution is a share drop.
+    # Groups g and g + 16 run side by side, so one group's slot count never covers for the other's.
+    for g in range(GROUPS):
+        case.configure(g, 2, share=1 + g % 3, limit=0)
+    case.ring_sync()
+    for g in range(GROUPS // 2):
+        pair = (g, g + 16)
+        blocks = {h: [global_address(0, 100 + 8 * (h // 16) + k) for k in range(1 + h % 3 + 1)] for h in pair}
+        for h in pair:
+            for address in blocks[h][:-1]:
+                case.contribution(0, random_item(rng, h, address))
+        for h in pair:
+            case.contribution(0, random_item(rng, h, blocks[h][-1]))
+        for h in pair:
+            for address in blocks[h][:-1]:
+                case.contribution(0, random_item(rng, h, address))
+        for h in pair:
+            for _ in range(2):
+                case.contribution(0, random_item(rng, h, blocks[h][-1]))
+    case.traffic()
+    case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO, REG_TABLE_FULL, REG_SHARE_DROP), top=False)
+
+    # Free group while slice 0 issues a busy stream of group 24, so the command meets a tracker that is
+    # rarely idle. Later contributions to the freed blocks start new blocks.
+    case.configure(24, 4, share=8, limit=0)
+    for freed in (20, 21, 22, 23):
+        case.configure(freed, 3, share=8, limit=0)
+    case.ring_sync()
+    for n, freed in enumerate((20, 21, 22, 23)):
+        opened = [global_address(0, 40 + 4 * n + k) for k in range(3)]
+        for address in opened:
+            case.contribution(0, random_item(rng, freed, address), opens=1)
+        case.traffic()
+        stream = [global_address(0, 60 + k) for k in range(24)]
+        for t, address, rank in diagonal(stream, 4):
+            case.mxfp8(0, 24, address, rng.randint(124, 128), [random_e4m3(rng) for _ in range(ELEMENTS)])
+        case.command(TRAFFIC, case.phase)
+        case.phase += 1
+        case.command(WAIT, 40 + 5 * n)
+        case.write(hop_of_slice(0), REG_COMMAND, 0x100 | freed)
+        case.command(DRAIN, 50)
+        for address in opened:
+            for _ in range(3):
+                case.contribution(0, random_item(rng, freed, address), opens=1)
+        case.traffic()
+    case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO, REG_SHARE_DROP),
+                        groups=(20, 21, 22, 23, 24), group_hops=(1,), top=False)
+    case.command(CREDITS, 4)
+
+
 TESTS = {
     "workload": (workload, 1),
     "requant": (requant, 2),
@@ -961,6 +1161,7 @@ TESTS = {
     "bist": (bist, 8),
     "resets": (resets, 9),
     "handshake": (handshake, 10),
+    "groups": (groups, 11),
 }
 
 

@@ -26,6 +26,9 @@ module allreduce_tb;
   localparam logic [7:0] CMD_RING_SYNC   = 8'h13;
   localparam logic [7:0] CMD_RING_CYCLES = 8'h14;
   localparam logic [7:0] CMD_NO_RESULT   = 8'h15;
+  localparam logic [7:0] CMD_RESET_READS = 8'h16;
+  localparam logic [7:0] CMD_GAP         = 8'h17;
+  localparam logic [7:0] CMD_INTERVAL    = 8'h18;
 
   localparam int COMMANDS = 4096;
   localparam longint WATCHDOG_CYCLES = 200000;
@@ -203,6 +206,29 @@ module allreduce_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // A core reset that starts while ring reads run back to back, which must see the cleared snapshots
+  task automatic reset_during_reads(input logic [127:0] command);
+    int lead_cycles;
+    int length_ps;
+    lead_cycles = int'(command[103:96]);
+    length_ps = int'(command[95:80]);
+    fork
+      u_ring.burst(command[63:48], command[47:32], command[31:16], command[15:0], 8'h0A, int'(command[119:112]));
+      begin
+        repeat (lead_cycles) @(posedge ring_clk);
+        @(negedge core_clk);
+        #0.013;
+        core_rst_n = 1'b0;
+        u_ring.reset_band = period_ns;
+        u_ring.reset_mark = $realtime;
+        #(length_ps * 1ps);
+        core_rst_n = 1'b1;
+      end
+    join
+    ring_wait();
+    u_ring.reset_mark = 1.0e12;
+  endtask
+
   // FIGURES
   task automatic contribution_figure();
     real worst = 0.0;
@@ -274,6 +300,9 @@ module allreduce_tb;
 
   task automatic drain(input int settle);
     int waited = 0;
+
+    // Let ingress_idle follow a phase released in this time step, or a phase with no result would pass at once
+    @(posedge core_clk);
     while ((!ingress_idle || u_scoreboard.pending() > 0 || u_ring.pending() > 0) && waited < DRAIN_CYCLES) begin
       repeat (16) @(posedge core_clk);
       waited += 16;
@@ -338,6 +367,8 @@ module allreduce_tb;
                                               int'(argument[27:24]));
         CMD_FIG_START: begin
           @(posedge core_clk);
+          u_ingress.clear_measure();
+          u_scoreboard.clear_measure();
           measure = 1'b1;
         end
         CMD_FIG_STOP: begin
@@ -379,6 +410,32 @@ module allreduce_tb;
         CMD_NO_RESULT: begin
           if (u_scoreboard.pending() != int'(argument)) begin
             $display("ERROR: cycle %0d %0d results due, expected %0d", cycle, u_scoreboard.pending(), argument);
+            bench_errors++;
+          end
+        end
+        CMD_RESET_READS: reset_during_reads(command);
+        CMD_GAP: begin
+          if (!flags[0]) begin
+            u_scoreboard.clear_gap(int'(command[50:48]));
+          end else if (u_scoreboard.widest[command[50:48]] < longint'(argument[15:0]) ||
+                       u_scoreboard.widest[command[50:48]] > longint'(argument[31:16])) begin
+            $display("ERROR: cycle %0d slice %0d waited %0d cycles between results, expected %0d to %0d", cycle,
+                     command[50:48], u_scoreboard.widest[command[50:48]], argument[15:0], argument[31:16]);
+            bench_errors++;
+          end else begin
+            $display("slice %0d waited %0d cycles between results", command[50:48], u_scoreboard.widest[command[50:48]]);
+          end
+        end
+        CMD_INTERVAL: begin
+          real interval;
+          int s;
+          s = int'(argument[2:0]);
+          interval = u_ingress.contributions[s] < 2 ? 1.0e6 :
+                     real'(u_ingress.last_cycle[s] - u_ingress.first_cycle[s]) / real'(u_ingress.contributions[s] - 1);
+          $display("slice %0d contributions %0d interval %0.3f", s, u_ingress.contributions[s], interval);
+          if (interval > real'(argument[31:16]) / 1000.0) begin
+            $display("ERROR: cycle %0d slice %0d takes a contribution every %0.3f cycles, limit %0.3f", cycle, s,
+                     interval, real'(argument[31:16]) / 1000.0);
             bench_errors++;
           end
         end

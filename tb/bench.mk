@@ -20,7 +20,8 @@ BENCH_RUNS = \
 	test=ring \
 	test=bist \
 	test=resets,verilator+rand+reset+2,verilator+seed+11 \
-	test=handshake
+	test=handshake \
+	test=groups
 
 .PHONY: bench bench_build cases latency latency_limit_check
 

@@ -55,6 +55,11 @@ module ingress_agent #(
       open_limit[g] = 0;
   endtask
 
+  task automatic clear_measure();
+    for (int s = 0; s < 8; s++)
+      contributions[s] = 0;
+  endtask
+
   task automatic set_open_limit(input int group, input int limit);
     open_limit[group] = limit;
   endtask

@@ -23,6 +23,8 @@ module result_scoreboard #(
   int           results [8];
   longint       first_cycle [8];
   longint       last_cycle [8];
+  longint       previous [8];   // cycle of the slice's latest result
+  longint       widest [8];     // longest wait between two results since clear_gap
   longint       cycle;
 
   task automatic load(input string name);
@@ -56,6 +58,16 @@ module result_scoreboard #(
     end
   endtask
 
+  task automatic clear_measure();
+    for (int s = 0; s < 8; s++)
+      results[s] = 0;
+  endtask
+
+  task automatic clear_gap(input int slice_index);
+    previous[slice_index] = cycle;
+    widest[slice_index] = 0;
+  endtask
+
   function automatic int slice_of(input logic [9:0] address);
     logic [2:0] slice_bits;
     slice_bits = address[2:0] ^ address[5:3] ^ address[8:6];
@@ -66,8 +78,11 @@ module result_scoreboard #(
     errors = 0;
     cycle = 0;
     count = 0;
-    for (int s = 0; s < 8; s++)
+    for (int s = 0; s < 8; s++) begin
       results[s] = 0;
+      previous[s] = 0;
+      widest[s] = 0;
+    end
   end
 
   always @(posedge core_clk) begin
@@ -113,6 +128,9 @@ module result_scoreboard #(
             errors++;
           end
         end
+        if (cycle - previous[slice_index] > widest[slice_index])
+          widest[slice_index] = cycle - previous[slice_index];
+        previous[slice_index] = cycle;
         if (measure) begin
           if (results[slice_index] == 0)
             first_cycle[slice_index] = cycle;

@@ -14,7 +14,8 @@ module ring_agent (
 );
 
   // EXPECTED RESPONSES
-  // flags: [0] data not checked, [1] E flag not checked, [2] may be lost on a ring reset
+  // flags: [0] data not checked, [1] E flag not checked, [2] may be lost on a ring reset,
+  // [3] data reads 0 once the node samples it after reset_mark
   typedef struct packed {
     logic [15:0] header;
     logic [15:0] data;
@@ -22,6 +23,9 @@ module ring_agent (
   } response_t;
 
   response_t   expected [$];
+  realtime     sampled [$];      // when the addressed node takes the data word
+  realtime     reset_mark;
+  realtime     reset_band;
   logic        second_word;
   logic [15:0] held_header;
   logic [15:0] last_header;
@@ -38,6 +42,8 @@ module ring_agent (
     responses = 0;
     ring_cycle = 0;
     in_reset = 0;
+    reset_mark = 1.0e12;
+    reset_band = 1.0;
   end
 
   function automatic int pending();
@@ -55,6 +61,7 @@ module ring_agent (
     response.flags = flags;
     @(negedge ring_clk);
     expected.push_back(response);
+    sampled.push_back(sample_time(header));
     ring_in_valid = 1'b1;
     ring_in_data = header;
     @(negedge ring_clk);
@@ -63,6 +70,34 @@ module ring_agent (
     ring_in_valid = 1'b0;
     ring_in_data = '0;
     repeat (gap) @(negedge ring_clk);
+  endtask
+
+  // Called as the header is driven. The data word follows one cycle later, and the top's input and node
+  // registers come before hop 1, so the node at hop h takes it h + 1 cycles after the input register.
+  function automatic realtime sample_time(input logic [15:0] header);
+    return $realtime + 4.0 + 2.0 + 4.0 * (real'(header[15:12]) + 1.0);
+  endfunction
+
+  // BACK-TO-BACK FRAMES
+  task automatic burst(input logic [15:0] header, input logic [15:0] data,
+                       input logic [15:0] expect_header, input logic [15:0] expect_data,
+                       input logic [7:0] flags, input int count);
+    response_t response;
+    response.header = expect_header;
+    response.data = expect_data;
+    response.flags = flags;
+    repeat (count) begin
+      @(negedge ring_clk);
+      expected.push_back(response);
+      sampled.push_back(sample_time(header));
+      ring_in_valid = 1'b1;
+      ring_in_data = header;
+      @(negedge ring_clk);
+      ring_in_data = data;
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
   endtask
 
   task automatic random_words(input int count);
@@ -78,7 +113,10 @@ module ring_agent (
   // RESPONSE CHECK
   always @(posedge ring_clk) begin
     response_t front;
+    realtime taken;
     logic [15:0] header_mask;
+    logic data_checked;
+    logic [15:0] data_expected;
     ring_cycle <= ring_cycle + 1;
     if (!ring_rst_n) begin
       second_word = 1'b0;
@@ -89,6 +127,7 @@ module ring_agent (
       end
       while (expected.size() > 0) begin
         front = expected.pop_front();
+        taken = sampled.pop_front();
         if (checks_on && !front.flags[2]) begin
           $display("ERROR: ring reset with the response to header %04h still due", front.header);
           errors++;
@@ -113,11 +152,22 @@ module ring_agent (
           end
         end else begin
           front = expected.pop_front();
+          taken = sampled.pop_front();
           header_mask = front.flags[1] ? 16'hFDFF : 16'hFFFF;
+          data_checked = !front.flags[0];
+          data_expected = front.data;
+
+          // Words taken within one core cycle of the reset edge may see either value
+          if (front.flags[3]) begin
+            if (taken > reset_mark + reset_band)
+              data_expected = 16'h0000;
+            else if (taken > reset_mark)
+              data_checked = 1'b0;
+          end
           if (checks_on && (((held_header ^ front.header) & header_mask) != 0 ||
-                            (!front.flags[0] && ring_out_data != front.data))) begin
+                            (data_checked && ring_out_data != data_expected))) begin
             $display("ERROR: ring cycle %0d response %04h %04h, expected %04h %04h%s", ring_cycle,
-                     held_header, ring_out_data, front.header, front.data, front.flags[0] ? " (data not checked)" : "");
+                     held_header, ring_out_data, front.header, data_expected, data_checked ? "" : " (data not checked)");
             errors++;
           end
         end
