@@ -193,6 +193,6 @@ none of them has been reviewed yet.
        clock insertion margin.
      - Levels and units, Floorplan, Insertion and skew
      - ``make synth-slice``, ``make check-floorplan``
-   * - 26 scan chains per slice and 20 in the top.
+   * - 29 scan chains per slice and 20 in the top.
      - Test modes and scan
      - ``make check-floorplan``

@@ -129,9 +129,9 @@ A typical bring-up after both resets:
 Scan and stagger groups
 -----------------------
 
-The engine has full scan with its chains on ``scan_in[227:0]`` and
-``scan_out[227:0]`` on the south edge. Bits [19:0] are the top's own 20
-chains and bits [20 + 26s +: 26] are the 26 chains of slice s. All chains
+The engine has full scan with its chains on ``scan_in[251:0]`` and
+``scan_out[251:0]`` on the south edge. Bits [19:0] are the top's own 20
+chains and bits [20 + 29s +: 29] are the 29 chains of slice s. All chains
 hold about 385 flops.
 
 .. list-table::

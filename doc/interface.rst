@@ -136,7 +136,7 @@ Top ports
      - 228
      - group clock
      - south
-     - chain inputs, bits [19:0] the top's own chains, bits [20 + 26s +: 26]
+     - chain inputs, bits [19:0] the top's own chains, bits [20 + 29s +: 29]
        slice s
    * - ``scan_out``
      - out

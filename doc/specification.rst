@@ -885,8 +885,9 @@ Chains hold at most 400 flops and are balanced within 5% over the whole
 design. Slices and top are stitched separately, each chain stays in one
 stagger group, and no chain ends on the first stage of a synchroniser. A DLLx1
 lockup latch goes wherever a chain must cross groups. A level has
-ceil(flops / 400) chains or more, and the counts follow from the first
-synthesis.
+ceil(flops / 400) chains or more. The counts follow from the synthesis
+after the timing changes of the issue stage and the requantizer, which added
+about 1,200 flops to the slice.
 
 .. list-table::
    :header-rows: 1
@@ -896,18 +897,18 @@ synthesis.
      - Chains
      - Flops per chain
    * - slice
-     - 10,035
-     - 26
-     - 385 to 386
+     - 11,210
+     - 29
+     - 386 to 387
    * - top
-     - about 7,700
+     - 7,872
      - 20
-     - about 385
+     - 393 to 394
 
 All chains of the design are therefore within 5% of each other. The slice has
-``scan_in[25:0]`` and ``scan_out[25:0]``. The top's ``scan_in`` and
-``scan_out`` are 20 + 8 x 26 = 228 bits wide. Bits [19:0] are the top's own
-chains, and bits [20 + 26s +: 26] pass straight to slice s. Scan ports stand
+``scan_in[28:0]`` and ``scan_out[28:0]``. The top's ``scan_in`` and
+``scan_out`` are 20 + 8 x 29 = 252 bits wide. Bits [19:0] are the top's own
+chains, and bits [20 + 29s +: 29] pass straight to slice s. Scan ports stand
 in the RTL with their outputs tied low.
 
 Stagger groups

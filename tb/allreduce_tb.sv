@@ -61,7 +61,7 @@ module allreduce_tb;
   logic [15:0]        ring_in_data;
   logic               ring_out_valid;
   logic [15:0]        ring_out_data;
-  logic [227:0]       scan_out;
+  logic [251:0]       scan_out;
 
   allreduce_engine dut (
     .core_clk         (core_clk),
@@ -97,7 +97,7 @@ module allreduce_tb;
     .ring_in_data     (ring_in_data),
     .ring_out_valid   (ring_out_valid),
     .ring_out_data    (ring_out_data),
-    .scan_in          (228'b0),
+    .scan_in          (252'b0),
     .scan_out         (scan_out),
     .scan_en          (1'b0),
     .scan_mode        (1'b0)

@@ -1,7 +1,7 @@
 // Reduce slice: one hardened partition of the all-reduce engine.
 module reduce_slice #(
   parameter  int LANES       = 8,
-  localparam int SCAN_CHAINS = 26
+  localparam int SCAN_CHAINS = 29
 ) (
   input  logic                   core_clk,
   input  logic                   ring_clk,

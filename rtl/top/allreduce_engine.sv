@@ -43,15 +43,15 @@ module allreduce_engine (
   // TEST
   // The top's own chains are stitched at scan insertion, so their inputs are not read here
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [227:0] scan_in,
+  input  logic [251:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [227:0] scan_out,
+  output logic [251:0] scan_out,
   input  logic         scan_en,
   input  logic         scan_mode
 );
 
   localparam int TOP_CHAINS   = 20;
-  localparam int SLICE_CHAINS = 26;
+  localparam int SLICE_CHAINS = 29;
 
   // CLOCKS
   logic [3:0] group_clk;
