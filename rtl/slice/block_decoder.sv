@@ -8,7 +8,9 @@ module block_decoder #(
 
   // BEAT FROM ISSUE
   input  logic                beat_valid,
-  input  logic [1:0]          beat_index,
+  input  logic [1:0]          beat_index_all,
+  input  logic [1:0]          beat_index_pairs,
+  input  logic                beat_pick_pairs,   // late, selects the finished unpack
   input  logic [7:0]          beat_be,
   input  logic                beat_mxfp8,
   input  logic [7:0]          beat_scale,
@@ -22,11 +24,29 @@ module block_decoder #(
 );
 
   // STAGE 1 UNPACK
+  // Both candidate first beats are unpacked in parallel, and beat_pick_pairs chooses at the registers.
   logic [LANES-1:0] unpack_present;
   logic [LANES-1:0] unpack_sign;
   logic [LANES-1:0] unpack_special;
   logic [7:0]       unpack_int      [LANES];
   logic [7:0]       unpack_exponent [LANES];
+
+  // Top-k pair for one element, the highest matching position wins
+  function automatic logic [16:0] pair_lookup(input logic [167:0] pairs, input logic [7:0] pair_valid,
+                                              input logic [4:0] element);
+    logic [7:0]  match;
+    logic        above;
+    logic [16:0] found;
+    for (int j = 0; j < 8; j++)
+      match[j] = pair_valid[j] && pairs[21*j+16 +: 5] == element;
+    above = 1'b0;
+    found = 17'd0;
+    for (int j = 7; j >= 0; j--) begin
+      found = found | ({1'b1, pairs[21*j +: 16]} & {17{match[j] && !above}});
+      above = above || match[j];
+    end
+    return found;
+  endfunction
 
   for (genvar l = 0; l < LANES; l++) begin : unpack
     // E4M3 element
@@ -38,43 +58,36 @@ module block_decoder #(
     assign e4   = code[6:3];
     assign m3   = code[2:0];
 
-    // Top-k pair for this element, the highest matching position wins
-    logic [7:0]  match;
-    logic [7:0]  winner;
-    logic        above;
-    logic [15:0] value;
-    logic [7:0]  e8;
-    logic [6:0]  m7;
+    // Top-k candidates
+    logic [16:0] pair_all;
+    logic [16:0] pair_first;
+    logic [7:0]  e8_all;
+    logic [7:0]  e8_first;
+
+    assign pair_all   = pair_lookup(beat_pairs, beat_pair_valid, {beat_index_all, 3'(l)});
+    assign pair_first = pair_lookup(beat_pairs, beat_pair_valid, {beat_index_pairs, 3'(l)});
+    assign e8_all     = pair_all[14:7];
+    assign e8_first   = pair_first[14:7];
 
     always_comb begin
-      for (int j = 0; j < 8; j++)
-        match[j] = beat_pair_valid[j] && beat_pairs[21*j+16 +: 5] == {beat_index, 3'(l)};
-      above = 1'b0;
-      for (int j = 7; j >= 0; j--) begin
-        winner[j] = match[j] && !above;
-        above     = above || match[j];
-      end
-      value = 16'd0;
-      for (int j = 0; j < 8; j++)
-        value = value | (beat_pairs[21*j +: 16] & {16{winner[j]}});
-    end
-
-    assign e8 = value[14:7];
-    assign m7 = value[6:0];
-
-    always_comb begin
-      if (beat_mxfp8) begin
+      if (beat_pick_pairs) begin
+        unpack_present[l]  = pair_first[16];
+        unpack_sign[l]     = pair_first[15];
+        unpack_int[l]      = {e8_first != 8'd0, pair_first[6:0]};
+        unpack_exponent[l] = (e8_first == 8'd0) ? 8'd1 : e8_first;
+        unpack_special[l]  = e8_first == 8'd255;
+      end else if (beat_mxfp8) begin
         unpack_present[l]  = 1'b1;
         unpack_sign[l]     = code[7];
         unpack_int[l]      = {4'd0, e4 != 4'd0, m3};
         unpack_exponent[l] = (e4 == 4'd0) ? 8'd1 : {4'd0, e4};
         unpack_special[l]  = (e4 == 4'd15 && m3 == 3'd7) || beat_scale == 8'd255;
       end else begin
-        unpack_present[l]  = |match;
-        unpack_sign[l]     = value[15];
-        unpack_int[l]      = {e8 != 8'd0, m7};
-        unpack_exponent[l] = (e8 == 8'd0) ? 8'd1 : e8;
-        unpack_special[l]  = e8 == 8'd255;
+        unpack_present[l]  = pair_all[16];
+        unpack_sign[l]     = pair_all[15];
+        unpack_int[l]      = {e8_all != 8'd0, pair_all[6:0]};
+        unpack_exponent[l] = (e8_all == 8'd0) ? 8'd1 : e8_all;
+        unpack_special[l]  = e8_all == 8'd255;
       end
     end
   end

@@ -27,6 +27,9 @@ module block_tracker (
   // BEAT TO DECODER AND ACCUMULATOR
   output logic           beat_valid,
   output logic [1:0]     beat_index,
+  output logic [1:0]     beat_index_all,    // beat 0, or the next beat once busy
+  output logic [1:0]     beat_index_pairs,  // lowest beat with a pair
+  output logic           beat_pick_pairs,
   output logic [4:0]     beat_slot,
   output logic           beat_last,
   output logic           beat_first_of_block,
@@ -111,38 +114,77 @@ module block_tracker (
     for (int j = 0; j < 8; j++) begin
       pair[j]       = head_flit[24 + 21*j +: 21];
       pair_valid[j] = 4'(j) < head_pair_count;
-      if (pair_valid[j])
-        pair_beats[pair[j][20:19]] = 1'b1;
+      for (int b = 0; b < 4; b++)
+        pair_beats[b] = pair_beats[b] | (pair_valid[j] && pair[j][20:19] == 2'(b));
+    end
+  end
+
+  // FREE SLOT
+  // The lowest free slot and the full flag are registered, so issue only reads them.
+  logic [31:0] alloc_onehot;
+  logic [4:0]  alloc_slot;
+  logic        table_full;
+
+  // GROUP SELECT
+  // The head group is decoded once, and every group field is taken through this one-hot.
+  logic [31:0] head_onehot;
+  logic [6:0]  head_expected;
+  logic [7:0]  head_min_exp;
+
+  always_comb begin
+    head_expected = 7'd0;
+    head_min_exp  = 8'd0;
+    for (int g = 0; g < 32; g++) begin
+      head_onehot[g] = head_group == 5'(g);
+      head_expected  = head_expected | (grp_expected[g*7 +: 7] & {7{head_onehot[g]}});
+      head_min_exp   = head_min_exp | (grp_min_exp[g*8 +: 8] & {8{head_onehot[g]}});
     end
   end
 
   // CONTRIBUTION SCALE
-  function automatic logic [7:0] larger(input logic [7:0] x, input logic [7:0] y);
-    return (x > y) ? x : y;
-  endfunction
-
   logic [7:0] alloc_be;
 
-  assign alloc_be = larger(grp_min_exp[head_group*8 +: 8], head_scale);
+  assign alloc_be = (head_min_exp > head_scale) ? head_min_exp : head_scale;
 
-  // GROUP CHECKS
+  // GROUP FLAGS
   logic [31:0] group_open;
-  logic [31:0] group_full;
+  logic [31:0] group_take;        // open and below its share
   logic [31:0] group_single;
+  logic [31:0] group_alloc_ready;
+  logic        credit_free;
+
+  assign credit_free = rq_credit != 2'd0;
 
   always_comb begin
     for (int g = 0; g < 32; g++) begin
-      group_open[g]   = grp_enable[g] && grp_expected[g*7 +: 7] != 7'd0 && grp_expected[g*7 +: 7] <= 7'd64;
-      group_full[g]   = at_share[g];
-      group_single[g] = grp_expected[g*7 +: 7] == 7'd1;
+      group_open[g]        = grp_enable[g] && grp_expected[g*7 +: 7] != 7'd0 && grp_expected[g*7 +: 7] <= 7'd64;
+      group_take[g]        = group_open[g] && !at_share[g];
+      group_single[g]      = grp_expected[g*7 +: 7] == 7'd1;
+      group_alloc_ready[g] = head_onehot[g] && group_take[g] && !group_single[g];
     end
   end
 
+  logic head_open;
+  logic head_full;
+  logic head_single;
+  logic miss_ok;                  // a miss would be allocated
+  logic miss_start;
+
+  assign head_open   = |(head_onehot & group_open);
+  assign head_full   = |(head_onehot & at_share);
+  assign head_single = |(head_onehot & group_single);
+  assign miss_ok     = |(head_onehot & group_take) && !table_full;
+  assign miss_start  = miss_ok && (!head_single || credit_free);
+
   // LOOKUP
+  // Tags of valid slots are unique, so at most one slot hits and its own flags stand for the hit.
   logic [31:0] slot_hit;
   logic [31:0] slot_final;
+  logic [31:0] slot_go;           // a hit here may issue now
   logic        hit;
   logic        hit_final;
+  logic        hit_partial;
+  logic        hit_start;
   logic [4:0]  hit_slot;
   logic [4:0]  hit_group;
   logic [7:0]  hit_be;
@@ -154,94 +196,119 @@ module block_tracker (
     for (int s = 0; s < 32; s++) begin
       slot_hit[s]   = slot_valid[s] && slot_tag[s] == head_tag;
       slot_final[s] = slot_count[s] + 7'd1 == slot_expected[s];
+      slot_go[s]    = !slot_final[s] || credit_free;
       hit_slot  = hit_slot | (5'(s) & {5{slot_hit[s]}});
       hit_group = hit_group | (slot_group[s] & {5{slot_hit[s]}});
       hit_be    = hit_be | (slot_be[s] & {8{slot_hit[s]}});
     end
   end
 
-  assign hit       = |slot_hit;
-  assign hit_final = |(slot_hit & slot_final);
-
-  // FREE SLOT
-  // The lowest free slot and the full flag are registered, so issue only reads them.
-  logic [31:0] alloc_onehot;
-  logic [4:0]  alloc_slot;
-  logic        table_full;
+  assign hit         = |slot_hit;
+  assign hit_final   = |(slot_hit & slot_final);
+  assign hit_partial = |(slot_hit & ~slot_final);
+  assign hit_start   = |(slot_hit & slot_go);
 
   // ISSUE DECISION
+  // Every outcome below is a flat term of the lookup, so the hit only gates prepared values.
   logic is_mxfp8;
   logic well_formed;
   logic decide;
-  logic miss_open;
+  logic decide_ok;
   logic drop_proto;
   logic drop_share;
   logic drop_full;
-  logic contribution;
+  logic drop;
   logic last;
   logic start;
+  logic alloc;                    // a new slot that stays open
+  logic release_slot;             // a hit that completes its block
+  logic complete;
+  logic partial;                  // issued and not the last
   logic take_command;
 
   assign is_mxfp8     = head_kind == KIND_HEAD;
   assign well_formed  = is_mxfp8 || (head_kind == KIND_TOPK && head_pair_count != 4'd0 && head_pair_count <= 4'd8);
   assign take_command = idle && cmd_pending;
   assign decide       = idle && !cmd_pending && !bist_hold && head_valid && (!is_mxfp8 || second_valid);
+  assign decide_ok    = decide && well_formed;
 
-  assign miss_open    = !hit && group_open[head_group];
-  assign drop_proto   = decide && (!well_formed || (!hit && !group_open[head_group]));
-  assign drop_share   = decide && well_formed && miss_open && group_full[head_group];
-  assign drop_full    = decide && well_formed && miss_open && !group_full[head_group] && table_full;
-  assign contribution = decide && well_formed && (hit || (miss_open && !group_full[head_group] && !table_full));
+  assign drop_proto = decide && (!well_formed || (!hit && !head_open));
+  assign drop_share = decide && well_formed && !hit && head_open && head_full;
+  assign drop_full  = decide && well_formed && !hit && head_open && !head_full && table_full;
+  assign drop       = decide && (!well_formed || (!hit && !miss_ok));
 
   // A last contribution waits for a free requantizer buffer entry
-  assign last  = hit ? hit_final : group_single[head_group];
-  assign start = contribution && !(last && rq_credit == 2'd0);
+  assign last         = hit_final || (!hit && head_single);
+  assign start        = decide_ok && (hit_start || (!hit && miss_start));
+  assign alloc        = decide_ok && !hit && miss_ok && !head_single;
+  assign release_slot = decide_ok && hit_final && credit_free;
+  assign complete     = release_slot || (decide_ok && !hit && miss_ok && head_single && credit_free);
+  assign partial      = alloc || (decide_ok && hit_partial);
 
   // BEAT SEQUENCE
-  logic [3:0] beat_mask;
-  logic [3:0] beat_lower;          // a lower beat is still due
-  logic [3:0] beat_onehot;
-  logic [3:0] remaining_next;
+  // Beats after the first come from the registered mask. The first beat of a new contribution is
+  // beat 0 or the lowest beat with a pair, and the late last decision only picks between the two.
+  logic [3:0] busy_onehot;
+  logic [3:0] busy_rest;
+  logic [1:0] busy_index;
+  logic [3:0] pair_onehot;
+  logic [3:0] pair_rest;
+  logic [1:0] pair_index;
+  logic       pair_single;        // one beat holds every pair
+  logic [3:0] start_rest;
+  logic       pick_pairs;
 
-  assign beat_mask      = idle ? ((is_mxfp8 || last) ? 4'b1111 : pair_beats) : remaining;
-  assign beat_lower     = {|beat_mask[2:0], |beat_mask[1:0], beat_mask[0], 1'b0};
-  assign beat_onehot    = beat_mask & ~beat_lower;
-  assign remaining_next = beat_mask & ~beat_onehot;
+  function automatic logic [3:0] lowest_beat(input logic [3:0] mask);
+    return mask & ~{|mask[2:0], |mask[1:0], mask[0], 1'b0};
+  endfunction
 
-  assign beat_valid = start || !idle;
-  assign beat_index = {beat_onehot[3] | beat_onehot[2], beat_onehot[3] | beat_onehot[1]};
+  function automatic logic [1:0] beat_number(input logic [3:1] onehot);
+    return {onehot[3] | onehot[2], onehot[3] | onehot[1]};
+  endfunction
 
-  assign beat_slot           = !idle ? busy_slot : hit ? hit_slot : alloc_slot;
-  assign beat_last           = !idle ? busy_last : last;
-  assign beat_be             = !idle ? busy_be : hit ? hit_be : alloc_be;
-  assign beat_group          = !idle ? busy_group : hit ? hit_group : head_group;
-  assign beat_first_of_block = start && !hit;
-  assign beat_block          = !idle ? busy_block : head_block;
+  assign busy_onehot = lowest_beat(remaining);
+  assign busy_rest   = remaining & ~busy_onehot;
+  assign busy_index  = beat_number(busy_onehot[3:1]);
+  assign pair_onehot = lowest_beat(pair_beats);
+  assign pair_rest   = pair_beats & ~pair_onehot;
+  assign pair_index  = beat_number(pair_onehot[3:1]);
+  assign pair_single = pair_rest == 4'd0;
+  assign start_rest  = pick_pairs ? pair_rest : 4'b1110;
+  assign pick_pairs  = idle && !is_mxfp8 && !last;
+
+  assign beat_valid       = start || !idle;
+  assign beat_index_all   = idle ? 2'd0 : busy_index;
+  assign beat_index_pairs = pair_index;
+  assign beat_pick_pairs  = pick_pairs;
+  assign beat_index       = pick_pairs ? pair_index : beat_index_all;
+
+  assign beat_slot           = idle ? (hit_slot | (alloc_slot & {5{!hit}})) : busy_slot;
+  assign beat_last           = idle ? last : busy_last;
+  assign beat_be             = idle ? (hit_be | (alloc_be & {8{!hit}})) : busy_be;
+  assign beat_group          = idle ? (hit_group | (head_group & {5{!hit}})) : busy_group;
+  assign beat_first_of_block = decide_ok && !hit && miss_start;
+  assign beat_block          = idle ? head_block : busy_block;
 
   // QUEUE POP
-  logic finish;
-  logic drop;
-  logic pair_flits;
-
-  assign finish     = beat_valid && remaining_next == 4'd0;
-  assign drop       = drop_proto || drop_share || drop_full;
-  assign pair_flits = idle ? is_mxfp8 : busy_mxfp8;
   // An MXFP8 head leaves the queue with beat 2, its last reader, so that its credit
   // goes back one cycle early. Without that the credit loop allows only 2 pairs in 9 cycles.
+  logic busy_finish;
   logic head_done;
 
-  assign head_done  = beat_valid && !idle && busy_mxfp8 && beat_index == 2'd2;
-  assign issue_pop  = ((finish || drop) && !pair_flits) || head_done || (finish && !idle && busy_mxfp8);
-  assign issue_pop2 = drop && pair_flits;
+  assign busy_finish = busy_rest == 4'd0;
+  assign head_done   = busy_mxfp8 && busy_index == 2'd2;
+  assign issue_pop   = idle ? !is_mxfp8 && (drop || (partial && pair_single)) : busy_finish || head_done;
+  assign issue_pop2  = idle && is_mxfp8 && drop;
 
   // DECODER DATA
-  assign beat_mxfp8      = pair_flits;
-  assign beat_scale      = !idle ? busy_scale : head_scale_field;
+  assign beat_mxfp8      = idle ? is_mxfp8 : busy_mxfp8;
+  assign beat_scale      = idle ? head_scale_field : busy_scale;
   assign beat_pairs      = head_flit[191:24];
   assign beat_pair_valid = pair_valid;
 
+  // Only MXFP8 reads the elements, and it always starts at beat 0
   always_comb begin
-    case (beat_index)
+    case (beat_index_all)
       2'd0:    beat_elements = head_flit[95:32];
       2'd1:    beat_elements = head_flit[159:96];
       2'd2:    beat_elements = {tail_flit[63:32], head_flit[191:160]};
@@ -253,13 +320,16 @@ module block_tracker (
   always_ff @(posedge clk) begin
     if (rst) begin
       remaining <= 4'd0;
-    end else if (beat_valid) begin
-      remaining <= remaining_next;
+    end else if (idle) begin
+      remaining <= start_rest & {4{start}};
+    end else begin
+      remaining <= busy_rest;
     end
   end
 
+  // The busy fields load in every idle cycle with a head and are read only once a start leaves idle
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (idle && head_valid) begin
       busy_slot  <= beat_slot;
       busy_last  <= last;
       busy_be    <= beat_be;
@@ -270,12 +340,12 @@ module block_tracker (
     end
   end
 
-  // SLOT ALLOCATION AND COUNT
-  logic       alloc;
-  logic       hit_update;
+  // SLOT VALID AND COUNT
+  logic [31:0] slot_step;         // this slot is hit and issues
+  logic [31:0] slot_alloc;
 
-  assign alloc      = start && !hit && !last;
-  assign hit_update = start && hit;
+  assign slot_step  = slot_hit & slot_go & {32{decide_ok}};
+  assign slot_alloc = alloc_onehot & {32{alloc}};
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 32; s++) begin
@@ -283,30 +353,37 @@ module block_tracker (
         slot_valid[s] <= 1'b0;
       end else if (take_command && slot_group[s] == cmd_group) begin
         slot_valid[s] <= 1'b0;
-      end else if (hit_update && slot_hit[s] && last) begin
+      end else if (slot_step[s] && slot_final[s]) begin
         slot_valid[s] <= 1'b0;
-      end else if (alloc && alloc_onehot[s]) begin
+      end else if (slot_alloc[s]) begin
         slot_valid[s] <= 1'b1;
       end
     end
   end
 
+  // A free slot holds count 1, ready for its allocation
   always_ff @(posedge clk) begin
     for (int s = 0; s < 32; s++) begin
-      if (alloc && alloc_onehot[s])
+      if (!slot_valid[s])
         slot_count[s] <= 7'd1;
-      else if (hit_update && slot_hit[s])
+      else if (slot_step[s])
         slot_count[s] <= slot_count[s] + 7'd1;
     end
   end
 
-  // Fields written only at allocation sit behind one clock gate per slot
+  // Fields written only at allocation sit behind one clock gate per slot.
+  // The gate opens on any head that would allocate if it missed, hit or not, since the fields
+  // of a free slot are never read. This keeps the hit off the gate enable.
+  logic field_write;
+
+  assign field_write = decide_ok && miss_ok && !head_single;
+
   for (genvar s = 0; s < 32; s++) begin : slot_fields
     logic field_clk;
 
     clock_gate field_gate (
       .clk        (clk),
-      .enable     (alloc && alloc_onehot[s]),
+      .enable     (field_write && alloc_onehot[s]),
       .test_enable(scan_en),
       .gclk       (field_clk)
     );
@@ -319,7 +396,7 @@ module block_tracker (
     always_ff @(posedge field_clk) begin
       tag      <= head_tag;
       group    <= head_group;
-      expected <= grp_expected[head_group*7 +: 7];
+      expected <= head_expected;
       be       <= alloc_be;
     end
 
@@ -334,6 +411,9 @@ module block_tracker (
   logic [31:0] group_alloc;
   logic [31:0] group_release;
   logic [31:0] group_clear;
+  logic        alloc_any;
+
+  assign alloc_any = decide_ok && !hit && !table_full;
 
   for (genvar g = 0; g < 32; g++) begin : group_count
     logic [5:0] share;
@@ -344,8 +424,8 @@ module block_tracker (
     assign count_up   = in_use[g] + 6'd1;
     assign count_down = in_use[g] - 6'd1;
 
-    assign group_alloc[g]   = alloc && head_group == 5'(g);
-    assign group_release[g] = hit_update && last && hit_group == 5'(g);
+    assign group_alloc[g]   = alloc_any && group_alloc_ready[g];
+    assign group_release[g] = release_slot && hit_group == 5'(g);
     assign group_clear[g]   = take_command && cmd_group == 5'(g);
 
     always_ff @(posedge clk) begin
@@ -375,7 +455,7 @@ module block_tracker (
   logic [31:0] command_free;
   logic [31:0] below_lowest;      // slots under the lowest free one
   logic        freed_lower;
-  logic        slot_free;
+  logic [31:0] release_onehot;
 
   function automatic logic [31:0] lowest_of(input logic [31:0] mask);
     logic [31:0] at_or_below;
@@ -403,8 +483,8 @@ module block_tracker (
   assign second_free      = lowest_of(free_after_alloc);
   assign command_free     = lowest_of(free_after_command);
   assign below_lowest     = alloc_onehot - 32'd1;
-  assign slot_free        = hit_update && last;
   assign freed_lower      = |(slot_hit & below_lowest);
+  assign release_onehot   = (freed_lower || table_full) ? slot_hit : alloc_onehot;
 
   always_ff @(posedge clk) begin
     if (rst || bist_clear) begin
@@ -419,12 +499,10 @@ module block_tracker (
       alloc_onehot <= second_free;
       alloc_slot   <= encode(second_free);
       table_full   <= free_after_alloc == 32'd0;
-    end else if (slot_free) begin
-      table_full <= 1'b0;
-      if (freed_lower || table_full) begin
-        alloc_onehot <= slot_hit;
-        alloc_slot   <= hit_slot;
-      end
+    end else if (release_slot) begin
+      alloc_onehot <= release_onehot;
+      alloc_slot   <= (freed_lower || table_full) ? hit_slot : alloc_slot;
+      table_full   <= 1'b0;
     end
   end
 
@@ -433,7 +511,7 @@ module block_tracker (
     if (rst) begin
       rq_credit <= 2'd2;
     end else begin
-      rq_credit <= rq_credit - 2'(start && last) + 2'(rq_release);
+      rq_credit <= rq_credit - 2'(complete) + 2'(rq_release);
     end
   end
 
@@ -464,7 +542,7 @@ module block_tracker (
       beat_pipe     <= 3'd0;
     end else begin
       ev_contrib    <= start;
-      ev_complete   <= start && last;
+      ev_complete   <= complete;
       ev_proto_err  <= drop_proto;
       ev_table_full <= drop_full;
       ev_share_drop <= drop_share;
@@ -472,8 +550,9 @@ module block_tracker (
     end
   end
 
+  // Loaded in every idle cycle, so it holds the group of a completion while ev_complete is set
   always_ff @(posedge clk) begin
-    if (start)
+    if (idle)
       ev_complete_group <= beat_group;
   end
 

@@ -1,4 +1,4 @@
-// Position of the most significant set bit, found by halving.
+// Position of the most significant set bit, from a prefix OR and a one-hot encode.
 module leading_one #(
   parameter int WIDTH = 32
 ) (
@@ -7,24 +7,23 @@ module leading_one #(
   output logic                     found
 );
 
-  localparam int LEVELS = $clog2(WIDTH);
+  // BITS ABOVE EACH POSITION
+  logic [WIDTH-1:0] at_or_above;
+  logic [WIDTH-1:0] onehot;
 
-  // HALVING STAGES
-  // window[k] holds the 2^k bits that still contain the leading one
-  logic [WIDTH-1:0] window [LEVELS+1];
+  always_comb begin
+    at_or_above = value;
+    for (int span = 1; span < WIDTH; span = span * 2)
+      at_or_above = at_or_above | (at_or_above >> span);
+  end
 
-  assign window[LEVELS] = value;
+  assign onehot = value & ~(at_or_above >> 1);
 
-  for (genvar level = LEVELS - 1; level >= 0; level--) begin : halve
-    localparam int HALF = 1 << level;
-
-    logic [HALF-1:0] upper;
-    logic [HALF-1:0] lower;
-
-    assign upper = window[level+1][2*HALF-1:HALF];
-    assign lower = window[level+1][HALF-1:0];
-    assign position[level] = |upper;
-    assign window[level] = WIDTH'(position[level] ? upper : lower);
+  // ENCODE
+  always_comb begin
+    position = '0;
+    for (int p = 0; p < WIDTH; p++)
+      position = position | ($clog2(WIDTH)'(p) & {$clog2(WIDTH){onehot[p]}});
   end
 
   assign found = |value;

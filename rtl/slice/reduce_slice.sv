@@ -112,6 +112,9 @@ module reduce_slice #(
 
   logic            beat_valid;
   logic [1:0]      beat_index;
+  logic [1:0]      beat_index_all;
+  logic [1:0]      beat_index_pairs;
+  logic            beat_pick_pairs;
   logic [4:0]      beat_slot;
   logic            beat_last;
   logic            beat_first_of_block;
@@ -154,6 +157,9 @@ module reduce_slice #(
     .rq_release         (rq_release),
     .beat_valid         (beat_valid),
     .beat_index         (beat_index),
+    .beat_index_all     (beat_index_all),
+    .beat_index_pairs   (beat_index_pairs),
+    .beat_pick_pairs    (beat_pick_pairs),
     .beat_slot          (beat_slot),
     .beat_last          (beat_last),
     .beat_first_of_block(beat_first_of_block),
@@ -179,19 +185,21 @@ module reduce_slice #(
   logic [LANES-1:0]    lane_ovf;
 
   block_decoder #(.LANES(LANES)) decoder (
-    .clk            (core_clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .beat_valid     (beat_valid),
-    .beat_index     (beat_index),
-    .beat_be        (beat_be),
-    .beat_mxfp8     (beat_mxfp8),
-    .beat_scale     (beat_scale),
-    .beat_elements  (beat_elements),
-    .beat_pairs     (beat_pairs),
-    .beat_pair_valid(beat_pair_valid),
-    .lane_c         (lane_c),
-    .lane_ovf       (lane_ovf)
+    .clk             (core_clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .beat_valid      (beat_valid),
+    .beat_index_all  (beat_index_all),
+    .beat_index_pairs(beat_index_pairs),
+    .beat_pick_pairs (beat_pick_pairs),
+    .beat_be         (beat_be),
+    .beat_mxfp8      (beat_mxfp8),
+    .beat_scale      (beat_scale),
+    .beat_elements   (beat_elements),
+    .beat_pairs      (beat_pairs),
+    .beat_pair_valid (beat_pair_valid),
+    .lane_c          (lane_c),
+    .lane_ovf        (lane_ovf)
   );
 
   // ACCUMULATOR

@@ -24,7 +24,7 @@ module requant_lane #(
   input  logic        q1_clk,
   input  logic [2:0]  q1_bank,
   input  logic        q2_clk,
-  input  logic [6:0]  q2_exp_offset,  // d + 6
+  input  logic [5:0]  q2_exp_offset,  // d + 6, low bits
   input  logic [4:0]  q2_sub_shift,   // -6 - d, floored at 0
   input  logic        q3_clk,
   input  logic        q3_step,
@@ -110,10 +110,13 @@ module requant_lane #(
   end
 
   // Q2 EXPONENT AND LSB POSITION
+  // With d in -23..8, e0 - 1 = p + d + 6 is negative exactly when the leading one p lies below the
+  // subnormal shift, so that test is a mask on the value and runs beside the leading one.
   logic [4:0]  q2_leading;
   logic        q2_found;
-  logic [6:0]  q2_exp_minus_one;  // e0 - 1, signed
+  logic [31:0] q2_normal_mask;
   logic        q2_normal;
+  logic [5:0]  q2_exp_sum;
 
   leading_one #(.WIDTH(32)) value_leading (
     .value   (q1_word[31:0]),
@@ -121,8 +124,9 @@ module requant_lane #(
     .found   (q2_found)
   );
 
-  assign q2_exp_minus_one = 7'(q2_leading) + q2_exp_offset;
-  assign q2_normal        = !q2_exp_minus_one[6];
+  assign q2_normal_mask = ~32'd0 << q2_sub_shift;
+  assign q2_normal      = q2_sub_shift == 5'd0 || |(q1_word[31:0] & q2_normal_mask);
+  assign q2_exp_sum     = 6'(q2_leading) + q2_exp_offset;
 
   logic [31:0] q2_magnitude;
   logic        q2_sign;
@@ -135,7 +139,7 @@ module requant_lane #(
     q2_sign      <= q1_word[32];
     q2_zero      <= !q2_found;
     q2_shift     <= q2_normal ? q2_leading : q2_sub_shift;
-    q2_exp_base  <= q2_normal ? q2_exp_minus_one[5:0] : 6'd0;
+    q2_exp_base  <= q2_normal ? q2_exp_sum : 6'd0;
   end
 
   // Q3 STOCHASTIC ROUNDING

@@ -343,7 +343,7 @@ module requantizer #(
       .q1_clk         (q1_clk),
       .q1_bank        ({quant_entry, quant_issue_beat}),
       .q2_clk         (q2_clk),
-      .q2_exp_offset  (entry_exp_offset[q1_entry]),
+      .q2_exp_offset  (entry_exp_offset[q1_entry][5:0]),
       .q2_sub_shift   (entry_sub_shift[q1_entry]),
       .q3_clk         (q3_clk),
       .q3_step        (q2_valid),
