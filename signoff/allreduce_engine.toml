@@ -2,6 +2,9 @@ include = "signoff/allreduce_engine.limits.toml"
 design = "designs/allreduce_engine.json"
 patience = 4
 
+[vars]
+slice_views = "build/reduce_slice/views"
+
 [files]
 synth = "build/allreduce_engine/synth.v"
 odb = "build/allreduce_engine/6_final.odb"
@@ -20,6 +23,16 @@ sdc = ["constraints/allreduce_engine.shift.sdc"]
 name = "capture"
 sdc = ["constraints/allreduce_engine.capture.sdc"]
 
+# DRIVERS, LOADS AND THE REST
+# Every port in every mode: the SDC's BUFx4 driver and 10 fF load, and at least
+# half a core period outside the block where no budget above applies.
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
@@ -31,9 +44,9 @@ model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "reduce_slice"
-lef = "build/reduce_slice/views/reduce_slice.lef"
+lef = "$slice_views/reduce_slice.lef"
 gds = "build/reduce_slice/6_final.gds"
-lib = { slow = "build/reduce_slice/views/reduce_slice_slow.lib", fast = "build/reduce_slice/views/reduce_slice_fast.lib" }
+lib = { slow = "$slice_views/reduce_slice_slow.lib", typical = "$slice_views/reduce_slice_typical.lib", fast = "$slice_views/reduce_slice_fast.lib" }
 
 # SCAN
 [[inserted]]

@@ -49,6 +49,16 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# DRIVERS, LOADS AND THE REST
+# Every port in every mode: the SDC's BUFx4 driver and 10 fF load, and at least
+# half a core period outside the block where no budget above applies.
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
