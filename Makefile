@@ -10,7 +10,7 @@ YOSYS := yosys
 BUILD ?= build
 export THREADS ?= 8
 export KIT_DIR := $(BUILD)/kit
-export CORE_PERIOD_PS := 941
+export ABC_TARGET_PS := 600
 
 SLICE := $(BUILD)/reduce_slice
 TOP := $(BUILD)/allreduce_engine
@@ -25,7 +25,8 @@ FORCE:
 
 synth-slice: $(SLICE)/synth.v
 place-slice: $(SLICE)/4_place.odb
-abstract-slice: $(SLICE)/reduce_slice.lef $(SLICE)/reduce_slice_slow.lib $(SLICE)/reduce_slice_fast.lib
+SLICE_VIEWS := $(SLICE)/views/reduce_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/reduce_slice_$(corner).lib)
+abstract-slice: $(SLICE_VIEWS)
 synth-top: $(TOP)/synth.v
 place-top: $(TOP)/4_place.odb
 
@@ -33,7 +34,7 @@ place-top: $(TOP)/4_place.odb
 # Yosys and ABC read plain Liberty, so the kit's compressed views are expanded
 # into the build folder once. The list follows the platform's own.
 KIT_GROUPS := AO_%_211120 INVBUF_%_220122 OA_%_211120 SEQ_%_220123 SIMPLE_%_211120
-KIT_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach corner,SS FF, \
+KIT_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach corner,SS FF TT, \
     $(foreach group,$(KIT_GROUPS),$(KIT_DIR)/asap7sc7p5t_$(subst %,$(flavour)_$(corner)_nldm,$(group)).lib))) \
     $(KIT_DIR)/fakeregfile_128x64.lib $(KIT_DIR)/fakeram_256x128.lib
 
@@ -56,7 +57,7 @@ rtl_files = $(if $(wildcard designs/$(1).json), \
 
 # SYNTHESIS
 SYNTH_SETTINGS = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FILE_LIST=$(BUILD)/$(1)/rtl.files \
-    BLACK_BOXES="$(2)" MAP_FLAVOURS="LVT SLVT"
+    BLACK_BOXES="$(2)" MAP_FLAVOURS="LVT SLVT" TIGHT_MODULES=prefix_adder TIGHT_TARGET_PS=150
 
 define synth_rules
 $(BUILD)/$(1)/synth.stamp: $(KIT_LIBS) FORCE
@@ -75,15 +76,11 @@ $(eval $(call synth_rules,allreduce_engine,reduce_slice))
 # PHYSICAL STAGES
 # Settings by stage, for each level.
 reduce_slice_SETTINGS := LEVEL=reduce_slice BUILD_DIR=$(SLICE) FLOW_SDC=constraints/reduce_slice.flow.sdc \
-    BLOCK_LIBS= BLOCK_LEFS= TOP_LAYER=M6 SCAN_CHAINS=18 BUFFER_ALLOWANCE=0.03 PLACE_DENSITY=0.55
+    BLOCK_LIBS= BLOCK_LEFS= TOP_LAYER=M6 BUFFER_ALLOWANCE=0.05 PLACE_DENSITY=0.55
 allreduce_engine_SETTINGS := LEVEL=allreduce_engine BUILD_DIR=$(TOP) FLOW_SDC=constraints/allreduce_engine.flow.sdc \
-    BLOCK_LIBS="$(SLICE)/reduce_slice_CORNER.lib" BLOCK_LEFS=$(SLICE)/reduce_slice.lef \
-    TOP_LAYER=M7 SCAN_CHAINS=12 PLACE_DENSITY=0.60
+    BLOCK_LIBS="$(SLICE)/views/reduce_slice_CORNER.lib" BLOCK_LEFS=$(SLICE)/views/reduce_slice.lef \
+    TOP_LAYER=M7 PLACE_DENSITY=0.60
 
-reduce_slice_FLOORPLAN := flow/floorplan_slice.tcl
-reduce_slice_PDN := flow/pdn_slice.tcl
-allreduce_engine_FLOORPLAN := flow/floorplan_top.tcl
-allreduce_engine_PDN := flow/pdn_top.tcl
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 
 # $(1) level, $(2) stage, $(3) script, $(4) inputs
@@ -95,20 +92,24 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@mkdir -p $$(@D)/logs
 	$($(1)_SETTINGS) $(OPENROAD) $(3) > $$(@D)/logs/$(2).log 2>&1 \
 	    || { tail -30 $$(@D)/logs/$(2).log; exit 1; }
-	@grep -E "^(outline|scan|hold room):" $$(@D)/logs/$(2).log || true
+	@grep -E "^(outline|scan|hold room|bumps):" $$(@D)/logs/$(2).log || true
+	@! grep -E "$(UNMATCHED)|$(UNCONSTRAINED)|$(MISMATCHED)" $$(@D)/logs/$(2).log
 endef
 
-$(eval $(call stage_rules,reduce_slice,2_floorplan,flow/floorplan_slice.tcl,$(SLICE)/synth.v \
-    constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc flow/scan_swap.tcl))
+# A constraint that matches nothing, an endpoint that nothing constrains and a
+# block whose view has other pins than its instance fail the stage.
+UNMATCHED := STA-[0-9]+\] .*'.*' not found|no valid objects specified
+UNCONSTRAINED := There (are|is) [0-9]+ unconstrained endpoint
+MISMATCHED := port [^ ]+ size [0-9]+ does not match net size
+
+$(eval $(call stage_rules,reduce_slice,2_floorplan,flow/floorplan_slice.tcl,$(SLICE)/synth.v flow/scan_swap.tcl))
 $(eval $(call stage_rules,reduce_slice,3_pdn,flow/pdn_slice.tcl,$(SLICE)/2_floorplan.odb))
 $(eval $(call stage_rules,reduce_slice,4_1_global,flow/global_place.tcl,$(SLICE)/3_pdn.odb \
     constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc flow/scan_stitch.tcl))
 $(eval $(call stage_rules,reduce_slice,4_place,flow/place.tcl,$(SLICE)/4_1_global.odb \
     constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc))
 
-$(eval $(call stage_rules,allreduce_engine,2_floorplan,flow/floorplan_top.tcl,$(TOP)/synth.v \
-    $(SLICE)/reduce_slice.lef $(SLICE)/reduce_slice_slow.lib $(SLICE)/reduce_slice_fast.lib \
-    constraints/allreduce_engine.flow.sdc constraints/allreduce_engine.func.sdc flow/scan_swap.tcl))
+$(eval $(call stage_rules,allreduce_engine,2_floorplan,flow/floorplan_top.tcl,$(TOP)/synth.v $(SLICE_VIEWS) flow/scan_swap.tcl))
 $(eval $(call stage_rules,allreduce_engine,3_pdn,flow/pdn_top.tcl,$(TOP)/2_floorplan.odb))
 $(eval $(call stage_rules,allreduce_engine,4_1_global,flow/global_place.tcl,$(TOP)/3_pdn.odb \
     constraints/allreduce_engine.flow.sdc constraints/allreduce_engine.func.sdc flow/scan_stitch.tcl))
@@ -121,9 +122,9 @@ $(eval $(call stage_rules,allreduce_engine,4_place,flow/place.tcl,$(TOP)/4_1_glo
 $(SLICE)/abstract.stamp: $(SLICE)/4_place.odb FORCE
 	@$(call stamp,$@,$(reduce_slice_SETTINGS),flow/abstract.tcl $(FLOW_COMMON) constraints/reduce_slice.func.sdc $<)
 
-$(SLICE)/reduce_slice.lef $(SLICE)/reduce_slice_slow.lib $(SLICE)/reduce_slice_fast.lib &: $(SLICE)/abstract.stamp
-	@mkdir -p $(SLICE)/logs
-	for corner in slow fast; do \
+$(SLICE_VIEWS) &: $(SLICE)/abstract.stamp
+	@mkdir -p $(SLICE)/logs $(SLICE)/views
+	for corner in slow typical fast; do \
 	    $(reduce_slice_SETTINGS) VIEW_CORNER=$$corner $(OPENROAD) flow/abstract.tcl \
 	        > $(SLICE)/logs/abstract_$$corner.log 2>&1 \
 	        || { tail -30 $(SLICE)/logs/abstract_$$corner.log; exit 1; }; \
@@ -141,8 +142,10 @@ check-floorplan-bad: $(SLICE)/4_place.odb
 	if $(reduce_slice_SETTINGS) DATABASE=$< DAMAGE=tests/cases/floorplan_damage.tcl \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(SLICE)/logs/check_floorplan_bad.log 2>&1; then \
 	    echo "check_floorplan passed a damaged floorplan"; exit 1; \
-	else \
+	elif grep -q "checks failed" $(SLICE)/logs/check_floorplan_bad.log; then \
 	    grep FAIL $(SLICE)/logs/check_floorplan_bad.log; echo "check_floorplan rejected the damaged floorplan"; \
+	else \
+	    tail -5 $(SLICE)/logs/check_floorplan_bad.log; echo "check_floorplan did not run"; exit 1; \
 	fi
 
 clean-flow:

@@ -4,6 +4,10 @@ source /opt/signoff/sdc.tcl
 # In capture every group mux passes tap 0, so one clock serves the whole top
 # and every slice.
 create_clock -name test_clk -period 10000 [get_ports test_clk]
+# ring_clk is idle in scan mode, where each slice's ring registers take the
+# slice clock through their own mux. The slices' views come from the functional
+# mode and time their ring ports against ring_clk, so it is defined here too.
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -48,6 +52,16 @@ set_input_delay {*}$test_outside -max 2000 [get_ports {ring_in_valid ring_in_dat
 set_input_delay {*}$test_outside -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$test_outside -max 2000 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$test_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# CLOCK CROSSINGS
+# The slices' ring ports meet the scan clocks only through views written for
+# the functional mode. Those paths are bounded to one ring period instead of
+# being timed against an unrelated edge.
+set scan_clocks [get_clocks test_clk]
+set_max_delay 4000 -ignore_clock_latency -from $scan_clocks -to [get_clocks ring_clk]
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks ring_clk] -to $scan_clocks
+set_false_path -hold -from $scan_clocks -to [get_clocks ring_clk]  ;# asynchronous clocks, bounded above
+set_false_path -hold -from [get_clocks ring_clk] -to $scan_clocks  ;# asynchronous clocks, bounded above
 
 # RESETS
 # reset_sync holds its output inactive in scan mode. The ports still reach its

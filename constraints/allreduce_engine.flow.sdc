@@ -10,10 +10,10 @@ source constraints/allreduce_engine.func.sdc
 set_false_path -from [get_clocks core_clk] -to [get_ports {ring_out_valid ring_out_data[*]}]
 set_false_path -from [get_ports {ring_in_valid ring_in_data[*]}] -to [get_clocks core_clk]
 
-# scan_mode changes only with every clock stopped.
-set_false_path -from [get_ports scan_mode]
-
-# scan_en settles over many test clock cycles between shift and capture, and
-# every mode holds it constant. Its own paths are dropped, while the shift data
-# paths through SI stay timed.
-set_false_path -from [get_ports scan_en]
+# scan_mode changes only with every clock stopped, and scan_en settles over
+# many test clock cycles between shift and capture. Every mode holds both
+# constant, so their paths are bounded by one test clock cycle instead of a core
+# period, while the shift data paths through SI stay timed.
+set_input_delay 0 -clock core_clk [get_ports {scan_en scan_mode}]
+set_max_delay 10000 -from [get_ports {scan_en scan_mode}]
+set_false_path -hold -from [get_ports {scan_en scan_mode}]

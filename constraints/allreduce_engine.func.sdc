@@ -2,9 +2,12 @@ source /opt/signoff/sdc.tcl
 
 # CLOCKS
 # core_clk reaches the top's registers and every slice through the group clock
-# muxes, which select it in this mode. test_clk is idle.
+# muxes, which select it in this mode.
 create_clock -name core_clk -period 941 [get_ports core_clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+# test_clk clocks the tap select register in every mode, though the group
+# muxes take no test clock in this one.
+create_clock -name test_clk -period 10000 [get_ports test_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -43,11 +46,11 @@ set_input_delay {*}$core_outside -max 380 [get_ports egress_*_credit]
 set_input_delay {*}$core_outside -min 0 [get_ports egress_*_credit]
 
 # SCAN PORTS
-# The chains do not shift in this mode. Their ports keep the shift budget's
-# share of the period (40%) so that every port stays timed.
-set_input_delay {*}$core_outside -max 376 [get_ports scan_in[*]]
+# The chains do not shift in this mode. Their ports keep the slices' budget
+# so that every port stays timed.
+set_input_delay {*}$core_outside -max 500 [get_ports scan_in[*]]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$core_outside -max 376 [get_ports scan_out[*]]
+set_output_delay {*}$core_outside -max 500 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
 
 # RING

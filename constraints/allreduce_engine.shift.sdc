@@ -6,17 +6,20 @@ source /opt/signoff/sdc.tcl
 # group's clock is named at its mux output, so that its ports are timed against
 # its own arrival. Before that the tree builder would stop at the muxes.
 create_clock -name test_clk -period 10000 [get_ports test_clk]
-set group_muxes {}
-for {set group 0} {$group < 4} {incr group} {
-    lappend group_muxes [get_pins "u_test_clock_control.group\\\[$group\\\].u_mode_mux.select_cell/Y"]
-}
+set scan_clocks [get_clocks test_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     for {set group 0} {$group < 4} {incr group} {
+        set mux [get_pins "u_test_clock_control.group\\\[$group\\\].u_mode_mux.select_cell/Y"]
         # Each stagger group's clock, named at its mode mux for its port budgets.
         create_generated_clock -name shift_group_$group -source [get_ports test_clk] -master_clock test_clk \
-            -divide_by 1 -combinational [lindex $group_muxes $group]
+            -divide_by 1 -combinational $mux
+        lappend scan_clocks [get_clocks shift_group_$group]
     }
 }
+# ring_clk is idle in scan mode, where each slice's ring registers take the
+# slice clock through their own mux. The slices' views come from the functional
+# mode and time their ring ports against ring_clk, so it is defined here too.
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -40,8 +43,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # SCAN PORTS
-# The top's own chains (bits 0 to 11) shift with group 0, and slice s takes
-# bits 12 + 18 s to 29 + 18 s in group s mod 4.
+# The top's own chains come first on the scan ports and shift with group 0.
+# Slice s follows with its chains in group s mod 4.
+set ::slice_chains [llength [get_pins u_slice_0/scan_in*]]
+set ::top_chains [expr {[llength [get_ports scan_in*]] - 8 * $::slice_chains}]
 proc group_clock {group} {
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         return shift_group_$group
@@ -51,13 +56,13 @@ proc group_clock {group} {
 proc chain_bits {group} {
     set bits {}
     if {$group == 0} {
-        for {set bit 0} {$bit < 12} {incr bit} {
+        for {set bit 0} {$bit < $::top_chains} {incr bit} {
             lappend bits $bit
         }
     }
     foreach slice [list $group [expr {$group + 4}]] {
-        for {set bit 0} {$bit < 18} {incr bit} {
-            lappend bits [expr {12 + 18 * $slice + $bit}]
+        for {set bit 0} {$bit < $::slice_chains} {incr bit} {
+            lappend bits [expr {$::top_chains + $::slice_chains * $slice + $bit}]
         }
     }
     return $bits
@@ -96,11 +101,25 @@ set_output_delay {*}$test_outside -min 0 [get_ports {ring_out_valid ring_out_dat
 # cycle, which is what this exception relies on.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
-set_false_path -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == ENA"]
-# Inside each slice the functional inputs reach only functional D inputs.
-set_false_path -to [get_pins {u_slice_*/in_valid u_slice_*/in_flit[*] u_slice_*/out_credit}]
-set_false_path -to [get_pins {u_slice_*/ring_in_valid u_slice_*/ring_in_data[*]}]
+set_false_path -from $scan_clocks -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+set_false_path -from $scan_clocks -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == ENA"]
+# Inside each slice the core data inputs reach only functional D inputs.
+set slice_data_inputs {}
+foreach pin [get_pins -of_objects [get_cells u_slice_*] -filter "direction == input"] {
+    if {[regexp {/(in_|out_credit)} [get_full_name $pin]]} {
+        lappend slice_data_inputs $pin
+    }
+}
+set_false_path -from $scan_clocks -to $slice_data_inputs
+
+# CLOCK CROSSINGS
+# The slices' ring ports meet the scan clocks only through views written for
+# the functional mode. Those paths are bounded to one ring period instead of
+# being timed against an unrelated edge.
+set_max_delay 4000 -ignore_clock_latency -from $scan_clocks -to [get_clocks ring_clk]
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks ring_clk] -to $scan_clocks
+set_false_path -hold -from $scan_clocks -to [get_clocks ring_clk]  ;# asynchronous clocks, bounded above
+set_false_path -hold -from [get_clocks ring_clk] -to $scan_clocks  ;# asynchronous clocks, bounded above
 
 # RESETS
 # reset_sync holds its output inactive in scan mode. The ports still reach its

@@ -33,8 +33,8 @@ set_output_delay {*}$test_outside -max 4000 [get_ports scan_out[*]]
 set_output_delay {*}$test_outside -min 0 [get_ports scan_out[*]]
 
 # FUNCTIONAL PORTS
-set_input_delay {*}$test_outside -max 620 [get_ports {in_valid in_flit[*]}]
-set_input_delay {*}$test_outside -min 0 [get_ports {in_valid in_flit[*]}]
+set_input_delay {*}$test_outside -max 620 [get_ports {in_valid in_flit[*] in_scale[*]}]
+set_input_delay {*}$test_outside -min 0 [get_ports {in_valid in_flit[*] in_scale[*]}]
 set_input_delay {*}$test_outside -max 500 [get_ports out_credit]
 set_input_delay {*}$test_outside -min 0 [get_ports out_credit]
 set_output_delay {*}$test_outside -max 500 [get_ports {in_credit out_valid out_flit[*]}]

@@ -34,19 +34,19 @@ set_load 10 [all_outputs]
 
 # INGRESS AND EGRESS ON CORE_CLK
 set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 620 [get_ports {in_valid in_flit[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {in_valid in_flit[*]}]
+set_input_delay {*}$core_outside -max 620 [get_ports {in_valid in_flit[*] in_scale[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {in_valid in_flit[*] in_scale[*]}]
 set_input_delay {*}$core_outside -max 500 [get_ports out_credit]
 set_input_delay {*}$core_outside -min 0 [get_ports out_credit]
 set_output_delay {*}$core_outside -max 500 [get_ports {in_credit out_valid out_flit[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {in_credit out_valid out_flit[*]}]
 
 # SCAN PORTS ON CORE_CLK
-# The chains do not shift in this mode. Their ports keep the shift budget's
-# share of the period (40%) so that every port stays timed.
-set_input_delay {*}$core_outside -max 376 [get_ports scan_in[*]]
+# The chains do not shift in this mode. Their ports keep the slice's own
+# budget so that every port stays timed.
+set_input_delay {*}$core_outside -max 500 [get_ports scan_in[*]]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$core_outside -max 376 [get_ports scan_out[*]]
+set_output_delay {*}$core_outside -max 500 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
 
 # RING ON RING_CLK

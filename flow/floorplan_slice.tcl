@@ -11,7 +11,6 @@ foreach macro {fakeregfile_128x64 fakeram_256x128} {
 }
 read_verilog $build/synth.v
 link_design reduce_slice
-read_sdc constraints/reduce_slice.flow.sdc
 source flow/settings.tcl
 
 source flow/scan_swap.tcl
@@ -70,8 +69,9 @@ set residual [instances_of fakeram_256x128]
 if {[llength $residual] != 2} {
     error "expected 2 fakeram_256x128, found [llength $residual]"
 }
-set residual_width 16.72
-set residual_height 84.0
+set residual_master [[lindex $residual 0] getMaster]
+set residual_width [ord::dbu_to_microns [$residual_master getWidth]]
+set residual_height [ord::dbu_to_microns [$residual_master getHeight]]
 # place_macro puts the pins on the M4 tracks (48 nm), so the macros are asked
 # one track below the edge to stay inside the core.
 set track 0.048
@@ -87,8 +87,9 @@ set partial [instances_of fakeregfile_128x64]
 if {[llength $partial] != 4} {
     error "expected 4 fakeregfile_128x64, found [llength $partial]"
 }
-set partial_width 8.36
-set partial_height 33.6
+set partial_master [[lindex $partial 0] getMaster]
+set partial_width [ord::dbu_to_microns [$partial_master getWidth]]
+set partial_height [ord::dbu_to_microns [$partial_master getHeight]]
 set span_left [expr {$core_left + $residual_width}]
 set span_right [expr {$core_right - $residual_width}]
 set pitch [expr {($span_right - $span_left) / 4.0}]
@@ -137,12 +138,12 @@ foreach inst [concat $residual $partial] {
 
 # PINS
 # Every pin is on M5 on the south edge, which faces the top's spine. West to
-# east: ring, ingress data, clocks and resets at the centre, egress data, scan.
+# east: ring, ingress, clocks and resets at the centre, egress, scan. Pins are
+# grouped by name, and a port that fits no group stops the floorplan.
 proc place_group {ports from to} {
     set pitch 0.048
     set offset 0.012
-    set count [llength $ports]
-    set step [expr {($to - $from) / $count}]
+    set step [expr {($to - $from) / [llength $ports]}]
     set index 0
     foreach port $ports {
         set x [expr {$from + ($index + 0.5) * $step}]
@@ -151,22 +152,46 @@ proc place_group {ports from to} {
         incr index
     }
 }
-proc bus {name width} {
-    set bits {}
-    for {set bit 0} {$bit < $width} {incr bit} {
-        lappend bits "$name\[$bit\]"
+
+proc bit_order {a b} {
+    regexp {^([^\[]*)(?:\[(\d+)\])?$} $a -> a_name a_bit
+    regexp {^([^\[]*)(?:\[(\d+)\])?$} $b -> b_name b_bit
+    if {$a_name ne $b_name} {
+        return [string compare $a_name $b_name]
     }
-    return $bits
+    return [expr {($a_bit eq "" ? 0 : $a_bit) - ($b_bit eq "" ? 0 : $b_bit)}]
+}
+
+set groups {
+    ring {ring_in_* ring_out_*} 0.02 0.12
+    ingress {in_*} 0.14 0.47
+    clocks {core_clk ring_clk *_rst_n} 0.48 0.52
+    egress {out_*} 0.53 0.80
+    scan {scan_*} 0.84 0.98
+}
+set members {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set found ""
+    foreach {group patterns from to} $groups {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set found $group
+                break
+            }
+        }
+        if {$found ne ""} break
+    }
+    if {$found eq ""} {
+        error "port $name belongs to no pin group"
+    }
+    dict lappend members $found $name
 }
 set width $die_side
-place_group [concat ring_in_valid [bus ring_in_data 16] ring_out_valid [bus ring_out_data 16]] \
-    [expr {0.02 * $width}] [expr {0.12 * $width}]
-place_group [concat in_valid [bus in_flit 192] in_credit] [expr {0.14 * $width}] [expr {0.47 * $width}]
-place_group {core_rst_n core_clk ring_clk ring_rst_n} [expr {0.48 * $width}] [expr {0.52 * $width}]
-place_group [concat out_valid [bus out_flit 96] out_credit] [expr {0.53 * $width}] [expr {0.80 * $width}]
-set scan_chains [llength [get_ports scan_in*]]
-place_group [concat scan_en scan_mode [bus scan_in $scan_chains] [bus scan_out $scan_chains]] \
-    [expr {0.84 * $width}] [expr {0.98 * $width}]
+foreach {group patterns from to} $groups {
+    place_group [lsort -command bit_order [dict get $members $group]] [expr {$from * $width}] [expr {$to * $width}]
+}
 
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

@@ -11,7 +11,6 @@ foreach lef $::env(BLOCK_LEFS) {
 }
 read_verilog $build/synth.v
 link_design allreduce_engine
-read_sdc constraints/allreduce_engine.flow.sdc
 source flow/settings.tcl
 
 source flow/scan_swap.tcl
@@ -54,17 +53,19 @@ for {set column 0} {$column < 4} {incr column} {
 
 # PINS
 # Ingress enters on the west edge and egress leaves on the east, both within
-# the spine's height on M4 and M6. The ring is on the north edge and test on the
-# south, on M5 and M7, and core_clk at the centre of the south edge below the
-# clock root.
+# the spine's height on M4 and M6. The ring enters and leaves at column 0
+# (slices 0 and 4), so its pins sit on the north edge above the channel after
+# that column. Test pins are on the south edge, on M5 and M7, with core_clk at
+# its centre below the clock root.
 set spine_low [expr {$spine_bottom + 2.0}]
 set spine_high [expr {$spine_top - 2.0}]
 set middle [expr {$die_width / 2.0}]
+set ring_channel [expr {$margin + $west_strip + $slice_width + $channel / 2.0}]
 place_pin -pin_name core_clk -layer M5 -location [list [expr {0.012 + round(($middle - 0.012) / 0.048) * 0.048}] 0.0] \
     -pin_size {0.024 0.192}
 set_io_pin_constraint -pin_names [get_ports {ingress_*}] -region left:$spine_low-$spine_high
 set_io_pin_constraint -pin_names [get_ports {egress_*}] -region right:$spine_low-$spine_high
-set_io_pin_constraint -pin_names [get_ports {ring_*}] -region top:[expr {$middle - 40}]-[expr {$middle + 40}]
+set_io_pin_constraint -pin_names [get_ports {ring_*}] -region top:[expr {$ring_channel - 20}]-[expr {$ring_channel + 20}]
 set_io_pin_constraint -pin_names [get_ports {scan_* test_clk core_rst_n}] -region bottom:*
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.096
 

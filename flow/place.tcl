@@ -14,18 +14,39 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # REPAIR
+# Synthesis ties every constant to one cell. Each load gets its own tie cell
+# before the nets are repaired.
+repair_tie_fanout -separation 2.0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+repair_tie_fanout -separation 2.0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0
 
 # LEGALISATION
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# SUPPLIES
+# Repair adds cells, so supplies are connected again and every supply pin must
+# land on its net.
+global_connect
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies} {
+    error "$open_supplies supply pins are unconnected"
+}
+
 # REPORTS
 estimate_parasitics -placement
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 report_design_area
 report_tns
 report_wns

@@ -6,9 +6,20 @@
 # its own second stage, so it never ends a chain and feeds only that stage.
 set db [ord::get_db]
 set block [ord::get_db_block]
-set chain_count $::env(SCAN_CHAINS)
 set chain_limit 400
 set band_height 3.24
+
+# The level's own chains start at the scan_in ports that the RTL leaves
+# unread. The others pass through to hardened blocks.
+set chain_count 0
+while {1} {
+    set port [$block findBTerm "scan_in\[$chain_count\]"]
+    if {$port eq "NULL" || ([$port getNet] ne "NULL" && [llength [[$port getNet] getITerms]])} break
+    incr chain_count
+}
+if {!$chain_count} {
+    error "scan: no unread scan_in ports to start chains at"
+}
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {

@@ -2,13 +2,15 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set kit $::env(KIT_DIR)
 set_thread_count $::env(THREADS)
 
+source $platform/liberty_suppressions.tcl
+
 # CORNERS
 # Slow is SS at 0.63 V and 100 C, fast is FF at 0.77 V and 25 C. The SRAMs have
-# one typical view, which serves both corners under the SDC's 10% derate.
-source $platform/liberty_suppressions.tcl
-# A block's timing views are written with one corner loaded, since with both the
-# fast view would take the slow clock-to-output.
-set processes {slow SS fast FF}
+# one typical view, which serves both corners under the SDC's 10% derate. A
+# block's timing views are written with one corner loaded, since with both the
+# fast view would take the slow clock-to-output. The typical corner (TT) serves
+# only the block's views.
+set processes {slow SS fast FF typical TT}
 set corners [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : {slow fast}}]
 define_corners {*}$corners
 foreach corner $corners {

@@ -3,7 +3,6 @@ yosys -import
 set level $::env(LEVEL)
 set out $::env(BUILD_DIR)
 set kit $::env(KIT_DIR)
-set period $::env(CORE_PERIOD_PS)
 
 # LIBRARIES
 # Every flavour is read, so that the RTL can instantiate any kit cell. ABC maps
@@ -49,7 +48,7 @@ foreach line [split [read $list] "\n"] {
 }
 close $list
 
-set slang_args [list -D SYNTHESIS --ignore-assertions --top $level]
+set slang_args [list -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $level]
 foreach module [split [string trim $::env(BLACK_BOXES)]] {
     lappend slang_args --blackboxed-module $module
 }
@@ -59,7 +58,15 @@ hierarchy -check -top $level
 
 # COARSE SYNTHESIS
 # The adder map is left empty so that ABC sees the adders as gates, and the
-# carry chains take the Kogge-Stone form of the platform's common map.
+# carry chains take the Kogge-Stone form of the platform's common map. The
+# modules named in TIGHT_MODULES stay whole until they are mapped on their own.
+set tight_modules {}
+foreach module [split [string trim $::env(TIGHT_MODULES)]] {
+    foreach copy [split [string trim [tee -q -s result.string select -list-mod "$module\$*"]]] {
+        setattr -mod -set keep_hierarchy 1 $copy
+        lappend tight_modules $copy
+    }
+}
 synth -flatten -top $level -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $level -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
@@ -76,12 +83,28 @@ dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
 setundef -zero
 
+# ABC sees no clock-to-output at its inputs and no wires, so its delay target
+# is the core period less what the regfile read (240 ps), setup, uncertainty
+# and placement take. Even so its default script relaxes every cone that is not
+# its own worst, and it turned the partial-sum adder's prefix tree into a carry
+# chain (540 ps at SS). The adder is therefore mapped alone by the delay-driven
+# mapper, which keeps the tree (170 ps).
 set constraints $out/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $handle "set_load 3.898"
 close $handle
-abc -D $period -constr $constraints {*}$liberty_args {*}$dont_use_args
+set tight_target $::env(TIGHT_TARGET_PS)
+set delay_script "+strash;ifraig;dch -f;map -D $tight_target;buffer -p;upsize -D $tight_target;dnsize -D $tight_target"
+foreach module $tight_modules {
+    abc -script $delay_script -constr $constraints {*}$liberty_args {*}$dont_use_args $module
+}
+abc -D $::env(ABC_TARGET_PS) -constr $constraints {*}$liberty_args {*}$dont_use_args $level
+foreach module $tight_modules {
+    setattr -mod -unset keep_hierarchy $module
+}
+flatten
+opt_clean -purge
 
 splitnets
 opt_clean -purge

@@ -356,8 +356,62 @@ proc reaches_port {net port} {
     return 0
 }
 
-set chain_count $::env(SCAN_CHAINS)
+# The stagger group of a flop follows from its clock root: a group clock mux of
+# the top names its group, and every other root (the slice's clock pin, the
+# ring clock muxes) shifts with group 0 of its level.
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} break
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            set net [[$source findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$source findITerm A] getNet]
+        } else {
+            if {[regexp {group\\?\[([0-9])\\?\]} [$source getName] -> group]} {
+                return $group
+            }
+            break
+        }
+    }
+    return 0
+}
+
+# The level's own chains are those whose scan_in does not lead to a hardened
+# block's pin.
+proc reaches_block {net} {
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                return 1
+            }
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return 0
+}
+set chain_count 0
+while {1} {
+    set port [$block findBTerm "scan_in\[$chain_count\]"]
+    if {$port eq "NULL" || ([$port getNet] ne "NULL" && [reaches_block [$port getNet]])} break
+    incr chain_count
+}
 set lengths {}
+set mixed {}
 set seen [dict create]
 set broken {}
 set bad_ends {}
@@ -371,6 +425,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [$port getNet]
     set length 0
     set last NULL
+    set groups {}
     while {1} {
         set stages [next_stage $net]
         if {[llength $stages] != 1} {
@@ -388,6 +443,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         if {$kind eq "flop"} {
             incr length
             set last $inst
+            dict set groups [clock_group $inst] 1
             set net [[$inst findITerm QN] getNet]
         } else {
             set net [[$inst findITerm Q] getNet]
@@ -398,6 +454,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
     lappend lengths $length
+    if {[dict size $groups] > 1} {
+        lappend mixed $chain
+    }
     if {$last ne "NULL" && [string match *stage1_reg [$last getName]]} {
         lappend bad_ends [$last getName]
     }
@@ -422,6 +481,13 @@ result chain_length [expr {$longest <= 400}] "$chain_count chains, longest $long
 result chain_balance [expr {$longest > 0 && ($longest - $shortest) <= 0.05 * $longest}] \
     "shortest $shortest, longest $longest (within 5%)"
 result chain_ends [expr {![llength $bad_ends]}] "[llength $bad_ends] chains end on a synchroniser's first stage"
+result chain_groups [expr {![llength $mixed]}] "[llength $mixed] chains cross stagger groups [lrange $mixed 0 4]"
+if {$level eq "reduce_slice"} {
+    set ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] scan_in*]]
+    result chain_ports [expr {$ports == $chain_count}] "$chain_count chains on $ports scan_in ports"
+}
+set lockups [llength [lsearch -all -glob [lmap inst $cells { $inst getName }] scan_lockup*]]
+puts "INFO chains: $chain_count chains, $lockups lockup latches"
 
 if {$failures} {
     puts "check_floorplan: $failures checks failed"

@@ -1,6 +1,6 @@
-# A slice whose east residual SRAM faces the wall, one ingress pin moved to the
-# north edge and one chain cut short. check_floorplan must reject it.
 set block [ord::get_db_block]
+
+# EAST SRAM FACING THE WALL
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
         set east $inst
@@ -9,6 +9,7 @@ foreach inst [$block getInsts] {
 $east setPlacementStatus PLACED
 $east setOrient MY
 
+# INGRESS PIN ON THE NORTH EDGE
 set pin [$block findBTerm "in_flit\[0\]"]
 set die [$block getDieArea]
 foreach bpin [$pin getBPins] {
@@ -20,9 +21,20 @@ foreach bpin [$pin getBPins] {
     }
 }
 
-set first [[$block findBTerm "scan_in\[0\]"] getNet]
-foreach iterm [$first getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-        $iterm disconnect
+# FIRST CHAIN CUT AT ITS HEAD
+set net [[$block findBTerm "scan_in\[0\]"] getNet]
+while {$net ne "NULL"} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            $iterm disconnect
+            set next NULL
+            break
+        }
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set next [[[$iterm getInst] findITerm Y] getNet]
+        }
     }
+    set net $next
 }
