@@ -138,7 +138,8 @@ check-floorplan-top: $(TOP)/4_place.odb
 	$(allreduce_engine_SETTINGS) DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must reject a slice whose floorplan was damaged on purpose.
-check-floorplan-bad: $(SLICE)/4_place.odb
+CHECK_DATABASE ?= $(SLICE)/4_place.odb
+check-floorplan-bad: $(CHECK_DATABASE)
 	if $(reduce_slice_SETTINGS) DATABASE=$< DAMAGE=tests/cases/floorplan_damage.tcl \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(SLICE)/logs/check_floorplan_bad.log 2>&1; then \
 	    echo "check_floorplan passed a damaged floorplan"; exit 1; \
@@ -150,3 +151,30 @@ check-floorplan-bad: $(SLICE)/4_place.odb
 
 clean-flow:
 	rm -rf $(SLICE) $(TOP)
+
+# CONTINUOUS INTEGRATION
+# The README's test command. The function checks run on both levels, the slice
+# goes through global placement, each level's constraints are judged early on
+# what was built, and the project's own checks run on the placed slice.
+CI := $(BUILD)/ci
+CI_JOBS ?= 6
+
+.PHONY: ci ci-function ci-flow ci-early ci-own
+
+ci: ci-function ci-flow ci-early ci-own
+	@echo "ci: every step passed"
+
+ci-function:
+	signoff run signoff/reduce_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI)/slice_function
+	signoff run signoff/allreduce_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI)/top_function
+
+ci-flow: $(SLICE)/4_1_global.odb $(TOP)/synth.v
+
+ci-early: ci-flow
+	signoff run signoff/reduce_slice.toml --early $(SLICE)/4_1_global.odb -j $(CI_JOBS) --out $(CI)/slice_early
+	signoff run signoff/allreduce_engine.toml --early $(TOP)/synth.v -D slice_views=$(CI)/no_views -j $(CI_JOBS) --out $(CI)/top_early
+
+ci-own: ci-flow
+	$(reduce_slice_SETTINGS) DATABASE=$(SLICE)/4_1_global.odb $(OPENROAD) scripts/check_floorplan.tcl
+	$(MAKE) check-floorplan-bad CHECK_DATABASE=$(SLICE)/4_1_global.odb
+	$(MAKE) -f tb/bench.mk latency latency_limit_check BENCH_DIR=$(CI)/bench

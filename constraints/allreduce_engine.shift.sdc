@@ -101,7 +101,10 @@ set_output_delay {*}$test_outside -min 0 [get_ports {ring_out_valid ring_out_dat
 # cycle, which is what this exception relies on.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-set_false_path -from $scan_clocks -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+# A netlist from before the scan swap has no scan flops yet.
+if {[llength $scan_flops]} {
+    set_false_path -from $scan_clocks -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]  ;# SI is selected while scan_en is high
+}
 set_false_path -from $scan_clocks -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == ENA"]
 # Inside each slice the core data inputs reach only functional D inputs.
 set slice_data_inputs {}

@@ -24,12 +24,13 @@ name = "capture"
 sdc = ["constraints/allreduce_engine.capture.sdc"]
 
 # DRIVERS, LOADS AND THE REST
-# Every port in every mode: the SDC's BUFx4 driver and 10 fF load, and at least
-# half a core period outside the block where no budget above applies.
+# Every port in every mode: the SDC's BUFx4 driver and 10 fF load. In shift and
+# capture the link ports keep their functional budgets, the tightest of which
+# (egress, 380 ps) is the floor for every port the entries above leave out.
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
