@@ -4,6 +4,12 @@
 set ::flow_scan_free 1
 source constraints/allreduce_engine.func.sdc
 
+# With scan_mode free every group mux passes both core_clk and its test tap,
+# but only one of them at a time. The flow times each alone, the shift paths
+# against the tighter core_clk.
+set_clock_groups -name group_mux -physically_exclusive -group core_clk -group test_clk
+set_clock_groups -name ring_mux -physically_exclusive -group ring_clk -group test_clk
+
 # The ring ports meet core_clk only through the ring registers' clock mux,
 # which selects the group 0 clock in scan mode alone. Shift and capture time
 # them against test_clk, so the flow drops their core_clk paths.
@@ -17,3 +23,7 @@ set_false_path -from [get_ports {ring_in_valid ring_in_data[*]}] -to [get_clocks
 set_input_delay 0 -clock core_clk [get_ports {scan_en scan_mode}]
 set_max_delay 10000 -from [get_ports {scan_en scan_mode}]
 set_false_path -hold -from [get_ports {scan_en scan_mode}]
+
+# The group clock muxes pass core_clk or a test clock tap, never both at once,
+# so the flow, which leaves scan_mode free, times no path between the two.
+set_clock_groups -logically_exclusive -group [get_clocks core_clk] -group [get_clocks test_clk]
