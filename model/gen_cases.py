@@ -301,6 +301,24 @@ def random_pairs(rng, count=None, low=118, high=130, beats=None):
     return [(i, random_bf16(rng, low, high)) for i in indices]
 
 
+def padded_pairs(rng, count, lane, used=()):
+    """count valid pairs, then nonzero pairs in every slot up to 7 at indices of the flit or of used.
+
+    Slot 5 holds the given lane of the lowest beat with a valid pair, at the exponent of the largest valid
+    value, so it would change that beat if it were taken."""
+    valid = random_pairs(rng, count, low=124, high=130)
+    indices = [index for index, _ in valid] + list(used)
+    beat = min(index >> 3 for index, _ in valid)
+    exponent = max((value >> 7) & 0xFF for _, value in valid)
+    padding = []
+    for j in range(count, 8):
+        if j == 5:
+            padding.append((beat * LANES + lane, (rng.randrange(2) << 15) | (exponent << 7) | rng.randrange(128)))
+        else:
+            padding.append((rng.choice(indices), random_bf16(rng, 124, 130)))
+    return valid + padding
+
+
 def local_pool(rng, slice_index, size):
     return [global_address(slice_index, local) for local in rng.sample(range(BLOCKS), size)]
 
@@ -1147,6 +1165,63 @@ def groups(case):
         case.traffic()
     case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO, REG_SHARE_DROP),
                         groups=(20, 21, 22, 23, 24), group_hops=(1,), top=False)
+    case.command(CREDITS, 4)
+
+    # Top-k pairs at or above the pair count are ignored, on blocks of two contributions and of one
+    # Every lane of slot 5 is tried on a first beat of pairs and on a last contribution.
+    case.configure(25, 2, share=4, limit=0)
+    case.configure(26, 1, share=4, limit=0)
+    case.ring_sync()
+    for lane in range(LANES):
+        for count in range(1, 6):
+            address = global_address(0, 64 + 5 * lane + count - 1)
+            first = padded_pairs(rng, count, lane)
+            second = padded_pairs(rng, 6 - count, lane, used=[index for index, _ in first[:count]])
+            case.topk(0, 25, address, first, count=count)
+            case.topk(0, 25, address, second, count=6 - count)
+            case.topk(0, 26, global_address(0, 104 + lane), padded_pairs(rng, count, lane), count=count)
+    case.traffic()
+    case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO, REG_OVERFLOW), groups=(25, 26),
+                        group_hops=(1,), top=False)
+
+    # Share 0 drops every first contribution while share 1 still completes
+    # A free-group command to either group lands in mid-stream, and the contribution that issues right after
+    # it must meet the same share test as the others.
+    case.configure(27, 1, share=0, limit=0)
+    case.configure(28, 1, share=1, limit=0)
+    case.ring_sync()
+    for n in range(6):
+        freed = 27 if n % 2 == 0 else 28
+        for k in range(96):
+            if k % 3 == 2:
+                case.contribution(0, random_item(rng, 28, global_address(0, 32 + (k // 3 + 8 * n) % 32)), opens=1)
+            else:
+                case.contribution(0, random_item(rng, 27, global_address(0, k % 32)))
+        case.command(TRAFFIC, case.phase)
+        case.phase += 1
+        case.command(WAIT, 30 + 7 * n)
+        case.write(hop_of_slice(0), REG_COMMAND, 0x100 | freed)
+        case.command(DRAIN, 50)
+    case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO, REG_TABLE_FULL, REG_SHARE_DROP),
+                        groups=(27, 28), group_hops=(1,), top=False)
+    case.command(CREDITS, 4)
+
+    # Free group in a stream of share drops, every group
+    # All four links send to slice 0, so drops wait in its queue and one issues right after the command.
+    for g in range(GROUPS):
+        case.configure(g, 1, share=0, limit=0)
+    case.ring_sync()
+    for g in range(GROUPS):
+        for link in range(LINKS):
+            for k in range(48):
+                case.topk(link, g, global_address(0, (8 * link + k) % BLOCKS), random_pairs(rng))
+        case.command(TRAFFIC, case.phase)
+        case.phase += 1
+        case.command(WAIT, 10 + 2 * (g % 8))
+        case.write(hop_of_slice(0), REG_COMMAND, 0x100 | g)
+        case.command(DRAIN, 50)
+    case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO, REG_TABLE_FULL, REG_SHARE_DROP),
+                        groups=range(GROUPS), group_hops=(1,), top=False)
     case.command(CREDITS, 4)
 
 
