@@ -168,13 +168,16 @@ ci-function:
 	signoff run signoff/reduce_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI)/slice_function
 	signoff run signoff/allreduce_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI)/top_function
 
-ci-flow: $(SLICE)/4_1_global.odb $(TOP)/synth.v
+# The slice goes on to repair and legalisation, since the floorplan check holds
+# legal rows and the repaired area (global placement alone leaves cells against
+# the macros).
+ci-flow: $(SLICE)/4_place.odb $(TOP)/synth.v
 
 ci-early: ci-flow
-	signoff run signoff/reduce_slice.toml --early $(SLICE)/4_1_global.odb -j $(CI_JOBS) --out $(CI)/slice_early
+	signoff run signoff/reduce_slice.toml --early $(SLICE)/4_place.odb -j $(CI_JOBS) --out $(CI)/slice_early
 	signoff run signoff/allreduce_engine.toml --early $(TOP)/synth.v -D slice_views=$(CI)/no_views -j $(CI_JOBS) --out $(CI)/top_early
 
 ci-own: ci-flow
-	$(reduce_slice_SETTINGS) DATABASE=$(SLICE)/4_1_global.odb $(OPENROAD) scripts/check_floorplan.tcl
-	$(MAKE) check-floorplan-bad CHECK_DATABASE=$(SLICE)/4_1_global.odb
+	$(reduce_slice_SETTINGS) DATABASE=$(SLICE)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	$(MAKE) check-floorplan-bad
 	$(MAKE) -f tb/bench.mk latency latency_limit_check BENCH_DIR=$(CI)/bench

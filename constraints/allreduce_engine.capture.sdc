@@ -67,4 +67,6 @@ set_false_path -hold -from [get_clocks ring_clk] -to $scan_clocks  ;# asynchrono
 # reset_sync holds its output inactive in scan mode. The ports still reach its
 # clear pins, and that path is bounded, not timed.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] \
+    -to [get_pins {u_slice_*/core_rst_n u_slice_*/ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]  ;# asynchronous assertion, bounded above

@@ -46,12 +46,16 @@ set_input_delay {*}$core_outside -max 380 [get_ports egress_*_credit]
 set_input_delay {*}$core_outside -min 0 [get_ports egress_*_credit]
 
 # SCAN PORTS
-# The chains do not shift in this mode. Their ports keep the slices' budget
-# so that every port stays timed.
+# The chains do not shift in this mode. With scan_en low no flop samples what
+# scan_in carries, and scan_out is read only in shift, where both are timed.
 set_input_delay {*}$core_outside -max 500 [get_ports scan_in[*]]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$core_outside -max 500 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
+if {![info exists ::flow_scan_free]} {
+    set_false_path -from [get_ports scan_in[*]]  ;# chains idle, timed in shift
+    set_false_path -to [get_ports scan_out[*]]   ;# chains idle, timed in shift
+}
 
 # RING
 set ring_outside [at_mean_arrival ring_clk]
@@ -73,7 +77,10 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]  ;# a
 # RESETS
 # Both resets assert asynchronously at the clear pins of the top's and every
 # slice's reset_sync and release through its two flops, so the port paths are
-# bounded, not timed.
+# bounded, not timed. The slices' views have no check on their reset pins,
+# which are therefore named as endpoints.
 set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_slice_*/core_rst_n]
+set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins u_slice_*/ring_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]  ;# asynchronous assertion, bounded above

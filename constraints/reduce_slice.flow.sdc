@@ -17,3 +17,14 @@ set_false_path -from [get_ports {ring_in_valid ring_in_data[*]}] -to [get_clocks
 set_input_delay 0 -clock core_clk [get_ports {scan_en scan_mode}]
 set_max_delay 10000 -from [get_ports {scan_en scan_mode}]
 set_false_path -hold -from [get_ports {scan_en scan_mode}]
+
+# The scan ports meet core_clk here only because the flow times shift paths at
+# the core period. They take the whole period, as they do the shift budget in
+# shift mode.
+set_input_delay 0 -clock core_clk [get_ports scan_in[*]]
+set_output_delay 0 -clock core_clk [get_ports scan_out[*]]
+
+# The resets get an arrival in the flow, so that the paths to reset pins count
+# as timed. They stay bounded by the functional mode's set_max_delay.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]

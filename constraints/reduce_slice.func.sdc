@@ -42,12 +42,16 @@ set_output_delay {*}$core_outside -max 500 [get_ports {in_credit out_valid out_f
 set_output_delay {*}$core_outside -min 0 [get_ports {in_credit out_valid out_flit[*]}]
 
 # SCAN PORTS ON CORE_CLK
-# The chains do not shift in this mode. Their ports keep the slice's own
-# budget so that every port stays timed.
+# The chains do not shift in this mode. With scan_en low no flop samples what
+# scan_in carries, and scan_out is read only in shift, where both are timed.
 set_input_delay {*}$core_outside -max 500 [get_ports scan_in[*]]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$core_outside -max 500 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
+if {![info exists ::flow_scan_free]} {
+    set_false_path -from [get_ports scan_in[*]]  ;# chains idle, timed in shift
+    set_false_path -to [get_ports scan_out[*]]   ;# chains idle, timed in shift
+}
 
 # RING ON RING_CLK
 set ring_outside [at_mean_arrival ring_clk]
