@@ -73,16 +73,27 @@ area over the core.
    * - T1
      - ``allreduce_engine``
      - 3d3182b, slices from P5's abstract
-     - global placement
-     - -1,314 before repair
-     - -4,643,546 before repair
+     - placed and repaired
+     - -1,160
+     - -4,607,566
      - not run
      - not run
      - not run
      - die 730.08 x 402.84 um
+   * - T2
+     - ``allreduce_engine``
+     - commit 749e109, slices from P5's abstract
+     - placed and repaired
+     - -110
+     - -2,679
+     - not run
+     - not run
+     - not run
+     - 221,048 um2 with slices, 77%
 
 The records of the runs that decided something are ``slice_placement.rst``
-and ``top_placement.rst``. ``reduce_slice_placed.png`` is P5, drawn by
+and ``top_placement.rst``. ``allreduce_engine_placed.png`` is T2 and
+``reduce_slice_placed.png`` is P5, drawn by
 ``scripts/placement_map.py`` from the placed DEF: each colour is one unit (by
 its registers' names), light grey is logic that synthesis flattened, dark grey
 the SRAMs.

@@ -29,7 +29,10 @@ for lef in sys.argv[4:]:
 
 UNIT_COLOURS = {"queue": (188, 189, 34), "tracker": (148, 103, 189), "decoder": (140, 86, 75),
                 "accumulator": (255, 127, 14), "requant": (31, 119, 180), "packer": (227, 119, 194),
-                "config_regs": (214, 39, 40), "ring_node": (44, 160, 44), "bist": (23, 190, 207)}
+                "config_regs": (214, 39, 40), "ring_node": (44, 160, 44), "bist": (23, 190, 207),
+                "ingress": (31, 119, 180), "u_ingress_steering": (255, 127, 14), "egress": (44, 160, 44),
+                "u_top_ring_node": (214, 39, 40), "u_top_counters": (148, 103, 189),
+                "u_test_clock_control": (227, 119, 194)}
 
 def fill(x, y, w, h, colour, only_blank=False):
     x0 = int((x - die[0]) * scale)

@@ -22,20 +22,21 @@ routing, GDS and the sign-off runs of the layout are open.
 
 ## Targets and measured results
 
-Figures come from commit 3d3182b (flow) on the RTL of commit 6e44fc1, unless a
-row names another run. Layout figures are from placement with ideal clocks;
+Slice figures come from run P5 (flow of commit 3d3182b on the RTL of commit
+6e44fc1), top figures from run T2 (commit 749e109); bench
+figures from commit 9e92b9d. Layout figures are from placement with ideal clocks;
 figures through the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
 | Slice setup at SS in `func`, placed | within 5% of 941 ps (WNS >= -47 ps) | WNS -6.4 ps, TNS -35.7 ps | run P5, `make place-slice` |
-| Top setup at SS in `func`, placed | 941 ps | WNS -1,314 ps before repair | run T1, `make place-top` (open) |
+| Top setup at SS in `func`, placed | 941 ps | WNS -110 ps, TNS -2,679 ps | run T2, `make place-top` (open) |
 | Contribution interval, worst slice | at most 4.0 cycles | 4.000 | `test=workload`, `make -f tb/bench.mk bench` |
 | Requantized block interval, worst slice | at most 8.0 cycles | 8.000 | `test=requant` |
 | Ingress flit to last partial-sum write | at most 8 cycles | 8 (144 flits, 0 over) | `make -f tb/bench.mk latency` |
 | Slice utilisation | 54% | 53.39% | `make check-floorplan` on P5 |
-| Channels between slices | at most 12 um | 10.76 um | top floorplan, run T1 |
-| Scan chains | at most 400 flops, balanced within 5% | slice 29 of 386 to 387, top 20 of 393 to 394 | P5 and T1 global placement |
+| Channels between slices | at most 12 um | 10.76 um | top floorplan, run T2 |
+| Scan chains | at most 400 flops, balanced within 5% | slice 29 of 386 to 387, top 20 of 393 to 394 | P5 and T2 global placement |
 | SLVT share | at most 25% of cells | slice 13.4%, top 6.8% of synthesized cells | `make synth-slice`, `make synth-top` |
 | Functional insertion delay | at most 595 ps | not measured (no clock tree) | open |
 | Skew, `func` and each shift group | at most 100 ps | not measured | open |
@@ -43,7 +44,7 @@ figures through the SRAMs rest on their typical-only views and are estimates.
 | Hold in shift at FF across groups | met | not measured | open |
 | Static IR drop at 1.25 x power | 3% (0.6% slice, 1.8% top at 1 x) | not measured | open |
 | Coverage | 90% lines and branches | slice 99.7% lines, 98.9% branches | `signoff run ... --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | slice 28 of 30, 16 of 20 | `signoff run signoff/reduce_slice.toml --only mutants` |
+| Mutants | 26 of 30, 14 of 20 | slice 29 of 30, 17 of 20; top 24 of 30 (open) | `signoff run ... --only mutants` |
 
 First synthesis gave 60,894 cells per slice (10,035 flops) against the planned
 27,000, and the top's own logic 27,985 cells. After the timing changes the
@@ -67,12 +68,12 @@ Closed:
 Open (also listed in `signoff/pending` where the sign-off command judges
 them):
 
-- the top's placed timing (run T1 misses by 1.3 ns before repair);
+- the top's placed timing (run T2 misses by 110 ps at the ingress scale);
 - clock trees, routing, GDS, hand-off views and every layout sign-off check at
   both levels, and the project's own scripts on the routed layout (insertion,
   skew, stagger, flat timing, IR at 1.25 x power, scan shift and four-state
   simulation, BIST on the final netlists);
-- the top's mutant figures, which CI measures on each landing;
+- the top's mutant all-draw (24 of 30 against 26), whose draw mutates every slice copy while the directed checks run on slice 0, and reaches the delay line, which the bench never clocks;
 - RTL freeze.
 
 ## Building and testing
