@@ -48,13 +48,15 @@ set_input_delay {*}$core_outside -min 0 [get_ports egress_*_credit]
 # SCAN PORTS
 # The chains do not shift in this mode. With scan_en low no flop samples what
 # scan_in carries, and scan_out is read only in shift, where both are timed.
+# A chain that meets a ring register crosses clocks, and that crossing keeps
+# its bound below.
 set_input_delay {*}$core_outside -max 500 [get_ports scan_in[*]]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$core_outside -max 500 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
 if {![info exists ::flow_scan_free]} {
-    set_false_path -from [get_ports scan_in[*]]  ;# chains idle, timed in shift
-    set_false_path -to [get_ports scan_out[*]]   ;# chains idle, timed in shift
+    set_false_path -from [get_ports scan_in[*]] -to [get_clocks core_clk]  ;# chains idle, timed in shift
+    set_false_path -from [get_clocks core_clk] -to [get_ports scan_out[*]]  ;# chains idle, timed in shift
 }
 
 # RING
