@@ -63,7 +63,11 @@ Closed:
   self-checking bench (11 runs, about 11 s), the latency test;
 - constraints by level and mode, synthesis, floorplan, grid and placement of
   the slice, placed within 5% of the period;
-- the top floorplanned and placed with eight slices from the slice's abstract.
+- the top floorplanned and placed with eight slices from the slice's abstract;
+- the early sign-off runs (lock, sdc, constrained, exceptions, taps) pass on
+  both placed databases;
+- the floorplan and scan check passes on both placed levels and rejects a
+  damaged floorplan (`make check-floorplan-bad`).
 
 Open (also listed in `signoff/pending` where the sign-off command judges
 them):
