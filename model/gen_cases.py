@@ -7,7 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from reference import (BLOCKS, ELEMENTS, GROUPS, KIND_HEAD, KIND_TOPK, LANES, LINKS, OP_BROADCAST, OP_READ,
-                       OP_RESPONSE, OP_WRITE, SLICES, EngineModel, global_address, header, header_fields,
+                       OP_RESPONSE, OP_WRITE, SLICES, SLOTS, EngineModel, global_address, header, header_fields,
                        hop_of_slice, mxfp8_flits, ring_header, slice_of, topk_flit)
 
 # BENCH COMMAND CODES
@@ -754,8 +754,33 @@ def table(case):
     case.traffic()
     case.topk(0, 7, twice, random_pairs(rng))
     case.traffic()
+
+    # Each link alone on every slice, one link per slice in each phase
+    case.configure(8, 2, share=4, limit=0)
+    case.configure(9, 3, min_exp=150, share=4, limit=0)
+    case.ring_sync()
+    for phase in range(SLICES):
+        for link in range(LINKS):
+            s = (2 * link + phase) % SLICES
+            for n, local in enumerate((0, 1, 0, 1)):
+                item = random_item(rng, 8, global_address(s, 8 * phase + 2 * link + local))
+                case.contribution(link, item, gap=rng.randint(0, 3) if n < 3 else 0, opens=1)
+        case.traffic()
+
+    # Three links contend for every slice while the fourth sends elsewhere or idles
+    case.command(ORDERED, 0)
+    for idle in range(LINKS):
+        for s in range(SLICES):
+            links = [n for n in range(LINKS) if n != idle]
+            blocks = [order_free_block(rng, 9, global_address(s, 80 + 4 * idle + k), 3, 150) for k in range(2)]
+            for items in blocks:
+                for rank, link in enumerate(links):
+                    case.contribution(link, items[rank], process=False, opens=1)
+        case.settle_order_free()
+        case.traffic()
+    case.command(ORDERED, 1)
     case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO, REG_TABLE_FULL, REG_SHARE_DROP),
-                        groups=(1, 2, 3, 4, 5, 7))
+                        groups=(1, 2, 3, 4, 5, 7, 8, 9))
 
 
 def ring(case):
@@ -1223,6 +1248,66 @@ def groups(case):
     case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO, REG_TABLE_FULL, REG_SHARE_DROP),
                         groups=range(GROUPS), group_hops=(1,), top=False)
     case.command(CREDITS, 4)
+    every_slice(case)
+
+
+def every_slice(case):
+    """Group, slot and adder checks of slice 0 repeated on every slice."""
+    rng = case.rng
+
+    # Every group enabled, then disabled by an expected count above 64
+    for g in range(GROUPS):
+        case.configure(g, 1, share=2, limit=0)
+    case.ring_sync()
+    for s in range(SLICES):
+        for g in range(GROUPS):
+            case.contribution(s % 4, random_item(rng, g, global_address(s, g)), opens=1)
+    case.traffic()
+    for g in range(GROUPS):
+        case.broadcast(REG_GROUP_A + g, 0x80 | rng.randint(65, 127))
+    case.ring_sync()
+    for s in range(SLICES):
+        for g in range(GROUPS):
+            case.contribution(s % 4, random_item(rng, g, global_address(s, 32 + g)))
+    case.traffic()
+    case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO, REG_SHARE_DROP),
+                        groups=range(GROUPS), top=False)
+
+    # Slot reuse: every slot holds old sums when a top-k first contribution writes one beat of it
+    case.configure(29, 2, share=32, limit=0)
+    case.ring_sync()
+    for link in range(LINKS):
+        for s in (link, link + 4):
+            for reuse, beat in enumerate((None, 3, 0, 1)):
+                addresses = [global_address(s, 32 * reuse + n) for n in range(SLOTS)]
+                for address in addresses:
+                    if beat is None:
+                        case.mxfp8(link, 29, address, rng.randint(124, 130),
+                                   [random_e4m3(rng, 0) for _ in range(ELEMENTS)])
+                    else:
+                        case.topk(link, 29, address, random_pairs(rng, rng.randint(1, 8), beats=[beat]))
+                for address in addresses:
+                    case.mxfp8(link, 29, address, rng.randint(124, 130),
+                               [random_e4m3(rng, 0) for _ in range(ELEMENTS)])
+    case.traffic()
+
+    # Sums over the whole adder width, both signs, every lane
+    minimum = {10: 112, 11: 127, 12: 140}
+    for g, be in minimum.items():
+        case.configure(g, 4, min_exp=be, share=8, limit=0)
+    case.ring_sync()
+    for link in range(LINKS):
+        plans = []
+        for s in (link, link + 4):
+            blocks = [global_address(s, 96 + n) for n in range(32)]
+            plans.append([(address, 10 + t % 3) for t, address, rank in diagonal(blocks, 4)])
+        for address, g in interleave(*plans):
+            be = minimum[g]
+            item = random_item(rng, g, address, 0.3, low=be - 14, high=be + 12)
+            case.contribution(link, item, opens=1)
+    case.traffic()
+    case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO, REG_TABLE_FULL, REG_SHARE_DROP,
+                                   REG_OVERFLOW), groups=(10, 11, 12, 29), top=False)
 
 
 TESTS = {

@@ -44,7 +44,7 @@ figures through the SRAMs rest on their typical-only views and are estimates.
 | Hold in shift at FF across groups | met | not measured | open |
 | Static IR drop at 1.25 x power | 3% (0.6% slice, 1.8% top at 1 x) | not measured | open |
 | Coverage | 90% lines and branches | slice 99.7% lines, 98.9% branches | `signoff run ... --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | slice 29 of 30, 17 of 20; top 24 of 30 (open) | `signoff run ... --only mutants` |
+| Mutants | 26 of 30, 14 of 20 | slice 29 of 30, 17 of 20; top 27 of 30, 19 of 20 | `signoff run ... --only mutants` |
 
 First synthesis gave 60,894 cells per slice (10,035 flops) against the planned
 27,000, and the top's own logic 27,985 cells. After the timing changes the
@@ -60,7 +60,7 @@ Closed:
 - the Murphi models of the message protocol and the accumulator pipeline
   (`make model`, outside CI);
 - RTL of both levels at full size, the bit-exact reference model and the
-  self-checking bench (11 runs, about 11 s), the latency test;
+  self-checking bench (11 runs, about 18 s), the latency test;
 - constraints by level and mode, synthesis, floorplan, grid and placement of
   the slice, placed within 5% of the period;
 - the top floorplanned and placed with eight slices from the slice's abstract;
@@ -77,7 +77,6 @@ them):
   both levels, and the project's own scripts on the routed layout (insertion,
   skew, stagger, flat timing, IR at 1.25 x power, scan shift and four-state
   simulation, BIST on the final netlists);
-- the top's mutant all-draw (24 of 30 against 26), whose draw mutates every slice copy while the directed checks run on slice 0, and reaches the delay line, which the bench never clocks;
 - RTL freeze.
 
 ## Building and testing
