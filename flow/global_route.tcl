@@ -38,22 +38,31 @@ global_route -congestion_iterations 50 -congestion_report_file $build/logs/conge
 # REPAIR
 # Wire parasitics now come from the global routes. Slew and capacitance first,
 # then setup and hold with the same margins as after the tree.
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+# After each repair the changed nets are routed incrementally. A level with
+# hardened blocks is routed again in full instead: there the repair's wire
+# buffers sit in the narrow channels between the blocks, and the incremental
+# route could not place their nets (GRT-0116, top run G2), while the first
+# route had cleared the same kind of overflow in its congestion iterations.
+proc route_repaired {report} {
+    if {[llength $::env(BLOCK_LEFS)]} {
+        detailed_placement
+        global_route -congestion_iterations 50 -congestion_report_file $report -verbose
+    } else {
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $report
+    }
+}
+
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/logs/congestion_repair_design.rpt
+route_repaired $build/logs/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/logs/congestion_repair_timing.rpt
+route_repaired $build/logs/congestion_repair_timing.rpt
 check_placement -verbose
 
 # ANTENNAS

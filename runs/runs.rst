@@ -181,6 +181,16 @@ sign-off figure.
      - 0 before repair, congestion after
      - not run
      - 222,041 um2 with slices, 77%
+   * - G3
+     - ``allreduce_engine``
+     - f75f768, flow of the commit that adds this row, slices from G1's views
+     - global route, repaired
+     - -382 (-369 before repair)
+     - -244,187
+     - -120.5 (-72.2 before repair)
+     - 0
+     - not run
+     - 222,166 um2 with slices, 77%
 
 The records of the runs that decided something are ``slice_placement.rst``,
 ``top_placement.rst``, ``slice_clock_tree.rst``, ``top_clock_tree.rst`` and
@@ -199,9 +209,17 @@ stopped with ``GRT-0116`` (congestion) after 48 minutes, before any report
 of where. A second try that let that route end with ``-allow_congestion``
 repeated the repair to the same figures, finished with ``GRT-0115`` and kept
 no routes, so the parasitics estimate after it stopped (``EST-0005``). It is
-not committed. Neither run wrote its congestion report, so the place of the
-congestion is still unknown; the next step is to dump it from the failed
-database before changing the flow.
+not committed. A route of K5's database with no congestion iterations then
+showed where the overflow sits: on nets between wire buffers that repair had
+placed in two different channels, whose straight path crosses a slice (the
+scan inputs from the south edge, and some ingress data). The first route
+detours them around the slice in its congestion iterations, the incremental
+route could not. In G3 a level with hardened blocks is therefore routed again
+in full after each repair, which ended with no overflow. That full route also
+moves the clock nets, which is one reason why hold went from -50.4 ps at the
+end of the hold repair to -120.5 ps at the end of the stage. The worst setup
+paths still run from the west strip into ``u_slice_7/in_flit``, and 1.1 ns
+slews remain on the scan input nets that detour around the bottom row.
 ``reduce_slice_routed.png`` is F1, drawn by ``scripts/layout_picture.py``
 from the GDS with the platform's layer colours. ``allreduce_engine_placed.png`` is T2 and
 ``reduce_slice_placed.png`` is P5, drawn by

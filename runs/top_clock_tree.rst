@@ -74,6 +74,36 @@ slices of columns 0 and 3, whose inputs the slice budgets at 620 ps. A first
 run of K5 cut the scan ports outright, which left 20 unconstrained endpoints,
 and the stage's own check failed it.
 
-Not done: a top tree that meets the insertion limit. The register tree
-would need a trunk from the middle of the die rather than the south edge,
-and the slices' own insertion leaves about 330 ps for the top.
+Where the latency goes
+----------------------
+
+We traced the clock paths of K5's tree (``5_1_tree.odb``, placement
+parasitics, SS) to find where the 750 ps go. In the tree stage each
+group's mode mux moved to its column, so ``core_clk`` climbs the channel between
+columns 1 and 2 from the south edge and runs along the spine to the four
+muxes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - SS (ps)
+   * - port to the group 3 mux output (two wire buffers, root, two levels, ``AO22x2`` in RVT)
+     - 245
+   * - group 0 mux to the slice pins of column 0 (root, two wire buffers, two levels)
+     - 183
+   * - group 3 mux to the slice pins of column 3, without the balance delay
+     - 47
+   * - group 0 mux to the top's leaf buffers (nine levels, four of them in series on level 1)
+     - 255
+   * - below a register clock gate (``ICGx1`` and a tree of three levels)
+     - 110 to 150
+
+The gated registers of the ingress buffers thus arrive up to 150 ps after
+the ungated ones, since the tree is built without insertion delays and the
+gated nets are not balanced against the rest. The tree's hold repair then
+put 238 ps of delay cells on ``ingress[3].u_port.input_target[0]_reg``'s
+output, which also feeds the worst setup path into ``u_slice_0/in_flit``.
+The next tree should start from a trunk at the spine centre, balance the
+gated nets, and use SLVT mode muxes. The slices' own insertion leaves about
+330 ps for the top.
