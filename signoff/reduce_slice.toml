@@ -86,6 +86,11 @@ what = "unread_input"
 names = ["in_flit[21]", "in_flit[22]", "in_flit[23]"]
 reason = "reserved header bits, which the specification's flit format ignores"
 
+# MOVED BY SYNTHESIS
+[[retimed]]
+registers = ["tracker.in_use", "tracker.slot_count"]
+reason = "Yosys infers both arrays as memories, and opt_mem_widen packs sixteen groups or slots into each word. Their flops are named by word and bit (tracker.in_use[0..1][0..95], tracker.slot_count[0..1][0..111]), and the netlist's in_use[1][*] and slot_count[1][*] hold entry 16 rather than entry 1."
+
 # CROSSINGS
 # Reset entries come first in capture, where reset_sync is bypassed.
 [[crossing]]
