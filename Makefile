@@ -21,8 +21,8 @@ TOP := $(BUILD)/allreduce_engine
 -include tb/netlist.mk
 -include scripts/own.mk
 
-.PHONY: synth-slice place-slice cts-slice route-slice final-slice abstract-slice \
-        synth-top place-top cts-top route-top final-top \
+.PHONY: synth-slice place-slice cts-slice route-slice eco-slice final-slice abstract-slice \
+        synth-top place-top cts-top route-top eco-top final-top \
         check-floorplan check-floorplan-top check-floorplan-bad clean-flow
 .PHONY: FORCE
 FORCE:
@@ -31,6 +31,7 @@ synth-slice: $(SLICE)/synth.v
 place-slice: $(SLICE)/4_place.odb
 cts-slice: $(SLICE)/5_1_cts.odb
 route-slice: $(SLICE)/5_3_route.odb
+eco-slice: $(SLICE)/5_5_vt.odb
 final-slice: $(SLICE)/6_final.gds
 # The top is placed from views of the placed slice, and its clock tree and
 # routes are built from views of the slice at ABSTRACT_SOURCE, so that it can
@@ -48,6 +49,7 @@ synth-top: $(TOP)/synth.v
 place-top: $(TOP)/4_place.odb
 cts-top: $(TOP)/5_1_cts.odb
 route-top: $(TOP)/5_3_route.odb
+eco-top: $(TOP)/5_5_vt.odb
 final-top: $(TOP)/6_final.gds
 
 # KIT VIEWS
@@ -135,7 +137,11 @@ $(eval $(call stage_rules,reduce_slice,5_1_cts,flow/cts.tcl,$(SLICE)/4_place.odb
 $(eval $(call stage_rules,reduce_slice,5_2_grt,flow/global_route.tcl,$(SLICE)/5_1_cts.odb \
     constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc))
 $(eval $(call stage_rules,reduce_slice,5_3_route,flow/detail_route.tcl,$(SLICE)/5_2_grt.odb))
-$(eval $(call stage_rules,reduce_slice,6_final,flow/finish.tcl,$(SLICE)/5_3_route.odb \
+$(eval $(call stage_rules,reduce_slice,5_4_eco,flow/eco.tcl,$(SLICE)/5_3_route.odb \
+    constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc))
+$(eval $(call stage_rules,reduce_slice,5_5_vt,flow/vt_swap.tcl,$(SLICE)/5_4_eco.odb \
+    constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc))
+$(eval $(call stage_rules,reduce_slice,6_final,flow/finish.tcl,$(SLICE)/5_5_vt.odb \
     constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc))
 
 $(eval $(call stage_rules,allreduce_engine,2_floorplan,flow/floorplan_top.tcl,$(TOP)/synth.v $(PLACE_VIEWS) flow/scan_swap.tcl))
@@ -151,7 +157,11 @@ $(eval $(call stage_rules,allreduce_engine,5_1_cts,flow/cts.tcl,$(TOP)/4_place.o
 $(eval $(call stage_rules,allreduce_engine,5_2_grt,flow/global_route.tcl,$(TOP)/5_1_cts.odb \
     constraints/allreduce_engine.flow.sdc constraints/allreduce_engine.func.sdc constraints/allreduce_engine.tree.sdc))
 $(eval $(call stage_rules,allreduce_engine,5_3_route,flow/detail_route.tcl,$(TOP)/5_2_grt.odb))
-$(eval $(call stage_rules,allreduce_engine,6_final,flow/finish.tcl,$(TOP)/5_3_route.odb \
+$(eval $(call stage_rules,allreduce_engine,5_4_eco,flow/eco.tcl,$(TOP)/5_3_route.odb \
+    constraints/allreduce_engine.flow.sdc constraints/allreduce_engine.func.sdc constraints/allreduce_engine.tree.sdc))
+$(eval $(call stage_rules,allreduce_engine,5_5_vt,flow/vt_swap.tcl,$(TOP)/5_4_eco.odb \
+    constraints/allreduce_engine.flow.sdc constraints/allreduce_engine.func.sdc constraints/allreduce_engine.tree.sdc))
+$(eval $(call stage_rules,allreduce_engine,6_final,flow/finish.tcl,$(TOP)/5_5_vt.odb \
     constraints/allreduce_engine.flow.sdc constraints/allreduce_engine.func.sdc constraints/allreduce_engine.tree.sdc))
 
 # GDS

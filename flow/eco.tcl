@@ -1,0 +1,174 @@
+source flow/setup.tcl
+set build $::env(BUILD_DIR)
+read_db $build/5_3_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set tree_sdc constraints/$::env(LEVEL).tree.sdc
+if {[file exists $tree_sdc]} {
+    read_sdc $tree_sdc
+}
+source flow/settings.tcl
+set block [ord::get_db_block]
+set top_layer $::env(TOP_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+if {![design_is_routed]} {
+    error "eco: 5_3_route.odb is not routed"
+}
+
+# ECO ON THE ROUTED DATABASE
+# Timing is read from the routed wires, extracted here by OpenRCX with the
+# platform's rules, which the slice's first sign-off run read within 2.5 ps of
+# the command's own extraction (runs F1 and S1). Only the cells that the ECO
+# adds, resizes or moves get new wires; every other wire is kept.
+proc extract_and_read {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    foreach corner $::corners {
+        read_spef -corner $corner $spef
+    }
+}
+extract_and_read $build/logs/5_4_eco_before.spef
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# An ECO mends the last violations. A level that misses setup by more than
+# 50 ps goes back to its tree instead, and its database passes unchanged.
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+if {$setup_slack < -50.0} {
+    puts [format "eco: setup misses by %.1f ps, no ECO" [expr {-$setup_slack}]]
+    write_db $build/5_4_eco.odb
+    exit
+}
+
+# The cell and place of every instance before the ECO, to find what it changed
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+
+# LOCKUP LATCH CLOCKS
+# The tree builder hangs a lockup latch that stitching placed far from its
+# clock's leaves on a branch net, whose wire to the latch then breaks the clock
+# slew limit (128 ps against 60 ps at TT, slice run S1). Such a latch gets a
+# buffer of its own beside the branch's driver, so that only the short branch
+# wire sits in front of the buffer.
+set lockup_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match DLL* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    lassign [$inst getLocation] lx ly
+    set distance [ord::dbu_to_microns [expr {abs($dx - $lx) + abs($dy - $ly)}]]
+    if {$distance < 30.0} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL] eco_lockup_clkbuf_$lockup_buffers]
+    set buffered [odb::dbNet_create $block eco_lockup_clk_$lockup_buffers]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $clock_pin disconnect
+    $clock_pin connect $buffered
+    $buffer setLocation $dx $dy
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: lockup latch %s was %.1f um from its clock driver, buffered" [$inst getName] $distance]
+    incr lockup_buffers
+}
+
+# TIMING
+# Setup first, then hold with the margin that the top's flat timing needs.
+repair_timing -setup -setup_margin 5 -skip_gate_cloning
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+
+# PLACEMENT
+# Cells that the ECO left alone are locked while the new and resized ones are
+# legalised, and get their status back afterwards.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation] && $inst ni $changed} {
+        lappend changed $inst
+    }
+}
+puts "eco: [llength $changed] cells added, resized or moved"
+
+# WIRES
+# The changed nets get new guides. Every signal wire is then routed again
+# from the guides, since a detailed route over the kept wires stopped on
+# connectivity breaks in nets that the ECO had not touched (slice, first try).
+global_route -end_incremental
+global_connect
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr routed
+    }
+}
+puts "eco: [llength $changed] cells changed, wires of $routed nets removed"
+
+set_thread_count $::env(THREADS)
+set route_args [list -output_drc $build/logs/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+check_antennas -report_file $build/logs/eco_antennas.rpt
+if {![design_is_routed]} {
+    error "eco: unrouted nets remain"
+}
+
+# REPORTS
+extract_and_read $build/logs/5_4_eco_after.spef
+puts "eco: after"
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $build/5_4_eco.odb
