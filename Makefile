@@ -188,6 +188,15 @@ endef
 $(eval $(call gds_rules,reduce_slice,,))
 $(eval $(call gds_rules,allreduce_engine,$(filter %.lef,$(PLACE_VIEWS)),$(SLICE)/6_final.gds))
 
+# LAYOUT PICTURES
+# The routed layouts in runs/, drawn from each level's GDS with the platform's
+# layer colours.
+.PHONY: pictures
+pictures: runs/reduce_slice_routed.png runs/allreduce_engine_routed.png
+
+runs/%_routed.png: $(BUILD)/%/6_final.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $(PLATFORM)/KLayout/asap7.lyp $@
+
 # SLICE ABSTRACT
 # Sign-off and flat timing read the views of the routed slice in views/. Each corner's Liberty is written in a session of
 # its own.

@@ -39,7 +39,9 @@ report_tns
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 if {$setup_slack < -50.0} {
     puts [format "eco: setup misses by %.1f ps, no ECO" [expr {-$setup_slack}]]
-    write_db $build/5_4_eco.odb
+    file copy -force $build/5_3_route.odb $build/5_4_eco.odb
+    file mtime $build/5_4_eco.odb [clock seconds]
+    file copy -force $build/logs/5_4_eco_before.spef $build/5_4_eco.spef
     exit
 }
 
@@ -81,7 +83,7 @@ foreach inst [$block getInsts] {
     if {$distance < 30.0} {
         continue
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL] eco_lockup_clkbuf_$lockup_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] eco_lockup_clkbuf_$lockup_buffers]
     set buffered [odb::dbNet_create $block eco_lockup_clk_$lockup_buffers]
     $buffered setSigType CLOCK
     [$buffer findITerm A] connect $net
@@ -94,8 +96,12 @@ foreach inst [$block getInsts] {
     incr lockup_buffers
 }
 
-# TIMING
-# Setup first, then hold with the margin that the top's flat timing needs.
+# SLEW AND TIMING
+# Every wire is routed again below, which moves slews by tens of picoseconds
+# (the first ECO took one net from 303 ps to 356 ps against 320 ps), so slew
+# is repaired with a margin. Setup comes next, then hold with the margin that
+# the top's flat timing needs.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_gate_cloning
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
@@ -161,8 +167,12 @@ if {![design_is_routed]} {
     error "eco: unrouted nets remain"
 }
 
-# REPORTS
-extract_and_read $build/logs/5_4_eco_after.spef
+# OUTPUTS
+# The database is written ahead of extraction, which drops the router's
+# patches (the first ECO's GDS lost 17 of them and broke 15,000 via
+# enclosures). The threshold swaps that follow read this SPEF.
+write_db $build/5_4_eco.odb
+extract_and_read $build/5_4_eco.spef
 puts "eco: after"
 report_design_area
 report_worst_slack -max
@@ -171,4 +181,3 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-write_db $build/5_4_eco.odb

@@ -11,11 +11,10 @@ source flow/settings.tcl
 set block [ord::get_db_block]
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/logs/5_5_vt.spef
+# The wires are those of the ECO stage, so its extraction serves. Extracting
+# here would drop the router's patches from the database written below.
 foreach corner $corners {
-    read_spef -corner $corner $build/logs/5_5_vt.spef
+    read_spef -corner $corner $build/5_4_eco.spef
 }
 puts "vt swap: before"
 report_worst_slack -max

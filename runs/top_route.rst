@@ -1,0 +1,73 @@
+Top route, runs G3 and D2
+=========================
+
+The top was routed from the tree of K5 (flow of commit 68095e2 for the
+global route, c47963d and later for the stages after it, RTL f75f768,
+slices from G1's views). Setup and hold were far from met at global route,
+and the routes went on to detailed routing anyway, so that the first pass has
+a complete layout and sign-off report of the top. The next pass goes back to
+the tree.
+
+Global route G3
+---------------
+
+A route of K5's database with no congestion iterations showed where the
+overflow of G2 came from: nets between wire buffers that repair had placed in
+two different channels, whose straight path crosses a slice. Most are scan
+inputs from the south edge (``scan_in[9]``, ``[13]``, ``[14]``, ``[15]``,
+``[18]``), the rest ingress data. The first route detours them around the
+slice, but the incremental route after repair could not. G3 routes a level
+with hardened blocks again in full after each repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Hold (ps)
+     - Overflow
+   * - after the tree (K5)
+     - -186
+     - -22.7
+     - not routed
+   * - first route, after slew repair (216 buffers)
+     - -369.5
+     - -72.2
+     - 0
+   * - after setup and hold repair (88 buffers, 3,761 cells resized, 118 hold buffers)
+     - -341.9
+     - -50.4
+     - 0
+   * - after the full route that follows
+     - -382.0
+     - -120.5
+     - 0
+
+The full route moves the clock nets too, which costs hold at the ingress
+input registers. Slews of up to 1.1 ns remain on the scan input nets that
+detour around the bottom row.
+
+Detailed route D2
+-----------------
+
+The detailed route took 49 minutes on 8 threads (peak 16.1 GB) and ended
+with no violation and no antenna. It has 1,090,324 um of wire and 550,948
+vias. The ECO stages passed the database through, since setup misses by more
+than 50 ps::
+
+    eco: setup misses by 320.8 ps, no ECO
+    vt swap: setup misses by 320.8 ps, no swaps
+
+The ECO stage's own extraction read setup -320.8 ps and hold -75.8 ps in the
+flow's SDC.
+
+Next pass
+---------
+
+- A clock trunk from the spine centre, gated nets balanced against the
+  ungated ones, and SLVT mode muxes (see the clock tree record).
+- Scan ports on the south edge below the channels, so that their nets run
+  straight up a channel.
+- The paths from the west strip into the far columns' ``in_flit``, which
+  take about 670 ps against the slice's 620 ps budget even with balanced
+  clocks.
