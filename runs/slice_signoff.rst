@@ -1,5 +1,5 @@
-Slice sign-off, run S1
-======================
+Slice sign-off, runs S1 and S2
+==============================
 
 The first whole ``signoff run`` on ``reduce_slice`` read the routed layout of
 F1 (flow of commit f1c8890, RTL f75f768) and the pending list of the placed
@@ -77,3 +77,67 @@ Figures of S1:
      - 100%, 99.1%, 96.7% (control 85%)
 
 Not run in S1: the own checks, which need the routed top as well.
+
+Run S2, after the ECO
+---------------------
+
+S2 read the slice after the ECO stages (E2 and V2, flow of commit dc07cf5)
+and took 22 minutes on 6 jobs. It was run with ``--record``, which wrote
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF OPEN reduce_slice (not signed off): 24 passed; open: ir, slack, clocks;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The first ECO (E1) wrote its database after extraction, which drops the
+router's patches. Its GDS then lacked 17 wires and broke 15,118 via
+enclosures (``V1.M2.EN.2``) and about 1,000 corner spacings, and the full
+reroute had taken one net to 356 ps of slew. Its run was stopped and E2
+rebuilt from the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S1 (F1)
+     - S2 (E2, V2)
+   * - setup, func SS
+     - -21.9 ps, 66 endpoints
+     - -20.8 ps, 53 endpoints
+   * - hold, func FF / capture FF
+     - +4.6 / +2.1 ps
+     - +4.3 / +1.8 ps
+   * - clock slew at ``scan_lockup_0/CLK``, TT
+     - 128 ps
+     - 116 ps
+   * - data slew, worst
+     - 303 ps
+     - under 320 ps at every corner
+   * - IR drop
+     - 1.18%
+     - 1.18%
+   * - rtl
+     - 1,043 registers unmatched
+     - passes
+   * - DRC, LVS, routing
+     - pass
+     - pass
+   * - placed cells, utilisation
+     - 75,653, 57.5%
+     - 75,669, 57.5%
+   * - clock skew
+     - 72.6 ps
+     - 71.3 ps
+
+What is left:
+
+- The worst setup path is SLVT throughout, and its capture flop is clocked
+  72 ps before its launch flop, so neither the ECO's repair nor the threshold
+  swaps reach it. The ECO's repair brought it to +2.2 ps on the old wires,
+  and the full reroute took it back.
+- The lockup latch's new buffer sits beside the branch driver, but it drives
+  128 um of wire to the latch, which stitching placed at the south-west
+  corner. The latch itself should move beside its clock driver.
+- IR needs a denser strap grid over the regfiles, which means rebuilding the
+  slice from its grid stage.
