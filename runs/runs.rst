@@ -191,6 +191,36 @@ sign-off figure.
      - 0
      - not run
      - 222,166 um2 with slices, 77%
+   * - E1
+     - ``reduce_slice``
+     - f75f768, flow c47963d
+     - ECO on D1: 46 cells resized, 9 hold buffers, lockup latch buffered, every wire routed again
+     - -22.4
+     - -531
+     - +5.7
+     - 0 router violations
+     - 16,121 deck markers (patches dropped), not kept
+     - 58%
+   * - E2, V2
+     - ``reduce_slice``
+     - f75f768, flow dc07cf5
+     - as E1 with slew repair first (6 buffers), then 17 cells swapped to SLVT
+     - -20.8
+     - -423
+     - +4.2
+     - 0 router violations
+     - 0 (S2)
+     - 58%
+   * - D2
+     - ``allreduce_engine``
+     - f75f768, flow dc07cf5, slices from G1's views
+     - routed from G3, passed through the ECO stages
+     - -320.8
+     - -209,540
+     - -75.8
+     - 0 router violations, 0 antennas
+     - see the top's sign-off run
+     - 222,166 um2 with slices, 77%
 
 The records of the runs that decided something are ``slice_placement.rst``,
 ``top_placement.rst``, ``slice_clock_tree.rst``, ``top_clock_tree.rst`` and
@@ -220,8 +250,12 @@ moves the clock nets, which is one reason why hold went from -50.4 ps at the
 end of the hold repair to -120.5 ps at the end of the stage. The worst setup
 paths still run from the west strip into ``u_slice_7/in_flit``, and 1.1 ns
 slews remain on the scan input nets that detour around the bottom row.
-``reduce_slice_routed.png`` is F1, drawn by ``scripts/layout_picture.py``
-from the GDS with the platform's layer colours. ``allreduce_engine_placed.png`` is T2 and
+E1, E2 and V2 are the slice's ECO stages on the routed database and D2 the
+top's detailed route (``slice_signoff.rst``, ``top_route.rst``). Their WNS
+and hold come from OpenRCX extraction in the ECO stage. ``reduce_slice_routed.png``
+is E2 and ``allreduce_engine_routed.png`` is D2, drawn by ``make pictures``
+(``scripts/layout_picture.py``) from the GDS with the platform's layer
+colours. ``allreduce_engine_placed.png`` is T2 and
 ``reduce_slice_placed.png`` is P5, drawn by
 ``scripts/placement_map.py`` from the placed DEF: each colour is one unit (by
 its registers' names), light grey is logic that synthesis flattened, dark grey

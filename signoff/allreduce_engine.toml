@@ -61,3 +61,64 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 what = "latch"
 names = ["scan_lockup_0"]
 reason = "lockup latch where a scan chain passes between stagger groups"
+
+# CROSSINGS
+# Reset and ring entries for capture come first, because in scan mode reset_sync
+# is held inactive and the ring registers run on the capture clock.
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["core_rst_n", "ring_rst_n"]
+reason = "In scan mode every reset_sync holds its output inactive, so the reset ports reach only its clear pins and the slices' reset pins, and the tester holds both resets steady through capture."
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["u_top_ring_node.node_out_valid_reg", "u_top_ring_node.node_out_data[*]_reg", "u_slice_4.ring_out_valid", "u_slice_4.ring_out_data"]
+to = ["u_slice_0.ring_in_valid", "u_slice_0.ring_in_data", "u_top_ring_node.ring_out_valid_reg", "u_top_ring_node.ring_out_data[*]_reg"]
+reason = "In scan mode the top ring node and every slice's ring registers run on the capture clock through their clock muxes, so this ring path is synchronous. Only the slice views, written for the functional mode, still time the ring ports against ring_clk."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_reg", "u_core_reset_sync.stage2_reg"]
+reason = "asynchronous assertion, release through the top's core reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1_reg", "u_ring_reset_sync.stage2_reg"]
+reason = "asynchronous assertion, release through the top's ring reset synchroniser"
+
+# The reset scheme needs a flip-flop at the end, and a slice pin is not one.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_slice_*.core_rst_n", "u_slice_*.ring_rst_n"]
+reason = "The top wires both reset ports straight to the slice pins, and each slice synchronises each reset in its own reset_sync (asynchronous assertion, two-flop release). The slice's own crossings check verifies those synchronisers under the reset scheme."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_ring_node.command_request_reg", "u_top_counters.command_acknowledge_reg", "u_top_counters.snapshot_valid_reg"]
+reason = "request and acknowledge of the ring-to-core command handshake, and the counter snapshot's valid, each a level into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_ring_node.command_snapshot_reg"]
+to = ["u_top_counters.snapshot_loaded_reg", "u_top_counters.snapshot_valid_reg", "u_top_counters.u_snapshot_gate.gate_cell.ENA"]
+reason = "The snapshot bit is loaded with the request and cannot change until the handshake is idle again, so it is stable whenever the synchronised request lets the core apply the command."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_counters.snapshot_count[*]_reg"]
+to = ["u_top_ring_node.node_out_data[*]_reg"]
+reason = "Counter snapshot loaded in one core cycle and then held. The ring node reads it only while the synchronised snapshot valid is high, and the frame spacing after a snapshot command keeps every read clear of the load."
+
+[[crossing]]
+scheme = "other"
+from = ["u_slice_*.scan_out[28]"]
+to = ["scan_out"]
+reason = "Chain 28 of each slice ends on a ring-domain register, and the top wires it straight to its scan_out port. The port is read only in shift, where that register runs on the slice's shift clock."
