@@ -10,20 +10,26 @@ merged onto four 96-bit egress links. The kit is ASAP7 and the core clock is
 256x128 single-port SRAMs, so the engine places 48 macros. Scan shift clocks
 are staggered over four groups of two slices.
 
-![Routed reduce_slice, run F1](runs/reduce_slice_routed.png)
+![Routed allreduce_engine, run D2](runs/allreduce_engine_routed.png)
 
-The picture is the routed slice of run F1 (M2 to M6 only): the residual
-SRAMs in the north corners, the four partial-sum regfiles across the middle,
-the M6 supply straps that the top's M7 straps land on, and the signal
-wiring over the whole core. `runs/reduce_slice_placed.png` shows the units
-of the placed slice by colour.
+The picture is the routed top of run D2 (metals only): two rows of four
+slices facing the spine, which carries the broadcast bus and the egress
+links, with the ingress FIFOs in the west strip. `runs/reduce_slice_routed.png`
+is the routed slice after its ECO (E2), and the `_placed` pictures show the
+units of the placed levels by colour.
 
-The design is **not signed off**. This is the first full pass: the slice is
-routed, filled and streamed to GDS and has had its first whole sign-off run.
-The top has its clock tree (run K5). Its first global route had no overflow
-(G2), but the incremental route after timing repair stopped with congestion
-(GRT-0116), so its detailed route, GDS and sign-off run are open. Every miss stands in `signoff/pending` with its
-figure.
+The design is **not signed off**. Both levels are routed, filled and
+streamed to GDS. The slice has had a whole sign-off run after its ECO stages
+(S2, `runs/slice_signoff.rst`): it passes 24 checks and misses setup by
+20.8 ps, IR drop and one clock slew. The top's first whole run (S3,
+`runs/top_signoff.rst`) had not finished when this pass ended. Its function,
+logic, placement, grid and DRC checks pass, and LVS finds one short into a
+slice's margin. Its timing, clock, electrical, power and IR checks had no
+result yet, so the top's timing figures below come from the own flat
+sessions on the final layouts. They miss by hundreds of picoseconds, because
+the top's clock tree arrives too late and too unevenly (882 ps insertion and
+255 ps skew at SS) and its spine paths are longer than their budget. Every
+miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -35,52 +41,50 @@ tap).
 
 ## Targets and measured results
 
-Slice layout figures come from runs C4, G1, D1 and F1 and the first whole
-sign-off run S1 (flow of commit f1c8890 on the RTL of f75f768), top figures from runs T3 and T4, the
-clock tree runs K1 to K5 and global route G2. Bench figures are from commit f75f768. Figures
-through the SRAMs rest on their typical-only views and are estimates.
+Slice figures come from sign-off run S2 on the slice after its ECO (E2, V2;
+flow of commit dc07cf5), top figures from the top's detailed route D2 and
+the checks of S3 that finished, and the flat figures from the own checks on
+the final layouts of both levels (`make -k own-checks` without `own-ir`,
+flow of commit dc07cf5). All are on the RTL of f75f768. Figures through the SRAMs rest on their
+typical-only views and are estimates.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Slice setup at SS in `func` | 941 ps | -21.9 ps, 66 endpoints (sign-off run S1, open) | `make signoff-slice` |
-| Slice hold, every mode | met | +2.1 ps at FF (S1) | `make signoff-slice` |
-| Slice IR drop | 0.6% (its share) | 1.18% at 78.1 mW (S1, open) | `make signoff-slice` |
-| Slice routing | no overflow, no DRC | 0 overflow (G1), 0 router violations, 0 antenna (D1) | `make route-slice` |
-| Top setup at SS in `func`, placed | 941 ps | -11 ps on real paths; -42.8 ps on a shift path the flow times at the core period (T4) | `make place-top` |
-| Top setup and hold after the tree | 941 ps, met | -186 ps into the far slices' `in_flit`, hold -22.7 ps (K5, open) | `make cts-top` |
-| Top global route | no overflow | 0 overflow before repair; congestion after repair stopped the stage (G2, open) | `make build/allreduce_engine/5_2_grt.odb` |
+| Slice setup at SS in `func` | 941 ps | -20.8 ps, 53 endpoints (S2, open) | `make signoff-slice` |
+| Slice hold, every mode | met | +1.8 ps at FF in `capture`, +4.3 ps in `func` (S2) | `make signoff-slice` |
+| Slice IR drop | 0.6% (its share) | 1.18% at 78.1 mW (S2, open) | `make signoff-slice` |
+| Slice clock slew | 60 ps | 116 ps at the lockup latch at TT (S2, open) | `make signoff-slice` |
+| Slice DRC, LVS, routing | clean | pass (S2) | `make signoff-slice` |
+| Top setup at SS in `func` | 941 ps | -320.8 ps in the ECO stage's extraction (D2, open) | `make final-top` |
+| Flat setup and hold | met | setup -674.5 ps SS, -291.8 ps FF; hold -58.4 ps in `func`, -130.6 ps in `shift` (open) | `make own-flat-timing` |
+| Top routing | no overflow, no DRC | 0 overflow (G3), 0 router violations, 0 antennas (D2); DRC passes on 607 windows (S3) | `make route-top`, `make signoff-top` |
+| Top LVS | clean | 1 short into the margin of `u_slice_4` (S3, open) | `make signoff-top` |
 | Contribution interval, worst slice | at most 4.0 cycles | 4.000 | `test=workload`, `make -f tb/bench.mk bench` |
 | Requantized block interval, worst slice | at most 8.0 cycles | 8.000 | `test=requant` |
 | Ingress flit to last partial-sum write | at most 8 cycles | 8 (144 flits, 0 over) | `make -f tb/bench.mk latency` |
-| Slice utilisation | 54% | 57.5% of the core after the tree and hold repair (S1, open); 53.39% placed | `make signoff-slice` |
-| Channels between slices | at most 12 um | 10.76 um | top floorplan |
-| Scan chains | at most 400 flops, balanced within 5% | 252 chains of 386 to 394 flops, 2.03% | `make own-floor` on the placed levels |
-| SLVT share | at most 25% of cells | slice 9.3%, top 7.0%, die 9.1% of placed cells | `make own-vt-share` on the placed levels |
-| Functional insertion delay | at most 595 ps | about 750 ps at SS at the top's registers after the tree (K4), missed | `make cts-top` stage log (open) |
-| Skew, `func` and each shift group | at most 100 ps | slice alone 72.6 ps (S1); flat figure not measured yet | open |
-| Stagger spacing at the flops | at least 200 ps, FF and SS | not measured on the routed top yet | open |
-| Hold in shift at FF across groups | met | not measured on the routed top yet | open |
-| Static IR drop at 1.25 x power | 3% (0.6% slice, 1.8% top at 1 x) | not measured yet | open |
-| Coverage | 90% lines and branches | slice 99.7% lines, 98.9% branches | `signoff run ... --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | slice 29 of 30, 17 of 20; top 27 of 30, 19 of 20 | `signoff run ... --only mutants` |
+| Slice utilisation | 54% | 57.5% (S2, open) | `make own-floor` |
+| Channels between slices | at most 12 um | 10.76 um | `make own-floor` |
+| Scan chains | at most 400 flops, balanced within 5% | 252 chains of 386 to 394 flops, 2.03% | `make own-floor` |
+| SLVT share | at most 25% of cells | slice 14.7%, top 20.0%, die 15.1% | `make own-vt-share` |
+| Functional insertion delay | at most 595 ps | 882.3 ps at SS, 605.8 ps at FF (open) | `make own-clocks` |
+| Skew in `func` | at most 100 ps | 255.2 ps at SS, 189.7 ps at FF (open) | `make own-clocks` |
+| Skew in each shift group | at most 100 ps | groups 1 to 3 at most 74.9 ps; group 0 255.2 ps (open) | `make own-clocks` |
+| Stagger spacing at the flops | at least 200 ps, FF and SS | 273.2 ps at SS; 109.6 ps at FF (open) | `make own-clocks` |
+| Hold in shift at FF across groups | met | +70.2 ps through the lockup latches | `make own-shift-hold` |
+| Static IR drop at 1.25 x power | 3% (0.6% slice, 1.8% top at 1 x) | not run (needs the top's shift workload) | `make own-ir` (open) |
+| Coverage | 90% lines and branches | slice 100% lines, 99.1% branches (S2) | `signoff run ... --only coverage` |
+| Mutants | 26 of 30, 14 of 20 | slice 96.7%, control 85% (S2) | `signoff run ... --only mutants` |
 
 The slice has 66,374 cells (11,213 flops) and the top 31,120 (7,872
 flops) at synthesis, about 560,000 cells in all. The specification explains
 the difference from the planned 27,000 and 15,000.
 
-Netlist simulations (`tb/netlist.mk`) pass on the slice's final netlist
-(scan shift, load and capture through its 29 chains, and the four-state
+Netlist simulations (`tb/netlist.mk`) pass on the slice's final netlist of
+E2 (scan shift, load and capture through its 29 chains, and the four-state
 reset run in Icarus). On netlists written from the placed databases they
 also pass at the top: all 252 chains, the top's four-state run, and BIST of
-all 48 macros, which flags a stuck bit planted in the SRAM model. They have
-not run on the top's final netlist, which does not exist yet.
+all 48 macros, which flags a stuck bit planted in the SRAM model.
 `doc/netlist_simulation.rst` has the figures.
-
-The slice's first whole sign-off run (S1, `runs/slice_signoff.rst`) fails
-on setup (-21.9 ps), IR drop (1.18% against 0.6%), one clock slew (the
-lockup latch) and the RTL-to-netlist check (registers that synthesis
-merged); equivalence, gate-level bench, coverage, mutants, DRC, LVS,
-routing, antennas, grid, power, hold and the port budgets pass.
 
 ## What is closed and open
 
@@ -92,25 +96,34 @@ Closed:
   (`make model`, outside CI);
 - RTL of both levels at full size, frozen; the bit-exact reference model and
   the self-checking bench (11 runs, about 18 s); the latency test;
-- the slice from synthesis through clock tree, routing, fill and GDS, with
-  its timing views written from the routed layout, and its first whole
-  sign-off run (S1), which lists every miss;
-- the top placed with eight slices and its clock tree built through the
-  group muxes;
+- both levels from synthesis through clock tree, routing, ECO stages, fill
+  and GDS, with a whole sign-off run of the slice (S2) and every miss
+  listed;
+- the slice's equivalence, RTL match, crossings, DRC, LVS, routing, slews
+  and power in S2;
 - coverage in CI at both levels;
 - the project's own checks as make targets, each seen to reject a damaged
-  input (`make own-checks-bad`, `make netlist-bad`).
+  input (`make own-checks-bad`, `make netlist-bad`), and run on the final
+  layouts except the IR check.
 
 Open (also listed in `signoff/pending` where the sign-off command judges
 them):
 
-- the slice's sign-off misses: setup -21.9 ps, IR 1.18%, the lockup
-  latch's clock slew and the registers that synthesis merged (S1), for an
-  ECO stage on the routed database and a denser grid over the regfiles;
-- the top's routing and GDS, and its sign-off run;
-- the functional insertion delay at the top (about 750 ps against 595 ps);
-- the own checks on the final layouts and netlists (flat timing, clocks,
-  stagger, shift hold, IR at 1.25 x power, scan shift, four-state and BIST).
+- the top's clock tree: insertion, skew and stagger spacing at FF, and the
+  hold misses that follow from them (`runs/top_clock_tree.rst` says where the
+  latency goes);
+- the top's spine paths from the west strip into the far slices' `in_flit`,
+  and the scan input nets that detour around the bottom row;
+- the slice's setup (-20.8 ps), IR drop (1.18%), lockup latch clock slew
+  and utilisation (57.5%);
+- the top was placed with the placed slice's LEF, whose implant obstructions
+  differ from the final slice's;
+- the rest of the top's sign-off run (timing, clocks, electrical, power,
+  IR, levels, record), which had not finished;
+- the LVS short of `net32544` into the 1.35 um margin inside `u_slice_4`,
+  which the slice's abstract leaves unobstructed;
+- the own IR check at 1.25 x power, and the scan, four-state and BIST runs on
+  the top's final netlist.
 
 Weaknesses found and left open:
 
@@ -122,7 +135,11 @@ Weaknesses found and left open:
   constant, because the last flop of each chain has no reset;
 - the kit's clock gate loses its clock arc in OpenSTA once its test enable
   is held high, so the own flat timing reads a mended copy of the kit's
-  sequential Liberty in the build folder.
+  sequential Liberty in the build folder;
+- the flat session's worst `func` setup path ends at a scan input
+  (`u_top_ring_node.ring_out_data[12]_reg/SI`), which was not investigated;
+- an ECO stage routes every signal wire again, which moves setup by a few
+  picoseconds either way and undid the repair's gain on the slice.
 
 ## Building and testing
 
@@ -137,8 +154,9 @@ floorplan and scan check (and its planted-fault case) and the latency test
 (and its lowered-limit case). It takes about an hour on 15 cores.
 
 Other targets: `make synth-slice`, `make place-slice`, `make cts-slice`,
-`make route-slice`, `make final-slice` (GDS), `make abstract-slice`, the same
-for the top (`-top`), `make check-floorplan`, `make model`,
+`make route-slice`, `make eco-slice` (the ECO stages on the routed
+database), `make final-slice` (GDS), `make abstract-slice`, the same for the
+top (`-top`), `make pictures`, `make check-floorplan`, `make model`,
 `make -f tb/bench.mk bench`, the own checks (`make own-checks`,
 `make netlist-sim`) and `make signoff`, which rebuilds both levels to GDS and
 runs the sign-off command and the own checks. Results go to `build/`.
