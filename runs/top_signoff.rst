@@ -6,10 +6,9 @@ routed top of D2 (flow of commit dc07cf5, RTL f75f768) with the views and
 GDS of the slice after its ECO (E2, V2), on 8 jobs, and was run with
 ``--record``.
 
-The run had not finished when this pass ended: after 1 h 50 min the
-routing check and the timing sessions were still running (the two ``shift``
-sessions at SS and FF took about 29 minutes each), so the timing, clock,
-electrical, power, IR, levels and record checks have no result yet. The
+The run had not finished when this pass ended. After 2 h 10 min the
+routing, clock, constraint, IR, levels and record checks were still running
+(the ``shift`` timing sessions at SS and FF took about 29 minutes each). The
 checks that finished:
 
 .. list-table::
@@ -18,9 +17,21 @@ checks that finished:
    * - Check
      - Result in S3
      - Cause and next step
-   * - lock, size, design, bench, coverage, mutants, gatesim, equiv, placement, grid
+   * - lock, size, design, bench, coverage, mutants, gatesim, equiv, placement, grid, power, parasitics, corners
      - pass
-     -
+     - power counts each slice with the 78.07 mW of its own run
+   * - slack
+     - setup -693.5 ps at SS in ``func`` (1,880 of 17,507 endpoints),
+       -443.2 ps at TT, -310.5 ps at FF; hold -25.2 ps at SS and -43.6 ps at
+       FF in ``func``, -89.9 ps in ``shift`` at SS
+     - the worst setup path runs from ``scan_in[0]`` to a scan input, which
+       the ``func`` SDC times at the core period; the rest are the clock tree
+       and the west strip's paths into the far slices
+   * - electrical
+     - 234 pins over the 320 ps slew limit, worst 1.205 ns at
+       ``wire24139/A``
+     - scan input nets whose wire buffers sit in two channels and detour
+       around the bottom row
    * - rtl, structure
      - pass; failed only on their pending rows, which are removed
      -
@@ -45,8 +56,8 @@ checks that finished:
        obstructions differ from the final slice's; the next pass reads the
        final LEF
 
-The timing of the routed top is measured below by the own flat sessions,
-which read both levels' final netlists and SPEF.
+The own flat sessions below read both levels' final netlists and SPEF and
+agree on the worst setup path.
 
 Own checks on the final layouts
 -------------------------------

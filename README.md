@@ -23,12 +23,12 @@ streamed to GDS. The slice has had a whole sign-off run after its ECO stages
 (S2, `runs/slice_signoff.rst`): it passes 24 checks and misses setup by
 20.8 ps, IR drop and one clock slew. The top's first whole run (S3,
 `runs/top_signoff.rst`) had not finished when this pass ended. Its function,
-logic, placement, grid and DRC checks pass, and LVS finds one short into a
-slice's margin. Its timing, clock, electrical, power and IR checks had no
-result yet, so the top's timing figures below come from the own flat
-sessions on the final layouts. They miss by hundreds of picoseconds, because
-the top's clock tree arrives too late and too unevenly (882 ps insertion and
-255 ps skew at SS) and its spine paths are longer than their budget. Every
+logic, placement, grid, power and DRC checks pass, and LVS finds one short
+into a slice's margin. Setup misses by 693.5 ps at SS and hold by 89.9 ps,
+because the top's clock tree arrives too late and too unevenly (882 ps
+insertion and 255 ps skew at SS in the own flat sessions), its spine paths
+are longer than their budget and the scan ports' paths are timed at the core
+period in `func`. Its clock, IR, levels and record checks had no result yet. Every
 miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
@@ -55,7 +55,9 @@ typical-only views and are estimates.
 | Slice IR drop | 0.6% (its share) | 1.18% at 78.1 mW (S2, open) | `make signoff-slice` |
 | Slice clock slew | 60 ps | 116 ps at the lockup latch at TT (S2, open) | `make signoff-slice` |
 | Slice DRC, LVS, routing | clean | pass (S2) | `make signoff-slice` |
-| Top setup at SS in `func` | 941 ps | -320.8 ps in the ECO stage's extraction (D2, open) | `make final-top` |
+| Top setup in `func` | 941 ps | -693.5 ps at SS, -310.5 ps at FF, 1,880 endpoints (S3, open) | `make signoff-top` |
+| Top hold, every mode | met | -43.6 ps at FF in `func`, -89.9 ps at SS in `shift` (S3, open) | `make signoff-top` |
+| Top slew | 320 ps | 234 pins over, worst 1.205 ns on a scan input net (S3, open) | `make signoff-top` |
 | Flat setup and hold | met | setup -674.5 ps SS, -291.8 ps FF; hold -58.4 ps in `func`, -130.6 ps in `shift` (open) | `make own-flat-timing` |
 | Top routing | no overflow, no DRC | 0 overflow (G3), 0 router violations, 0 antennas (D2); DRC passes on 607 windows (S3) | `make route-top`, `make signoff-top` |
 | Top LVS | clean | 1 short into the margin of `u_slice_4` (S3, open) | `make signoff-top` |
@@ -118,8 +120,9 @@ them):
   and utilisation (57.5%);
 - the top was placed with the placed slice's LEF, whose implant obstructions
   differ from the final slice's;
-- the rest of the top's sign-off run (timing, clocks, electrical, power,
-  IR, levels, record), which had not finished;
+- the rest of the top's sign-off run (routing, clocks, constraints, IR,
+  levels, record), which had not finished, and its setup, hold and slews;
+- the scan ports' paths, which the `func` SDC times at the core period;
 - the LVS short of `net32544` into the 1.35 um margin inside `u_slice_4`,
   which the slice's abstract leaves unobstructed;
 - the own IR check at 1.25 x power, and the scan, four-state and BIST runs on
