@@ -83,9 +83,12 @@ the difference from the planned 27,000 and 15,000.
 
 Netlist simulations (`tb/netlist.mk`) pass on the slice's final netlist of
 E2 (scan shift, load and capture through its 29 chains, and the four-state
-reset run in Icarus). On netlists written from the placed databases they
-also pass at the top: all 252 chains, the top's four-state run, and BIST of
-all 48 macros, which flags a stuck bit planted in the SRAM model.
+reset run in Icarus). On the top's final netlist of D2 with the slice's, the
+scan test passes through all 252 chains and 9 lockup latches, with 1,582
+shift cycles at the 384 ps tap step and one capture (1,329 s after a 2,524 s
+build). The top's four-state run and BIST of all 48 macros, which flags a
+stuck bit planted in the SRAM model, have passed only on netlists written
+from the placed databases.
 `doc/netlist_simulation.rst` has the figures.
 
 ## What is closed and open
@@ -125,8 +128,8 @@ them):
 - the scan ports' paths, which the `func` SDC times at the core period;
 - the LVS short of `net32544` into the 1.35 um margin inside `u_slice_4`,
   which the slice's abstract leaves unobstructed;
-- the own IR check at 1.25 x power, and the scan, four-state and BIST runs on
-  the top's final netlist.
+- the own IR check at 1.25 x power, and the four-state and BIST runs on the
+  top's final netlist.
 
 Weaknesses found and left open:
 
