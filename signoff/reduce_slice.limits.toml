@@ -34,3 +34,10 @@ uncertainty_ns = [0.008, 0.028]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 54% utilisation of the frozen slice's placed cells,
+# taps and macros (14,890 um2 in its first routed sign-off run), core rounded
+# up to whole row pairs (166.32 um) with a 1.35 um margin, a die of 169.02 um.
+[[goal]]
+figure = "die_area_um2"
+max = 28600
