@@ -520,6 +520,35 @@ if {$balance_groups} {
     }
 }
 
+# LEVEL STEPS
+# A level may add steps of its own on the built tree.
+set level_steps flow/cts_$::env(LEVEL).tcl
+if {[file exists $level_steps]} {
+    source $level_steps
+}
+
+# LOCKUP LATCHES
+# Stitching places a lockup latch at the next chain's flop, and the tree then
+# hangs it on a branch net that may run over 100 um to it (116 ps of clock slew
+# at TT in slice run S2). Each latch moves beside its clock driver, where its
+# clock wire is short. Its scan wires are timed at the test clock period.
+foreach inst [$block getInsts] {
+    if {![string match DLL* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set driver [driver_of $clock_net]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "lockup: %s moved %.1f um to its clock driver %s" [$inst getName] \
+        [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]] [[$driver getInst] getName]]
+}
+
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 foreach name $clock_cells {
@@ -530,6 +559,7 @@ foreach port $functional_case {
 }
 
 write_db $build/5_1_tree.odb
+
 # An experiment on the tree alone stops here.
 if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
     exit
@@ -552,6 +582,17 @@ report_clock_latency
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin 0
+
+# HOLD ENDPOINTS
+# Endpoints under the hold margin, by the pin they end on.
+set hold_pins {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 10] {
+    set pin [get_property $path endpoint]
+    set kind [expr {[get_property $pin is_port] ? "port" : [get_property $pin lib_pin_name]}]
+    dict incr hold_pins $kind
+}
+puts "hold endpoints: $hold_pins"
+
 # Hold repair may use the kit's delay cells, which the platform's *xp* pattern
 # bars. Each replaces a chain of two or three buffers on the scan paths.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]

@@ -19,14 +19,11 @@ check_placement -verbose
 global_connect
 
 # NAMES
-# A lockup latch and its output net were stitched under one name, which no
-# Verilog reader accepts, so such nets are renamed before the netlist is
-# written.
+# A net named like an instance stops Verilog readers.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-    set net [$block findNet [$inst getName]]
-    if {$net ne "NULL"} {
-        $net rename "[$inst getName]_net"
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        error "net and instance share the name [$inst getName]"
     }
 }
 

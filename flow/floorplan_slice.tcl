@@ -17,8 +17,8 @@ source flow/scan_swap.tcl
 
 # OUTLINE
 # The core is square and sized so that cells and macros fill 54% of it once
-# placement repair has added its buffers (buffer_allowance, measured on the
-# placed slice).
+# the flow has added its buffers. The allowance is the growth from synthesis to
+# the routed slice, 15% in slice run S2 (9,535 to 10,958 um2 of cells and taps).
 set utilisation 0.54
 set buffer_allowance $::env(BUFFER_ALLOWANCE)
 set block [ord::get_db_block]

@@ -11,11 +11,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M1 and M2 follow the rows, M5 and M6 straps cross the whole slice, and the M6
-# straps are the slice's supply pins, where the top's M7 straps land.
+# straps are the slice's supply pins, where the top's M7 straps land. The M5
+# straps stand 2.16 um apart, so that each regfile's M4 supply bars (8.36 um
+# long) meet about four straps of each net. At 5.4 um a bar met one, and the
+# regfiles dropped 1.18% (slice run S2).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -142,7 +142,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             $latch setPlacementStatus PLACED
             [$latch findITerm D] connect $net
             [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-            set net [odb::dbNet_create $block "scan_lockup_$lockups"]
+            set net [odb::dbNet_create $block "scan_lockup_out_$lockups"]
             [$latch findITerm Q] connect $net
             incr lockups
         }

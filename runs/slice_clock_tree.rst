@@ -87,3 +87,67 @@ Tried and dropped: ``-balance_levels`` made no difference, and
 
 Not checked here: skew and insertion on the routed layout, which the own
 clock check measures.
+
+Runs C5 to C7, 169 um outline
+-----------------------------
+
+The slice was rebuilt at the outline of the locked goal (core 166.32 um, die
+169.02 um) with M5 straps every 2.16 um. The flow's SDC now times the scan
+ports from the mean clock arrival: at the clock's source, hold repair had put
+about 300 ps of buffers on every scan input (six HB4xp67 on ``scan_in[11]``
+of E2). Endpoints are counted under the 10 ps hold margin before hold repair,
+by the pin they end on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Hold endpoints (SI, D)
+     - Hold repair
+     - WNS (ps)
+     - TNS (ps)
+     - Area
+   * - C5
+     - new outline and grid, tree as in C4
+     - 4,035, 505
+     - +3.5% area
+     - -22.9
+     - -5,747
+     - 14,908 um2, 54%
+   * - C6
+     - early leaves delayed to the latest tenth
+     - 4,675, 753
+     - 5,350 buffers, +3.7%
+     - -26.9
+     - -1,350
+     - 15,125 um2, 55%
+   * - C7
+     - chains regrouped by leaf after the tree
+     - 1,503, 445
+     - 2,333 buffers, +1.7%
+     - -23.1
+     - -4,301
+     - 14,644 um2, 53%
+
+Most hold repair was on scan inputs, not at the SRAM inputs. A flop's QN
+feeds its chain neighbour's SI directly, which leaves about 16 ps of hold at
+FF before skew, and stitching orders a chain by location before the tree
+exists, so neighbours often hang on different leaves. C6 delayed every leaf
+more than 8 ps ahead of the latest tenth (1,257 delay chains), which took the
+spread of the leaves at SS from 296 to 365 ps down to 299 to 318 ps between
+the 5th and 95th percentiles, but hold got worse and setup before repair fell
+from -145 to -166 ps. The balance at SS does not hold at FF, and the late
+leaves' registers it moved to other leaves sat up to 84 um away. It is not
+kept for the slice.
+
+C7 keeps the tree of C5 and regroups each chain after it
+(``flow/scan_reorder.tcl``): within every run of flops that feed one another
+directly, the flops of one leaf stay together in their stitched order, and
+the leaves follow in the order in which the chain first reached them. The
+29 chains became 2,982 leaf groups, and the scan inputs under the margin fell
+from 4,035 to 1,503. The lockup latch now moves beside its clock driver after
+the tree (107 um in C7).
+
+Not measured here: hold buffers by count in C5 (the repair's report gave 21
+for an area gain of 3.5%), and skew on the routed layout.

@@ -1,10 +1,15 @@
 include = "signoff/reduce_slice.limits.toml"
 design = "designs/reduce_slice.json"
 
+# A placed database can stand in for the final one, to judge the grid early
+# (-D layout=build/reduce_slice/4_place).
+[vars]
+layout = "build/reduce_slice/6_final"
+
 [files]
 synth = "build/reduce_slice/synth.v"
-odb = "build/reduce_slice/6_final.odb"
-gds = "build/reduce_slice/6_final.gds"
+odb = "$layout.odb"
+gds = "$layout.gds"
 
 # MODES
 [[mode]]

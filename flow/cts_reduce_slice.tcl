@@ -1,0 +1,3 @@
+# SCAN REORDER
+source flow/scan_reorder.tcl
+reorder_chains

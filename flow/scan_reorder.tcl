@@ -1,0 +1,110 @@
+# SCAN REORDER
+# Stitching orders each chain by location before the tree exists, so that
+# neighbours in a chain often hang on different leaves of the tree. A scan
+# input fed straight from its neighbour's output has about 16 ps of hold at FF
+# before skew, and 4,675 of them were under the 10 ps hold margin after the
+# slice's tree. Each run of flops that feed one another directly is therefore
+# reordered after the tree: the flops of one leaf stay together, in their
+# stitched order, and the leaves follow in the order in which the chain first
+# reached them. Lockup latches, buffers and ports end a run, so every clock
+# root keeps its place in the chain, and a synchroniser's second stage stays
+# behind its first.
+proc scan_successor {net} {
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$name eq "SI" && [regexp {^SDFH} $master]} {
+            return [list iterm $iterm]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(DLL|BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            return [list iterm $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return [list bterm $bterm]
+        }
+    }
+    return ""
+}
+
+proc reorder_run {run input successor} {
+    set groups {}
+    set order {}
+    foreach unit $run {
+        set leaf [[[lindex $unit 0] findITerm CLK] getNet]
+        if {![dict exists $groups $leaf]} {
+            lappend order $leaf
+        }
+        dict lappend groups $leaf $unit
+    }
+    set net $input
+    foreach leaf $order {
+        foreach unit [dict get $groups $leaf] {
+            foreach flop $unit {
+                set scan_input [$flop findITerm SI]
+                $scan_input disconnect
+                $scan_input connect $net
+                set net [[$flop findITerm QN] getNet]
+            }
+        }
+    }
+    set pin [lindex $successor 1]
+    $pin disconnect
+    $pin connect $net
+    return [llength $order]
+}
+
+proc reorder_chains {} {
+    set block [ord::get_db_block]
+    set runs 0
+    set flops 0
+    set leaves 0
+    for {set chain 0} {1} {incr chain} {
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        if {$port eq "NULL"} {
+            break
+        }
+        set net [$port getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set run {}
+        set input $net
+        set steps 0
+        while {[incr steps] < 100000} {
+            set next [scan_successor $net]
+            if {$next eq ""} {
+                break
+            }
+            set inst [expr {[lindex $next 0] eq "bterm" ? "" : [[lindex $next 1] getInst]}]
+            if {$inst ne "" && [$inst isBlock]} {
+                break
+            }
+            if {$inst eq "" || ![regexp {^SDFH} [[$inst getMaster] getName]]} {
+                if {[llength $run] > 1} {
+                    incr leaves [reorder_run $run $input $next]
+                    incr runs
+                }
+                set run {}
+                if {$inst eq ""} {
+                    break
+                }
+                set output [expr {[regexp {^DLL} [[$inst getMaster] getName]] ? "Q" : "Y"}]
+                set net [[$inst findITerm $output] getNet]
+                set input $net
+                continue
+            }
+            incr flops
+            if {[regexp {stage2_reg$} [$inst getName]] && [llength $run]} {
+                lset run end [concat [lindex $run end] [list $inst]]
+            } else {
+                lappend run [list $inst]
+            }
+            set net [[$inst findITerm QN] getNet]
+        }
+    }
+    puts "scan reorder: $flops flops in $runs runs regrouped over $leaves leaf groups"
+}
