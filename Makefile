@@ -98,10 +98,10 @@ $(eval $(call synth_rules,allreduce_engine,reduce_slice))
 # PHYSICAL STAGES
 # Settings by stage, for each level.
 reduce_slice_SETTINGS := LEVEL=reduce_slice BUILD_DIR=$(SLICE) FLOW_SDC=constraints/reduce_slice.flow.sdc \
-    BLOCK_LIBS= BLOCK_LEFS= TOP_LAYER=M6 BUFFER_ALLOWANCE=0.05 PLACE_DENSITY=0.55 CTS_EXTRA=-balance_levels
+    BLOCK_LIBS= BLOCK_LEFS= TOP_LAYER=M6 BUFFER_ALLOWANCE=0.15 PLACE_DENSITY=0.55 CTS_EXTRA=-balance_levels
 allreduce_engine_SETTINGS = LEVEL=allreduce_engine BUILD_DIR=$(TOP) FLOW_SDC=constraints/allreduce_engine.flow.sdc \
     BLOCK_LIBS="$(SLICE)/$(TOP_VIEW_SET)/reduce_slice_CORNER.lib" BLOCK_LEFS=$(filter %.lef,$(TOP_VIEWS)) \
-    TOP_LAYER=M7 PLACE_DENSITY=0.60 CTS_EXTRA=-balance_levels CTS_CASE=scan_mode BALANCE_GROUPS=1
+    TOP_LAYER=M7 PLACE_DENSITY=0.60 CTS_EXTRA=-balance_levels CTS_CASE=scan_mode BALANCE_GROUPS=1 MAX_WIRE_LENGTH=100
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 
@@ -131,7 +131,7 @@ $(eval $(call stage_rules,reduce_slice,4_1_global,flow/global_place.tcl,$(SLICE)
 $(eval $(call stage_rules,reduce_slice,4_place,flow/place.tcl,$(SLICE)/4_1_global.odb \
     constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc))
 
-$(eval $(call stage_rules,reduce_slice,5_1_cts,flow/cts.tcl,$(SLICE)/4_place.odb \
+$(eval $(call stage_rules,reduce_slice,5_1_cts,flow/cts.tcl,$(SLICE)/4_place.odb flow/cts_reduce_slice.tcl flow/scan_reorder.tcl \
     constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc))
 
 $(eval $(call stage_rules,reduce_slice,5_2_grt,flow/global_route.tcl,$(SLICE)/5_1_cts.odb \
@@ -151,7 +151,7 @@ $(eval $(call stage_rules,allreduce_engine,4_1_global,flow/global_place.tcl,$(TO
 $(eval $(call stage_rules,allreduce_engine,4_place,flow/place.tcl,$(TOP)/4_1_global.odb \
     constraints/allreduce_engine.flow.sdc constraints/allreduce_engine.func.sdc))
 
-$(eval $(call stage_rules,allreduce_engine,5_1_cts,flow/cts.tcl,$(TOP)/4_place.odb $(TOP_VIEWS) \
+$(eval $(call stage_rules,allreduce_engine,5_1_cts,flow/cts.tcl,$(TOP)/4_place.odb $(TOP_VIEWS) flow/cts_allreduce_engine.tcl flow/leaf_balance.tcl flow/scan_reorder.tcl \
     constraints/allreduce_engine.flow.sdc constraints/allreduce_engine.func.sdc constraints/allreduce_engine.tree.sdc))
 $(eval $(call stage_rules,allreduce_engine,5_2_grt,flow/global_route.tcl,$(TOP)/5_1_cts.odb \
     constraints/allreduce_engine.flow.sdc constraints/allreduce_engine.func.sdc constraints/allreduce_engine.tree.sdc))
@@ -189,11 +189,11 @@ $(eval $(call gds_rules,allreduce_engine,$(filter %.lef,$(TOP_VIEWS)),$(SLICE)/6
 
 # SIGN-OFF FEED POINTS
 # The top's sign-off configuration includes the bump array's feed points, which
-# the grid stage writes. They follow the die, so they are regenerated and
-# committed whenever the outline or the bump array changes.
+# the grid stage writes from its M9 straps. They follow the die, so they are
+# copied and committed whenever the outline or the grid changes.
 .PHONY: signoff-sources
 signoff-sources: $(TOP)/3_pdn.odb
-	DATABASE=$< OUT=signoff/allreduce_engine.power.toml $(OPENROAD) scripts/signoff_sources.tcl
+	cp $(TOP)/power_sources.toml signoff/allreduce_engine.power.toml
 
 # LAYOUT PICTURES
 # The routed layouts in runs/, drawn from each level's GDS with the platform's
@@ -211,7 +211,7 @@ runs/%_routed.png: $(BUILD)/%/6_final.gds scripts/layout_picture.py
 # $(1) view folder, $(2) source stage
 define abstract_rules
 $(SLICE)/$(1).stamp: $(SLICE)/$(2).odb $(if $(filter 6_final,$(2)),$(SLICE)/6_final.gds) FORCE
-	@$$(call stamp,$$@,$(reduce_slice_SETTINGS) VIEW_SOURCE=$(2),flow/abstract.tcl $(FLOW_COMMON) constraints/reduce_slice.func.sdc $(SLICE)/$(2).odb)
+	@$$(call stamp,$$@,$(reduce_slice_SETTINGS) VIEW_SOURCE=$(2),flow/abstract.tcl flow/lef_outline.tcl $(FLOW_COMMON) constraints/reduce_slice.func.sdc $(SLICE)/$(2).odb)
 
 $(call view_files,$(1)) &: $(SLICE)/$(1).stamp
 	@mkdir -p $(SLICE)/logs $(SLICE)/$(1)
@@ -251,33 +251,53 @@ clean-flow:
 
 # CONTINUOUS INTEGRATION
 # The README's test command. The function checks run on both levels, the slice
-# goes through global placement, each level's constraints are judged early on
-# what was built, and the project's own checks run on the placed slice.
+# goes through placement, each level's constraints are judged early on what was
+# built, and the project's own checks run on the placed slice.
 CI := $(BUILD)/ci
-CI_JOBS ?= 6
+CI_THREADS := 8
+CI_JOBS := 3
+CI_MAKE = $(MAKE) --keep-going --output-sync=target --no-print-directory THREADS=$(CI_THREADS)
 
-.PHONY: ci ci-function ci-flow ci-early ci-own
+.PHONY: ci ci-flow ci-sources ci-slice-early ci-top-early ci-slice-function ci-top-function ci-latency
 
-ci: ci-function ci-flow ci-early ci-own
+# The slice's stages are the longest chain, so they run in a make of their own
+# with the flow's eight threads, which give the same databases as a default
+# build. The checks that need only the sources or the top's synthesis run
+# beside them in a second make, two at a time with three jobs each. In one make
+# a free job would go to whichever step was queued first, and a flow stage could
+# wait minutes for it. Both makes read the kit views, so those are expanded
+# first. A run takes 14 cores at most.
+ci: $(KIT_LIBS)
+	$(CI_MAKE) --jobs=3 ci-flow & flow=$$!; \
+	sources=0; $(CI_MAKE) --jobs=2 ci-sources || sources=$$?; \
+	wait $$flow && (( sources == 0 ))
 	@echo "ci: every step passed"
 
-ci-function:
+ci-flow: ci-slice-early check-floorplan check-floorplan-bad
+
+ci-sources: ci-top-function ci-slice-function ci-top-early ci-latency
+
+# FUNCTION CHECKS
+ci-slice-function:
 	signoff run signoff/reduce_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI)/slice_function
+
+ci-top-function:
 	signoff run signoff/allreduce_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI)/top_function
 
+# EARLY CHECKS
 # The slice goes on to repair and legalisation, since the floorplan check holds
 # legal rows and the repaired area (global placement alone leaves cells against
-# the macros).
-ci-flow: $(SLICE)/4_place.odb $(TOP)/synth.v
+# the macros). Its early check follows the flow's last stage and takes over its
+# threads.
+ci-slice-early: $(SLICE)/4_place.odb
+	signoff run signoff/reduce_slice.toml --early $< -j $(CI_THREADS) --out $(CI)/slice_early
 
-ci-early: ci-flow
-	signoff run signoff/reduce_slice.toml --early $(SLICE)/4_place.odb -j $(CI_JOBS) --out $(CI)/slice_early
-	signoff run signoff/allreduce_engine.toml --early $(TOP)/synth.v -D slice_views=$(CI)/no_views -j $(CI_JOBS) --out $(CI)/top_early
+ci-top-early: $(TOP)/synth.v
+	signoff run signoff/allreduce_engine.toml --early $< -D slice_views=$(CI)/no_views -j $(CI_JOBS) --out $(CI)/top_early
 
-ci-own: ci-flow
-	$(reduce_slice_SETTINGS) DATABASE=$(SLICE)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
-	$(MAKE) check-floorplan-bad
-	$(MAKE) -f tb/bench.mk latency latency_limit_check BENCH_DIR=$(CI)/bench
+# LATENCY
+ci-latency:
+	$(MAKE) -f tb/bench.mk latency latency_limit_check BENCH_DIR=$(CI)/bench BENCH_JOBS=$(CI_JOBS)
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each, then
@@ -302,3 +322,4 @@ signoff-top: $(TOP)/6_final.gds $(SLICE_VIEWS)
 # check runs even when another misses, and any miss fails the target.
 signoff-own: $(SLICE)/6_final.gds $(TOP)/6_final.gds
 	$(MAKE) -k $(OWN_SIGNOFF_TARGETS)
+-include scripts/handoff.mk

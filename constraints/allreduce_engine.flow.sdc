@@ -33,12 +33,18 @@ set_max_delay 10000 -from [get_ports {scan_en scan_mode}]
 set_false_path -hold -from [get_ports {scan_en scan_mode}]
 
 # The scan ports meet core_clk here only because the flow times shift paths at
-# the core period. They take the whole period, as they do the shift budget in
-# shift mode.
-set_input_delay 0 -clock core_clk [get_ports scan_in[*]]
-set_output_delay 0 -clock core_clk [get_ports scan_out[*]]
+# the core period. They take the whole period from the mean clock arrival. At
+# the clock's source instead, hold repair put 300 ps of buffers on every scan
+# input (slice run S2).
+set_input_delay {*}$core_outside 0 [get_ports scan_in[*]]
+set_output_delay {*}$core_outside 0 [get_ports scan_out[*]]
 
 # The resets get an arrival in the flow, so that the paths to reset pins count
 # as timed. They stay bounded by the functional mode's set_max_delay.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+
+# The slices' views give their pins no slew limit, so a wire into a slice was
+# left unbuffered at 824 ps of slew (tree K7). The kit's limit applies to every
+# pin here, so that repair buffers such wires.
+set_max_transition 320 [current_design]

@@ -27,7 +27,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing model leaves the drivers out, since write_timing_model would
+# otherwise count the clock port's driver into every arc.
+if {![info exists ::timing_model_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # INGRESS

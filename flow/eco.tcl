@@ -8,6 +8,15 @@ if {[file exists $tree_sdc]} {
     read_sdc $tree_sdc
 }
 source flow/settings.tcl
+
+# WIRE LENGTH
+# A hardened block's input pins carry no slew limit in its view, so wires into
+# them are split by length where the level sets one. An unsplit 320 um wire
+# into a far slice took 273 ps (top tree K7).
+set wire_limit {}
+if {[info exists ::env(MAX_WIRE_LENGTH)]} {
+    set wire_limit [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
+}
 set block [ord::get_db_block]
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -101,7 +110,7 @@ foreach inst [$block getInsts] {
 # (the first ECO took one net from 303 ps to 356 ps against 320 ps), so slew
 # is repaired with a margin. Setup comes next, then hold with the margin that
 # the top's flat timing needs.
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10 {*}$wire_limit
 repair_timing -setup -setup_margin 5 -skip_gate_cloning
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2

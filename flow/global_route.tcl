@@ -8,6 +8,15 @@ if {[file exists $tree_sdc]} {
     read_sdc $tree_sdc
 }
 source flow/settings.tcl
+
+# WIRE LENGTH
+# A hardened block's input pins carry no slew limit in its view, so wires into
+# them are split by length where the level sets one. An unsplit 320 um wire
+# into a far slice took 273 ps (top tree K7).
+set wire_limit {}
+if {[info exists ::env(MAX_WIRE_LENGTH)]} {
+    set wire_limit [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
+}
 set block [ord::get_db_block]
 
 # The delay line stays untouched. The clock muxes and their select inverters
@@ -43,9 +52,12 @@ global_route -congestion_iterations 50 -congestion_report_file $build/logs/conge
 # buffers sit in the narrow channels between the blocks, and the incremental
 # route could not place their nets (GRT-0116, top run G2), while the first
 # route had cleared the same kind of overflow in its congestion iterations.
+# A wire buffer that repair puts on a route over a block is legalised into the
+# nearest channel or the spine, up to half a slice away (G5 stopped with
+# DPL-0036 at the default reach of 27 um).
 proc route_repaired {report} {
     if {[llength $::env(BLOCK_LEFS)]} {
-        detailed_placement
+        detailed_placement -max_displacement {100 100}
         global_route -congestion_iterations 50 -congestion_report_file $report -verbose
     } else {
         global_route -start_incremental
@@ -54,7 +66,7 @@ proc route_repaired {report} {
     }
 }
 
-repair_design
+repair_design {*}$wire_limit
 route_repaired $build/logs/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
@@ -63,6 +75,15 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 route_repaired $build/logs/congestion_repair_timing.rpt
+
+# A full route moves nets that repair had already seen, so a level with blocks
+# repairs slew once more on the routes that it will keep (91 pins over the limit
+# after G4's last route).
+if {[llength $::env(BLOCK_LEFS)]} {
+    estimate_parasitics -global_routing
+    repair_design {*}$wire_limit
+    route_repaired $build/logs/congestion_repair_final.rpt
+}
 check_placement -verbose
 
 # ANTENNAS

@@ -3,6 +3,15 @@ set build $::env(BUILD_DIR)
 read_db $build/4_1_global.odb
 read_sdc $::env(FLOW_SDC)
 source flow/settings.tcl
+
+# WIRE LENGTH
+# A hardened block's input pins carry no slew limit in its view, so wires into
+# them are split by length where the level sets one. An unsplit 320 um wire
+# into a far slice took 273 ps (top tree K7).
+set wire_limit {}
+if {[info exists ::env(MAX_WIRE_LENGTH)]} {
+    set wire_limit [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
+}
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
 # The delay line and the clock muxes are instantiated kit cells that set the
@@ -20,11 +29,18 @@ repair_tie_fanout -separation 2.0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 repair_tie_fanout -separation 2.0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design {*}$wire_limit
 repair_timing -setup -setup_margin 0
 
 # LEGALISATION
-detailed_placement
+# At a level with blocks, a wire buffer that repair puts on a route over a
+# block is legalised into the nearest channel or the spine, up to half a slice
+# away (DPL-0036 at the default reach of 27 um, top placement T10).
+if {[llength $::env(BLOCK_LEFS)]} {
+    detailed_placement -max_displacement {100 100}
+} else {
+    detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -2,13 +2,16 @@ include = ["signoff/allreduce_engine.limits.toml", "signoff/allreduce_engine.pow
 design = "designs/allreduce_engine.json"
 patience = 4
 
+# A placed database can stand in for the final one, to judge the grid early
+# (-D layout=build/allreduce_engine/4_place).
 [vars]
 slice_views = "build/reduce_slice/views"
+layout = "build/allreduce_engine/6_final"
 
 [files]
 synth = "build/allreduce_engine/synth.v"
-odb = "build/allreduce_engine/6_final.odb"
-gds = "build/allreduce_engine/6_final.gds"
+odb = "$layout.odb"
+gds = "$layout.gds"
 
 # MODES
 [[mode]]
