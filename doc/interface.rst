@@ -4,9 +4,12 @@ Engine interfaces
 The engine has two levels with ports, the top ``allreduce_engine`` and the
 hardened slice ``reduce_slice``. Data ports on both levels are synchronous to
 ``core_clk`` and flow controlled by credits, ring ports are synchronous to
-``ring_clk``, and scan ports are used only in ``scan_mode``. All data inputs
-are captured by a register right behind their pins and all outputs come from
-registers.
+``ring_clk``, and scan ports are used only in ``scan_mode``. All outputs
+come from registers. Every data, credit and ring input of the top, and every
+data and credit input of the slice, is captured by a register right behind
+its pin. The slice's ring input is the exception. A slice node is one
+register stage, so ``ring_in_valid`` and ``ring_in_data`` are decoded without
+a register into that stage and into the register handshake.
 
 Flit and result layouts are given under Formats in the specification, credit
 counts under Link credits, reset behaviour under Resets and timing under
@@ -22,6 +25,12 @@ no ready signal. The sender may raise valid only while it holds a credit, and
 each flit uses one credit. A credit is returned as a single-cycle pulse on the
 credit wire, at most one per cycle. The flit bus is don't-care while valid is
 low.
+
+The receivers do not check the credit rule. A flit sent without a credit
+overwrites an entry of the ingress FIFO or the slice queue. More than 15
+credits on an egress link wrap the merge's 4-bit counter, so credits are lost
+and the link can stop for good. Either way the link stays corrupt until the
+next core reset, and no counter or flag shows it.
 
 A ring word is transferred in each cycle in which its valid is high. The ring
 has no flow control, and each node forwards one word per cycle.
@@ -133,14 +142,14 @@ Top ports
      - ring word
    * - ``scan_in``
      - in
-     - 228
+     - 252
      - group clock
      - south
      - chain inputs, bits [19:0] the top's own chains, bits [20 + 29s +: 29]
        slice s
    * - ``scan_out``
      - out
-     - 228
+     - 252
      - group clock
      - south
      - chain outputs, same order
@@ -158,7 +167,9 @@ Top ports
      - test mode, changed only with the clocks stopped
 
 In ``func`` the bench and the chip hold ``scan_mode``, ``scan_en`` and
-``scan_in`` low, and ``scan_out`` is then constant.
+``scan_in`` low. Each ``scan_out`` bit still follows the last flop of its
+chain. It is unknown until that flop is loaded and carries no meaning in
+``func``.
 
 
 Slice ports
@@ -252,14 +263,14 @@ the spine.
      - ring word
    * - ``scan_in``
      - in
-     - 26
+     - 29
      - group clock
      - chain inputs
    * - ``scan_out``
      - out
-     - 26
+     - 29
      - group clock
-     - chain outputs, tied low in the RTL
+     - chain outputs, tied low in the RTL until the chains are stitched
    * - ``scan_en``
      - in
      - 1
@@ -289,7 +300,9 @@ Addresses are the header's [8:0]. Core-side registers are written over the
 handshake, snapshot registers are read from the last snapshot, and ring-side
 registers are read and written at once. Reset values are those after core
 reset for core-side and snapshot registers and after ring reset for
-ring-side ones.
+ring-side ones. A core-side write that is open or arrives during a core
+reset is applied when the core leaves reset (Resets at the ports), and that
+register then holds the written value instead.
 
 .. list-table::
    :header-rows: 1
@@ -311,13 +324,14 @@ ring-side ones.
      - ``GROUP_CFG_B[g]``
      - core
      - W
-     - [7:0] minimum exponent, [13:8] slot share (0 to 32)
+     - [7:0] minimum exponent, [13:8] slot share (0 to 63, where 33 to 63
+       never limit the group)
      - 0
    * - 0x040 + l (l 0 to 7)
      - ``LFSR_SEED[l]``
      - core
      - W
-     - [15:0] loads lane l's LFSR at once, 0 loads 16'h0001
+     - [15:0] loads lane l's LFSR, 0 loads 16'h0001
      - state 16'hACE1 + l
    * - 0x050
      - ``COMMAND``
@@ -336,7 +350,7 @@ ring-side ones.
      - ``CNT_CONTRIB``
      - snapshot
      - R
-     - [15:0] contributions issued, wrapping
+     - [15:0] contributions issued (drops not counted), wrapping
      - 0
    * - 0x061
      - ``CNT_COMPLETE``
@@ -374,7 +388,7 @@ ring-side ones.
      - ``CNT_GROUP_DONE[g]``
      - snapshot
      - R
-     - [7:0] completed blocks of group g, wrapping
+     - [7:0] last contributions issued to slots that hold group g, wrapping
      - 0
    * - 0x0A0
      - ``SCRATCH``
@@ -387,7 +401,32 @@ Other addresses are unknown. Bits not listed are ignored on writes and read
 as 0. ``COMMAND`` bits act only when set, and a write with none of them set
 changes nothing. Counters count from core reset. A drop is counted in one
 counter only, chosen by the order given under The slot table in the
-specification.
+specification. ``CNT_CONTRIB``, ``CNT_COMPLETE`` and ``CNT_GROUP_DONE``
+count at issue, so a snapshot can include a block whose result has not yet
+left the slice.
+
+A core-side write takes effect a few core cycles after the ``ring_clk`` edge
+at which the slice takes its data word, because the request crosses two
+synchroniser flops. Counting ``core_clk`` edges from that ring edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Takes effect at core edge
+   * - group table (expected count, enable, minimum exponent)
+     - 3 or 4
+   * - share test of a new share
+     - 4 or 5
+   * - seed load, free group, start BIST, take snapshot
+     - 4 or 5
+
+A contribution that issues at edge 3 or earlier sees the old value, one that
+issues at edge 6 or later sees the new one, and one in between may see
+either. For slice 4 the response leaves ``ring_out`` one ring cycle after
+that ring edge, which can be before edge 5. A flit presented at an ingress
+port after the response has left ``ring_out`` still issues late enough to
+see every write, because it needs at least 3 core cycles to reach issue.
 
 
 Top registers
@@ -423,7 +462,7 @@ them.
      - ``CNT_INGRESS[n]``
      - snapshot
      - R
-     - [15:0] flits accepted on ingress link n, wrapping
+     - [15:0] flits received on ingress link n, wrapping
      - 0
    * - 0x014 + n
      - ``CNT_EGRESS[n]``
@@ -444,15 +483,103 @@ them.
      - [8] snapshot valid
      - 0
 
+``CNT_INGRESS[n]`` counts every cycle in which the input register of link n
+holds a flit, tails and flits sent without a credit included.
+``CNT_EGRESS[n]`` steps at the edge at which the third flit of a result
+reaches the pins of egress link n. Each node loads its snapshot when its own
+handshake applies the command. A broadcast reaches the slices one ring cycle
+apart, and the top needs its own write, so no two nodes take their snapshots
+in the same cycle.
+
 Access rules at both levels:
 
 - A read of a write-only register returns 0 with E clear.
 - A read of an unknown address returns 0 with E set, and a write to it is not
   applied and sets E.
 - A write to a read-only register is not applied and sets E.
-- A read of a snapshot register while the synchronised snapshot valid is low
-  returns 0 with E set. This holds from core reset until the first snapshot.
+- A read of a snapshot register whose header passes the node while the
+  synchronised snapshot valid is low returns E set. This holds from core
+  reset until the first snapshot. The data word is given under Snapshot
+  reads.
 - A ring-side register is written at once and is not busy.
+- Busy is judged when the header passes the node. A write whose header finds
+  the handshake busy is not applied and returns E set, even if the handshake
+  ends before its data word.
+- A request that arrives with E already set is still applied or read, and E
+  stays set.
+- A ``COMMAND`` write with no bit set still opens a handshake, so the node is
+  busy afterwards as after any core-side write.
+
+
+Snapshot reads
+--------------
+
+The ring side reads the snapshot registers across the clock boundary,
+qualified by the synchronised snapshot valid. The node samples that valid
+twice, for E while the header passes and for the data while the data word
+passes, so a read can see it change between its two words. A slice returns
+0 as data whenever it set E at the header. The top does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronised valid at the header
+     - at the data word
+     - Slice response
+     - Top response
+   * - high
+     - high
+     - snapshot value, E clear
+     - snapshot value, E clear
+   * - high
+     - low
+     - 0, E clear
+     - 0, E clear
+   * - low
+     - low
+     - 0, E set
+     - 0, E set
+   * - low
+     - high
+     - 0, E set
+     - snapshot value, E set
+
+Outside three windows the valid is steady, so only the first and third rows
+occur.
+
+- After a snapshot command the node loads its snapshot registers in one core
+  cycle, about one ring cycle after it takes the command's data word, and
+  its valid is low for exactly that core cycle. The ring side may miss this pulse or see it for one ring
+  cycle. A read that keeps the frame spacing of Ring in the specification
+  returns the new snapshot with E clear. A read inside the spacing returns
+  the new snapshot or any other row of the table. It never returns the old
+  snapshot, because the load ends before the data word of the next frame can
+  reach the node. E is therefore not a reliable sign that a read broke the
+  spacing.
+- During a core reset the slices clear their snapshot registers at the first
+  core edge of the reset, and the top keeps its own. The synchronised valid
+  falls within 4 ring cycles after ``core_rst_n`` falls. A read whose data
+  word passes the node in that time can return 0 with E clear from a slice
+  and the pre-reset snapshot with E clear from the top, or any other row. In
+  silicon a slice read whose data word is sampled while the registers clear
+  can capture a mix of old bits and zeros. Later reads return 0 with E set
+  until the next snapshot.
+- After a ring reset the synchroniser restarts low and is high from the
+  fourth ``ring_clk`` edge (Resets at the ports). A top snapshot read whose
+  header is sampled at the third edge, the first one allowed, returns the
+  snapshot value with E set. A slice whose ring reset synchroniser releases
+  one cycle after the top's can return 0 with E set to such a read.
+
+A controller keeps clear of all three windows with these rules.
+
+- It keeps the frame spacing after every snapshot command, for reads too.
+- It discards the snapshot reads whose data word can pass a node within 4
+  ring cycles after ``core_rst_n`` falls, and takes a new snapshot after the
+  reset.
+- It samples the header of the first snapshot read after a ring reset no
+  earlier than the fourth ``ring_clk`` edge.
+
+The Known deviations below list these cases.
 
 
 Where requests meet
@@ -467,8 +594,10 @@ Where requests meet
      - Order
    * - Two or more links with flits for one slice
      - Each slice's arbiter grants one link per cycle among the FIFO heads
-       for that slice that have a credit, by round robin starting after the
-       last granted link. A granted MXFP8 head keeps the arbiter on its link
+       for that slice, by round robin starting after the last granted link,
+       and only while the slice has a queue credit. After a core reset it
+       starts at link 0, and a tail does not move it. A granted MXFP8 head
+       keeps the arbiter on its link
        until its tail is sent, and the arbiter holds no other link for that
        slice meanwhile. A link sends at most one flit per cycle, to the
        slice of its head. Head-of-line order holds within a link.
@@ -476,6 +605,7 @@ Where requests meet
    * - Two slices with results for one egress link
      - The column's merge takes whole 3-flit packets, alternating by round
        robin at packet boundaries, and does not interleave two packets.
+       After a core reset it starts with slice n, the lower-numbered one.
      - Between the two slices the order is free. Each slice's results leave
        in its completion order.
    * - Beats to one partial-sum row on adjacent cycles
@@ -489,6 +619,16 @@ Where requests meet
        left the input buffer, so the new block reads the new residual.
        Other blocks are not held up beyond the shared port.
      - Completion order is kept.
+   * - Two first contributions to one block issued in consecutive cycles
+     - The second hits the slot that the first allocated, because the table
+       is updated at the issue edge.
+     - Issue order is kept.
+   * - A first contribution to a block whose previous result is still in
+       the requantizer
+     - It allocates a slot like any first contribution. When the new block
+       completes, its residual read waits for the earlier block as in the
+       row above.
+     - Completion order is kept.
    * - A first contribution that finds the slot table full
      - The contribution is dropped at issue, its credits are returned and
        ``CNT_TABLE_FULL`` counts it. The slice does not stall and other
@@ -498,26 +638,52 @@ Where requests meet
      - Dropped in the same way and counted in ``CNT_SHARE_DROP``, even when
        free slots remain.
      -
+   * - A contribution of a group with expected count 1
+     - It is the first and the last contribution at once. It takes no slot
+       and never counts against the share, but it still passes the miss
+       rules, so a share of 0 drops every such contribution as a share drop
+       and a full table drops it as a table-full drop. It waits at issue for
+       a requantizer entry like any last contribution.
+     -
    * - A ring write to the group table while the group has blocks in flight
      - Slots already allocated keep the expected count and block exponent
-       they copied. Blocks allocated after the write reaches the core use the
-       new values and the new share. Lowering a share below the slots held
-       frees nothing, and first contributions are then dropped until the
-       group falls below it. Disabling a group lets its allocated blocks
+       they copied. Blocks allocated after the write takes effect (Slice
+       registers) use the new values and the new share. Lowering a share
+       below the slots held frees nothing, and first contributions are then
+       dropped until the group falls below it. Disabling a group lets its allocated blocks
        complete, and its new first contributions become protocol errors.
      - A write and an allocation in the same cycle are free in order.
    * - ``free group`` while the group has blocks in flight
-     - All allocated slots of the group are freed in one cycle without a
-       result, and issue stalls that cycle. A last contribution already
-       issued still completes. Later contributions to a freed block start a
-       new block.
+     - The command waits until the issue stage is between contributions.
+       It then frees all allocated slots of the group in one cycle without
+       a result, and issue stalls that cycle. A contribution has issued once
+       its first beat has left the issue stage. A last contribution that has
+       issued still completes. One that waits at issue for a requantizer
+       entry has not issued, so it misses afterwards and is taken as the
+       first contribution of a new block, or dropped by the miss rules.
+       Later contributions to a freed block likewise start a new block. The
+       command is also taken while an MXFP8 head waits for its tail and
+       during BIST.
      -
    * - ``start BIST`` while traffic runs
-     - Issue stops and the queue fills, so credits stop and links whose head
-       targets the slice wait. BIST starts once the pipeline, requantizer and
-       packer are empty, which needs egress credits. At the end all slots are
-       freed and the error feedback is discarded. Blocks open at the start
-       lose their partial sums and send no result.
+     - Issue stops when the command takes effect (Slice registers). A
+       contribution whose beats are already issuing finishes, and one that
+       waits at issue stays there. The queue fills, so credits stop and
+       links whose head targets the slice wait. The march starts after 4
+       consecutive cycles in which the accumulator pipeline, both
+       requantizer entries, the requantizer stages and the packer are empty
+       and no free command is pending. The packer empties only into room in
+       the merge buffer, which can need egress credits. The march takes
+       2,560 cycles, and one finish and one clear cycle follow before issue
+       resumes. The clear frees all slots, sets all fresh bits, zeroes the
+       in-use count of each group and clears the residual-valid vector, so
+       blocks open at the start lose their partial sums and send no result,
+       and a contribution that waited at issue opens a new block. The LFSR
+       states, the group table and the counters are kept. In
+       ``STATUS``, done and the fail bits clear at the start and running is
+       set. Running clears and done sets at the end, and done stays set
+       until the next start or core reset. A start while BIST runs, drain
+       included, is ignored.
      -
    * - A core-side write while the handshake is busy
      - The write is not applied, and the frame returns as a response with E
@@ -535,16 +701,18 @@ Where requests meet
        The free and the BIST start act afterwards.
      -
    * - A seed write while a block is being requantized
-     - The state is loaded at once, so elements rounded after the write use
-       the new sequence.
+     - The state is loaded when the write takes effect, so elements rounded
+       after it use the new sequence. A load wins over a step in the same
+       cycle, so that step is lost and the next element uses the seed
+       itself.
      - Free, so seeds are written with the slice idle.
    * - A contribution whose group differs from its block's slot
-     - It is counted in the slot, and the slot keeps its group. Senders must
-       not do this.
+     - It is counted in the slot, and the slot keeps its group, which the
+       result and ``CNT_GROUP_DONE`` carry. Senders must not do this.
      -
    * - A snapshot read right after a snapshot command
-     - Reads within the frame spacing of the command may see the load. With
-       the spacing kept, the read returns the new snapshot.
+     - With the spacing kept, the read returns the new snapshot with E
+       clear. Reads inside the spacing are under Snapshot reads.
      -
    * - An MXFP8 head whose tail is late
      - The head waits at the queue head and the slice issues nothing else,
@@ -558,3 +726,142 @@ Where requests meet
        the slice queue fills. Links whose heads target the column's slices
        then wait, and with them the other slices they feed.
      -
+
+
+Resets at the ports
+-------------------
+
+We number ``core_clk`` cycles from the release. Cycle 0 is the cycle in
+which ``core_rst_n`` rises at the engine, and edge k is the rising edge that
+ends cycle k-1. Edges of ``ring_clk`` after ``ring_rst_n`` rises are counted
+the same way. The counts assume that the release meets the recovery time of
+``reset_sync`` at edge 1. A release that misses it moves every edge below
+one cycle later, and a partner that cannot rule this out allows one more
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - At the ports
+   * - ``core_rst_n`` falls
+     - ``ingress_n_credit`` and ``egress_n_valid`` fall at the next rising
+       edge, and so do the slices' ``in_credit`` and ``out_valid``. A pulse
+       or flit already on the pins stays for the rest of its cycle.
+       ``ingress_n_valid`` and ``egress_n_credit`` are ignored from that
+       edge.
+   * - ``core_rst_n`` rises
+     - ``ingress_n_valid`` and ``egress_n_credit`` are first sampled at
+       edge 3. The engine's 4 credits on each ``ingress_n_credit`` are
+       pulses in cycles 3 to 6.
+   * - ``ring_rst_n`` falls
+     - ``ring_out_valid`` falls at the next rising edge of ``ring_clk``, and
+       words in flight are lost.
+   * - ``ring_rst_n`` rises
+     - ``ring_in_valid`` is first sampled at edge 3.
+
+A core reset can cut a packet. The engine may stop a result after one or two
+of its three flits, and a sender may be stopped between an MXFP8 head and
+its tail. Both ends drop the partial packet, since the partners are reset
+with the engine, and checkers discard it.
+
+Egress credits after a core reset. ``egress_port`` registers each credit and
+the merge counts it one edge later, and both are held in reset through edge
+2. A credit presented in cycle 0 or 1 is therefore lost for good, and the
+first one counted is presented in cycle 2. The downstream must present its
+first ``egress_n_credit`` no earlier than cycle 2, or cycle 3 if the release
+may miss recovery, and it must still leave reset by cycle 2 (Link credits in
+the specification). A downstream that starts in cycle 0 keeps only its depth
+less 2, so a depth of 1 or 2 stops the link.
+
+Core-side writes and a core reset. The ring side is not reset by
+``core_rst_n`` and keeps accepting frames.
+
+- A core-side write that reaches a node during a core reset with no
+  handshake open is accepted with E clear. Its request waits at the
+  synchroniser, which is held in reset, and it is applied between edges 5
+  and 7 after the release. The register then holds the written value
+  rather than its reset value. A seed write leaves the lane at the seed, a
+  start BIST runs BIST right after the reset, and a take snapshot gives a
+  valid snapshot taken just after the reset.
+- A write whose handshake is open when the core reset starts is applied
+  again after the reset if the ring side has not yet seen the ack, and only
+  once otherwise. Checkers accept both.
+- The ring side stays busy from such a write until its handshake ends after
+  the reset, so other core-side writes to that node in this time return E.
+
+A controller that needs the reset values after a core reset writes no
+core-side register while ``core_rst_n`` is low. Snapshot reads around a
+reset are under Snapshot reads.
+
+
+Scan mode at the ports
+----------------------
+
+In ``scan_mode`` the functional ports carry no transfers.
+
+- Every ``reset_sync`` output is held inactive, so ``core_rst_n`` and
+  ``ring_rst_n`` have no effect.
+- Every flop shifts or captures test data, including those that drive
+  ``ingress_n_credit``, ``egress_n_valid``, ``ring_out_valid`` and the
+  slices' ``in_credit`` and ``out_valid``. These outputs toggle, and the link
+  partners and the ring controller must ignore them.
+- The macro enables are held low, so the SRAMs are neither read nor written.
+- When ``scan_mode`` falls the registers hold whatever was shifted in. Both
+  resets must then be applied at their minimum lengths with the clocks
+  running, together with the reset of the link partners, before any transfer
+  or ring access.
+
+``scan_en`` must stay low while ``scan_mode`` is low. In the RTL it opens
+every clock gate, so gated registers load in every cycle (FIFO and queue
+entries are overwritten, and every slot takes the fields of the queue head).
+On the netlist every scan flop takes its scan input instead. Either way the
+functional state is wrong until both resets.
+
+
+Known deviations
+----------------
+
+In the cases below the RTL does not do what the rest of this document or the
+specification leads a reader to expect. They are not fixed. Each row gives
+the behaviour as the RTL has it and the usage rule that keeps a system clear
+of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 30 18
+
+   * - Item
+     - Behaviour
+     - Rule that avoids it
+     - Where it is seen
+   * - Snapshot read during a core reset
+     - For up to 4 ring cycles after ``core_rst_n`` falls, a slice returns
+       0 with E clear and the top returns its pre-reset snapshot with E
+       clear. In silicon a slice read can return a mix of old bits and
+       zeros.
+     - Discard snapshot reads whose data word can pass a node in that time,
+       and take a new snapshot after the reset.
+     - ``ring_out_data`` and E of responses from slice and top snapshot
+       registers
+   * - Snapshot read inside the spacing after a snapshot command
+     - E is not reliably set. The read returns the new snapshot with E
+       clear, 0 with E clear or set, or at the top the new snapshot with E
+       set.
+     - Keep the frame spacing of Ring in the specification after every
+       snapshot command, for reads too.
+     - ``ring_out_data`` and E of responses from slice and top snapshot
+       registers
+   * - First top snapshot read after a ring reset
+     - A read whose header is sampled at ring edge 3 returns the real
+       snapshot value with E set.
+     - Sample the header of the first snapshot read no earlier than ring
+       edge 4.
+     - E of responses from top ``CNT_INGRESS``, ``CNT_EGRESS`` and
+       ``STATUS``
+   * - Egress credits right after a core reset
+     - Credits presented on ``egress_n_credit`` in cycles 0 and 1 are lost
+       for good, so the link keeps fewer credits or stops.
+     - The downstream presents its first credit no earlier than cycle 2, or
+       cycle 3 if the release may miss recovery.
+     - ``egress_n_credit``, ``egress_n_valid``

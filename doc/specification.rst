@@ -644,12 +644,16 @@ held inactive so that scan controls all flops.
      - Ingress FIFOs, steering counters and arbiters, slice queues, the slot
        table (all free), fresh bits (all set), decoder and accumulator
        pipeline, requantizer buffer and state, residual-valid vector, LFSR
-       states, egress packers, merges and their counters, core-side counters
-       and snapshots, snapshot valid, the group table (all groups disabled,
-       shares 0, minimum exponents 0), BIST state, the ack of the handshake.
-     - All ring-domain registers. Partial-sum and residual memory contents,
-       which are no longer read because of the fresh bits and the
-       residual-valid vector.
+       states, egress packers, merges and their counters, core-side counters,
+       the slices' snapshot registers, snapshot valid, the group table (all
+       groups disabled, shares 0, minimum exponents 0), BIST state, the ack of
+       the handshake.
+     - All ring-domain registers. The top's snapshot registers. Snapshot
+       valid is cleared, so they read as 0 with E set until the next
+       snapshot, apart from the first ring cycles of the reset listed under
+       Known deviations in the interface document. Partial-sum and residual
+       memory contents, which are no longer read because of the fresh bits
+       and the residual-valid vector.
    * - ``ring_rst_n``
      - Ring node pipeline registers (a word in flight is lost), word parity,
        the request of the handshake and its ack synchroniser, ``SCRATCH``.
@@ -822,8 +826,13 @@ a core-side register (two synchronisers each way and the apply in the core). A
 controller must leave at least 6 idle ring cycles between the data word of one
 frame and the header of the next frame that reaches a core-side register of
 the same node, including broadcasts and snapshot reads after a snapshot
-command. The next data word then arrives 8 cycles after the last. A frame
-that breaks the rule comes back with E set.
+command. The next data word then arrives 8 cycles after the last. A write
+or broadcast whose header finds the handshake of a node still busy is not
+applied there and comes back with E set. A snapshot read that breaks the rule
+after a snapshot command is not reliably flagged. It can return the new
+snapshot with E clear, 0 with E clear or set, or at the top the new snapshot
+with E set. The interface document lists this under Known deviations,
+together with snapshot reads around a core reset.
 
 The slice and top register maps are in the interface document.
 
@@ -965,56 +974,120 @@ Slice
 ~~~~~
 
 The slice is a square with its ports on the south edge of its frame, on M5.
-Its side follows from 54% utilisation of cells and macros over the core. The
-first synthesis gives 60,894 cells of 7,887 um2. The floorplan stage counts
-them after the swap to scan flops and adds 3% for placement repair.
+The limits file holds its die area to at most 28,600 um2. That goal was set
+at RTL freeze as 54% utilisation of the frozen slice's placed cells, taps and
+macros (14,890 um2 in slice run S2), with the core rounded up to whole row
+pairs and a margin of 1.35 um.
+
+The floorplan stage derives the side again from each synthesized netlist. It
+counts the cells after the swap to scan flops and adds 15% for the cells that
+the flow adds later. The 15% is the growth from synthesis to the routed slice
+in S2, from 9,535 to 10,958 um2 of cells and taps. For the current netlist
+the derivation is as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - cells with scan flops and repair allowance
-     - about 8,900
+   * - cells at synthesis, with scan flops
+     - 9,535.4
+   * - allowance of 15%
+     - 1,430.3
    * - four ``fakeregfile_128x64``, 8.36 x 33.6 um
-     - 1,124
+     - 1,123.6
    * - two ``fakeram_256x128``, 16.72 x 84 um
-     - 2,809
+     - 2,809.0
    * - total
-     - about 12,830
+     - 14,898.3
    * - core at 54%
-     - about 23,760
+     - 27,589
 
-The side is sqrt(23,760) = 154.1 um, rounded up to an even number of rows,
-which gives a core of 154.4 um and, with a margin of 1.35 um on each side, a
-die of 157.1 um. The floorplan stage derives the side again from each
-synthesized netlist and prints it on its ``outline:`` line. The floorplan
-check holds the utilisation within 54% +-1.
+The side is sqrt(27,589) = 166.1 um. Rounded up to whole row pairs (0.54 um)
+it gives a core of 166.32 um, and with the margin of 1.35 um on each side a
+die of 169.02 um, which is 28,568 um2. The floorplan stage prints these
+figures on its ``outline:`` line.
+
+At placement the slice fills 50.15% of its core, and the clock tree and hold
+repair bring it to about 54%. The floorplan check therefore holds the
+utilisation within 54% +-1 from the clock tree on, and only reports the
+figure of a placed slice.
 
 Macros, in the frame of the slice's core:
 
 - The two residual SRAMs stand flush with the north edge at the west and east
-  sides (x 0 to 16.72 and about 137.7 to 154.4, y about 70.4 to 154.4).
-  Their pins lie on the west edge of the LEF on M4, so the west one is
-  mirrored (MY) and the east one is in R0, and both face inward. Bank 0 is
-  west.
-- The four regfiles form a row across the middle, between the residual SRAMs,
-  in R0 with their pins facing west, each beside the lane logic of its two
-  lanes. The add-and-forward loop is the reason for this placement.
+  sides (x 0 to 16.72 and 149.6 to 166.32, y 82.31 to 166.31). Their pins
+  lie on the west edge of the LEF on M4, so the west one is mirrored (MY)
+  and the east one is in R0, and both face inward. Bank 0 is west.
+- The four regfiles form a row across the middle (y 66.38 to 99.98), each
+  centred in one quarter of the 132.88 um between the residual SRAMs. They
+  are in R0 with their pins facing west, each beside the lane logic of its
+  two lanes. The add-and-forward loop is the reason for this placement.
 - The queue, decoder, tracker and packer lie along the port edge, and the
   requantizer sits north of the regfiles between the residual SRAMs.
 
-Each macro gets a hard keep-out of 1.08 um. On its pin side a further 2.7 um
-band is filled by global placement to at most 30%, which leaves room for five
-hold buffers on each input. A regfile has 146 inputs along its 33.6 um pin
-edge, and 730 BUFx2-sized buffers take 53 um2 of the 63 um2 left free in the
-band.
+Rows stop 1.08 um short of every macro. On the pin side of each macro a soft
+blockage covers that halo and a band wide enough for five BUFx2 hold buffers
+(0.073 um2) on each input at half density. Global placement keeps out of it,
+and repair can still place buffers there. The width of the band follows from
+the inputs along the pin edge.
 
-The pin edge holds 392 signal pins. At four M5 tracks (0.192 um) each they
-take 75 um of the 157 um edge. From west to east the order is scan in, ring
-in, ``in_valid``, ``in_flit`` and ``in_scale``, clocks and resets at the centre,
-``out_flit``, ``out_valid``, ``out_credit`` and ``in_credit``, ring out and
-scan out.
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Inputs
+     - Pin edge (um)
+     - Band at half density (um)
+     - In whole sites (um)
+   * - ``fakeregfile_128x64``
+     - 144
+     - 33.6
+     - 144 x 5 x 0.073 / (33.6 x 0.5) = 3.13
+     - 3.13
+   * - ``fakeram_256x128``
+     - 138
+     - 84
+     - 138 x 5 x 0.073 / (84 x 0.5) = 1.20
+     - 1.24
+
+The floorplan stage prints each band on a ``hold room:`` line.
+
+The pin edge holds 398 signal pins in five groups. Each group is spread
+evenly over its share of the 169.02 um edge, on the 48 nm grid of the M5
+tracks, and every pin is 0.024 x 0.192 um. From west to east the groups are
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Pins
+     - Share of the edge
+   * - ring
+     - ``ring_in_*``, ``ring_out_*``
+     - 34
+     - 0.02 to 0.12
+   * - ingress
+     - ``in_credit``, ``in_flit``, ``in_scale``, ``in_valid``
+     - 202
+     - 0.14 to 0.47
+   * - clocks and resets
+     - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``
+     - 4
+     - 0.48 to 0.52
+   * - egress
+     - ``out_credit``, ``out_flit``, ``out_valid``
+     - 98
+     - 0.53 to 0.80
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_mode``, ``scan_out``
+     - 60
+     - 0.84 to 0.98
+
+The ingress group is the densest, with 202 pins in 55.8 um, a pitch of
+0.276 um or almost six M5 tracks.
 
 Top
 ~~~
@@ -1031,23 +1104,38 @@ top routes M1 to M7, and vertical top routes cross over the slices on M7.
      - Derivation
      - um
    * - width
-     - 2.7 (margin) + 21.6 (west end) + 4 x 157.1 + 3 x 10.8 (channels) +
+     - 2.7 (margin) + 21.6 (west end) + 4 x 169.02 + 3 x 10.8 (channels) +
        16.2 (east end) + 2.7 (margin)
-     - 704.2
+     - 751.68
    * - height
-     - 2.7 (margin) + 157.1 + 70.2 (spine) + 157.1 + 2.7 (margin)
-     - 389.9
+     - 2.7 (margin) + 169.02 + 70.2 (spine) + 169.02 + 2.7 (margin)
+     - 413.64
 
-Both are rounded up to whole rows. The top floorplan takes the slice size from
-the slice abstract, so the die follows each new slice outline.
+The floorplan stage rounds both up to a multiple of 0.54 um (two rows), and
+with this slice they already are. It takes the slice size from the slice
+abstract, so the die follows each new slice outline, and prints both on its
+``outline:`` line (``outline: slice 169.02 x 169.02 um, die 751.68 x 413.64
+um``).
 
 The west end holds the ingress pins (776), input registers, FIFOs and the
 steering arbiters beside them. Each column has its egress merge in the spine
 in front of it, and the east end holds the egress output registers and pins.
-The ring node sits under the north edge at its centre, and the test pins
-and ``core_clk`` are on the south edge, ``core_clk`` at its centre. The
-channels between slices in a row are 10.8 um wide, within the 12 um limit,
+The ingress and egress pins lie within the height of the spine, on M4 and M6.
+The channels between slices in a row are 10.8 um wide, within the 12 um limit,
 and hold no logic.
+
+The ring enters and leaves the slices at column 0 (slices 0 and 4), so the
+ring pins are on the north edge above the channel east of that column. The
+test pins are on the south edge, on M5 and M7.
+
+- ``core_clk`` is at the centre of the edge, below the clock trunk.
+- The scan ports of column c lie below the channel east of it (column 3
+  below the east end), because a slice's scan pins are near the east side
+  of its spine edge. Their nets then climb the channel straight to the
+  spine.
+- The scan ports of the top's own chains lie below the west end.
+- ``scan_en``, ``scan_mode``, ``test_clk`` and ``core_rst_n`` lie below the
+  centre channel, where ``test_clock_control`` is.
 
 Spine
 ~~~~~
@@ -1302,15 +1390,133 @@ is 4.2 mV and 12.6 mV at 1x. The sign-off command judges the functional
 workload, and ``make own-ir`` runs the same analysis at 1.25 x power with
 the activity of the scan shift simulation too.
 
-The slice has M1/M2 rails and M5 and M6 straps, and its power pins are its M6
-straps. The top has M7 straps over everything and an M8/M9 mesh fed from a
-bump array at 50 um pitch over the whole die. M8 and M9 carry nothing else.
-The bump columns alternate VDD and VSS, and the array is centred on the die.
-On the die of about 704.2 x 389.9 um that is 14 columns (x about 27 to
-677 um) of 7 bumps (y about 45 to 345 um), 49 bumps per rail, with the bumps
-of one rail 50 um apart in a column. The power grid stage prints the array on
-its ``bumps:`` line. The sign-off IR analysis is fed at one point per bump on
-the M9 strap below it.
+Sign-off gives the die 649.2 mW at 1x in top run S4, of which the eight
+slices draw 624.6 mW (78.07 mW each) and the top's own cells 24.6 mW. At
+1.25 x that is 811 mW, or 1.16 A at 0.7 V, which is 19.3 mA for each of the
+60 bumps of a rail.
+
+Slice grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of a rail (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - 0.12
+     - 2.16
+     - straps, dropped onto the M4 supply bars of the SRAMs
+   * - M6
+     - 0.288
+     - 5.4
+     - straps, the slice's supply pins
+
+The pitch of the M5 straps is set by the regfiles. Each regfile's M4 supply
+bars are 8.36 um long. At a pitch of 5.4 um a bar met only one M5 strap of
+each rail, and the regfiles dropped 1.18% in slice run S2 against the slice's
+0.6%. At 2.16 um a bar meets about four. The drop of this grid has not yet
+been measured, because the sign-off IR check needs a routed database. On a
+placed one it stops with ``extraction found no routed net``.
+
+Top grid
+~~~~~~~~
+
+Bumps stand at a 50 um pitch over the whole die in a checkerboard, so the
+four nearest neighbours of a VDD bump are VSS bumps and the bumps of one rail
+are 71 um apart on the diagonals. The array is centred on the die. On the die
+of 751.68 x 413.64 um that is 15 columns (x 25.84 to 725.84 um) of 8 bumps
+(y 31.82 to 381.82 um), 120 bumps and 60 a rail. The power grid stage prints
+the array on its ``bumps:`` line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of a rail (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails of the spine, channels and ends
+   * - M5, M6
+     - 0.12, 0.288
+     - 5.4
+     - straps of the spine, channels and ends, as in the slice
+   * - M7
+     - 0.544
+     - 2.7
+     - straps over the whole die, landing on the slices' M6 pins
+   * - M8, M9
+     - 1.9
+     - 6.0
+     - mesh of both rails, M9 straps the top's supply pins
+
+The M8 and M9 straps are 1.9 um wide, under the 2 um maximum width of the
+PDK, and the straps of both rails cover two thirds of each layer. Every 16 um
+bump pad therefore lies on two or three M9 straps of its rail wherever it
+stands. M8 and M9 carry nothing else. The M7 straps take 40% of the layer,
+and 60% of its tracks is left for the top's routes over the slices.
+
+The sign-off IR analysis is fed at five points along each M9 strap of the
+bump's rail under each pad. The power grid stage writes the points from the
+straps themselves, and ``make signoff-sources`` copies them into the sign-off
+configuration.
+
+The slices draw their current through the M7 straps, and their pins are the
+worst points of the top grid. We sized the grid with the own IR check at
+placement (top placement T8, 1.25 x the own power table, 515 mW in the
+solver). The grid of run S4 had its bumps in alternate columns of VDD and
+VSS, M7 straps of a rail every 10.8 um, M8 straps 1.6 um wide at 20 um and M9
+straps under the bump columns only. On the final layout D2, which S4 signed
+off, the top dropped 7.09% at 1.25 x (own-check run O3). The steps from there
+are below, all with the bumps in a checkerboard. The top's share at 1.25 x is
+2.25%, or 15.8 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 pitch of a rail (um)
+     - M8 and M9
+     - Worst VDD drop at 1.25 x (mV)
+     - Of 0.7 V
+   * - 10.8
+     - 1.6 um, half cover
+     - 18.7
+     - 2.7%
+   * - 5.4
+     - 1.6 um, half cover
+     - 14.2
+     - 2.0%
+   * - 10.8
+     - 2.0 um, two thirds cover
+     - 15.9
+     - 2.3%
+   * - 5.4
+     - 2.0 um, two thirds cover
+     - 11.8
+     - 1.7%
+   * - 2.7
+     - two thirds cover
+     - 8.5
+     - 1.2%
+
+In the first of these grids the top's own cells dropped at most 5.0 mV. The
+grid as built is the last row, with M8 and M9 straps of 1.9 um. Scaled to
+the sign-off power at 1x, its 8.5 mV is about 10.7 mV (1.5%), against the
+top's 1.8%. The sign-off IR figure of this grid has not yet been measured.
+
+The top's M5 straps run up to the edges of the slices with no halo, so that
+the VSS rail of the row next to each slice meets them inside the spine. With
+a halo of 1.08 um the straps stopped above that rail, which then dropped
+93.5 mV in run S4.
 
 
 Verification plan
