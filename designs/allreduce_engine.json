@@ -49,7 +49,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -90,7 +90,8 @@
       "+test=bist",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=handshake",
-      "+test=groups"
+      "+test=groups",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

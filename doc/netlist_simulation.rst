@@ -43,7 +43,7 @@ run times.
      - top and slice
    * - ``netlist-bad``
      - both
-     - damaged copies of the slice
+     - damaged copies of the slice, and the slice with ``scan_en`` dropped
 
 ``netlist-sim`` runs all of them but the damaged cases. Each build already
 uses ``NETSIM_JOBS`` (3) cores, so the targets are run without ``make -j``.
@@ -145,8 +145,17 @@ shift, and all groups with ``test_clk`` in the capture cycle. This covers the
 changes between shift and capture, in which the tap select must keep every
 group free of extra or runt edges.
 
-``scan_en`` is high in every shift cycle, which the shift constraints rely on
-to remove the functional D and clock-gate enable checks.
+The shift constraints drop the checks on the functional D inputs, the
+clock-gate enables and the slice data inputs, because ``scan_en`` selects SI
+and holds every gate open. That holds only while ``scan_en`` is high at every
+shift edge, so the testbench checks it at each rising edge of ``test_clk``
+outside the capture cycle, and at the top also at each rising edge of every
+slice clock pin. A low or unknown ``scan_en`` fails the run, and the verdict
+gives the number of shift edges checked (1,556 on the slice and 1,584 at the
+top, one capture edge left out). ``netlist-scan-en-bad`` runs the scan test of the slice again with
+``+scan_en_drop=100``, which drives ``scan_en`` low for the shift edge after
+flush cycle 100, and passes only if the check reports that edge.
+``NETSIM_SCAN_EN_LEVEL=top`` runs it on the top's build instead.
 
 
 Four-state run
@@ -162,21 +171,28 @@ low. From the release of the resets, the control outputs are checked at every
 change and at every core clock edge, for 400 core cycles at the slice and 300
 at the top.
 
+The run judges the outputs that the interface document defines after reset
+and leaves the others out by name, with the reason it prints.
+
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Control outputs (must be 0 or 1)
-     - Data outputs (counted, not judged)
+     - Judged, must be 0 or 1
+     - Data, don't-care while valid is low
+     - Excluded, undefined in ``func``
    * - slice
      - ``in_credit``, ``out_valid``, ``ring_out_valid``
-     - ``out_flit``, ``ring_out_data``, ``scan_out``
+     - ``out_flit``, ``ring_out_data``
+     - ``scan_out``
    * - top
      - ``ingress_n_credit``, ``egress_n_valid`` (n = 0 to 3), ``ring_out_valid``
-     - ``egress_n_flit``, ``ring_out_data``, ``scan_out``
+     - ``egress_n_flit``, ``ring_out_data``
+     - ``scan_out``
 
-``scan_out`` is treated as data. In ``func`` each bit follows the last flop
-of its chain, and most of those flops have no reset.
+The valids stay low because the inputs are idle, so no data bus is judged.
+Each ``scan_out`` bit follows the last flop of its chain, which is unknown
+until it is loaded, and the run prints how many bits are unknown at the end.
 
 
 BIST
@@ -231,8 +247,9 @@ The stagger check of the scan run also applies here.
 Rejected cases
 --------------
 
-``netlist-bad`` shows that each check turns down a damaged netlist. The cases
-in ``tests/cases/`` rewire a copy of the slice netlist.
+``netlist-bad`` shows that each check turns down a damaged netlist or a
+faulty test sequence. The cases in ``tests/cases/`` rewire a copy of the slice
+netlist.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +266,9 @@ in ``tests/cases/`` rewire a copy of the slice netlist.
    * - ``netlist_four_state_float.txt``
      - the output buffer of ``in_credit`` left without input
      - the four-state run
+   * - ``+scan_en_drop=100`` (no damage)
+     - ``scan_en`` low for one shift edge of the flush
+     - the ``scan_en`` check of the scan run
 
 The BIST target carries its own faulted run.
 
@@ -267,21 +287,35 @@ with the same targets and cores as below.
      - Result
      - Build, run
    * - ``netlist-scan-slice``
-     - pass: 29 chains, shift, load and capture through all of them
-     - 220 s, 22 s
+     - pass: 29 chains of 386 to 387 flops, shift, load and capture through
+       all of them, 5,897 flops captured, ``scan_en`` high at all 1,556
+       shift edges
+     - 255 s on two cores, 25 s
+   * - ``netlist-scan-en-bad``
+     - pass: the slice's run reports ``scan_en`` at 0 at the shift edge of
+       1,015 ns and fails
+     - the slice's build, 24 s
    * - ``netlist-four-state-slice``
-     - pass
-     - 10 s, 12 s
+     - pass: no control output unknown in 400 core cycles, the data buses
+       known at the end, ``scan_out`` excluded with 19 of 29 bits unknown
+     - 10 s, 13 s
    * - ``netlist-scan-top``
      - pass: 252 chains of 386 to 394 flops, 97,539 scan flops (7,867 in
        the top), 9 lockup latches; 1,582 shift cycles at a step of 384 ps
-       and one capture cycle without an error; 48,321 flops captured
-     - 2,524 s, 1,329 s
+       and one capture cycle without an error; 48,321 flops captured;
+       ``scan_en`` high at all 1,584 shift edges of ``test_clk`` and at
+       every slice clock edge
+     - 2,169 s on two cores, 1,360 s
+   * - ``netlist-scan-en-bad`` with ``NETSIM_SCAN_EN_LEVEL=top``
+     - pass: ``scan_en`` at 0 reported at the edge of 1,015 ns on
+       ``test_clk`` and on all eight slice clocks, which the tap select has
+       moved to tap 0 for that edge, and the run fails
+     - the top's build, 1,355 s
    * - ``netlist-four-state-top``
      - pass: no control output unknown in 300 core cycles after a 16 ns
-       reset; 384 of 400 data output bits and 172 of 252 ``scan_out`` bits
-       unknown at the end (not judged)
-     - 91 s, 105 s
+       reset; 384 of 400 data bus bits unknown at the end (valid low), and
+       ``scan_out`` excluded with 172 of 252 bits unknown
+     - 99 s, 117 s
    * - ``netlist-bist``
      - pass: ``test=bist`` passes with all 48 macros; a stuck bit in
        ``u_slice_5.residual_1.macro`` gives ``STATUS`` 0x0181 (fail bit 7)
@@ -362,13 +396,59 @@ targets now do. The earlier optimised top model ran the scan test in 25 s and
 took 1,694 s to build. Peak memory was about 8.1 GB for the top's verilation
 and 6.8 GB for its Icarus compile, and the top's four-state run takes 1.9 GB.
 
-Two findings concern other parts of the project:
+One finding concerns other parts of the project. The lockup latch nets
+described under Cell models make the netlists invalid Verilog for every
+reader, not only for these runs.
 
-- The lockup latch nets described under Cell models make the netlists invalid
-  Verilog for every reader, not only for these runs.
-- The interface document says that ``scan_out`` is constant in ``func``. In
-  the four-state runs most ``scan_out`` bits stay unknown after reset, because
-  the last flop of a chain has no reset and goes on capturing its D input.
+
+Scan mode in the testbench
+--------------------------
+
+The testbench's run ``test=scan`` takes the RTL through ``test_clock_control``
+from the top's ports, so that the sign-off command's mutant and gate-level
+checks see scan mode too. After a functional reset and a group of one
+contributor (``tests/cases/scan_cmd.hex``), ``scan_mode`` rises while
+``core_clk``, ``ring_clk`` and ``test_clk`` are all low. Both functional
+clocks keep running, so the mode multiplexers must shut them out. The bench
+then drives the ports on the tester's timing, 3.5 ns after each rising edge of
+the 10 ns ``test_clk``, and strobes every output 0.5 ns before the next one.
+
+- Capture with traffic. Two all-zero MXFP8 blocks per slice, one in each
+  residual bank, each sent twice. The second pass reads its residual through
+  the wrapper's bypass register, which must return the zero residual that the
+  first pass wrote, so every result must have scale 0 and all codes 0 and
+  arrive on the link of its column. Ingress credits must come back to 4 per
+  link.
+- Shift and capture. ``scan_en`` follows shift 24, capture 1, shift 12,
+  capture 3, shift 1, capture 1, shift 16 and capture 24 cycles, and both
+  resets are pulsed for 4 cycles in the second shift segment.
+- Ring. Response frames enter in every segment but the end of the last one,
+  and each word must leave ``ring_out`` exactly 11 test clock cycles later,
+  unchanged, with ``ring_out_valid`` low in every other strobe. A group on the
+  wrong clock, a missing or extra edge at a change of ``scan_en`` and a reset
+  that reaches the logic all move or drop words.
+- Chain probe. ``scan_in`` toggles for 404 shift cycles. In the RTL
+  ``scan_out`` is tied low and must stay low. Where chains are stitched (the
+  final top in the gate-level check), they scramble the ring in shift, so the
+  ring strobes after the first shift cycle are counted and not judged, and the
+  shift itself is left to the netlist scan test.
+
+The delay cells have no delay in the RTL, so all four taps coincide there and
+neither the tap step nor the tap select can be seen. Both are checked only on
+the netlists, by the stagger check above. A hand-made copy of the RTL with one
+mutant each was run on ``test=scan``: tap 3 inverted in the delay line (51
+ring errors after the first shift), bit 18 of the bypass register inverted in
+``u_slice_4.residual_0`` (one result with codes 0x18), the mode multiplexer of
+group 1 inverted and the scan hold of ``reset_sync`` removed were all caught,
+and the tap select held at 0 passed as expected.
+
+With this run the sign-off command's mutant check caught 28 of the 30 mutants
+drawn over all modules, against 26 before, and 19 of 20 in control logic as
+before. The two it now catches are the delay line's tap 3
+(``u_delay.node[19]`` inverted) and bit 18 of the bypass register of
+``u_slice_4.residual_0``. Its gate-level check passed the run on the
+synthesized top and on the final top of D2 from all four starts, and found the
+top's 20 chains there.
 
 
 What is not checked

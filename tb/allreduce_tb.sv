@@ -29,6 +29,7 @@ module allreduce_tb;
   localparam logic [7:0] CMD_RESET_READS = 8'h16;
   localparam logic [7:0] CMD_GAP         = 8'h17;
   localparam logic [7:0] CMD_INTERVAL    = 8'h18;
+  localparam logic [7:0] CMD_SCAN        = 8'h19;
 
   localparam int COMMANDS = 4096;
   localparam longint WATCHDOG_CYCLES = 200000;
@@ -48,6 +49,16 @@ module allreduce_tb;
   always #(period_ns / 2.0) core_clk = ~core_clk;
   always #2.0 ring_clk = ~ring_clk;
 
+  // The test clock runs only in the scan test, at the 10 ns of the shift constraints.
+  localparam real TEST_PERIOD_NS = 10.0;
+  logic test_clock_on = 1'b0;
+
+  always begin
+    wait (test_clock_on);
+    #(TEST_PERIOD_NS / 2.0) test_clk = 1'b1;
+    #(TEST_PERIOD_NS / 2.0) test_clk = 1'b0;
+  end
+
   // DUT
   logic               core_rst_n = 1'b0;
   logic               ring_rst_n = 1'b0;
@@ -63,44 +74,69 @@ module allreduce_tb;
   logic [15:0]        ring_out_data;
   logic [251:0]       scan_out;
 
+  // In the scan test the bench drives the ports itself, on the test clock, and
+  // the agents see idle ports.
+  logic               scan_active = 1'b0;
+  logic               scan_mode = 1'b0;
+  logic               scan_en = 1'b0;
+  logic [251:0]       scan_in = '0;
+  logic               scan_reset = 1'b0;
+  logic [3:0]         scan_ingress_valid = '0;
+  logic [3:0][191:0]  scan_ingress_flit = '0;
+  logic [3:0]         scan_egress_credit = '0;
+  logic               scan_ring_valid = 1'b0;
+  logic [15:0]        scan_ring_data = '0;
+
+  logic [3:0]         port_ingress_valid;
+  logic [3:0][191:0]  port_ingress_flit;
+  logic [3:0]         port_egress_credit;
+  logic               port_ring_valid;
+  logic [15:0]        port_ring_data;
+
+  assign port_ingress_valid = scan_active ? scan_ingress_valid : ingress_valid;
+  assign port_ingress_flit  = scan_active ? scan_ingress_flit : ingress_flit;
+  assign port_egress_credit = scan_active ? scan_egress_credit : egress_credit;
+  assign port_ring_valid    = scan_active ? scan_ring_valid : ring_in_valid;
+  assign port_ring_data     = scan_active ? scan_ring_data : ring_in_data;
+
   allreduce_engine dut (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (core_rst_n && !scan_reset),
     .ring_clk         (ring_clk),
-    .ring_rst_n       (ring_rst_n),
+    .ring_rst_n       (ring_rst_n && !scan_reset),
     .test_clk         (test_clk),
-    .ingress_0_valid  (ingress_valid[0]),
-    .ingress_0_flit   (ingress_flit[0]),
+    .ingress_0_valid  (port_ingress_valid[0]),
+    .ingress_0_flit   (port_ingress_flit[0]),
     .ingress_0_credit (ingress_credit[0]),
-    .ingress_1_valid  (ingress_valid[1]),
-    .ingress_1_flit   (ingress_flit[1]),
+    .ingress_1_valid  (port_ingress_valid[1]),
+    .ingress_1_flit   (port_ingress_flit[1]),
     .ingress_1_credit (ingress_credit[1]),
-    .ingress_2_valid  (ingress_valid[2]),
-    .ingress_2_flit   (ingress_flit[2]),
+    .ingress_2_valid  (port_ingress_valid[2]),
+    .ingress_2_flit   (port_ingress_flit[2]),
     .ingress_2_credit (ingress_credit[2]),
-    .ingress_3_valid  (ingress_valid[3]),
-    .ingress_3_flit   (ingress_flit[3]),
+    .ingress_3_valid  (port_ingress_valid[3]),
+    .ingress_3_flit   (port_ingress_flit[3]),
     .ingress_3_credit (ingress_credit[3]),
     .egress_0_valid   (egress_valid[0]),
     .egress_0_flit    (egress_flit[0]),
-    .egress_0_credit  (egress_credit[0]),
+    .egress_0_credit  (port_egress_credit[0]),
     .egress_1_valid   (egress_valid[1]),
     .egress_1_flit    (egress_flit[1]),
-    .egress_1_credit  (egress_credit[1]),
+    .egress_1_credit  (port_egress_credit[1]),
     .egress_2_valid   (egress_valid[2]),
     .egress_2_flit    (egress_flit[2]),
-    .egress_2_credit  (egress_credit[2]),
+    .egress_2_credit  (port_egress_credit[2]),
     .egress_3_valid   (egress_valid[3]),
     .egress_3_flit    (egress_flit[3]),
-    .egress_3_credit  (egress_credit[3]),
-    .ring_in_valid    (ring_in_valid),
-    .ring_in_data     (ring_in_data),
+    .egress_3_credit  (port_egress_credit[3]),
+    .ring_in_valid    (port_ring_valid),
+    .ring_in_data     (port_ring_data),
     .ring_out_valid   (ring_out_valid),
     .ring_out_data    (ring_out_data),
-    .scan_in          (252'b0),
+    .scan_in          (scan_in),
     .scan_out         (scan_out),
-    .scan_en          (1'b0),
-    .scan_mode        (1'b0)
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode)
   );
 
   // AGENTS
@@ -135,7 +171,7 @@ module allreduce_tb;
     .measure        (measure),
     .valid          (ingress_valid),
     .flit           (ingress_flit),
-    .credit         (ingress_credit),
+    .credit         (ingress_credit & {4{!scan_active}}),
     .close_valid    (packet_valid),
     .close_slice    (packet_slice),
     .close_block    (packet_block),
@@ -148,8 +184,8 @@ module allreduce_tb;
     .core_rst_n   (core_rst_n),
     .random_mode  (random_mode),
     .checks_on    (checks_on),
-    .start        (|ingress_credit),
-    .valid        (egress_valid),
+    .start        (|ingress_credit && !scan_active),
+    .valid        (egress_valid & {4{!scan_active}}),
     .flit         (egress_flit),
     .credit       (egress_credit),
     .packet_valid (packet_valid),
@@ -164,7 +200,7 @@ module allreduce_tb;
     .checks_on      (checks_on),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
+    .ring_out_valid (ring_out_valid && !scan_active),
     .ring_out_data  (ring_out_data),
     .errors         (ring_errors)
   );
@@ -290,6 +326,314 @@ module allreduce_tb;
                u_ring.last_header, u_ring.last_data, value, mask);
       bench_errors++;
     end
+  endtask
+
+  // SCAN TEST
+  // scan_mode and scan_en drive test_clock_control, and the bench works as the
+  // tester does: inputs change 3.5 ns after the rising edge of test_clk and
+  // outputs are strobed 0.5 ns before the next one. core_clk and ring_clk keep
+  // running, so the mode multiplexers must shut them out.
+  localparam real TEST_DRIVE_NS  = 3.5;
+  localparam real TEST_STROBE_NS = 9.5;
+  localparam int  RING_STAGES    = 11;
+  localparam int  SCAN_GROUP     = 3;
+  localparam int  SCAN_BLOCKS    = 16;
+  localparam int  TRAFFIC_CYCLES = 2000;
+  localparam int  PROBE_CYCLES   = 404;
+
+  // After the traffic in capture, scan_en follows this schedule: {shift, cycles}.
+  localparam int  SEGMENTS = 8;
+  localparam int  SEGMENT_SHIFT  [SEGMENTS] = '{1, 0, 1, 0, 1, 0, 1, 0};
+  localparam int  SEGMENT_CYCLES [SEGMENTS] = '{24, 1, 12, 3, 1, 1, 16, 24};
+
+  int          scan_cycle = 0;
+  logic [16:0] ring_expect [16];
+  logic [15:0] ring_frame_data;
+  int          ring_words;
+  int          ring_feed;       // 0 idle, 1 header due, 2 data due
+  int          ring_gap;
+  int          ring_capture_errors;
+  int          ring_shift_errors;
+  int          ring_checked;
+  string       ring_shift_first;
+  logic        shifted;
+  logic        probe_bit;
+  int          scan_out_strobes;
+  int          scan_out_toggles [252];
+  logic [251:0] scan_out_last;
+
+  logic [9:0]  block_address [SCAN_BLOCKS];
+  logic [SCAN_BLOCKS-1:0] block_due;
+  logic [191:0] link_queue [4][$];
+  int          link_credits [4];
+  int          link_owed [4];
+  int          link_part [4];
+  logic [287:0] link_result [4];
+  int          results_seen;
+  int          result_errors;
+  int          credit_errors;
+
+  function automatic int scan_slice(input logic [9:0] address);
+    logic [2:0] slice_index;
+    slice_index = address[2:0] ^ address[5:3] ^ address[8:6];
+    return int'(slice_index);
+  endfunction
+
+  // An all-zero MXFP8 contribution: head with scale 0, then its tail.
+  task automatic queue_contribution(input int block);
+    logic [191:0] head;
+    logic [191:0] tail;
+    int link;
+    head = '0;
+    head[1:0] = 2'b01;
+    head[6:2] = 5'(SCAN_GROUP);
+    head[16:7] = block_address[block];
+    tail = head;
+    tail[1:0] = 2'b10;
+    link = block % 4;
+    link_queue[link].push_back(head);
+    link_queue[link].push_back(tail);
+    block_due[block] = 1'b1;
+  endtask
+
+  // A zero contribution with a zero residual gives scale 0 and codes 0, and in
+  // scan_mode the residual read returns the write data of the cycle before.
+  task automatic check_result(input int link, input logic [287:0] packet);
+    logic [95:0] expected;
+    int block = -1;
+    for (int b = 0; b < SCAN_BLOCKS; b++)
+      if (block_due[b] && block_address[b] == packet[16:7])
+        block = b;
+    expected = '0;
+    expected[1:0] = 2'b01;
+    expected[6:2] = 5'(SCAN_GROUP);
+    expected[16:7] = packet[16:7];
+    if (block < 0 || scan_slice(packet[16:7]) % 4 != link || packet[95:0] != expected || packet[287:96] != '0) begin
+      if (result_errors < 10)
+        $display("ERROR: scan cycle %0d egress link %0d result %024h %024h %024h, expected %024h and zeros from a due block",
+                 scan_cycle, link, packet[95:0], packet[191:96], packet[287:192], expected);
+      result_errors++;
+    end else begin
+      block_due[block] = 1'b0;
+    end
+    results_seen++;
+  endtask
+
+  // Response frames pass every node unchanged, RING_STAGES cycles after they enter.
+  task automatic drive_ring(input logic feed);
+    scan_ring_valid = 1'b0;
+    scan_ring_data = '0;
+    if (ring_feed == 0 && feed) begin
+      if (ring_gap > 0) begin
+        ring_gap--;
+      end else begin
+        ring_feed = 1;
+      end
+    end
+    if (ring_feed == 1) begin
+      scan_ring_valid = 1'b1;
+      scan_ring_data = {4'($urandom), 2'b11, 1'($urandom), 9'($urandom)};
+      ring_frame_data = 16'($urandom);
+      ring_feed = 2;
+    end else if (ring_feed == 2) begin
+      scan_ring_valid = 1'b1;
+      scan_ring_data = ring_frame_data;
+      ring_feed = 0;
+      ring_gap = $urandom_range(2, 0);
+    end
+    ring_expect[(scan_cycle + RING_STAGES) % 16] = {scan_ring_valid, scan_ring_data};
+    if (scan_ring_valid)
+      ring_words++;
+  endtask
+
+  task automatic strobe_ring();
+    logic [16:0] expected;
+    expected = ring_expect[scan_cycle % 16];
+    ring_expect[scan_cycle % 16] = '0;
+    ring_checked++;
+    if (ring_out_valid !== expected[16] || (expected[16] && ring_out_data !== expected[15:0])) begin
+      if (shifted) begin
+        if (ring_shift_errors == 0)
+          ring_shift_first = $sformatf("scan cycle %0d ring_out %b %04h, expected %b %04h", scan_cycle, ring_out_valid,
+                                       ring_out_data, expected[16], expected[15:0]);
+        ring_shift_errors++;
+      end else begin
+        if (ring_capture_errors < 10)
+          $display("ERROR: scan cycle %0d in capture ring_out %b %04h, expected %b %04h", scan_cycle, ring_out_valid,
+                   ring_out_data, expected[16], expected[15:0]);
+        ring_capture_errors++;
+      end
+    end
+  endtask
+
+  task automatic strobe_scan_out();
+    scan_out_strobes++;
+    for (int bit_index = 0; bit_index < 252; bit_index++)
+      if (scan_out[bit_index] !== scan_out_last[bit_index])
+        scan_out_toggles[bit_index]++;
+    scan_out_last = scan_out;
+  endtask
+
+  // One test clock cycle: drive after the rising edge, then strobe.
+  task automatic test_cycle(input logic shift, input logic feed, input logic traffic, input logic reset);
+    @(posedge test_clk);
+    scan_cycle++;
+    #(TEST_DRIVE_NS);
+    scan_en = shift;
+    scan_reset = reset;
+    scan_in = {252{probe_bit}};
+    if (shift)
+      shifted = 1'b1;
+    drive_ring(feed);
+    for (int link = 0; link < 4; link++) begin
+      scan_ingress_valid[link] = 1'b0;
+      scan_egress_credit[link] = 1'b0;
+      if (traffic && link_queue[link].size() > 0 && link_credits[link] > 0) begin
+        scan_ingress_valid[link] = 1'b1;
+        scan_ingress_flit[link] = link_queue[link].pop_front();
+        link_credits[link]--;
+      end
+      if (traffic && link_owed[link] > 0) begin
+        scan_egress_credit[link] = 1'b1;
+        link_owed[link]--;
+      end
+    end
+    #(TEST_STROBE_NS - TEST_DRIVE_NS);
+    strobe_ring();
+    strobe_scan_out();
+    for (int link = 0; link < 4 && traffic; link++) begin
+      if (ingress_credit[link]) begin
+        link_credits[link]++;
+        if (link_credits[link] > 4) begin
+          if (credit_errors < 10)
+            $display("ERROR: scan cycle %0d ingress link %0d returned a fifth credit", scan_cycle, link);
+          credit_errors++;
+        end
+      end
+      if (egress_valid[link]) begin
+        link_result[link][96*link_part[link] +: 96] = egress_flit[link];
+        link_owed[link]++;
+        if (link_part[link] == 2) begin
+          link_part[link] = 0;
+          check_result(link, link_result[link]);
+        end else begin
+          link_part[link]++;
+        end
+      end
+    end
+  endtask
+
+  task automatic scan_test();
+    int   traffic_cycles = 0;
+    int   chain_bits = 0;
+    int   stuck_bits = 0;
+    logic second_pass = 1'b0;
+
+    for (int n = 0; n < 16; n++)
+      ring_expect[n] = '0;
+    ring_words = 0;
+    ring_feed = 0;
+    ring_gap = 0;
+    ring_capture_errors = 0;
+    ring_shift_errors = 0;
+    ring_checked = 0;
+    shifted = 1'b0;
+    probe_bit = 1'b0;
+    scan_out_strobes = 0;
+    for (int n = 0; n < 252; n++)
+      scan_out_toggles[n] = 0;
+    results_seen = 0;
+    result_errors = 0;
+    credit_errors = 0;
+    block_due = '0;
+    for (int link = 0; link < 4; link++) begin
+      link_credits[link] = 4;
+      link_owed[link] = 0;
+      link_part[link] = 0;
+    end
+
+    // Two blocks of each slice, one in each residual bank (local block bit 6 is a[9])
+    for (int b = 0; b < SCAN_BLOCKS; b++)
+      block_address[b] = {b[3], 6'd0, b[2:0]};
+
+    // ENTRY
+    // scan_mode changes while core_clk, ring_clk and test_clk are all low.
+    @(negedge ring_clk);
+    @(negedge core_clk);
+    #0.1;
+    scan_active = 1'b1;
+    scan_mode = 1'b1;
+    scan_en = 1'b0;
+    scan_out_last = scan_out;
+    test_clock_on = 1'b1;
+
+    // CAPTURE WITH TRAFFIC
+    // Every block twice, the second time after the first result: the second
+    // pass reads the residual of the first through the SRAM wrapper's bypass.
+    for (int b = 0; b < SCAN_BLOCKS; b++)
+      queue_contribution(b);
+    while (traffic_cycles < TRAFFIC_CYCLES && (results_seen < 2 * SCAN_BLOCKS
+           || link_credits[0] + link_credits[1] + link_credits[2] + link_credits[3] != 16
+           || link_owed[0] + link_owed[1] + link_owed[2] + link_owed[3] != 0)) begin
+      test_cycle(1'b0, 1'b1, 1'b1, 1'b0);
+      traffic_cycles++;
+      if (results_seen == SCAN_BLOCKS && !second_pass) begin
+        second_pass = 1'b1;
+        block_due = '0;
+        for (int b = 0; b < SCAN_BLOCKS; b++)
+          queue_contribution(b);
+      end
+    end
+    if (traffic_cycles >= TRAFFIC_CYCLES) begin
+      $display("ERROR: scan traffic not done after %0d test cycles: %0d of %0d results", traffic_cycles, results_seen,
+               2 * SCAN_BLOCKS);
+      bench_errors++;
+    end
+
+    // SHIFT AND CAPTURE
+    // Both resets are pulsed in the second shift segment, and reset_sync must hold them off.
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      for (int k = 0; k < SEGMENT_CYCLES[segment]; k++)
+        test_cycle(1'(SEGMENT_SHIFT[segment]), segment < SEGMENTS - 1 || k < SEGMENT_CYCLES[segment] - RING_STAGES - 2,
+                   1'b0, segment == 2 && k >= 4 && k < 8);
+    end
+
+    // CHAIN PROBE
+    // scan_in toggles in every shift cycle. Stitched chains pass it to scan_out
+    // and scramble the ring, whose shift cycles are then left to the netlist
+    // scan test. In the RTL scan_out is tied low and the ring shifts as a ring.
+    for (int k = 0; k < PROBE_CYCLES; k++) begin
+      probe_bit = 1'(k);
+      test_cycle(1'b1, 1'b0, 1'b0, 1'b0);
+    end
+    for (int n = 0; n < 252; n++) begin
+      if (scan_out_toggles[n] > 0)
+        chain_bits++;
+    end
+
+    $display("scan test: %0d results in %0d capture cycles, %0d result and %0d credit errors", results_seen,
+             traffic_cycles, result_errors, credit_errors);
+    $display("scan test: %0d ring words over %0d strobes, %0d errors in capture before the first shift", ring_words,
+             ring_checked, ring_capture_errors);
+    if (chain_bits > 0) begin
+      $display("scan test: scan chains on %0d scan_out bits, so the %0d ring mismatches after the first shift are not judged",
+               chain_bits, ring_shift_errors);
+    end else begin
+      for (int n = 0; n < 252; n++)
+        if (scan_out_last[n] !== 1'b0)
+          stuck_bits++;
+      $display("scan test: no scan chain, %0d ring errors after the first shift", ring_shift_errors);
+      if (ring_shift_errors > 0) begin
+        $display("ERROR: the ring lost its timing through shift and capture in %0d strobes, first %s", ring_shift_errors,
+                 ring_shift_first);
+        bench_errors++;
+      end
+      if (stuck_bits > 0) begin
+        $display("ERROR: %0d scan_out bits are not tied low", stuck_bits);
+        bench_errors++;
+      end
+    end
+    bench_errors += ring_capture_errors + result_errors + credit_errors;
   endtask
 
   // COMMAND SEQUENCE
@@ -426,6 +770,7 @@ module allreduce_tb;
             $display("slice %0d waited %0d cycles between results", command[50:48], u_scoreboard.widest[command[50:48]]);
           end
         end
+        CMD_SCAN:        scan_test();
         CMD_INTERVAL: begin
           real interval;
           int s;

@@ -21,7 +21,8 @@ BENCH_RUNS = \
 	test=bist \
 	test=resets,verilator+rand+reset+2,verilator+seed+11 \
 	test=handshake \
-	test=groups
+	test=groups \
+	test=scan
 
 .PHONY: bench bench_build cases latency latency_limit_check
 

@@ -74,6 +74,7 @@ module four_state_tb;
 
   wire [CONTROLS-1:0] controls = {ingress_credit, egress_valid, ring_out_valid};
   wire [4*96+16-1:0]  data = {egress_flit, ring_out_data};
+  localparam string DATA_NAMES = "egress_0..3_flit ring_out_data";
 `else
   localparam int CONTROLS = 3;
   localparam string CONTROL_NAMES = "in_credit out_valid ring_out_valid";
@@ -109,6 +110,7 @@ module four_state_tb;
 
   wire [CONTROLS-1:0] controls = {in_credit, out_valid, ring_out_valid};
   wire [96+16-1:0]    data = {out_flit, ring_out_data};
+  localparam string DATA_NAMES = "out_flit ring_out_data";
 `endif
 
   // CHECK
@@ -167,9 +169,14 @@ module four_state_tb;
         unknown_scan++;
     $display("control outputs {%s} known from %0.3f ns, %0d core edges checked after %0.1f ns of reset",
              CONTROL_NAMES, known_at, checked_edges, RESET_NS);
-    $display("data outputs: %0d of %0d bits unknown at the end, scan_out: %0d of %0d (not judged)", unknown_data,
-             $bits(data), unknown_scan, $bits(scan_out));
+    // Data buses are don't-care while their valid is low, which the idle inputs
+    // keep, and scan_out follows the last flop of each chain with no meaning in
+    // func. Both are left out by name.
+    $display("excluded: {%s}, don't-care while valid is low, %0d of %0d bits unknown at the end", DATA_NAMES,
+             unknown_data, $bits(data));
+    $display("excluded: scan_out, undefined in func, %0d of %0d bits unknown at the end", unknown_scan, $bits(scan_out));
     $display("FIGURE unknown_control_events %0d", unknown_events);
+    $display("FIGURE unknown_scan_out_bits %0d", unknown_scan);
     if (unknown_events == 0 && checked_edges >= core_cycles)
       $display("FOUR STATE PASS");
     else

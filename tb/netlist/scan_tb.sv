@@ -174,6 +174,34 @@ module scan_tb;
   endtask
 `endif
 
+  // SCAN ENABLE
+  // The shift constraints drop the checks on functional D inputs, clock-gate
+  // enables and slice data inputs, which is sound only while scan_en is high
+  // at every shift edge. The capture edge alone may see it low.
+  logic capture_window = 1'b0;
+  int   scan_en_edges = 0;
+  int   scan_en_errors = 0;
+  int   scan_en_drop = -1;
+
+  always @(posedge test_clk) begin
+    if (!capture_window) begin
+      scan_en_edges++;
+      if (scan_en !== 1'b1)
+        report("scan_en", scan_en_errors, $sformatf("scan_en is %b at the shift edge of test_clk at %0.3f ns", scan_en,
+                                                     $realtime));
+    end
+  end
+
+`ifdef NETSIM_TOP
+  for (genvar s = 0; s < 8; s++) begin : slice_scan_en
+    always @(posedge slice_clk[s]) begin
+      if (!capture_window && scan_en !== 1'b1)
+        report("scan_en", scan_en_errors, $sformatf("scan_en is %b at the shift edge of slice %0d at %0.3f ns", scan_en, s,
+                                                     $realtime));
+    end
+  end
+`endif
+
   // CHAIN TABLES
   // chains: {scan_in bit, scan_out bit, length, inversion}, flops: {chain, position, polarity at SI}
   logic [51:0] chain_table [CHAINS];
@@ -257,6 +285,7 @@ module scan_tb;
       $display("SCAN FAIL");
       $finish;
     end
+    void'($value$plusargs("scan_en_drop=%d", scan_en_drop));
     for (c = 0; c < CHAINS; c++) begin
       port_in[c] = int'(chain_table[c][51:36]);
       port_out[c] = int'(chain_table[c][35:20]);
@@ -278,7 +307,8 @@ module scan_tb;
       $dumpoff;
       $display("shift workload: %0d cycles of %0.1f ns dumped to %s, %0d stagger errors", workload_cycles, PERIOD_NS,
                dump_file, stagger_errors);
-      if (stagger_errors == 0)
+      $display("scan_en: %0d shift edges checked, %0d errors", scan_en_edges, scan_en_errors);
+      if (stagger_errors + scan_en_errors == 0)
         $display("SCAN PASS");
       else
         $display("SCAN FAIL");
@@ -287,9 +317,10 @@ module scan_tb;
 
     // FLUSH
     // A bit sent in cycle t is strobed at scan_out in cycle t + length, inverted if the chain inverts.
+    // +scan_en_drop=t drops scan_en for the shift edge after cycle t, which the check above must report.
     for (int t = 0; t < FLUSH; t++) begin
       sent[t] = random_bits();
-      cycle(sent[t], 1'b1, seen[t]);
+      cycle(sent[t], t != scan_en_drop, seen[t]);
     end
     for (c = 0; c < CHAINS; c++)
       for (int t = 0; t + length[c] < FLUSH; t++)
@@ -311,6 +342,7 @@ module scan_tb;
     @(posedge test_clk);
     #(DRIVE_NS);
     scan_en = 1'b0;
+    capture_window = 1'b1;
     random_inputs();
     #(PERIOD_NS - DRIVE_NS - 1.0);
     sample_flops(d_before, clk_before, qn_before);
@@ -338,6 +370,7 @@ module scan_tb;
     // The strobe in unload cycle k shows the flop at position length - 1 - k.
     #(DRIVE_NS - 2.0);
     scan_en = 1'b1;
+    capture_window = 1'b0;
 `ifdef NETSIM_TOP
     expect_capture = 1'b0;
 `endif
@@ -366,8 +399,12 @@ module scan_tb;
     if (stagger_cycles < LONGEST)
       report("stagger", stagger_errors, "too few shift cycles were checked");
 `endif
+    $display("FIGURE scan_en_shift_edges %0d", scan_en_edges);
+    $display("scan_en: %0d shift edges checked, %0d errors", scan_en_edges, scan_en_errors);
+    if (scan_en_edges < FLUSH + 2 * LONGEST - 1)
+      report("scan_en", scan_en_errors, "too few shift edges were checked");
     $display("shift %0d, load %0d, clock %0d, capture %0d errors", shift_errors, load_errors, clock_errors, unload_errors);
-    if (shift_errors + load_errors + clock_errors + unload_errors + stagger_errors == 0)
+    if (shift_errors + load_errors + clock_errors + unload_errors + stagger_errors + scan_en_errors == 0)
       $display("SCAN PASS");
     else
       $display("SCAN FAIL");
