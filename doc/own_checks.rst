@@ -57,7 +57,8 @@ locked limits files. The scripts and the make fragment are
 Every input is a make variable (``OWN_SLICE_ODB``, ``OWN_TOP_ODB``,
 ``OWN_SLICE_NETLIST``, ``OWN_TOP_NETLIST``, ``OWN_SLICE_SPEF``,
 ``OWN_TOP_SPEF``, ``OWN_SOURCES``, ``OWN_SHIFT_ACTIVITY``,
-``OWN_FUNC_ACTIVITY``). By default they are the flow's ``6_final`` outputs
+``OWN_SLICE_SHIFT_ACTIVITY``, ``OWN_FUNC_ACTIVITY``, ``OWN_SIGNOFF_SLICE``,
+``OWN_SIGNOFF_TOP``). By default they are the flow's ``6_final`` outputs
 of both levels. With ``OWN_STAGE=4_place`` the same checks run on the placed
 databases, with netlists written from them, no parasitics and vectorless
 power. Such figures are only a test of the scripts.
@@ -80,14 +81,68 @@ clock is propagated and the shift SDC names ``shift_group_0`` to
 ``shift_group_3`` at the group muxes.
 
 The top's SDC never reaches the SRAMs, so the session repeats the slice's 10%
-derate on the two SRAM views. The kit's clock gate holds its CLK to GCLK arc
-under a ``when`` condition that case analysis makes false once SE is held
-high. In ``shift`` no rising edge would then pass a gate, and the 68,312
-flops behind gates had no clock at all in the first placed run. Each session
-therefore reads the kit's sequential views from a copy under
-``build/own/<stage>/liberty`` without that condition. A session takes about 4 to 5 GB and two to five
-minutes on three threads before parasitics, and the six run one after
-another.
+derate on the two SRAM views. The kit Liberty is read as it is. OpenSTA drops
+the rising arc from CLK to GCLK of the kit's clock gate as soon as case
+analysis holds its SE or its ENA pin constant, and the shift SDC holds
+``scan_en`` at 1, so every flop behind a gate would go unclocked. In ``shift``
+the session therefore takes the case off the ``scan_en`` port and sets it on
+the SE pin of every scan flop, which keeps SI selected, and leaves the gates'
+SE pins free. Holding ENA at 1 instead loses the arc as well. In ``func`` and
+``capture`` the SDCs hold ``scan_en`` at 0, which keeps the arc, and they are
+read unchanged. A session takes about 4 to 5 GB and two to five minutes on
+three threads before parasitics, and the six run one after another.
+
+In ``shift`` the session times the clock of every flop, the gated ones
+included, the SI setup and hold of every scan flop, the lockup latches and the
+ports as the SDC bounds them. It leaves untimed:
+
+- the SE pins of the clock gates, which carry ``scan_en`` with no input delay
+  (``untimed_gate_test_enables``, reported and not judged),
+- the D pin of the tap select flop in ``test_clock_control``, for the same
+  reason,
+- the SE pins of the scan flops, which are held at 1.
+
+All three carry a constant under the SDC's own case analysis as well. The
+change of ``scan_en`` between shift and capture is timed in no mode. A flop
+without a rising clock arrival fails ``own-clocks``, and the session reports
+the number of SI pins without a setup check (``untimed_scan_inputs``), which
+must be 0.
+
+We tried this on the slice alone, since the flat sessions were not rerun: the
+E2 netlist with its SPEF, the slice's shift SDC at SS and FF, and the
+``free_gate_test_enables`` procedure of ``scripts/own_read_flat.tcl`` with its
+call in ``scripts/own_flat.tcl``, read from the scripts as written. The slice
+has 60 clock gates and 7,769 flops behind them. Each session took 45 to 55 s
+on two threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 14 22
+
+   * - Liberty and case analysis
+     - Gated flops with a rising arrival
+     - SI pins without a setup check
+     - Unconstrained endpoints
+     - Setup and hold WNS (SS), hold WNS (FF)
+   * - kit as is, SDC alone
+     - 0 of 7,769
+     - 8,164 of 11,209
+     - 10,381
+     - 4,826.4, 31.5 and 8.5 ps
+   * - mended copy of the kit's sequential views (before)
+     - 7,769
+     - 0
+     - 0
+     - 4,752.1, 10.9 and 4.3 ps
+   * - kit as is, case moved to the scan flops' SE pins (now)
+     - 7,769
+     - 0
+     - 60, the gates' SE pins
+     - 4,752.1, 10.9 and 4.3 ps
+
+The new session gives the slacks of the mended copy. The kit as is with the
+SDC alone hides the worst hold paths, which end at gated flops, and its
+7,769 flops without a rising arrival are what ``own-clocks`` fails on.
 
 What it leaves out:
 
@@ -185,29 +240,34 @@ and the worse one decides.
 
 - The functional workload is all slices accumulating and requantizing random
   data (``test=workload``). Its power is the sign-off command's own, from
-  ``power/instances.tsv`` of each level's run on the final netlist at the
-  typical corner. That run measures ``u_slice_0`` and every copy is given its
-  figures. The check cannot run before such a sign-off run of both levels.
-  A VCD of the workload can be named in ``OWN_FUNC_ACTIVITY`` in its place.
-- The shift workload is the random-pattern shift of the scan simulation on
-  the final netlists (``build/netsim/shift_workload.vcd``, scope
-  ``scan_tb/dut``). An OpenSTA session of the flat design at the typical
+  ``power/instances.tsv`` and ``report.json`` of each level's run on the final
+  netlist at the typical corner (``OWN_SIGNOFF_SLICE``, ``OWN_SIGNOFF_TOP``).
+  Each SRAM row gets the ``power.macro_mw`` of the slice's limits file added,
+  as the command adds it, and every slice copy is given the slice's rows. The
+  table is refused when the slice or the die differs from its run's
+  ``power_mw`` by more than 0.01%. A VCD of the workload can be named in
+  ``OWN_FUNC_ACTIVITY`` in its place.
+- The shift workload is random-pattern shift through every chain of the final
+  netlists (``make netlist-shift-workload``, ``build/netsim/shift_workload.vcd``,
+  scope ``scan_tb/dut``). An OpenSTA session of the flat design at the typical
   corner reads it with ``read_vcd`` and writes each instance's power. The
   testbench's real variables are dropped from a copy first
   (``scripts/vcd_without_reals.py``), since ``read_vcd`` stops on them. The
-  session fails when the VCD annotates fewer than half of the pins. On the
-  final netlists of D2 and E2 it annotated 12,705 of 2,375,748, and
-  ``make own-ir`` stopped with ``own-ir: CANNOT RUN``: Verilator dumps the
-  ports of the design and no net inside it, so that VCD is not yet a
-  workload.
-- ``OWN_SHIFT_ACTIVITY=random`` stands in for it: every net toggles 0.5 times
-  a clock period, which random patterns give each scan flop's output in a
-  shift cycle. OpenSTA takes the rate per period of the mode's fastest clock,
-  the idle ``ring_clk`` of 4 ns in ``shift``, so the estimate runs at 2.5
-  times the 10 ns shift rate. Its figures are marked as an estimate.
-- Each SRAM draws 4 mW (``fakeregfile_128x64``) or 6 mW (``fakeram_256x128``)
-  in ``func`` and 0.2 mW in ``shift``, in place of its view's figure. These
-  are estimates.
+  session refuses a VCD that gives fewer than 95% of the pins their activity,
+  the share that the sign-off command asks of its own workload, and
+  ``make own-ir`` then fails.
+- ``make own-power-slice`` runs the same session on the slice alone, with the
+  slice's own shift workload (``make netlist-shift-workload-slice``,
+  ``build/netsim/slice/shift_workload.vcd``). Its figure is reported and not
+  judged.
+- ``OWN_SHIFT_ACTIVITY=random`` stands in for the shift VCD: every net toggles
+  0.5 times a clock period, which random patterns give each scan flop's
+  output in a shift cycle. OpenSTA takes the rate per period of the mode's
+  fastest clock, the idle ``ring_clk`` of 4 ns in ``shift``, so the estimate
+  runs at 2.5 times the 10 ns shift rate. Its figures are marked as an
+  estimate.
+- In ``shift`` every SRAM is counted at the specification's 0.2 mW in place
+  of its view's figure. The SRAM figures of both workloads are estimates.
 
 The solver (``analyze_power_grid``) runs once for each level, workload and
 rail, in an OpenROAD session without Liberty. Each instance is given its
@@ -227,11 +287,72 @@ limit, 1.25 times 0.6% and 1.8%. Adding the two worst drops is pessimistic
 where they lie apart. Package and bump resistance and dynamic drop are left
 out.
 
+Functional power against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run O3 the own check counted 48.68 mW a slice where the slice's sign-off
+run S2 reports 78.07 mW. Both start from the same table, S2's
+``power/instances.tsv`` of the final netlist of E2 with its parasitics, at the
+typical corner, with the activity of ``test=workload`` on every one of its
+275,206 pins. The table gives 50.07 mW over 448,962 instances (42.80 mW
+internal, 6.21 mW switching and 1.06 mW leakage, with 8.86 mW in the clock
+network). Activity, corner, clock network and the set of instances are
+therefore the same in both. The 373,287 fill and tap cells draw nothing in
+either, and the per-instance powers that S2's ``ir`` check sets
+(``build/signoff/reduce_slice/ir/VDD.tcl``) equal the table's row for row,
+except at the six SRAMs.
+
+The kit's views of ``fakeregfile_128x64`` and ``fakeram_256x128`` charge
+1.345 pJ for each rise and each fall of every clock pin, whatever the enables
+say, and 0.129 mW of leakage. At the workload's 0.942 ns that is 5.85 mW for
+a two-port SRAM (two clock pins) and 2.99 mW for a single-port SRAM (one),
+29.39 mW for the six. The sign-off command then adds ``power.macro_mw`` of
+``signoff/reduce_slice.limits.toml`` (4 and 6 mW, 28.0 mW in all) to each
+instance on top of its view's figure. S2's 57.39 mW of macro power is thus
+29.39 mW from the views and 28.0 mW from the specification's figures, which
+count the SRAMs twice. The own check used to replace the view's figure by the
+stated one, 50.07 - 29.39 + 28.0 = 48.68 mW.
+
+The own check now counts exactly what sign-off counts, 78.07 mW a slice and
+649.20 mW for the die (24.61 mW of top cells and eight slices at 78.07 mW,
+as the top's run S4 counts them). The double count makes the functional
+figures pessimistic by 29.4 mW a slice (38%). We keep it, because the
+sign-off command's ``ir`` check judges the same power and the two must agree.
+The own slice drop at 1.25 times is 1.25 times S2's drop at the same macros
+(7.57 and 8.23 mV).
+
+Shift workload
+~~~~~~~~~~~~~~
+
+The shift VCD of D2 and E2 held 649,660 variables, the nets and ports of
+both netlists and the ports of the 48 SRAM models, but not one cell pin.
+``read_vcd`` gives a variable's activity only to a pin that the variable's
+scope and name find as an instance and its port. A net variable names no
+pin, and the slice instances' ports are hierarchical pins, which it skips.
+The 12,705 pins annotated were the top's ports and the SRAMs' pins. The cause
+is the ``// verilator tracing_off`` at the head of the cell models, which
+keeps every cell port out of the trace. We checked the other suspects and
+none is the cause. Verilator traces to full depth by default, a netlist has
+no structure for ``--trace-structs``, the scopes of inlined cells stay in the
+trace, and the reader matches the scope ``scan_tb/dut`` as a prefix and
+finds instance names with brackets (``tracker.slot_fields[11].be[0]_reg``)
+unescaped. Verilator dumps from the testbench's top whatever scope
+``$dumpvars`` names, which is why the reals must be dropped.
+
+The shift-workload builds now read ``cells_traced.v``, a copy of the cell
+models written by ``tb/netlist/trace_ports.py`` that traces each cell's port
+declarations and none of the kit cells' internal wires. The slice has a
+traced build of its own, and the top's traced build is separate from the one
+that ``netlist-scan-top`` runs. ``make own-ir-vcd-bad`` cuts the slice's VCD
+back to its first two scope levels (``vcd_without_reals.py --depth 2``), the
+ports and nets that the old dump held, and the session must refuse it.
+
 
 Rejected inputs
 ---------------
 
-Each check was seen to fail on a bad input kept in ``tests/cases``.
+Each check was seen to fail on a bad input kept in ``tests/cases``, or in
+the case of the shift VCD made from the good one.
 
 .. list-table::
    :header-rows: 1
@@ -251,6 +372,10 @@ Each check was seen to fail on a bad input kept in ``tests/cases``.
    * - ``make own-floor-bad``
      - ``own_floor_damage.tcl``, slice 5 moved 4 um east in memory
      - FAIL, channel 14.76 um
+   * - ``make own-ir-vcd-bad``
+     - the slice's shift VCD of E2 cut to its ports and nets
+       (``--depth 2``)
+     - FAIL, 398 of 276,826 pins (0.14%) annotated, refused
 
 The tightened limits show only that the judge compares and fails. The two
 damaged databases also show that a worse layout is measured as worse.
@@ -259,8 +384,8 @@ damaged databases also show that a worse layout is measured as worse.
 Results
 -------
 
-We have not run the checks on routed layouts yet, since neither level has
-reached ``6_final``. Every figure below comes from ``OWN_STAGE=4_place`` on
+The static drop on the final layouts of D2 and E2 has a section of its own
+below. Every other figure here comes from ``OWN_STAGE=4_place`` on
 copies of the placed slice of run P5 and the placed top of run T2, taken
 before the flow rewrote them. Neither has a clock tree, so every clock net is
 one unbuffered net, and there are no parasitics and no workload. The timing,
@@ -331,16 +456,88 @@ the east edge of the 730 um die, where the last bump column stands at 690 um.
 Both stand out at the low shift power as well, so they follow from the grid
 and the bump array and not from the power estimate.
 
+Static IR on the final layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran ``make own-ir`` on the final layouts of D2 (top) and E2 (slice), with
+the functional power of the sign-off runs S2 and S4 and the shift VCD of
+both final netlists, on four threads::
+
+    make netlist-shift-workload netlist-shift-workload-slice \
+        NETLIST_SLICE=build/e2_slice/6_final.v NETLIST_TOP=build/d2_top/6_final.v \
+        NETSIM_DIR=build/h_power/netsim
+    make own-ir own-power-slice own-ir-vcd-bad OWN_BUILD=build/h_power/own \
+        OWN_SLICE_DIR=build/e2_slice OWN_TOP_DIR=build/d2_top \
+        OWN_SIGNOFF_TOP=build/signoff/allreduce_engine_s4 \
+        OWN_SHIFT_ACTIVITY=build/h_power/netsim/shift_workload.vcd \
+        OWN_SLICE_SHIFT_ACTIVITY=build/h_power/netsim/slice/shift_workload.vcd \
+        OWN_THREADS=4
+
+O3 is the run before these changes, with the random-pattern estimate for
+shift. Drops are at 1.25 times power, slice plus top, against 3% (21 mV).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - O3
+     - This run
+   * - ``func`` power of a slice, of the die
+     - 48.68 mW, 414.09 mW
+     - 78.07 mW, 649.20 mW (S2 and S4 exactly)
+   * - ``shift`` power of a slice, of the die
+     - 18.04 mW, 160.41 mW (estimate)
+     - 10.54 to 10.58 mW, 94.4 mW
+   * - ``shift`` pins annotated from the VCD
+     - no VCD used (12,705 of 2,375,748 in D2's)
+     - 2,375,748 of 2,375,748 (100%)
+   * - ``func`` VDD, slice + top
+     - 4.82 + 49.66 mV, 7.78%
+     - 9.46 + 79.55 mV, 12.72%
+   * - ``func`` VSS, slice + top
+     - 7.87 + 125.60 mV, 19.07%
+     - 10.29 + 130.55 mV, 20.12%
+   * - ``shift`` VDD, slice + top
+     - 0.95 + 18.50 mV, 2.78%
+     - 0.81 + 10.82 mV, 1.66%
+   * - ``shift`` VSS, slice + top
+     - 1.06 + 35.08 mV, 5.16%
+     - 0.91 + 24.10 mV, 3.57%
+
+``make own-ir`` fails on both rails in ``func`` and on VSS in ``shift``. The
+worst places are those that sign-off finds, the regfiles inside the slice
+and the first rows of the spine (``clkbuf_3_1_2_egress[0].u_merge.clk`` at
+(120.8, 167.4) in ``func``, a wire cell on the same row in ``shift``) and
+``u_slice_7`` at the top.
+
+The shift sessions took these figures:
+
+- The slice's traced build took 264 to 288 s and 2.5 GB, and 300 cycles ran
+  in 8 s into a VCD of 361,425 variables (78 MB). ``make own-power-slice`` then
+  annotated 276,826 of 276,826 pins and gave 10.53 mW, with each SRAM at
+  0.2 mW (12.80 mW with the views' own 3.46 mW). It takes about 1.5 minutes.
+- The top's traced build took 2,855 s, 15.7 GB for Verilator and 1.9 GB of
+  C++, and 300 cycles ran in 406 s into a VCD of 3,110,772 variables
+  (689 MB). The flat power session took 11.5 minutes.
+- In shift the views give 0.667 mW for each two-port and 0.399 mW for each
+  single-port SRAM, since ``core_clk`` keeps running into the macros while
+  the bypass holds their enables low. Counted as the sign-off command counts
+  ``func``, view plus stated figure, a slice would draw 14.0 mW in shift.
+- ``make own-ir-vcd-bad`` was refused with 398 of 276,826 pins (0.14%).
+
 Not yet checked
 ~~~~~~~~~~~~~~~
 
-- Nothing has run on a routed layout with extracted parasitics. The SPEF
-  reading (``read_spef -path`` for each copy) was tried only on a hand-written
-  file of one net per level, and the slice's net was annotated in the copies.
-- The shift VCD of the scan simulation did not exist yet. The VCD path was
-  tried on a hand-written file of three top-level signals under
-  ``scan_tb/dut``, which it annotated.
-- No sign-off run has written ``power/instances.tsv`` yet. Its conversion was
-  tried on tables split from the vectorless one.
+- The SPEF reading (``read_spef -path`` for each copy) was checked on a
+  hand-written file of one net per level, where the slice's net was annotated
+  in the copies. The power sessions on the final layouts read both
+  extractions, and how many nets they annotated was not counted.
+- The shift VCD holds 300 cycles (3 us) of random shift. Its power was not
+  compared with a longer run.
+- The functional power rests on the slice's run S2 and the top's run S4. A
+  new sign-off run of either level must be named again in
+  ``OWN_SIGNOFF_SLICE`` or ``OWN_SIGNOFF_TOP``, and the table is refused when
+  the top's run counts the slice at another figure.
 - No SDC sets a clock-path transition limit, so the slew comparison has never
   been exercised. The slew itself is read in every session.

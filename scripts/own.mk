@@ -32,25 +32,30 @@ OWN_SHIFT_ACTIVITY ?= vectorless
 endif
 
 # The functional workload's power is the sign-off command's own, read from
-# each level's power/instances.tsv. A VCD of the workload on the final
-# netlists can stand in for it, read under OWN_FUNC_SCOPE.
+# the power/instances.tsv and report.json of each level's run. A VCD of the
+# workload on the final netlists can stand in for it, read under
+# OWN_FUNC_SCOPE. The slice's own shift workload gives the slice alone.
 OWN_SIGNOFF_DIR ?= build/signoff
+OWN_SIGNOFF_SLICE ?= $(OWN_SIGNOFF_DIR)/reduce_slice
+OWN_SIGNOFF_TOP ?= $(OWN_SIGNOFF_DIR)/allreduce_engine
 OWN_FUNC_SCOPE ?= allreduce_tb/dut
 OWN_SHIFT_SCOPE ?= scan_tb/dut
+OWN_SLICE_SHIFT_ACTIVITY ?= build/netsim/slice/shift_workload.vcd
 
 OWN_OPENROAD := openroad -no_init -no_splash -exit -threads $(OWN_THREADS)
 OWN_STA := sta -no_init -no_splash -exit
 OWN_JUDGE := OWN_LIMITS=$(OWN_LIMITS) tclsh scripts/own_judge.tcl
 OWN_LEVELS := reduce_slice allreduce_engine
-OWN_FLAT_ENV := KIT_DIR=$(OWN_KIT) THREADS=$(OWN_THREADS) OWN_LIB_DIR=$(OWN_RUN)/liberty OWN_TOP_NETLIST=$(OWN_TOP_NETLIST) \
+OWN_FLAT_ENV := KIT_DIR=$(OWN_KIT) THREADS=$(OWN_THREADS) OWN_TOP_NETLIST=$(OWN_TOP_NETLIST) \
     OWN_SLICE_NETLIST=$(OWN_SLICE_NETLIST) OWN_TOP_SPEF=$(OWN_TOP_SPEF) OWN_SLICE_SPEF=$(OWN_SLICE_SPEF)
 
 .PHONY: own-checks own-flat-timing own-clocks own-shift-hold own-vt-share own-floor own-ir \
     own-checks-bad own-flat-timing-bad own-clocks-bad own-shift-hold-bad own-vt-share-bad \
-    own-floor-bad own-ir-bad own-netlists own-inputs-changed
+    own-floor-bad own-ir-bad own-ir-vcd-bad own-power-slice own-netlists own-inputs-changed
 
 own-checks: own-flat-timing own-clocks own-shift-hold own-vt-share own-floor own-ir
-own-checks-bad: own-flat-timing-bad own-clocks-bad own-shift-hold-bad own-vt-share-bad own-floor-bad own-ir-bad
+own-checks-bad: own-flat-timing-bad own-clocks-bad own-shift-hold-bad own-vt-share-bad own-floor-bad own-ir-bad \
+    own-ir-vcd-bad
 
 # INPUT STAMP
 # The flow's outputs are never prerequisites, so that no check starts a flow
@@ -60,7 +65,8 @@ own-inputs-changed:
 OWN_INPUTS = $(OWN_SLICE_ODB) $(OWN_TOP_ODB) $(filter-out $(OWN_RUN)/%,$(OWN_SLICE_NETLIST) $(OWN_TOP_NETLIST)) \
     $(filter-out none,$(OWN_SLICE_SPEF) $(OWN_TOP_SPEF)) $(OWN_SOURCES) \
     $(filter-out signoff vectorless random,$(OWN_FUNC_ACTIVITY) $(OWN_SHIFT_ACTIVITY)) \
-    $(if $(filter signoff,$(OWN_FUNC_ACTIVITY)),$(foreach level,$(OWN_LEVELS),$(OWN_SIGNOFF_DIR)/$(level)/power/instances.tsv)) \
+    $(if $(filter signoff,$(OWN_FUNC_ACTIVITY)),$(foreach run,$(OWN_SIGNOFF_SLICE) $(OWN_SIGNOFF_TOP), \
+        $(run)/power/instances.tsv $(run)/report.json)) \
     $(wildcard constraints/allreduce_engine.*.sdc)
 
 $(OWN_RUN)/inputs.stamp: own-inputs-changed
@@ -139,26 +145,56 @@ OWN_DROPS := $(foreach workload,$(OWN_WORKLOADS),$(foreach level,$(OWN_LEVELS),$
 own_activity = $(if $(filter func,$(1)),$(OWN_FUNC_ACTIVITY),$(OWN_SHIFT_ACTIVITY))
 own_scope = $(if $(filter func,$(1)),$(OWN_FUNC_SCOPE),$(OWN_SHIFT_SCOPE))
 
-$(OWN_RUN)/ir/power_%.tsv: $(OWN_RUN)/inputs.stamp scripts/own_power.tcl scripts/own_read_flat.tcl \
-        scripts/own_power_from_signoff.tcl scripts/vcd_without_reals.py $(filter $(OWN_RUN)/%,$(OWN_SLICE_NETLIST) $(OWN_TOP_NETLIST))
+# A power session that refuses its VCD is a failed check, and any other stop
+# is one that could not run. $(1) log, $(2) what ran
+own_power_verdict = if grep -q "^VCD REFUSED" $(1); then \
+	    echo "own-ir: FAIL, $$(sed -n 's/^VCD REFUSED: //p' $(1))"; \
+	else \
+	    grep -E "^Error" $(1) | tail -3 || true; echo "own-ir: CANNOT RUN, $(2) failed ($(1))"; \
+	fi; exit 1
+
+# $(1) VCD, $(2) copy without its reals, $(3) options of the copy
+own_vcd_copy = python3 scripts/vcd_without_reals.py $(3) $(1) $(2) \
+	|| { echo "own-ir: CANNOT RUN, $(1) could not be copied without its reals"; exit 1; }
+
+OWN_POWER_SCRIPTS := scripts/own_power.tcl scripts/own_read_flat.tcl scripts/own_limits.tcl scripts/own_power_from_signoff.tcl \
+    scripts/vcd_without_reals.py signoff/reduce_slice.limits.toml
+
+$(OWN_RUN)/ir/power_%.tsv: $(OWN_RUN)/inputs.stamp $(OWN_POWER_SCRIPTS) $(filter $(OWN_RUN)/%,$(OWN_SLICE_NETLIST) $(OWN_TOP_NETLIST))
 	@mkdir -p $(@D)
 	@if [ "$(call own_activity,$*)" = signoff ]; then \
-	    tclsh scripts/own_power_from_signoff.tcl $(foreach level,$(OWN_LEVELS),$(OWN_SIGNOFF_DIR)/$(level)/power/instances.tsv) $@ \
+	    tclsh scripts/own_power_from_signoff.tcl $(OWN_SIGNOFF_SLICE) $(OWN_SIGNOFF_TOP) $@ \
 	    || { echo "own-ir: CANNOT RUN, no power of the $* workload from the sign-off command"; exit 1; }; \
 	else \
 	    activity=$(call own_activity,$*); \
 	    if [ "$${activity%.vcd}" != "$$activity" ]; then \
-	        python3 scripts/vcd_without_reals.py $$activity $(@D)/$*_activity.vcd \
-	        || { echo "own-ir: CANNOT RUN, the $* VCD could not be copied without its reals"; exit 1; }; \
+	        $(call own_vcd_copy,$$activity,$(@D)/$*_activity.vcd,); \
 	        activity=$(@D)/$*_activity.vcd; \
 	    fi; \
 	    $(OWN_FLAT_ENV) OWN_CORNER=typical OWN_WORKLOAD=$* OWN_ACTIVITY=$$activity \
 	        OWN_VCD_SCOPE=$(call own_scope,$*) OWN_OUT=$@ $(OWN_STA) scripts/own_power.tcl > $(@:.tsv=.log) 2>&1 \
-	    || { grep -E "^Error" $(@:.tsv=.log) | tail -3 || true; echo "own-ir: CANNOT RUN, the $* power session failed ($(@:.tsv=.log))"; exit 1; }; \
+	    || { $(call own_power_verdict,$(@:.tsv=.log),the $* power session); }; \
 	    grep "^power of" $(@:.tsv=.log); \
 	fi
 
-$(OWN_DROPS): $(OWN_RUN)/ir/%.txt: $(OWN_RUN)/inputs.stamp scripts/own_ir.tcl scripts/own_limits.tcl $(OWN_POWER)
+# SLICE ALONE IN SHIFT
+# The slice's own shift workload on its final netlist gives the slice's shift
+# power without a simulation of the top. It is reported and not judged.
+own-power-slice: $(OWN_RUN)/ir/slice_power_shift.tsv
+
+$(OWN_RUN)/ir/slice_power_shift.tsv: $(OWN_RUN)/inputs.stamp $(OWN_POWER_SCRIPTS) $(wildcard $(OWN_SLICE_SHIFT_ACTIVITY)) \
+        $(filter $(OWN_RUN)/%,$(OWN_SLICE_NETLIST))
+	@mkdir -p $(@D)
+	@$(call own_vcd_copy,$(OWN_SLICE_SHIFT_ACTIVITY),$(@D)/slice_shift_activity.vcd,)
+	@$(OWN_FLAT_ENV) OWN_LEVEL=reduce_slice OWN_WORKLOAD=shift OWN_ACTIVITY=$(@D)/slice_shift_activity.vcd \
+	    OWN_VCD_SCOPE=$(OWN_SHIFT_SCOPE) OWN_OUT=$@ $(OWN_STA) scripts/own_power.tcl > $(@:.tsv=.log) 2>&1 \
+	|| { $(call own_power_verdict,$(@:.tsv=.log),the slice's shift power session); }
+	@grep "^power of" $(@:.tsv=.log)
+
+# Each solver session waits only for the power table of its own workload.
+$(foreach workload,$(OWN_WORKLOADS),$(eval $(filter $(OWN_RUN)/ir/$(workload)_%,$(OWN_DROPS)): $(OWN_RUN)/ir/power_$(workload).tsv))
+
+$(OWN_DROPS): $(OWN_RUN)/ir/%.txt: $(OWN_RUN)/inputs.stamp scripts/own_ir.tcl scripts/own_limits.tcl
 	@set -- $(subst _, ,$(subst reduce_slice,reduce-slice,$(subst allreduce_engine,allreduce-engine,$*))); \
 	workload=$$1; level=$$(echo $$2 | tr - _); net=$$3; \
 	database=$$([ $$level = reduce_slice ] && echo $(OWN_SLICE_ODB) || echo $(OWN_TOP_ODB)); \
@@ -194,6 +230,22 @@ own-shift-hold-bad: $(OWN_RUN)/flat/shift_fast.txt
 
 own-ir-bad: $(OWN_DROPS)
 	@$(call own_rejects,ir,$(OWN_TIGHT) ir $(OWN_RUN)/ir_bad.rpt $^)
+
+# The slice's shift VCD cut back to the design's ports and nets, as Verilator
+# dumped it while the cells' ports were not traced.
+own-ir-vcd-bad:
+	@mkdir -p $(OWN_RUN)/bad
+	@$(call own_vcd_copy,$(OWN_SLICE_SHIFT_ACTIVITY),$(OWN_RUN)/bad/slice_shift_nets.vcd,--depth 2)
+	@if $(OWN_FLAT_ENV) OWN_LEVEL=reduce_slice OWN_WORKLOAD=shift OWN_ACTIVITY=$(OWN_RUN)/bad/slice_shift_nets.vcd \
+	        OWN_VCD_SCOPE=$(OWN_SHIFT_SCOPE) OWN_OUT=$(OWN_RUN)/bad/slice_power_shift.tsv $(OWN_STA) scripts/own_power.tcl \
+	        > $(OWN_RUN)/bad/slice_power_shift.log 2>&1; then \
+	    echo "own-ir passed a VCD of the nets alone"; exit 1; \
+	elif grep -q "^VCD REFUSED" $(OWN_RUN)/bad/slice_power_shift.log; then \
+	    echo "own-ir: FAIL, $$(sed -n 's/^VCD REFUSED: //p' $(OWN_RUN)/bad/slice_power_shift.log)"; \
+	    echo "own-ir rejected the bad input"; \
+	else \
+	    tail -3 $(OWN_RUN)/bad/slice_power_shift.log; echo "own-ir did not run on the bad input"; exit 1; \
+	fi
 
 own-vt-share-bad:
 	@$(call own_rejects,vt-share,( $(call own_layout,vt_share,$(OWN_RUN)/bad,tests/cases/own_vt_damage.tcl) ) && \

@@ -24,6 +24,13 @@ set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
 
+# CLOCK GATES IN SHIFT
+# This leaves the gates' SE pins and the tap select's D pin untimed, as the
+# SDC's constant scan_en does.
+if {$mode eq "shift"} {
+    free_gate_test_enables
+}
+
 # TIMING
 proc picoseconds {seconds} {
     return [format %.1f [sta::time_sta_ui $seconds]]
@@ -98,6 +105,22 @@ if {[llength $no_arrival]} {
 }
 dict for {clock entries} $arrivals {
     figure flops_on.$clock.$mode.$corner [llength $entries]
+}
+
+# UNTIMED IN SHIFT
+if {$mode eq "shift"} {
+    set untimed {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"] {
+        if {![finite [get_property $pin slack_max]]} {
+            lappend untimed [get_full_name $pin]
+        }
+    }
+    figure untimed_scan_inputs.shift.$corner [llength $untimed]
+    if {[llength $untimed]} {
+        note "no setup check at [lrange $untimed 0 4]"
+    }
+    set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+    figure untimed_gate_test_enables.shift.$corner [llength $gate_enables]
 }
 
 # Extremes of a set of arrivals: latest late, earliest late, earliest early, and

@@ -37,14 +37,9 @@ proc limit {name} {
 }
 
 # WORKLOAD POWER
-# The table holds every leaf instance of the flat design. The slice is
-# analysed with its most power-hungry copy, and the top with each slice as
-# one load of that copy's total. An SRAM draws the specification's figure in
-# place of what its typical-only view gives.
-set sram_mw [expr {$workload eq "func" ? [dict create fakeregfile_128x64 [limit regfile_active_mw] \
-    fakeram_256x128 [limit ram_active_mw]] : [dict create fakeregfile_128x64 [limit sram_shift_mw] \
-    fakeram_256x128 [limit sram_shift_mw]]}]
-
+# The table holds every leaf instance of the flat design at its final power,
+# the SRAMs included. The slice is analysed with its most power-hungry copy,
+# and the top with each slice as one load of that copy's total.
 set stream [open $::env(OWN_POWER)]
 gets $stream header
 if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
@@ -57,9 +52,6 @@ while {[gets $stream line] >= 0} {
     lassign [split $line \t] name cell internal switching leakage total
     if {![string is double -strict $total]} {
         error "unparsed power row: $line"
-    }
-    if {[dict exists $sram_mw $cell]} {
-        set total [expr {[dict get $sram_mw $cell] / 1000.0}]
     }
     if {[regexp {^u_slice_([0-7])/(.*)$} $name -> copy local]} {
         dict set copy_rows $copy $local $total

@@ -11,27 +11,7 @@ set kit_libs [lsort [glob -nocomplain $kit/asap7sc7p5t_*_${process}_nldm_*.lib]]
 if {[llength $kit_libs] != 15} {
     error "expected 15 kit Liberty files for $process in $kit, found [llength $kit_libs]"
 }
-# The kit's clock gate holds its CLK to GCLK arc under a condition that case
-# analysis makes false once SE is held high, so in shift no rising edge would
-# pass a gate and every gated flop would lose its clock. Each sequential view
-# is read from a copy without that condition.
-set mended $::env(OWN_LIB_DIR)
-file mkdir $mended
 foreach lib $kit_libs {
-    if {[string match *_SEQ_* [file tail $lib]]} {
-        set stream [open $lib]
-        set text [read $stream]
-        close $stream
-        set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-        if {$count == 0} {
-            error "$lib has no clock gate arc to mend"
-        }
-        set lib $mended/[file tail $lib]
-        set stream [open $lib.[pid] w]
-        puts -nonewline $stream $text
-        close $stream
-        file rename -force $lib.[pid] $lib
-    }
     read_liberty -corner $corner $lib
 }
 foreach lib {fakeregfile_128x64 fakeram_256x128} {
@@ -67,4 +47,15 @@ if {$::env(OWN_TOP_SPEF) eq "none" || $::env(OWN_SLICE_SPEF) eq "none"} {
     for {set slice 0} {$slice < 8} {incr slice} {
         read_spef -path u_slice_$slice $::env(OWN_SLICE_SPEF)
     }
+}
+
+# SHIFT CASE ANALYSIS
+# OpenSTA drops the kit clock gate's CLK to GCLK rise once case analysis holds
+# SE or ENA constant, and every gated flop would lose its clock. After the
+# shift SDC, the case on scan_en is therefore moved from the port to the SE
+# pins of the scan flops, which keeps SI selected, and the gates' SE pins
+# stay free.
+proc free_gate_test_enables {} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 }

@@ -31,10 +31,11 @@ NETSIM_STUCK_VALUE ?= 1
 NETSIM_WORKLOAD_CYCLES ?= 300
 
 .PHONY: netlist-sim netlist-scan-slice netlist-scan-top netlist-four-state-slice netlist-four-state-top \
-        netlist-bist netlist-shift-workload netlist-bad netlist-scan-bad netlist-four-state-bad netlist-placed
+        netlist-bist netlist-shift-workload netlist-shift-workload-slice netlist-bad netlist-scan-bad netlist-four-state-bad \
+        netlist-scan-en-bad netlist-placed
 
 netlist-sim: netlist-scan-slice netlist-scan-top netlist-four-state-slice netlist-four-state-top netlist-bist \
-             netlist-shift-workload
+             netlist-shift-workload-slice netlist-shift-workload
 
 # SIMULATION COPIES
 # The kit ships models of its RVT cells alone. The flavours are renamed copies,
@@ -84,7 +85,7 @@ $(NETSIM_DIR)/slice/scan/Vscan_tb: $(NETSIM_DIR)/slice/scan_probes.svh $(NETSIM_
 $(NETSIM_DIR)/top/scan/Vscan_tb: $(NETSIM_DIR)/top/scan_probes.svh $(NETSIM_CELLS) $(NETSIM_MODELS) tb/netlist/scan_tb.sv
 	@mkdir -p $(@D)
 	start=$$(date +%s); \
-	$(NETSIM_VERILATE) --trace --trace-underscore --top-module scan_tb -DNETSIM_TOP -I$(NETSIM_DIR)/top --Mdir $(@D) $(NETSIM_CELLS) \
+	$(NETSIM_VERILATE) --top-module scan_tb -DNETSIM_TOP -I$(NETSIM_DIR)/top --Mdir $(@D) $(NETSIM_CELLS) \
 	    $(NETSIM_MODELS) $(NETSIM_DIR)/slice/netlist.v $(NETSIM_DIR)/top/netlist.v tb/netlist/scan_tb.sv \
 	    > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }; \
 	$(call netsim_compile,$(@D),scan_tb); \
@@ -96,11 +97,13 @@ define netsim_scan_run
 	@start=$$(date +%s); dir=$(NETSIM_DIR)/$(1); \
 	$$dir/scan/Vscan_tb +chains=$$dir/scan_chains.hex +flops=$$dir/scan_flops.hex > $$dir/scan.log 2>&1 || true; \
 	seconds=$$(( $$(date +%s) - start )); echo "scan $(1) run $$seconds s" >> $(NETSIM_TIMES); \
-	grep -E "^(ERROR|shift |stagger)" $$dir/scan.log | head -12 || true; \
+	grep -E "^(ERROR|shift |stagger|scan_en)" $$dir/scan.log | head -12 || true; \
 	trace=$$(sed -n 's/^scan_chains: PASS, //p' $$dir/scan_trace.log); \
 	clocked=$$(sed -n 's/^FIGURE capture_clocked_flops //p' $$dir/scan.log); \
+	edges=$$(sed -n 's/^FIGURE scan_en_shift_edges //p' $$dir/scan.log); \
 	if grep -q "^SCAN PASS" $$dir/scan.log && ! grep -q "^SCAN FAIL\|%Error" $$dir/scan.log; then \
-	    echo "netlist-scan-$(1): PASS on $(2): $$trace; shift, load and capture match, $$clocked flops captured; $$seconds s"; \
+	    echo "netlist-scan-$(1): PASS on $(2): $$trace; shift, load and capture match, $$clocked flops captured;" \
+	        "scan_en high at all $$edges shift edges; $$seconds s"; \
 	else \
 	    echo "netlist-scan-$(1): FAIL on $(2) (see $$dir/scan.log)"; exit 1; \
 	fi
@@ -111,6 +114,23 @@ netlist-scan-slice: $(NETSIM_DIR)/slice/scan/Vscan_tb
 
 netlist-scan-top: $(NETSIM_DIR)/top/scan/Vscan_tb
 	$(call netsim_scan_run,top,$(NETLIST_TOP) with $(NETLIST_SLICE))
+
+# SCAN ENABLE DROPPED
+# The scan run of a level again, with scan_en low for one shift edge of the
+# flush, which its scan_en check must report.
+NETSIM_SCAN_EN_LEVEL ?= slice
+NETSIM_SCAN_EN_DROP ?= 100
+
+netlist-scan-en-bad: $(NETSIM_DIR)/$(NETSIM_SCAN_EN_LEVEL)/scan/Vscan_tb
+	@dir=$(NETSIM_DIR)/$(NETSIM_SCAN_EN_LEVEL); \
+	$$dir/scan/Vscan_tb +chains=$$dir/scan_chains.hex +flops=$$dir/scan_flops.hex +scan_en_drop=$(NETSIM_SCAN_EN_DROP) \
+	    > $$dir/scan_en_bad.log 2>&1 || true; \
+	grep -E "^(ERROR: scan_en|scan_en)" $$dir/scan_en_bad.log | head -3 || true; \
+	if grep -q "^SCAN FAIL" $$dir/scan_en_bad.log && grep -q "^ERROR: scan_en: scan_en is 0 at the shift edge" $$dir/scan_en_bad.log; then \
+	    echo "netlist-scan-en-bad: PASS, the $(NETSIM_SCAN_EN_LEVEL) scan run reported scan_en dropped after flush cycle $(NETSIM_SCAN_EN_DROP)"; \
+	else \
+	    echo "netlist-scan-en-bad: FAIL, scan_en dropped for one shift edge was not reported (see $$dir/scan_en_bad.log)"; exit 1; \
+	fi
 
 # FOUR-STATE RESET CHECK
 $(NETSIM_DIR)/slice/four_state.vvp: $(NETSIM_DIR)/slice/netlist.v $(NETSIM_CELLS) $(NETSIM_MODELS) tb/netlist/four_state_tb.sv
@@ -132,9 +152,11 @@ define netsim_four_state_run
 	@start=$$(date +%s); dir=$(NETSIM_DIR)/$(1); \
 	timeout 900 vvp -n $$dir/four_state.vvp +cycles=$(3) > $$dir/four_state.log 2>&1 || true; \
 	seconds=$$(( $$(date +%s) - start )); echo "four_state $(1) run $$seconds s" >> $(NETSIM_TIMES); \
-	grep -E "^(ERROR|control|data)" $$dir/four_state.log | head -14 || true; \
+	grep -E "^(ERROR|control|data|excluded)" $$dir/four_state.log | head -14 || true; \
+	scan=$$(sed -n 's/^FIGURE unknown_scan_out_bits //p' $$dir/four_state.log); \
 	if grep -q "^FOUR STATE PASS" $$dir/four_state.log && ! grep -q "^FOUR STATE FAIL" $$dir/four_state.log; then \
-	    echo "netlist-four-state-$(1): PASS on $(2): no control output unknown in $(3) core cycles after a 16 ns reset; $$seconds s"; \
+	    echo "netlist-four-state-$(1): PASS on $(2): no control output unknown in $(3) core cycles after a 16 ns reset," \
+	        "scan_out excluded by name ($$scan bits unknown); $$seconds s"; \
 	else \
 	    echo "netlist-four-state-$(1): FAIL on $(2) (see $$dir/four_state.log)"; exit 1; \
 	fi
@@ -190,26 +212,66 @@ netlist-bist: $(NETSIM_DIR)/bist/Vallreduce_tb
 	    "a stuck bit in u_slice_$(NETSIM_STUCK_SLICE).$(NETSIM_STUCK_MACRO) gives STATUS $$status (fail bit $(NETSIM_STUCK_FAIL_BIT)) in $$stuck_seconds s"
 
 # SHIFT WORKLOAD
-# Random shift at the shift period of 10 ns with the activity of both netlists
-# dumped, for the IR analysis of the shift workload. It runs on the top's scan
-# testbench, which is built with tracing for this.
-netlist-shift-workload: $(NETSIM_DIR)/top/scan/Vscan_tb
-	@start=$$(date +%s); dir=$(NETSIM_DIR)/top; \
-	$$dir/scan/Vscan_tb +chains=$$dir/scan_chains.hex +flops=$$dir/scan_flops.hex \
-	    +workload=$(NETSIM_WORKLOAD_CYCLES) +dump=$(NETSIM_DIR)/shift_workload.vcd > $$dir/workload.log 2>&1 || true; \
-	seconds=$$(( $$(date +%s) - start )); echo "shift workload run $$seconds s" >> $(NETSIM_TIMES); \
-	if grep -q "^SCAN PASS" $$dir/workload.log && [ -s $(NETSIM_DIR)/shift_workload.vcd ]; then \
-	    echo "netlist-shift-workload: PASS on $(NETLIST_TOP) with $(NETLIST_SLICE): $(NETSIM_WORKLOAD_CYCLES) cycles of 10 ns," \
-	        "$$(du -m $(NETSIM_DIR)/shift_workload.vcd | cut -f1) MB in $(NETSIM_DIR)/shift_workload.vcd; $$seconds s"; \
+# Random shift at the shift period of 10 ns, dumped for the IR analysis of the
+# shift workload. Each level has a traced build of the scan testbench of its
+# own. OpenSTA takes a pin's activity only from a variable in its instance's
+# scope, so these builds read a copy of the cell models with every port traced,
+# and the nets alone are not enough.
+NETSIM_TRACED_CELLS := $(NETSIM_DIR)/cells_traced.v
+
+# The copy is replaced only when it changes, since the top's traced build takes
+# about 50 minutes.
+$(NETSIM_TRACED_CELLS): $(NETSIM_CELLS) tb/netlist/trace_ports.py
+	python3 tb/netlist/trace_ports.py $< $@.new
+	cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(NETSIM_DIR)/slice/workload/Vscan_tb: $(NETSIM_DIR)/slice/scan_probes.svh $(NETSIM_TRACED_CELLS) $(NETSIM_MODELS) \
+                                       tb/netlist/scan_tb.sv
+	@mkdir -p $(@D)
+	start=$$(date +%s); \
+	$(NETSIM_VERILATE) --trace --trace-underscore --top-module scan_tb -I$(NETSIM_DIR)/slice --Mdir $(@D) \
+	    $(NETSIM_TRACED_CELLS) $(NETSIM_MODELS) $(NETSIM_DIR)/slice/netlist.v tb/netlist/scan_tb.sv > $(@D)/build.log 2>&1 \
+	    || { tail -30 $(@D)/build.log; exit 1; }; \
+	$(call netsim_compile,$(@D),scan_tb); \
+	echo "shift workload slice build $$(( $$(date +%s) - start )) s" >> $(NETSIM_TIMES)
+
+$(NETSIM_DIR)/top/workload/Vscan_tb: $(NETSIM_DIR)/top/scan_probes.svh $(NETSIM_TRACED_CELLS) $(NETSIM_MODELS) \
+                                     tb/netlist/scan_tb.sv
+	@mkdir -p $(@D)
+	start=$$(date +%s); \
+	$(NETSIM_VERILATE) --trace --trace-underscore --top-module scan_tb -DNETSIM_TOP -I$(NETSIM_DIR)/top --Mdir $(@D) \
+	    $(NETSIM_TRACED_CELLS) $(NETSIM_MODELS) $(NETSIM_DIR)/slice/netlist.v $(NETSIM_DIR)/top/netlist.v tb/netlist/scan_tb.sv \
+	    > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }; \
+	$(call netsim_compile,$(@D),scan_tb); \
+	echo "shift workload top build $$(( $$(date +%s) - start )) s" >> $(NETSIM_TIMES)
+
+# $(1) level, $(2) VCD, $(3) netlist shown in the verdict
+define netsim_workload_run
+	@start=$$(date +%s); dir=$(NETSIM_DIR)/$(1); \
+	$$dir/workload/Vscan_tb +chains=$$dir/scan_chains.hex +flops=$$dir/scan_flops.hex \
+	    +workload=$(NETSIM_WORKLOAD_CYCLES) +dump=$(2) > $$dir/workload.log 2>&1 || true; \
+	seconds=$$(( $$(date +%s) - start )); echo "shift workload $(1) run $$seconds s" >> $(NETSIM_TIMES); \
+	variables=$$(awk '/^\$$enddefinitions/ { exit } $$1 == "$$var" { count++ } END { print count + 0 }' $(2)); \
+	if grep -q "^SCAN PASS" $$dir/workload.log && [ -s $(2) ]; then \
+	    echo "netlist-shift-workload$(if $(filter slice,$(1)),-slice): PASS on $(3): $(NETSIM_WORKLOAD_CYCLES) cycles of 10 ns," \
+	        "$$variables variables, $$(du -m $(2) | cut -f1) MB in $(2); $$seconds s"; \
 	else \
-	    echo "netlist-shift-workload: FAIL (see $$dir/workload.log)"; exit 1; \
+	    echo "netlist-shift-workload$(if $(filter slice,$(1)),-slice): FAIL (see $$dir/workload.log)"; exit 1; \
 	fi
+endef
+
+netlist-shift-workload: $(NETSIM_DIR)/top/workload/Vscan_tb
+	$(call netsim_workload_run,top,$(NETSIM_DIR)/shift_workload.vcd,$(NETLIST_TOP) with $(NETLIST_SLICE))
+
+netlist-shift-workload-slice: $(NETSIM_DIR)/slice/workload/Vscan_tb
+	$(call netsim_workload_run,slice,$(NETSIM_DIR)/slice/shift_workload.vcd,$(NETLIST_SLICE))
 
 # REJECTED CASES
 # Each check must turn down a netlist damaged on purpose. A broken chain stops
 # the trace, a flop on the wrong clock fails the shift, and a floating control
-# output fails the four-state run. All three damage the slice.
-netlist-bad: netlist-scan-bad netlist-four-state-bad
+# output fails the four-state run. All three damage the slice. A scan_en that
+# drops during shift is a tester fault instead, and fails the scan run.
+netlist-bad: netlist-scan-bad netlist-four-state-bad netlist-scan-en-bad
 
 $(NETSIM_DIR)/bad/%/netlist.v: $(NETLIST_SLICE) $(NETSIM_DIR)/slice/source.txt tests/cases/netlist_%.txt \
                                 tb/netlist/netlist_copy.py
