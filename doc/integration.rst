@@ -650,7 +650,8 @@ wrote. Nothing in the list is committed.
      - both, ``func``, ``shift``, ``capture``
      - The mode's SDC read on the final layout with the tree built and
        written out again. Every port budget then names its reference
-       register, and the file needs none of the sign-off command's helpers.
+       register, and the file needs none of the sign-off command's SDC
+       procedures.
        Clocks are propagated, and the shift SDC names the four group
        clocks.
 

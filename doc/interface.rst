@@ -13,8 +13,7 @@ a register into that stage and into the register handshake.
 
 Flit and result layouts are given under Formats in the specification, credit
 counts under Link credits, reset behaviour under Resets and timing under
-Clocks and timing budgets. This document gives what each port and register
-does and what happens where requests meet.
+Clocks and timing budgets.
 
 
 Transfers
@@ -822,8 +821,8 @@ functional state is wrong until both resets.
 Known deviations
 ----------------
 
-In the cases below the RTL does not do what the rest of this document or the
-specification leads a reader to expect. They are not fixed. Each row gives
+In the cases below the RTL does not do what a reader would expect from the
+rest of this document or the specification. They are not fixed. Each row gives
 the behaviour as the RTL has it and the usage rule that keeps a system clear
 of it.
 

@@ -11,8 +11,8 @@ simulations on the gate-level netlists of both levels. They are:
   unknown after reset,
 - the testbench's BIST run on the top netlist with all eight slices and the 48
   macro models, once clean and once with a stuck bit,
-- a random shift workload of the top, whose activity feeds the IR analysis of
-  the shift mode.
+- a random shift workload of each level, whose activity feeds the IR
+  analysis of the shift mode.
 
 Each is a make target of ``tb/netlist.mk``. They read the final netlists
 ``build/reduce_slice/6_final.v`` and ``build/allreduce_engine/6_final.v`` by
@@ -41,6 +41,9 @@ run times.
    * - ``netlist-shift-workload``
      - Verilator
      - top and slice
+   * - ``netlist-shift-workload-slice``
+     - Verilator
+     - slice
    * - ``netlist-bad``
      - both
      - damaged copies of the slice, and the slice with ``scan_en`` dropped
@@ -237,11 +240,27 @@ Shift workload
 --------------
 
 ``netlist-shift-workload`` shifts random data through all 252 chains of the
-top for 300 cycles at the 10 ns shift period of the shift constraints, with
-``scan_mode`` and ``scan_en`` high and random functional inputs. It dumps the
-activity of every net of both netlists to ``build/netsim/shift_workload.vcd``
-under the scope ``scan_tb.dut``. The cells' internal signals are left out.
-The stagger check of the scan run also applies here.
+top at the 10 ns shift period of the shift constraints, with ``scan_mode``
+and ``scan_en`` high and random functional inputs. After 8 cycles it dumps
+300 cycles (``NETSIM_WORKLOAD_CYCLES``) to ``build/netsim/shift_workload.vcd``
+under the scope ``scan_tb.dut``. ``netlist-shift-workload-slice`` does the
+same on the slice alone and writes ``build/netsim/slice/shift_workload.vcd``.
+The ``scan_en`` check of the scan run applies to both, and the stagger check
+to the top. The verdict gives the number of variables and the size of the
+VCD.
+
+OpenSTA's ``read_vcd`` gives a pin its activity only from a variable in the
+scope of the pin's instance, and never from the net on the pin. The workload
+builds therefore read ``cells_traced.v``, a copy of ``cells.v`` written by
+``tb/netlist/trace_ports.py``. It traces the ports of every cell and none of
+the kit cells' internal wires, while the project's flop and latch templates
+keep their one state wire. Each level has a traced build of the scan
+testbench of its own, separate from the build that the scan run uses. The
+copy is rewritten only when its content changes, because the top's traced
+build takes about 50 minutes.
+
+The own IR check reads both dumps (Own layout checks, Static IR drop). Its
+power sessions refuse a dump that annotates fewer than 95% of the pins.
 
 
 Rejected cases
@@ -301,10 +320,10 @@ with the same targets and cores as below.
      - 10 s, 13 s
    * - ``netlist-scan-top``
      - pass: 252 chains of 386 to 394 flops, 97,539 scan flops (7,867 in
-       the top), 9 lockup latches; 1,582 shift cycles at a step of 384 ps
-       and one capture cycle without an error; 48,321 flops captured;
-       ``scan_en`` high at all 1,584 shift edges of ``test_clk`` and at
-       every slice clock edge
+       the top) and 9 lockup latches. 1,582 shift cycles at a step of
+       384 ps and one capture cycle ran without an error, and 48,321 flops
+       were captured. ``scan_en`` was high at all 1,584 shift edges of
+       ``test_clk`` and at every slice clock edge.
      - 2,169 s on two cores, 1,360 s
    * - ``netlist-scan-en-bad`` with ``NETSIM_SCAN_EN_LEVEL=top``
      - pass: ``scan_en`` at 0 reported at the edge of 1,015 ns on
@@ -313,19 +332,23 @@ with the same targets and cores as below.
      - the top's build, 1,355 s
    * - ``netlist-four-state-top``
      - pass: no control output unknown in 300 core cycles after a 16 ns
-       reset; 384 of 400 data bus bits unknown at the end (valid low), and
-       ``scan_out`` excluded with 172 of 252 bits unknown
+       reset. 384 of 400 data bus bits were unknown at the end (valid low),
+       and ``scan_out`` was excluded with 172 of 252 bits unknown.
      - 99 s, 117 s
    * - ``netlist-bist``
-     - pass: ``test=bist`` passes with all 48 macros; a stuck bit in
+     - pass: ``test=bist`` passes with all 48 macros, and a stuck bit in
        ``u_slice_5.residual_1.macro`` gives ``STATUS`` 0x0181 (fail bit 7)
      - 625 s, 179 s and 268 s
    * - ``netlist-shift-workload``
-     - pass: 300 cycles of 10 ns, 498 MB of VCD. The VCD holds the design's
-       ports and the testbench's signals but no net inside the design, so
-       the IR check's power session annotates 12,705 of 2,375,748 pins from
-       it (``doc/own_checks.rst``)
-     - shares the top's scan build, 365 s
+     - pass: 300 cycles of 10 ns, a VCD of 689 MB with 3,110,772 variables.
+       The IR check's power session annotates all 2,375,748 pins from it and
+       gives the die 94.4 mW, with the slices at 10.54 to 10.58 mW.
+     - 2,855 s with 15.7 GB for Verilator, 406 s
+   * - ``netlist-shift-workload-slice``
+     - pass: 300 cycles of 10 ns, a VCD of 78 MB. The power session of the
+       slice alone annotates all 276,826 pins and gives 10.53 mW, with each
+       SRAM at 0.2 mW.
+     - 264 to 288 s, 8 s
 
 Results on the placed netlists
 ------------------------------
@@ -464,5 +487,5 @@ What is not checked
   all-ones states rather than X.
 - The BIST run plants one stuck bit in one macro. Other fault kinds (coupling,
   address decoder) and the other 47 macros are not planted.
-- The shift workload is one random pattern set. The VCD has not been read back
-  by the IR analysis here.
+- The shift workload is one random pattern set of 300 cycles, and its power
+  was not compared with a longer run.

@@ -108,11 +108,12 @@ without a rising clock arrival fails ``own-clocks``, and the session reports
 the number of SI pins without a setup check (``untimed_scan_inputs``), which
 must be 0.
 
-We tried this on the slice alone, since the flat sessions were not rerun: the
-E2 netlist with its SPEF, the slice's shift SDC at SS and FF, and the
-``free_gate_test_enables`` procedure of ``scripts/own_read_flat.tcl`` with its
-call in ``scripts/own_flat.tcl``, read from the scripts as written. The slice
-has 60 clock gates and 7,769 flops behind them. Each session took 45 to 55 s
+We tried this on the slice alone, since the flat sessions were not rerun.
+The session read the E2 netlist with its SPEF and the slice's shift SDC at SS
+and FF, and took the ``free_gate_test_enables`` procedure of
+``scripts/own_read_flat.tcl`` and its call in ``scripts/own_flat.tcl`` from
+the scripts as written. The slice has 60 clock gates and 7,769 flops behind
+them. Each session took 45 to 55 s
 on two threads.
 
 .. list-table::
@@ -459,9 +460,9 @@ and the bump array and not from the power estimate.
 Static IR on the final layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We ran ``make own-ir`` on the final layouts of D2 (top) and E2 (slice), with
-the functional power of the sign-off runs S2 and S4 and the shift VCD of
-both final netlists, on four threads::
+Run O4 is ``make own-ir`` on the final layouts of D2 (top) and E2 (slice),
+with the functional power of the sign-off runs S2 and S4 and the shift VCD
+of both final netlists, on four threads::
 
     make netlist-shift-workload netlist-shift-workload-slice \
         NETLIST_SLICE=build/e2_slice/6_final.v NETLIST_TOP=build/d2_top/6_final.v \
@@ -474,7 +475,8 @@ both final netlists, on four threads::
         OWN_THREADS=4
 
 O3 is the run before these changes, with the random-pattern estimate for
-shift. Drops are at 1.25 times power, slice plus top, against 3% (21 mV).
+shift. The run record is Own IR check, run O4. Drops are at 1.25 times
+power, slice plus top, against 3% (21 mV).
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +484,7 @@ shift. Drops are at 1.25 times power, slice plus top, against 3% (21 mV).
 
    * - Figure
      - O3
-     - This run
+     - O4
    * - ``func`` power of a slice, of the die
      - 48.68 mW, 414.09 mW
      - 78.07 mW, 649.20 mW (S2 and S4 exactly)

@@ -1593,6 +1593,14 @@ FIFO depth, and the scoreboard checks every result and the counters.
      - Core, ring and both resets at their minimum length in each cycle of a
        ring-to-core transfer, each followed by a ring-side and a core-side
        access, and traffic afterwards.
+   * - ``test=scan``
+     - Scan mode entered through ``test_clock_control`` with all clocks low,
+       capture with traffic whose residuals return through the SRAM
+       wrappers' bypass register, changes between shift and capture, both
+       resets pulsed during shift, and ring words through the 11-cycle path
+       in scan mode. Catches the mutants of the bypass register and of the
+       delay line's taps. The kit's delay cells have no delay in the RTL, so
+       the tap step is seen only in the netlist scan test.
 
 Each counterexample of the Murphi models is covered by one of these runs, as
 listed in Protocol and pipeline models.
@@ -1664,4 +1672,4 @@ the existing targets are kept in the run records.
    * - ``make signoff``
      - all levels from a clean checkout to GDS, the sign-off command and all
        the checks above
-     - written; the slice's run is S1
+     - written, and the slice's run is S1

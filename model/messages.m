@@ -89,7 +89,7 @@ var
   egress_seq     : seq_t;
   reset_used     : boolean;
 
--- HELPERS
+-- FUNCTIONS AND PROCEDURES
 
 function address(p : pos_t) : block_t;
 begin

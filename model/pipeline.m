@@ -80,7 +80,7 @@ var
   rq_count : 0..RQ_ENTRIES;
   rq_beats : array [0..RQ_ENTRIES-1] of 0..ROWS;
 
--- HELPERS
+-- FUNCTIONS AND PROCEDURES
 
 function has_row(m : mask_t; r : row_t) : boolean;
 begin

@@ -224,7 +224,7 @@ sign-off figure.
    * - T5
      - ``allreduce_engine``
      - f75f768, flow c9a6007, slices from E2's final views
-     - placed and repaired; scan ports below the channels
+     - placed and repaired, scan ports below the channels
      - -43.6
      - -1,441
      - +0.35
@@ -254,7 +254,7 @@ sign-off figure.
    * - G4
      - ``allreduce_engine``
      - as T6
-     - global route of K6, repaired; not routed in detail
+     - global route of K6, repaired, not routed in detail
      - -371.4
      - -235,328
      - -28.5
@@ -282,16 +282,15 @@ sign-off figure.
      - not run
      - no database written
 
-The records of the runs that decided something are ``slice_placement.rst``,
-``top_placement.rst``, ``slice_clock_tree.rst``, ``top_clock_tree.rst`` and
-``slice_signoff.rst``, which holds the figures of the slice's first whole
+The records of the runs that decided something are Slice placement, Top
+placement, Slice clock tree, Top clock tree and Slice sign-off, which holds the figures of the slice's first whole
 sign-off run S1 on F1 (setup -21.9 ps at SS, hold +2.1 ps at FF).
 T3 and T4 read -42.8 ps on a scan path through the top's lockup latch,
 which the flow times at the core period (shift mode times it against the
-test clock); their worst functional paths are -37 ps (T3, ingress scale)
+test clock). Their worst functional paths are -37 ps (T3, ingress scale)
 and -11 ps (T4, into slice 7). K4's figures are the flow SDC's test clock
 and scan port paths, which the tree made 2 ns apart (see the record). K5
-cuts those with the tree SDC; its worst paths run from the west strip into
+cuts those with the tree SDC, and its worst paths run from the west strip into
 the slices' ``in_flit`` at the far columns. G2 is the top's global route: the
 first route had no overflow at 16.6% use, repair inserted 258 buffers and one
 hold buffer and resized 3,453 cells, and the incremental route that followed
@@ -311,7 +310,7 @@ end of the hold repair to -120.5 ps at the end of the stage. The worst setup
 paths still run from the west strip into ``u_slice_7/in_flit``, and 1.1 ns
 slews remain on the scan input nets that detour around the bottom row.
 E1, E2 and V2 are the slice's ECO stages on the routed database and D2 the
-top's detailed route (``slice_signoff.rst``, ``top_route.rst``). Their WNS
+top's detailed route (Slice sign-off, Top route). Their WNS
 and hold come from OpenRCX extraction in the ECO stage. ``reduce_slice_routed.png``
 is E2 and ``allreduce_engine_routed.png`` is D2, drawn by ``make pictures``
 (``scripts/layout_picture.py``) from the GDS with the platform's layer
@@ -322,8 +321,8 @@ its registers' names), light grey is logic that synthesis flattened, dark grey
 the SRAMs.
 T5 and T6 are the top placed from the final slice's views, whose abstract
 now obstructs the whole outline. T6 is T5 placed again after the flow SDC
-stopped ``core_clk`` at the ring registers' clock mux; K6 is the tree of
-``top_clock_tree.rst`` on T6. Its -339.9 ps is a scan input behind the
+stopped ``core_clk`` at the ring registers' clock mux, and K6 is the tree of
+the top clock tree record on T6. Its -339.9 ps is a scan input behind the
 lockup latch, which the flow times at the core period. G4 is K6's global
 route (29 minutes): no overflow (17.6% use), hold down to -28.5 ps from
 G3's -120.5 ps, and setup at -371.4 ps on the ingress paths into

@@ -73,7 +73,7 @@ Hold repair may now use HB1xp67 to HB4xp67, which the platform's ``*xp*``
 pattern bars, and each SRAM clock pin gets a BUFx8 beside the pin fed a few
 levels above the nearest flop's leaf buffer. Hold buffers fell to 4,894.
 C3 stopped in its report section because the script was edited while it ran,
-and the flow deleted its database; C4 repeated it with the SRAM feed three
+and the flow deleted its database. C4 repeated it with the SRAM feed three
 levels up and gave the same figures. The worst setup path is now between
 flops, against 53 ps of skew::
 

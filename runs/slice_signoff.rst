@@ -22,9 +22,10 @@ removed. What is left:
      - Result
      - Cause and next step
    * - slack
-     - setup -21.9 ps at SS in ``func``, 66 of 23,048 endpoints; hold +2.1 ps
+     - setup -21.9 ps at SS in ``func`` (66 of 23,048 endpoints), hold +2.1 ps
      - ``queue.head_select[2]`` to ``decoder.stage1_int[56]``, launched about
-       50 ps after its capture flop; an ECO stage on the routed database
+       50 ps after its capture flop. The next step is an ECO stage on the
+       routed database.
    * - ir
      - 1.08% on VDD, 1.18% on VSS, against the slice's 0.6%
      - worst at the regfiles, which the grid reaches only through the M5
@@ -35,11 +36,11 @@ removed. What is left:
    * - rtl
      - 1,043 of 10,886 registers not matched to the RTL
      - synthesis merged equal registers (398 RTL registers without a
-       partner); they need [[retimed]] entries or random runs
+       partner). They need [[retimed]] entries or random runs.
    * - structure, crossings
      - the lockup latch, three reserved flit bits and six crossings had no
        entry
-     - entries with reasons added; a rerun of both checks passes
+     - entries with reasons added, and a rerun of both checks passes
    * - record
      - no row in ``runs/signoff.csv``
      - recorded once a run passes
@@ -60,7 +61,7 @@ Figures of S1:
    * - setup slack, func SS / TT / FF
      - -21.9 / +109.3 / +156.4 ps
    * - hold slack, func FF / SS
-     - +4.6 / +10.6 ps; capture FF +2.1 ps
+     - +4.6 / +10.6 ps, capture FF +2.1 ps
    * - clock arrival core_clk, SS / FF
      - 270 / 175 ps
    * - clock skew

@@ -135,8 +135,8 @@ what K5 showed:
   each delay changes the load on the group 0 mux.
 
 Trials of the tree alone on T5 (placement parasitics, SS, arrivals of the
-top's registers on ``core_clk``; the slices' flops sit 214 to 308 ps behind
-their pins):
+top's registers on ``core_clk``) gave the figures below. The slices' flops
+sit 214 to 308 ps behind their pins.
 
 .. list-table::
    :header-rows: 1
@@ -177,8 +177,8 @@ their pins):
      - as 5
 
 Trial 5 is the tree of K6. In trial 4 the trunk reached the muxes at 118 ps,
-the group 0 mux's output at 193 ps and the registers' tree root at 232 ps;
-the slowest branch, which sets the tree builder's balance, then took another
+the group 0 mux's output at 193 ps and the registers' tree root at 232 ps.
+The slowest branch, which sets the tree builder's balance, then took another
 360 ps through eight buffer levels, the gate and its own two levels. A
 slice's flops sit 214 to 308 ps behind its pin, so for no flop to be later
 than 595 ps the pins must arrive by about 287 ps and the top's registers
@@ -215,4 +215,4 @@ Two things the trials did not show:
 After the stage's repair K6 ends at -339.9 ps of setup, on a scan input
 behind the lockup latch that the flow SDC times at the core period, and at
 -319.3 ps on the first real path, ``ingress_2_flit`` into
-``ingress[2].u_port.input_scale``; hold ends at -103.4 ps.
+``ingress[2].u_port.input_scale``. Hold ends at -103.4 ps.

@@ -28,7 +28,7 @@ as one load of 50.1 mW.
    * - W1
      - 10.8 um
      - 1.6 um at 6.4 um (half cover)
-     - 18.7 mV (2.68%); top cells at most 5.0 mV, VSS 18.4 mV
+     - 18.7 mV (2.68%), top cells at most 5.0 mV, VSS 18.4 mV
    * - W2
      - 5.4 um
      - 1.6 um at 6.4 um

@@ -22,39 +22,39 @@ checks that finished:
      - power counts each slice with the 78.07 mW of its own run
    * - slack
      - setup -693.5 ps at SS in ``func`` (1,880 of 17,507 endpoints),
-       -443.2 ps at TT, -310.5 ps at FF; hold -25.2 ps at SS and -43.6 ps at
-       FF in ``func``, -89.9 ps in ``shift`` at SS
+       -443.2 ps at TT, -310.5 ps at FF. Hold -25.2 ps at SS and -43.6 ps
+       at FF in ``func``, -89.9 ps in ``shift`` at SS.
      - the worst setup path runs from ``scan_in[0]`` to a scan input, which
-       the ``func`` SDC times at the core period; the rest are the clock tree
-       and the west strip's paths into the far slices
+       the ``func`` SDC times at the core period. The rest are the clock
+       tree and the west strip's paths into the far slices.
    * - electrical
      - 234 pins over the 320 ps slew limit, worst 1.205 ns at
        ``wire24139/A``
      - scan input nets whose wire buffers sit in two channels and detour
        around the bottom row
    * - rtl, structure
-     - pass; failed only on their pending rows, which are removed
+     - pass, failed only on their pending rows, which are removed
      -
    * - drc
-     - pass on 607 of 3,034 windows; failed only on its pending row, which
+     - pass on 607 of 3,034 windows, failed only on its pending row, which
        is removed
      - 312,537 markers in 18 rules that stock blocks break too are not judged
    * - crossings
      - 162 unlisted crossings in ``func``, 62 in ``capture``
-     - the entries were added after S3 started; a run of the check alone on
-       the same layout then passed 13 of 14 items, the last being the
-       pending row, which is removed
+     - the entries were added after S3 started. A run of the check alone
+       on the same layout then passed 13 of 14 items, the last being the
+       pending row, which is removed.
    * - lvs
      - 1 short, ``net32544`` to the inside of ``u_slice_4``
      - the net runs from the west strip to the channel after column 0 and
        was routed in the 1.35 um margin inside the slice's outline, which
-       the slice's abstract leaves unobstructed; the abstract must cover the
-       whole outline
+       the slice's abstract leaves unobstructed. The abstract must cover
+       the whole outline.
    * - macros
      - 12 differences from the LEF that the top was made with
      - the top was placed with the placed slice's LEF, whose implant
-       obstructions differ from the final slice's; the next pass reads the
-       final LEF
+       obstructions differ from the final slice's. The next pass reads the
+       final LEF.
 
 The own flat sessions below read both levels' final netlists and SPEF and
 agree on the worst setup path.
@@ -77,13 +77,13 @@ model.
      - Figures
    * - ``own-flat-timing``
      - fail
-     - setup -674.5 ps at SS and -291.8 ps at FF in ``func``; hold -58.4 ps
-       in ``func``, -130.6 ps in ``shift``, -106.2 ps in ``capture``
+     - setup -674.5 ps at SS and -291.8 ps at FF in ``func``, hold -58.4 ps
+       in ``func``, -130.6 ps in ``shift`` and -106.2 ps in ``capture``
    * - ``own-clocks``
      - fail
-     - insertion 882.3 ps at SS, 605.8 ps at FF; skew in ``func`` and in
-       shift group 0 255.2 ps at SS, groups 1 to 3 at most 74.9 ps; stagger
-       spacing 273.2 ps at SS and 109.6 ps at FF at the narrowest
+     - insertion 882.3 ps at SS and 605.8 ps at FF. Skew in ``func`` and in
+       shift group 0 255.2 ps at SS, groups 1 to 3 at most 74.9 ps. Stagger
+       spacing 273.2 ps at SS and 109.6 ps at FF at the narrowest.
    * - ``own-shift-hold``
      - pass
      - +70.2 ps through the lockup latches at FF in ``shift``
@@ -92,7 +92,7 @@ model.
      - SLVT 14.7% of the slice's cells, 20.0% of the top's, 15.1% of the die
    * - ``own-floor``
      - fail
-     - slice utilisation 57.5% against 54%; channels 10.81 um, chains of at
+     - slice utilisation 57.5% against 54%, channels 10.81 um, chains of at
        most 394 flops, balance 2.03%, every chain whole
 
 The clock figures say where the top's timing goes. At SS the top's 7,783
@@ -135,32 +135,32 @@ clocks, electrical and levels.
      - Cause and next step
    * - lock, size, design, structure, equiv, bench, rtl, coverage, gatesim, placement, mutants, crossings, drc, parasitics, corners, grid, power, constrained, exceptions, sdc, routing, goals
      - pass
-     - crossings passes 13 of 13 items with the entries of 4c58b20; DRC
-       passes on 607 of 3,034 windows; power is 649.2 mW with each slice at
-       the 78.07 mW of its own run
+     - crossings passes 13 of 13 items with the entries of 4c58b20, and DRC
+       passes on 607 of 3,034 windows. Power is 649.2 mW with each slice at
+       the 78.07 mW of its own run.
    * - slack
-     - setup -343.2 ps at SS in ``func`` (1,879 of 17,507 endpoints), -96.4
-       ps at TT; output setup -91.2 ps; hold -25.2 ps at SS and -43.6 ps at
-       FF in ``func``, -89.9 ps in ``shift`` and -124.8 ps in ``capture`` at
-       SS; ``shift`` and ``capture`` setup +2.96 ns
+     - setup -343.2 ps at SS in ``func`` (1,879 of 17,507 endpoints) and
+       -96.4 ps at TT, output setup -91.2 ps. Hold -25.2 ps at SS and
+       -43.6 ps at FF in ``func``, -89.9 ps in ``shift`` and -124.8 ps in
+       ``capture`` at SS. ``shift`` and ``capture`` setup +2.96 ns.
      - the worst setup path runs from ``ingress[1]``'s slot data in the west
        strip into ``u_slice_7/in_flit[188]``, 600 um away, with 332 ps on its
-       last wire; the scan port paths that S3 timed at the core period now
-       meet their bounds
+       last wire. The scan port paths that S3 timed at the core period now
+       meet their bounds.
    * - clocks
      - port register skew 123.7 ps at SS against 47.05 ps (5% of the
-       period); clock slew 116.5 ps at TT against 60 ps on 8 pins of the
+       period), clock slew 116.5 ps at TT against 60 ps on 8 pins of the
        egress link registers
-     - D2's tree (``top_clock_tree.rst``)
+     - D2's tree (Top clock tree, runs K1 to K5)
    * - electrical
      - 234 pins over the 320 ps slew limit at SS, worst 1.205 ns on a scan
-       input net; one output 0.7 fF over its capacitance limit
+       input net, and one output 0.7 fF over its capacitance limit
      - the scan ports of D2 sit on the south edge away from the channels
    * - ir
      - 7.84% (54.9 mV) on VDD at ``u_slice_7``, 13.35% (93.5 mV) on VSS at a
        clock buffer at (120.8, 167.4) um, against 1.8%
      - the configuration named no feed points, so the check fed each net
-       over its seven M9 straps; see the run with the bumps below
+       over its seven M9 straps (see the run with the bumps below)
    * - lvs
      - 1 short, ``net32544`` into ``u_slice_4``
      - the slice abstract of D2 left its outline's margin open
@@ -172,16 +172,16 @@ clocks, electrical and levels.
      - S2
 
 The own checks that S3's record lists were run on the same D2 and E2
-layouts; since then:
+layouts. Since then these have run:
 
 - the four-state run and BIST pass on the top's final netlist with the
   slice's (``make netlist-four-state-top netlist-bist``): no control output
   unknown in 300 core cycles after reset (105 s), BIST of all 48 macros
   passes (179 s) and reports a stuck bit planted in ``u_slice_5``'s
-  ``residual_1`` macro (STATUS 0181, fail bit 7, 268 s);
+  ``residual_1`` macro (STATUS 0181, fail bit 7, 268 s),
 - the shift workload was dumped from the top's final scan model (300 cycles
   of 10 ns, 498 MB), but it annotates only the design's ports
-  (``doc/own_checks.rst``, Static IR drop).
+  (Own layout checks, Static IR drop).
 
 Where the top's drop sits
 -------------------------
@@ -205,7 +205,7 @@ the spine and is fed along M1 and M2 from the channels. The VDD straps start
 at 167.647 um and reach their first rail at 167.661 um. The next grid must
 carry the spine's straps down over the first rail. The worst VDD drop, 54.9
 mV, is reported at the centres of the slices of columns 2 and 3 (33.6 mV at
-column 0); why the east slices drop more was not investigated.
+column 0). Why the east slices drop more was not investigated.
 
 Own checks O3
 -------------
@@ -219,8 +219,8 @@ commit that adds this section::
         OWN_SHIFT_ACTIVITY=random OWN_THREADS=4
 
 ``own-vt-share`` and ``own-floor`` read the databases alone and were not run
-again (O2's figures stand: SLVT 14.7%, 20.0% and 15.1%; slice utilisation
-57.5%).
+again, and O2's figures stand (SLVT 14.7%, 20.0% and 15.1%, slice
+utilisation 57.5%).
 
 .. list-table::
    :header-rows: 1
@@ -231,27 +231,28 @@ again (O2's figures stand: SLVT 14.7%, 20.0% and 15.1%; slice utilisation
    * - ``own-flat-timing``
      - fail
      - setup -674.5 ps at SS and -183.7 ps at FF in ``func``, on the ingress
-       path from ``ingress[1]``'s slot data into ``u_slice_7``; hold -58.2
+       path from ``ingress[1]``'s slot data into ``u_slice_7``. Hold -58.2
        and -58.4 ps in ``func``, -130.6 and -104.1 ps in ``shift``, -106.2
-       and -98.4 ps in ``capture`` (SS and FF); setup in ``shift`` and
-       ``capture`` +4.2 ns or more
+       and -98.4 ps in ``capture`` (SS and FF). Setup in ``shift`` and
+       ``capture`` +4.2 ns or more.
    * - ``own-clocks``
      - fail
-     - insertion 882.3 ps at SS and 605.8 ps at FF; skew in ``func`` and
-       shift group 0 255.2 and 189.7 ps, groups 1 to 3 at most 74.9 ps;
-       spacing with the common path credit 377.6, 432.3 and 531.4 ps at SS,
+     - insertion 882.3 ps at SS and 605.8 ps at FF. Skew in ``func`` and
+       shift group 0 255.2 and 189.7 ps, groups 1 to 3 at most 74.9 ps.
+       Spacing with the common path credit 377.6, 432.3 and 531.4 ps at SS,
        128.9, 176.6 and 233.9 ps at FF (without it 128.9, 109.6 and 113.0 ps
-       at FF, credits 0, 66.9 and 121.0 ps)
+       at FF, credits 0, 66.9 and 121.0 ps).
    * - ``own-shift-hold``
      - pass
      - +70.2 ps through the lockup latches at FF
    * - ``own-ir``
      - fail
      - at 1.25 x: ``func`` 7.78% on VDD (slice 0.69%, top 7.09%) and 19.07%
-       on VSS (slice 1.12%, top 17.94%); ``shift``, random-pattern estimate
-       at 0.160 W, 2.78% and 5.16%; limit 3%. The own power counts each
-       slice at 48.7 mW, with its SRAMs at the specification's figures,
-       where sign-off counts 78.07 mW
+       on VSS (slice 1.12%, top 17.94%). ``shift`` as a random-pattern
+       estimate at 0.160 W, 2.78% and 5.16%. The limit is 3%. The own power
+       counts each slice at 48.7 mW, with its SRAMs at the specification's
+       figures, where sign-off counts 78.07 mW. Run O4 repeats the check at
+       sign-off's power (Own IR check, run O4).
 
 The flat sessions' worst-path note took the first path group's worst path
 until this record (the func session of O2 named a scan input). Sorted by
@@ -261,4 +262,4 @@ slack, the worst ``func`` path at SS is the ingress path above, and O2's
 Two runs of O3 did not finish. The first shift power session was killed by
 the kernel for want of memory (21 GB beside a sign-off run and the top's
 flow), and the first shift flat session read ``scripts/own_flat.tcl`` while
-it was being rewritten and stopped on a parse error; both were run again.
+it was being rewritten and stopped on a parse error. Both were run again.

@@ -44,7 +44,6 @@ foreach inst [$block getInsts] {
 }
 
 # LIMITS
-# The routing limits come from the specification's limits file.
 set limits [open signoff/$level.limits.toml]
 set text [read $limits]
 close $limits

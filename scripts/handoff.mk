@@ -1,7 +1,6 @@
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, taken from the final
-# databases, with a manifest of sizes, checksums and sources. Other final
-# databases can stand in through HANDOFF_SLICE_DIR and HANDOFF_TOP_DIR.
+# Other final databases can stand in through HANDOFF_SLICE_DIR and
+# HANDOFF_TOP_DIR.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SLICE_DIR ?= $(SLICE)
 HANDOFF_TOP_DIR ?= $(TOP)

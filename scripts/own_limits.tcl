@@ -1,7 +1,6 @@
-# LIMITS OF THE PROJECT'S OWN CHECKS
-# Targets of the specification that the sign-off command does not judge. The
-# period, uncertainties and per-level IR shares are read from the locked limits
-# files, so they are not repeated here. Times in ps, lengths in um, shares in %.
+# LIMITS
+# Times in ps, lengths in um, shares in %. The period and the IR shares of the
+# two levels are read from the locked limits files below.
 set own_limits [dict create \
     setup_slack_min        0.0 \
     hold_slack_min         0.0 \

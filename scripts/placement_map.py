@@ -1,4 +1,3 @@
-"""Draws a placed DEF as a PNG, one colour per unit, macros in grey."""
 import re
 import struct
 import sys

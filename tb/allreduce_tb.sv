@@ -1,4 +1,3 @@
-// Self-checking top-level testbench of the all-reduce engine.
 `timescale 1ns/1ps
 
 module allreduce_tb;

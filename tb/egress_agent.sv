@@ -1,4 +1,3 @@
-// Egress receivers for the four links, with programmable credit return.
 `timescale 1ns/1ps
 
 module egress_agent (

@@ -1,4 +1,3 @@
-// Ingress senders for the four links, with credit counters and the open-block rule.
 `timescale 1ns/1ps
 
 module ingress_agent #(

@@ -1,4 +1,3 @@
-// Latency test from an ingress flit to the last partial-sum write that holds its data.
 `timescale 1ns/1ps
 
 module latency_tb;

@@ -1,4 +1,3 @@
-// Scoreboard that matches result packets against the reference model's results.
 `timescale 1ns/1ps
 
 module result_scoreboard #(

@@ -1,4 +1,3 @@
-// Ring controller that sends frames and checks each response in order.
 `timescale 1ns/1ps
 
 module ring_agent (

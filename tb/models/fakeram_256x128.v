@@ -1,4 +1,3 @@
-// Behavioural model of the kit's 256x128 single-port SRAM macro.
 module fakeram_256x128 (
   input  wire         clk,
   input  wire         ce_in,

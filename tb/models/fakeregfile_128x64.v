@@ -1,4 +1,3 @@
-// Behavioural model of the kit's 128x64 two-port regfile macro.
 module fakeregfile_128x64 (
   input  wire        rclk,
   input  wire        ren_in,

@@ -1,11 +1,10 @@
-// Four-state check that no control output of the netlist is unknown after reset.
 `timescale 1ns/1ps
 
 module four_state_tb;
 
   // CLOCKS AND RESETS
-  // Both resets are held for the minimum length under Resets in the
-  // specification: 8 core cycles and 4 ring cycles, which is 16 ns.
+  // Both resets are held for their minimum length of 8 core and 4 ring cycles
+  // (16 ns).
   localparam real CORE_PERIOD_NS = 0.941;
   localparam real RING_PERIOD_NS = 4.0;
   localparam real RESET_NS = 16.0;

@@ -1,4 +1,3 @@
-// Behavioural models of the kit's sequential and delay cells for netlist simulation.
 `timescale 1ns/1ps
 
 // PLAIN FLOPS

@@ -1,4 +1,3 @@
-// Storage elements and cell templates behind the kit's sequential cell models.
 `timescale 1ns/1ps
 
 // Flops and latches switch 10 ps after their clock, so that a flop behind the
@@ -14,7 +13,7 @@
 `endif
 `endif
 
-// About 48 ps per HB4xp67 at FF, so the stagger taps are spaced as in silicon
+// 48 ps per HB4xp67, its FF figure without wires
 `ifndef NETSIM_DELAY_CELL
 `define NETSIM_DELAY_CELL 0.048
 `endif

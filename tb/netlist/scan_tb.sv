@@ -1,4 +1,3 @@
-// Scan shift and capture testbench for the gate-level netlist of either level.
 `timescale 1ns/1ps
 
 module scan_tb;
@@ -6,8 +5,8 @@ module scan_tb;
   `include "scan_probes.svh"
 
   // TESTER TIMING
-  // Inputs change 3.5 ns after the rising edge of the test clock and scan_out is
-  // strobed 0.5 ns before the next one, as under Stagger groups in the specification.
+  // Inputs change 3.5 ns after the rising edge of the test clock, and scan_out
+  // is strobed 0.5 ns before the next one.
   localparam real PERIOD_NS = 10.0;
   localparam real DRIVE_NS = 3.5;
   localparam real STROBE_NS = 9.5;
