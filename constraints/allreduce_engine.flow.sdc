@@ -48,3 +48,10 @@ set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 # left unbuffered at 824 ps of slew (tree K7). The kit's limit applies to every
 # pin here, so that repair buffers such wires.
 set_max_transition 320 [current_design]
+
+# A lockup latch sits on a chain where it passes from the ring registers'
+# clock to a core clock group, a shift path that the ring-to-core bound above
+# would time through the latch's transparency (-451 ps after tree K8, on a
+# path that no mode has). Its setup is left to shift and capture, where the
+# test clock times it. Its hold stays repaired here.
+set_false_path -setup -through [get_pins -of_objects [get_cells scan_lockup_*] -filter "direction == output"]
