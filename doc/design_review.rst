@@ -73,8 +73,9 @@ planned do not exist yet. Cases that held when checked are listed at the end.
      - high
      - The tap select is ``scan_en`` registered on the falling edge of tap 3,
        and ``scan_en`` is timed against that register.
-     - ``make scan-sim`` and shift and capture timing in ``make signoff``
-       (both planned)
+     - the netlist scan test with the staggered taps
+       (``make netlist-scan-top``) and shift and capture timing in
+       ``make signoff``
    * - R8
      - The first completion after power-up reads residual rows that had not been
        written, and a core reset during write-back leaves a residual half old

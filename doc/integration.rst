@@ -661,7 +661,8 @@ of the engine needs:
 - The top's SDC does not reach the SRAMs, so the 10% derate of the slice's
   SRAM views is set again.
 - OpenSTA loses the kit clock gate's clock arc once its test enable is held
-  high, so a shift session needs the gate's Liberty without that condition.
+  high, so a shift session holds ``scan_en`` at the scan flops' SE pins and
+  leaves the clock gates' SE pins free, with the kit's Liberty as it is.
 
 The IR reports of both workloads come from ``make own-ir`` and are written
 under ``build/own/6_final/``.

@@ -1167,6 +1167,53 @@ and the rest goes on M4. Scan chains reach each column from the south edge
 on M7 and do not run along the spine, and the group clocks and resets add only
 a few wires. A 50 um spine would be at 62%.
 
+Spine transport budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+The longest functional paths of the top start at an ingress FIFO's read
+pointer and end at a far slice's ``in_flit`` pin. One cycle holds the FIFO
+bypass and the west-end arbitration beside the ingress ports, the broadcast
+bus along the spine, the slice's data multiplexer and the wire into the slice
+pin, where the slice registers the flit behind one hold buffer. We measured
+the parts on the placed top T8 (SS, placement parasitics, clocks ideal).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path to slice 3
+     - ps
+   * - clock to QN of the read pointer
+     - 59
+   * - bypass, arbitration and link select, up to x 172 um
+     - 412
+   * - broadcast bus and the slice's multiplexer, x 172 to 257 um
+     - 125
+   * - repeated wire, x 257 to 557 um (BUFx6f 50 to 90 um apart)
+     - 245
+   * - arrival at the slice pin
+     - 840
+
+The repeated wire costs about 80 ps per 100 um with LVT repeaters at the
+platform's wire estimate. The slice's view then allows about 830 ps at the
+pin, so at placement columns 0 to 2 close by 10 to 28 ps and column 3 misses
+by 8.6 ps. The arrival at the pin changes little across columns (760 to 803
+ps), because repair trades the spine's length against the logic's depth in
+the nearer columns. With propagated clocks after the tree (T10), the paths
+into columns 3 and 7 stood at -170 ps before repair, and the ingress FIFO's
+clock gate enables at -210 ps. Closing the far columns in one cycle needs faster
+repeaters at their optimal spacing and the launch registers clocked with the
+slices. If that does not suffice, the spine needs a register stage of its own
+and a cycle taken out elsewhere to keep the latency at 8 cycles, which is an
+RTL change.
+
+Flat and hierarchical timing differed by 330 ps on the worst path of D2. The
+slice's views give scalar setup and hold at each input, taken at the ideal
+input slew of a view without drivers. In D2 the top's last wire into
+``u_slice_7/in_flit`` was unbuffered (62.9 fF, 824 ps of slew), because a
+slice pin carried no slew limit, and flat timing then took 743 ps through the
+slice's first cell, a hold buffer. The top's flow SDC now gives every pin the
+kit's slew limit, and wires into the slices are split at 100 um.
+
 
 Clocks and timing budgets
 -------------------------
@@ -1651,25 +1698,25 @@ the existing targets are kept in the run records.
    * - ``make own-clocks``
      - insertion, skew and stagger spacing at the flops at each corner and
        mode, flat across both levels
-     - written, not yet run on a routed top
+     - run on the routed top D2 with the slice E2 (O3)
    * - ``make own-vt-share``
      - SLVT share of each level and of the die
      - written, run on the placed levels
    * - ``make netlist-scan-slice``, ``make netlist-scan-top``
      - scan shift through all chains on the final netlists, across shift and
-       capture changes
-     - passes on the slice's final netlist
+       capture changes, with ``scan_en`` asserted in every shift cycle
+     - passes on the final netlists of E2 and of D2 with E2
    * - ``make netlist-four-state-slice``, ``make netlist-four-state-top``
      - four-state simulation (Icarus) in which no control output is unknown
        after reset
-     - passes on the slice's final netlist
+     - passes on the final netlists of E2 and of D2 with E2
    * - ``make own-ir``
      - static IR at 1.25 x the worse of the functional and shift workloads
-     - written, not yet run on routed layouts
+     - run on D2 and E2 (O4), misses 3%
    * - ``make own-flat-timing``
      - flat timing across the hierarchy
-     - written, not yet run on a routed top
+     - run on D2 with E2 (O3), misses
    * - ``make signoff``
      - all levels from a clean checkout to GDS, the sign-off command and all
        the checks above
-     - written, and the slice's run is S1
+     - the slice's last runs are S2 and S3, the top's S4

@@ -581,7 +581,13 @@ report_clock_skew
 report_clock_latency
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup -setup_margin 0
+# At a level with blocks, gate cloning and load splitting each kept the first
+# pass over 10 minutes without a move (top tree K8), so they are left out there.
+if {[llength $::env(BLOCK_LEFS)]} {
+    repair_timing -setup -setup_margin 0 -skip_gate_cloning -sequence "unbuffer,vt_swap,sizeup,swap,buffer"
+} else {
+    repair_timing -setup -setup_margin 0
+}
 
 # HOLD ENDPOINTS
 # Endpoints under the hold margin, by the pin they end on.

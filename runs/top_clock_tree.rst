@@ -216,3 +216,55 @@ After the stage's repair K6 ends at -339.9 ps of setup, on a scan input
 behind the lockup latch that the flow SDC times at the core period, and at
 -319.3 ps on the first real path, ``ingress_2_flit`` into
 ``ingress[2].u_port.input_scale``. Hold ends at -103.4 ps.
+
+K8, on the 169 um slice
+-----------------------
+
+K8 is the tree of K7 built on the top of the new outline (751.68 x 413.64
+um, placement T10), with two steps added after the balance
+(``flow/cts_allreduce_engine.tcl``). The slice's views came from its tree
+stage (C7), since views of the placed slice carry no insertion: with them the
+balance took the slice's insertion for 1,091 ps and stacked 170 delay
+buffers in front of the top's registers (T9, stopped).
+
+- The early leaves get delay buffers in front of them. The top registers'
+  delay chain first gives back one buffer, so that the latest tenth of the
+  leaves can meet the slices' flops, and registers of a leaf far behind move
+  to the nearest leaf on time behind the same gate. The trials on K7's
+  placement (lb1 to lb4) showed that moving a late leaf up the tree instead
+  loaded its new parent and made more leaves late (up to 876 ps).
+- The chains are regrouped by leaf, as in the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (placement parasitics, SS)
+     - K7
+     - K8
+   * - slice pins of the four groups
+     - 329.0 to 332.5 ps
+     - 342.3 to 350.3 ps
+   * - slices' flops (pins plus the view's insertion)
+     - 569.4 ps
+     - 601.8 ps
+   * - leaves of the top's registers
+     - 542.2 to 727.9 ps
+     - 593.5 to 622.6 ps
+   * - leaves between the 5th and 95th percentiles
+     - 545.6 to 591.9 ps
+     - 596.2 to 617.0 ps
+
+The leaves now lie within 29 ps of each other, against the 47 ps that the
+port registers are allowed. The slices' flops sit 6.8 ps beyond the 595 ps
+insertion limit, because the slice's tree of C7 adds 259.5 ps behind its pin
+against 239.4 ps in E2, and the central groups take five or six delay buffers
+to wait for the far ones.
+
+The stage's repair did not converge. With the lockup latch's shift path
+timed through its transparency it began at -450.7 ps, and after that path was
+left to the test modes in the flow SDC it began at -210.3 ps, on the enables
+of ``ingress[3]``'s FIFO clock gates, whose clock pins arrive about 175 ps
+before the leaves they feed. In both runs setup repair spent over 30 minutes
+in its first pass without a move, and the stage was stopped. The paths into
+the far slices' ``in_flit`` stood at -170 ps before repair. K8 has no
+repaired database and no global route.
