@@ -281,6 +281,46 @@ sign-off figure.
      - 0 after the timing repair
      - not run
      - no database written
+   * - C7
+     - ``reduce_slice``
+     - f75f768, 51bd208
+     - tree and repair, 169 um outline
+     - -23.1
+     - -4,301
+     - +8.6 ps, 2,333 hold buffers
+     - not run
+     - not run
+     - 14,644 um2, 53%
+   * - E3
+     - ``reduce_slice``
+     - f75f768, f23cbfa
+     - ECO stages, fill, GDS
+     - -15.9 (S3)
+     - -220 (S3)
+     - -4.7 ps in capture (S3)
+     - 0
+     - 0 (S3)
+     - 14,587 um2, 53.12%
+   * - T8
+     - ``allreduce_engine``
+     - f75f768, 01139c2
+     - placed and repaired, 169 um slice
+     - -14.3
+     - -259
+     - not run
+     - not run
+     - not run
+     - 235,918 um2, 77%
+   * - K8
+     - ``allreduce_engine``
+     - f75f768, f23cbfa
+     - tree, repair not finished
+     - -210.3 before repair
+     - -160,340
+     - -103.7 ps before repair
+     - not run
+     - not run
+     - not written
 
 The records of the runs that decided something are Slice placement, Top
 placement, Slice clock tree, Top clock tree and Slice sign-off, which holds the figures of the slice's first whole
@@ -312,7 +352,7 @@ slews remain on the scan input nets that detour around the bottom row.
 E1, E2 and V2 are the slice's ECO stages on the routed database and D2 the
 top's detailed route (Slice sign-off, Top route). Their WNS
 and hold come from OpenRCX extraction in the ECO stage. ``reduce_slice_routed.png``
-is E2 and ``allreduce_engine_routed.png`` is D2, drawn by ``make pictures``
+is now E3 and ``allreduce_engine_routed.png`` is D2, drawn by ``make pictures``
 (``scripts/layout_picture.py``) from the GDS with the platform's layer
 colours. ``allreduce_engine_placed.png`` is T2 and
 ``reduce_slice_placed.png`` is P5, drawn by
@@ -338,3 +378,10 @@ buffers on 30 nets, and legalisation failed on one of them
 of 100 rows, most likely placed over a slice. That step is taken out of the
 flow again (the commit that adds these rows), so the flow's global route is
 G4's.
+
+C5 to C7 are the slice's trees at the 169 um outline (Slice clock tree), E3
+its routed layout and S3 its sign-off run (Slice sign-off). T8 is the top
+placed on the placed slice's views of the new outline, on which the grid
+variants W1 to W5 were judged (Top power grid), and T10 the same placement on
+the views of C7, on which K8 is the tree (Top clock tree). T9's tree was
+stopped: views of a placed slice carry no insertion.

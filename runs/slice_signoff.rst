@@ -142,3 +142,64 @@ What is left:
   corner. The latch itself should move beside its clock driver.
 - IR needs a denser strap grid over the regfiles, which means rebuilding the
   slice from its grid stage.
+
+S3, the 169 um slice (E3)
+-------------------------
+
+E3 is the slice rebuilt at the locked outline (die 169.02 um, core 166.32
+um) with M5 straps every 2.16 um, the tree of C7 (chains regrouped by leaf,
+the lockup latch beside its clock driver), global route, detailed route (49
+minutes, no violations), the ECO stage (38 cells, every signal wire routed
+again) and the threshold swaps. S3 is the whole sign-off run on it
+(``signoff run signoff/reduce_slice.toml --record``). The slice was built
+with the flow of commit f23cbfa. The changes to the placement, tree and
+global route stages made while it ran act only at levels with blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S2 (E2)
+     - S3 (E3)
+   * - die, utilisation
+     - 163.62 um, 57.5%
+     - 169.02 um, 53.12%
+   * - hold cells
+     - 4,776 (487.1 um2)
+     - 2,458 (250.9 um2)
+   * - setup, func SS
+     - -20.8 ps, 53 endpoints
+     - -15.9 ps, 31 endpoints
+   * - hold, func FF / capture FF
+     - +4.3 / +1.8 ps
+     - +6.9 / -4.7 ps
+   * - IR drop at 1 x (78.4 mW)
+     - 1.18%
+     - 0.42% (2.92 mV)
+   * - clock slew, worst at TT
+     - 116 ps at the lockup latch
+     - 44.9 ps
+   * - clock skew, insertion
+     - 71.3 ps, 270 ps
+     - 76.2 ps, 269 ps
+   * - port register skew
+     - not recorded
+     - 34.4 ps
+
+S3 ended ``SIGNOFF FAIL``, for three reasons:
+
+- ``ir`` and ``clocks`` pass, and failed only on their stale pending rows,
+  which are removed.
+- ``crossings`` failed on one crossing without an entry. The stitching of the
+  new placement ends chain 28 on ``config_regs.snapshot_synchronizer.stage2_reg``
+  (``ring_clk``), where E2's chain ended on the held ring address. The entry
+  now names that flop. The check alone then passes (S3x).
+- ``slack`` stays open. Setup misses by 15.9 ps on the same path as in S2
+  (``queue.head_select[2]`` into the decoder), and hold misses by 4.7 ps at FF
+  in ``capture`` on ``ring_in_data[1]`` into ``config_regs.scratch[1]``. The
+  flow repairs ``func`` with the scan controls free and never sees the
+  capture mode, so that miss needs a repair in that mode in the ECO stage.
+
+DRC, LVS, routing, electrical, gatesim, equivalence, mutants, coverage,
+power and the goals (die 28,568 um2 against at most 28,600) all pass. The
+floorplan check and ``own-floor`` pass on E3 (53.12% against 54 +-1).

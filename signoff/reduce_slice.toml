@@ -125,9 +125,9 @@ reason = "request and acknowledge of the ring-to-core configuration handshake, a
 
 [[crossing]]
 scheme = "other"
-from = ["config_regs.hold_addr[*]_reg"]
+from = ["config_regs.snapshot_synchronizer.stage2_reg"]
 to = ["scan_out[*]"]
-reason = "a chain ends on the held address, and scan_out is read only in shift, where it is timed against the shift clock"
+reason = "a chain of the 169 um slice ends on the snapshot synchroniser's second stage, and scan_out is read only in shift, where it is timed against the shift clock"
 
 [[crossing]]
 scheme = "qualified"
