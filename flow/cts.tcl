@@ -402,7 +402,7 @@ if {$balance_groups} {
     estimate_parasitics -placement
 
     # Arrivals are the mean of early and late at the slow corner, as the
-    # sign-off SDC helpers take them.
+    # sign-off SDC procedures take them.
     proc pin_arrival {pin} {
         sta::worst_slack_cmd max
         set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]

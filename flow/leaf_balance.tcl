@@ -1,6 +1,6 @@
 # LEAF BALANCE
 # Leaf arrivals are the mean of early and late at the slow corner, as the
-# sign-off SDC helpers take them, averaged over each leaf buffer's registers.
+# sign-off SDC procedures take them, averaged over each leaf buffer's registers.
 proc leaf_arrivals {skip} {
     set leaves {}
     dict for {pin corners} [dict get [::clock_arrival::latencies $skip] core_clk] {

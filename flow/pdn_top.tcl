@@ -32,7 +32,7 @@ set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
 # rail wherever it stands. The M9 straps are the top's supply pins. M8 and M9
 # straps are 1.9 um wide, under the kit's 2 um limit.
 #
-# The slices draw 80% of the current, and the drop at their pins was set by M7
+# The slices draw 96% of the current, and the drop at their pins was set by M7
 # (own IR at placement, 1.25 x power): with M7 straps of a rail every 10.8 um
 # and M8 and M9 at half cover, 18.7 mV on VDD; every 5.4 um, 14.2 mV; every
 # 5.4 um with two thirds cover above, 11.8 mV; every 2.7 um, 8.5 mV. M7 keeps 60%
