@@ -1008,10 +1008,10 @@ it gives a core of 166.32 um, and with the margin of 1.35 um on each side a
 die of 169.02 um, which is 28,568 um2. The floorplan stage prints these
 figures on its ``outline:`` line.
 
-At placement the slice fills 50.15% of its core, and the clock tree and hold
-repair bring it to about 54%. The floorplan check therefore holds the
-utilisation within 54% +-1 from the clock tree on, and only reports the
-figure of a placed slice.
+At placement the slice fills 50.15% of its core, and the clock tree, repair
+and hold buffers bring the routed slice E3 to 53.12%. The floorplan check
+therefore holds the utilisation within 54% +-1 on the filled layout, and only
+reports the figure of an earlier stage.
 
 Macros, in the frame of the slice's core:
 
