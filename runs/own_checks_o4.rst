@@ -71,3 +71,14 @@ The worst spots are those that sign-off finds:
 Not run: the new top grid (bumps in a checkerboard, dense M8 and M9 straps,
 M7 every 2.7 um) is not routed yet, so O4 measures D2's grid. The other own
 checks were not part of O4, and O3's figures stand for them.
+
+Drop maps
+---------
+
+``make ir-maps`` (``scripts/ir_map.py``) draws the worst drop in each bin of
+O4's voltage files, one picture per workload, level and rail:
+``ir_func_top_VDD.png`` to ``ir_shift_slice_VSS.png`` in this folder. The
+colours run from blue at no drop to red at 21 mV for the top (the whole 3%)
+and at 4.2 mV for the slice (its 0.6%), grey where no cell reports a voltage.
+The top's maps show each slice as one load at its centre. They are maps of
+D2's grid and of E2, not of the grid and slice now in the flow.

@@ -254,3 +254,17 @@ own-vt-share-bad:
 own-floor-bad:
 	@$(call own_rejects,floor,( $(call own_layout,floor,$(OWN_RUN)/bad,tests/cases/own_floor_damage.tcl) ) && \
 	    $(OWN_JUDGE) floor $(OWN_RUN)/floor_bad.rpt $(foreach level,$(OWN_LEVELS),$(OWN_RUN)/bad/floor_$(level).txt))
+
+# DROP MAPS
+# One picture per workload, level and rail from the own IR check's voltage
+# files, coloured up to the level's share of the limit at 1.25 x (4.2 mV for
+# the slice, 21 mV for the slice and top together).
+.PHONY: ir-maps
+ir-maps:
+	@for workload in func shift; do for net in VDD VSS; do \
+	    supply=$$([ $$net = VDD ] && echo 0.7 || echo 0); \
+	    $(PYTHON_EXE) scripts/ir_map.py $(OWN_RUN)/ir/$${workload}_allreduce_engine_$$net.txt.voltage.csv \
+	        runs/ir_$${workload}_top_$$net.png --supply $$supply --top 21 --bin 4 --scale 2 || exit 1; \
+	    $(PYTHON_EXE) scripts/ir_map.py $(OWN_RUN)/ir/$${workload}_reduce_slice_$$net.txt.voltage.csv \
+	        runs/ir_$${workload}_slice_$$net.png --supply $$supply --top 4.2 --bin 1 --scale 2 || exit 1; \
+	done; done
