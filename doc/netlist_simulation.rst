@@ -350,6 +350,27 @@ with the same targets and cores as below.
        SRAM at 0.2 mW.
      - 264 to 288 s, 8 s
 
+The slice rebuilt at its 169 um outline (E3), whose chains are regrouped by
+leaf after the tree, passes the same two slice runs on its final netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on E3
+     - Result
+     - Build, run
+   * - ``netlist-scan-slice``
+     - pass: 29 chains of 386 to 387 flops and 1 lockup latch, shift, load
+       and capture match, 5,526 flops captured, ``scan_en`` high at all 1,556
+       shift edges
+     - 188 s on three cores, 9 s
+   * - ``netlist-four-state-slice``
+     - pass: no control output unknown in 400 core cycles after a 16 ns
+       reset, ``scan_out`` excluded with 21 of 29 bits unknown
+     - 12 s, 15 s
+
+The top's runs have not been made with E3.
+
 Results on the placed netlists
 ------------------------------
 

@@ -112,7 +112,9 @@ of D2 with E2: scan shift through every chain with the staggered taps, with
 `scan_en` asserted in every shift cycle, the four-state runs, and BIST of all
 48 macros, which also reports a stuck bit planted in one SRAM model. The
 shift workload is simulated with every cell's ports traced, so the own IR
-check annotates all 2,375,748 pins. They have not run on E3.
+check annotates all 2,375,748 pins. On E3 the slice's scan test (through the
+regrouped chains) and its four-state run pass; the top's runs have not been
+made with E3.
 `doc/netlist_simulation.rst` has the figures.
 
 ## What is closed and open
