@@ -197,8 +197,11 @@ Other targets: `make synth-slice`, `make place-slice`, `make cts-slice`,
 database), `make final-slice` (GDS), `make abstract-slice`, the same for the
 top (`-top`), `make pictures`, `make check-floorplan`, `make model`,
 `make -f tb/bench.mk bench`, the own checks (`make own-checks`,
-`make netlist-sim`) and `make signoff`, which rebuilds both levels to GDS and
-runs the sign-off command and the own checks. Results go to `build/`.
+`make netlist-sim`, `make ir-maps`), `make signoff-sources` (the bump feed
+points of the top's grid for the sign-off configuration), `make handoff` (the
+hand-off views of both levels and their manifest in `build/handoff/`) and
+`make signoff`, which rebuilds both levels to GDS and runs the sign-off
+command and the own checks. Results go to `build/`.
 
 ## Tools
 
@@ -218,7 +221,7 @@ signed off.
 | `tests/cases/` | generated bench cases (generator named in each file), the floorplan check's damaged case |
 | `constraints/` | SDC by level and mode, and the flow's own SDC |
 | `flow/` | one Yosys or OpenROAD script per stage |
-| `scripts/` | floorplan and scan check, placement picture |
+| `scripts/` | floorplan and scan check, own checks, hand-off views, pictures and drop maps |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | design descriptions of both levels |
 | `doc/` | specification and notes |
