@@ -265,6 +265,10 @@ timed through its transparency it began at -450.7 ps, and after that path was
 left to the test modes in the flow SDC it began at -210.3 ps, on the enables
 of ``ingress[3]``'s FIFO clock gates, whose clock pins arrive about 175 ps
 before the leaves they feed. In both runs setup repair spent over 30 minutes
-in its first pass without a move, and the stage was stopped. The paths into
-the far slices' ``in_flit`` stood at -170 ps before repair. K8 has no
-repaired database and no global route.
+in its first pass without a move, and the stage was stopped. A session on
+the tree alone without gate cloning and load splitting moved at once (-210.3
+to -165.5 ps in its first 30 passes, 3 minutes), and the stage now leaves
+both out at the top. Run so, the stage's repair had not finished after 75
+minutes when this pass ended. The paths into the far slices' ``in_flit``
+stood at -170 ps before repair. K8 has no repaired database and no global
+route.
