@@ -583,8 +583,13 @@ report_worst_slack -max
 report_worst_slack -min
 # At a level with blocks, gate cloning and load splitting each kept the first
 # pass over 10 minutes without a move (top tree K8), so they are left out there.
+# Without them the repair there moved from -210.3 to -165.5 ps in its first 30
+# moves (3 minutes), then had not ended after 75 minutes on 1,700 endpoints,
+# most of them behind one cause that moves cannot mend (the spine's transport
+# into the far slices). Its moves are therefore bounded; global route repairs
+# again on its own wires.
 if {[llength $::env(BLOCK_LEFS)]} {
-    repair_timing -setup -setup_margin 0 -skip_gate_cloning -sequence "unbuffer,vt_swap,sizeup,swap,buffer"
+    repair_timing -setup -setup_margin 0 -skip_gate_cloning -sequence "unbuffer,vt_swap,sizeup,swap,buffer" -max_iterations 300
 } else {
     repair_timing -setup -setup_margin 0
 }

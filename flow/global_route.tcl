@@ -70,7 +70,12 @@ repair_design {*}$wire_limit
 route_repaired $build/logs/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0
+# At a level with blocks setup repair is bounded as after the tree (see there).
+if {[llength $::env(BLOCK_LEFS)]} {
+    repair_timing -setup -setup_margin 0 -skip_gate_cloning -sequence "unbuffer,vt_swap,sizeup,swap,buffer" -max_iterations 300
+} else {
+    repair_timing -setup -setup_margin 0
+}
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
