@@ -107,11 +107,12 @@ foreach inst [$block getInsts] {
 
 # SLEW AND TIMING
 # Every wire is routed again below, which moves slews by tens of picoseconds
-# (the first ECO took one net from 303 ps to 356 ps against 320 ps), so slew
-# is repaired with a margin. Setup comes next, then hold with the margin that
-# the top's flat timing needs.
+# (the first ECO took one net from 303 ps to 356 ps against 320 ps) and setup
+# too (the slice's E3 from +5.4 ps at the end of repair to -23.1 ps after the
+# route), so slew and setup are repaired with margins. Hold comes last, with
+# the margin that the top's flat timing needs.
 repair_design -slew_margin 20 -cap_margin 10 {*}$wire_limit
-repair_timing -setup -setup_margin 5 -skip_gate_cloning
+repair_timing -setup -setup_margin 25 -skip_gate_cloning
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 
@@ -152,59 +153,29 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $changed] cells added, resized or moved"
 
 # WIRES
-# The changed nets get new guides, and only the nets on a changed cell lose
-# their wires, so that every other net keeps the wires that the repair was
-# timed on. The slice's ECO of run E3 routed every signal wire again from the
-# guides, and setup moved from +5.4 ps at the end of its repair to -23.1 ps
-# after the route. Should the router leave a net unrouted or stop, every
-# signal wire is routed again from the guides, which routed clean in E3.
+# The changed nets get new guides, and every signal wire is then routed again
+# from the guides. A detailed route over the kept wires stopped on connectivity
+# breaks in nets that the ECO had not touched (slice, first try), and one that
+# kept every wire but the changed nets' ended its first pass with 2.4 million
+# violations (E4, first try).
 global_route -end_incremental
 global_connect
-set touched [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-            continue
-        }
-        dict set touched [$net getName] $net
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
     }
-}
-set removed 0
-dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
-        incr removed
+        incr routed
     }
 }
-puts "eco: [llength $changed] cells changed, wires of $removed nets removed"
+puts "eco: [llength $changed] cells changed, wires of $routed nets removed"
 
 set_thread_count $::env(THREADS)
 set route_args [list -output_drc $build/logs/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-proc route_all_again {route_args} {
-    set block [ord::get_db_block]
-    set routed 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr routed
-        }
-    }
-    puts "eco: wires of all $routed signal nets removed"
-    detailed_route {*}$route_args
-}
-if {[catch {detailed_route {*}$route_args} message]} {
-    puts "eco: the route of the changed nets stopped ($message)"
-    route_all_again $route_args
-} elseif {![design_is_routed]} {
-    puts "eco: the route of the changed nets left nets unrouted"
-    route_all_again $route_args
-}
+detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas
