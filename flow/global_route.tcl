@@ -71,8 +71,11 @@ route_repaired $build/logs/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 # At a level with blocks setup repair is bounded as after the tree (see there).
+# It removes no buffers there: after tree K9 the repair took out 270, among
+# them wire buffers that split the spine's long wires, and its worst path went
+# from -210.2 ps to -253.5 ps on a slice input.
 if {[llength $::env(BLOCK_LEFS)]} {
-    repair_timing -setup -setup_margin 0 -skip_gate_cloning -sequence "unbuffer,vt_swap,sizeup,swap,buffer" -max_iterations 300
+    repair_timing -setup -setup_margin 0 -skip_gate_cloning -sequence "vt_swap,sizeup,swap,buffer" -max_iterations 300
 } else {
     repair_timing -setup -setup_margin 0
 }
