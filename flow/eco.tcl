@@ -20,6 +20,13 @@ if {[info exists ::env(MAX_WIRE_LENGTH)]} {
 set block [ord::get_db_block]
 set top_layer $::env(TOP_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+# The incremental global route below routes every net again, so it gets the
+# global route stage's layer adjustments. Without them the slice's ECO routes
+# ran lower and slower: setup fell by 22 to 28 ps from the end of repair to
+# the route (E3, E4), on paths that repair had not touched.
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
 if {![design_is_routed]} {
     error "eco: 5_3_route.odb is not routed"
 }
