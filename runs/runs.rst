@@ -321,6 +321,46 @@ sign-off figure.
      - not run
      - not run
      - not written
+   * - E4
+     - ``reduce_slice``
+     - f75f768, 06124d8
+     - ECO stages (setup margin 25 ps, ring port hold in capture), every wire routed again
+     - +15.0 at the end of repair, -7.0 after the route
+     - -26
+     - +6.0 ps
+     - 0
+     - 0 (route)
+     - 14,698 um2, 53%
+   * - K9
+     - ``allreduce_engine``
+     - f75f768, e38cedd
+     - tree and repair on E3's views
+     - -255.4 (-210.2 before repair)
+     - -107,326
+     - -65.0 ps, 201 hold buffers
+     - not run
+     - not run
+     - not written
+   * - G6
+     - ``allreduce_engine``
+     - f75f768, ab6a97b
+     - global route of K9, stopped in the slew repair after the last route (``DPL-0036``, 16 wire buffers)
+     - -238.4 after the timing repair (-366.8 before)
+     - not read
+     - -102.7 ps after the hold repair
+     - 0
+     - not run
+     - no database written
+   * - K10
+     - ``allreduce_engine``
+     - f75f768, 4a567ce
+     - tree alone on T10, ring mux input off its delay chain (experiment)
+     - not read
+     - not read
+     - capture -102.8 ps before repair (K9 -494.9 ps)
+     - not run
+     - not run
+     - not written
 
 The records of the runs that decided something are Slice placement, Top
 placement, Slice clock tree, Top clock tree and Slice sign-off, which holds the figures of the slice's first whole

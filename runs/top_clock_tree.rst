@@ -272,3 +272,93 @@ both out at the top. Run so, the stage's repair had not finished after 75
 minutes when this pass ended. The paths into the far slices' ``in_flit``
 stood at -170 ps before repair. K8 has no repaired database and no global
 route.
+
+K9, on the routed slice's views
+-------------------------------
+
+K9 is K8's tree built again on T10, with the views of the routed slice E3 in
+place of C7's (flow of commit e38cedd). Their clock pin carries 249.1 ps of
+insertion, against 259.5 ps in C7's views. The stage's setup repair at the top
+is now bounded, and it ended after 35 minutes for the whole stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (placement parasitics, SS)
+     - K8
+     - K9
+   * - slice pins of the four groups
+     - 342.3 to 350.3 ps
+     - 356.6 to 364.6 ps
+   * - slices' flops (pins plus the view's insertion)
+     - 601.8 ps
+     - 605.7 ps
+   * - leaves of the top's registers
+     - 593.5 to 622.6 ps
+     - 597.7 to 626.0 ps
+   * - leaves between the 5th and 95th percentiles
+     - 596.2 to 617.0 ps
+     - 600.9 to 619.4 ps
+   * - setup before and after the stage's repair
+     - -210.3 ps, not finished
+     - -210.2 ps, -255.4 ps
+   * - hold before and after the stage's repair
+     - -103.7 ps, not finished
+     - -94.4 ps, -65.0 ps (201 hold buffers)
+
+The repair resized 4,598 cells, 4,304 of them to a faster threshold, removed
+270 buffers and inserted 87. Its total slack improved, but its worst path got
+worse, and global route no longer lets setup repair remove buffers at a level
+with blocks. The worst path after the stage runs from the port
+``ingress_0_flit[138]`` to ``ingress[0].u_port.input_scale[7]_reg``
+(-258.0 ps):
+
+- the port's input delay counts from the registers' mean arrival, 658.9 ps at
+  the chosen reference pin, and the capturing register is clocked 96 ps before
+  it;
+- a hold buffer of 129 ps (``HB4xp67``) sits on the port's net ahead of the
+  fork to the input registers, where the hold repair of the direct path put
+  it;
+- the scale logic behind it takes 14 cells.
+
+The ring clock mux
+------------------
+
+A capture-mode timing session on K9's tree (placement parasitics, FF) read
+hold at -494.9 ps, and -346.3 ps at the top's ring input registers. In scan
+mode those registers take group 0's clock through the ring clock mux. The tree
+builder had balanced the mux's group 0 input as a sink of its own, with a
+chain of 26 delay buffers and a wire buffer (about 460 ps) between the leaf
+net and the pin, so that the ring registers were clocked about 400 ps after
+group 0's registers.
+
+The top's tree step now removes the chain of single buffers in front of that
+input and hangs it on the net of the group 0 tree whose arrival leaves the
+ring registers nearest the top registers' mean. The delay behind the mux is
+read on ``ring_clk``, which shares it. K10 is that tree alone on T10 (an
+experiment folder, no repair)::
+
+    ring mux: 27 delay buffers removed, input on clknet_leaf_6_egress\[0\].u_merge.clk, 10.3 ps from the wanted 493.5 ps (118.0 ps behind the mux)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture hold on the tree alone (placement parasitics, FF)
+     - K9
+     - K10
+   * - worst endpoint
+     - -494.9 ps
+     - -102.8 ps (ingress input registers)
+   * - top ring input registers
+     - -346.3 ps
+     - -64.9 ps
+   * - total
+     - -68,422 ps
+     - -57,070 ps
+
+The remaining misses are the ports' paths into their first registers, which
+the flow SDC times against ``core_clk`` and the stage's hold repair meets for
+the functional mode; the ring input ports it cuts from ``core_clk``, as the
+slice's flow SDC does, so their capture hold needs a step of its own like the
+slice's ECO step. K10 was made after the top's global route G7 had started
+from K9, so the routed top D3 carries K9's tree and its ring mux chain.
