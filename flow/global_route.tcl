@@ -128,14 +128,11 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 route_repaired $build/logs/congestion_repair_timing.rpt
 
-# A full route moves nets that repair had already seen, so a level with blocks
-# repairs slew once more on the routes that it will keep (91 pins over the limit
-# after G4's last route).
-if {[llength $::env(BLOCK_LEFS)]} {
-    estimate_parasitics -global_routing
-    repair_design {*}$wire_limit
-    route_repaired $build/logs/congestion_repair_final.rpt
-}
+# A full route moves nets that repair had already seen (91 pins over the slew
+# limit after G4's last route), but a slew repair after it stopped in
+# repair_design's own legalisation, on 16 wire buffers over a slice, in G5, G6
+# and G7. Slew on the final routes is left to the ECO stage, which repairs it
+# once setup is within 50 ps.
 check_placement -verbose
 
 # ANTENNAS
