@@ -361,6 +361,26 @@ sign-off figure.
      - not run
      - not run
      - not written
+   * - G7
+     - ``allreduce_engine``
+     - f75f768, a338c9f
+     - global route of K9, cells over a slice moved to its edge before each legalisation (124 cells), stopped in the slew repair after the last route (``DPL-0036`` inside ``repair_design``)
+     - -258.5 after the timing repair (-380.6 before)
+     - not read
+     - 5 hold buffers
+     - 0
+     - not run
+     - no database written
+   * - G8
+     - ``allreduce_engine``
+     - f75f768, 2072cef
+     - global route of K9 without the slew repair after the last route
+     - -277.9
+     - -233,809
+     - -23.2 ps
+     - not re-read (the log was overwritten)
+     - not run
+     - database written
 
 The records of the runs that decided something are Slice placement, Top
 placement, Slice clock tree, Top clock tree and Slice sign-off, which holds the figures of the slice's first whole

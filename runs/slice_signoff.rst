@@ -203,3 +203,56 @@ S3 ended ``SIGNOFF FAIL``, for three reasons:
 DRC, LVS, routing, electrical, gatesim, equivalence, mutants, coverage,
 power and the goals (die 28,568 um2 against at most 28,600) all pass. The
 floorplan check and ``own-floor`` pass on E3 (53.12% against 54 +-1).
+
+E4: the third ECO
+-----------------
+
+E4 is the ECO stage run again on E3's routed database (flow of commit
+06124d8). It changes two things:
+
+- setup repair aims at a 25 ps margin, since the full route that follows the
+  repair had cost E3 28 ps (+5.4 ps at the end of repair, -23.1 ps after the
+  route);
+- a slice step (``flow/eco_reduce_slice.tcl``) sets up the capture check of the
+  ring input ports against ``core_clk``, which the flow SDC cuts, and repairs
+  its hold. It read -4.9 ps on E3 (S3: -4.7 ps) and -5.5 ps in the stage,
+  and two hold buffers took it to the 8 ps margin.
+
+A first try kept the wires of every net that the ECO had not touched. The
+router's first pass over that database ended with 2.4 million violations,
+and the stage went back to routing every signal wire again from the guides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (OpenRCX extraction, SS and FF)
+     - E3
+     - E4
+   * - before the ECO (the routed database of E3)
+     - -19.8 ps, hold -2.6 ps
+     - the same
+   * - end of setup repair, on the old wires
+     - +5.4 ps (5 resized, 21 pin swaps)
+     - +15.0 ps (239 resized, 5 buffers, 145 pin swaps)
+   * - after the full route and extraction
+     - -23.1 ps
+     - -7.0 ps, total -26.5 ps; hold +6.0 ps
+   * - threshold swaps
+     - to -15.9 ps (S3)
+     - none possible, the paths are SLVT
+
+E5 ran the ECO once more with the global route stage's layer adjustments,
+on the guess that the incremental global route had routed every net again
+without them. Its log and database equal E4's to the figure, so the guides
+of untouched nets are kept, and the make stopped before the threshold swaps
+because their input had not changed. The slice's final layout is E4's.
+
+The route moves the critical paths by about 22 ps for a reason that lies in
+the repair: it reads the extracted parasitics of the database before the
+ECO, and those are not updated for the nets that it changes. New and resized
+cells are then timed on wires that no longer fit them, and every repair
+looked better than the route made it. Three ECOs (E2, E3, E4) have missed
+setup by 20.8, 15.9 and 7.0 ps, so the item stays in ``signoff/pending``
+with E4's figure. The next step is a repair on estimated parasitics that
+follow the changes (global-route estimates after the incremental route),
+or a second round on E4's extraction.
