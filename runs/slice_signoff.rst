@@ -256,3 +256,41 @@ setup by 20.8, 15.9 and 7.0 ps, so the item stays in ``signoff/pending``
 with E4's figure. The next step is a repair on estimated parasitics that
 follow the changes (global-route estimates after the incremental route),
 or a second round on E4's extraction.
+
+S5, the whole run on E4
+-----------------------
+
+S5 is ``signoff run signoff/reduce_slice.toml --record`` on E4 (6 jobs, 33
+minutes), which rewrote the slice's rows of ``runs/signoff.csv``::
+
+    SIGNOFF OPEN reduce_slice (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S3 (E3)
+     - S5 (E4)
+   * - setup, func SS
+     - -15.9 ps, 31 endpoints
+     - -7.0 ps, 10 endpoints, -26.5 ps in all
+   * - hold, func FF / capture FF / shift FF
+     - +6.9 / -4.7 / +6.9 ps
+     - +6.1 / +6.1 / +7.2 ps
+   * - IR drop at 1 x (78.4 mW), VDD / VSS
+     - 0.42%
+     - 0.42% / 0.42% (2.92 mV)
+   * - clock slew, worst at TT
+     - 44.9 ps
+     - 44.9 ps
+   * - port register skew, core_clk at SS
+     - 34.4 ps
+     - 17.1 ps
+   * - slew, worst at SS
+     - under 320 ps
+     - 251 ps
+
+Every other check passes, the crossings check with the entry that S3x
+tried. On E4's final netlist the own scan test passes through all 29 chains
+(386 to 387 flops, one lockup latch, ``scan_en`` high at all 1,556 shift
+edges), and so does the four-state run.
