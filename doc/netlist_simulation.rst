@@ -369,7 +369,15 @@ leaf after the tree, passes the same two slice runs on its final netlist:
        reset, ``scan_out`` excluded with 21 of 29 bits unknown
      - 12 s, 15 s
 
-The top's runs have not been made with E3.
+The slice after its third ECO (E4, 257 cells changed and every wire routed
+again) passes both runs with the same figures: 29 chains of 386 to 387 flops
+and 1 lockup latch, 5,526 flops captured, ``scan_en`` high at all 1,556
+shift edges (run 9 s), and no control output unknown in the four-state run
+(run 16 s). Both builds together took 4 minutes 8 seconds
+(``build/netsim_e4``).
+
+The top's runs have not been made with E3 or E4, whose top (D3) has no final
+netlist yet.
 
 Results on the placed netlists
 ------------------------------

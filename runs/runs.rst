@@ -381,6 +381,16 @@ sign-off figure.
      - not re-read (the log was overwritten)
      - not run
      - database written
+   * - D3
+     - ``allreduce_engine``
+     - f75f768, 2072cef
+     - detailed route of G8, 751.68 x 413.64 um; ECO stages passed through
+     - -239.6
+     - -208,482
+     - -43.0 ps
+     - 0
+     - 0 (route)
+     - 1,124,728 um of wire
 
 The records of the runs that decided something are Slice placement, Top
 placement, Slice clock tree, Top clock tree and Slice sign-off, which holds the figures of the slice's first whole

@@ -71,3 +71,43 @@ Next pass
 - The paths from the west strip into the far columns' ``in_flit``, which
   take about 670 ps against the slice's 620 ps budget even with balanced
   clocks.
+
+Detailed route D3, the new outline
+----------------------------------
+
+D3 is the top of the new outline (751.68 x 413.64 um), routed from the tree
+of K9 and the global route of G8 (flow of commit 2072cef, views of the routed
+slice E3 for the stages up to global route). It took 69 minutes on 8
+threads (peak 19.9 GB) and ended with no violation: 1,124,728 um of wire and
+599,818 vias.
+
+Global route went through three runs. G6 and G7 stopped in the slew repair
+after the last full route, where ``repair_design``'s own legalisation could
+not place 16 wire buffers that it had put over a slice (``DPL-0036``). Moving
+every cell over a slice to the nearest point outside its edge before each
+legalisation let the earlier repairs through (124 cells in the first), but
+not that last step, which G8 leaves out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (flow SDC, SS setup, FF hold)
+     - D2 (old outline)
+     - D3
+   * - after the tree
+     - -186 ps (K5)
+     - -255.4 ps (K9)
+   * - global route, before and after repair
+     - -369.5 / -341.9 ps (G3)
+     - -380.6 / -258.5 ps (G7, G8)
+   * - global route, end of stage
+     - -382.0 ps, hold -120.5 ps (G3)
+     - -277.9 ps, hold -23.2 ps (G8)
+   * - detailed route, OpenRCX extraction in the ECO stage
+     - -320.8 ps, hold -75.8 ps
+     - -239.6 ps, hold -43.0 ps, total -208,482 ps
+
+The ECO stages passed the database through, since setup misses by more than
+50 ps::
+
+    eco: setup misses by 239.6 ps, no ECO

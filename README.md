@@ -12,39 +12,39 @@ are staggered over four groups of two slices.
 
 ![Routed allreduce_engine, run D2](runs/allreduce_engine_routed.png)
 
-The picture is the routed top of run D2 (metals only), the last top that has
-been routed: two rows of four slices facing the spine, which carries the
-broadcast bus and the egress links, with the ingress FIFOs in the west strip.
+The picture is the routed top of run D2 (metals only) on the old 163.62 um
+slice: two rows of four slices facing the spine, which carries the broadcast
+bus and the egress links, with the ingress FIFOs in the west strip.
 `runs/reduce_slice_routed.png` is the routed slice E3 at its new outline, and
 the `_placed` pictures show the units of the placed levels by colour.
 
-The design is **not signed off**. The slice has been rebuilt at the outline
-of its locked goal (169.02 um, 28,568 um2) with a denser grid, and its whole
-sign-off run S3 (`runs/slice_signoff.rst`) passes every check but two: setup
-misses by 15.9 ps and hold in `capture` by 4.7 ps. The IR drop (0.42%) and
-clock slew (44.9 ps), which failed in S2, now pass, and the hold cells fell
-from 4,776 to 2,458. S3's verdict was FAIL, because two pending rows had gone
-stale and one crossing entry named the chain end of the old placement. Both
-are mended, and the crossing check passes alone (S3x).
+The design is **not signed off**.
 
-The top's last routed layout is still D2 on the old 163.62 um slice, signed
-off in S4 (`runs/top_signoff.rst`: SIGNOFF OPEN, 22 checks pass), with setup
-343.2 ps short at SS on the ingress paths into the far slices, hold up to
-124.8 ps short, and the grid dropping 9.8% on VDD and 15.0% on VSS at the
-bumps. The top of the new outline has a new grid and a new tree step, judged
-at placement and after the tree but not yet routed:
+The slice at its locked outline (169.02 um) is routed as E4, after a third
+ECO. Its whole sign-off run S5 (`runs/slice_signoff.rst`) is SIGNOFF OPEN:
+every check passes but setup, which misses by 7.0 ps at SS on 10 of 23,048
+endpoints (S3: 15.9 ps). The capture hold at the ring ports, -4.7 ps in S3,
+is repaired. Three ECOs have missed setup by 20.8, 15.9 and 7.0 ps, because
+the ECO's repair reads parasitics that it cannot update for the nets it
+changes, so setup stays in `signoff/pending` with E4's figure.
 
-- the grid (`runs/top_grid.rst`): checkerboard bumps, M8 and M9 meshes of both
-  rails and M7 a rail every 2.7 um. The own IR check on the placed top read
-  8.5 mV on VDD at 1.25 x (W5), against 18.7 mV with the old M7 pitch. Sign-off's
-  ir check needs a routed top and has not judged it;
-- the tree K8 (`runs/top_clock_tree.rst`): the top's leaves lie within 29 ps
-  of each other at placement, against 542 to 728 ps in K7, but the slices'
-  flops sit at 601.8 ps, 6.8 ps beyond the 595 ps limit. Its repair did not
-  converge with gate cloning and load splitting, and the stage now leaves them
-  out at the top;
-- the placed top T8 reached the far slices within 8.6 ps with ideal clocks.
-  After the tree those paths stood at -170 ps before repair.
+The top of the new outline (751.68 x 413.64 um) now has its tree and global
+route on the routed slice's views (`runs/top_clock_tree.rst`, runs K9 and
+G8). The slices' flops sit at 605.7 ps at placement, 10.7 ps beyond the
+595 ps limit, and the top's leaves lie within 28 ps of each other. Global
+route G8 ends with setup 277.9 ps short at SS, on the ingress paths into the
+far slices' `in_flit` and on the ingress scale registers, and hold 23.2 ps
+short. Its detailed route D3 ended with no violation, and the ECO stage's
+extraction read setup 239.6 ps short and hold 43.0 ps short in the flow's
+SDC (D2: 320.8 and 75.8 ps). The top's last whole sign-off run is still S4 on D2
+(`runs/top_signoff.rst`: SIGNOFF OPEN, 22 checks pass).
+
+K9 also showed a tree fault that sign-off had not reached: the tree builder
+put 460 ps of delay in front of the ring clock mux's group 0 input, so in
+scan mode the top's ring registers were clocked about 400 ps late (capture
+hold -346 ps at the ring inputs). The tree step now removes it, which took
+that hold to -64.9 ps before repair on the tree alone (K10), but the routed
+top still carries K9's tree.
 
 None of the top's figures below come from the new outline unless the row says
 so.
@@ -59,8 +59,8 @@ scale, two commits) and from the stagger spacing measured on the placed top
 
 ## Targets and measured results
 
-Slice figures come from sign-off run S3 on the rebuilt slice E3 (flow of
-commit f23cbfa). Top figures come from sign-off run S4 on the routed top D2
+Slice figures come from sign-off run S5 on the slice E4 (flow of commit
+f23cbfa to detailed route, ECO stage of 06124d8). Top figures come from sign-off run S4 on the routed top D2
 (flow of dc07cf5, SDC of 4c58b20) and the flat figures from the own checks on
 the final layouts D2 and E2 (runs O3 and O4, `runs/top_signoff.rst`,
 `runs/own_checks_o4.rst`). All are on the RTL of f75f768. Figures through
@@ -70,37 +70,38 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Slice setup at SS in `func` | 941 ps | -15.9 ps, 31 endpoints (S3, open) | `make signoff-slice` |
-| Slice hold, every mode | met | -4.7 ps at FF in `capture`, 2 endpoints; +6.9 ps in `func` (S3, open) | `make signoff-slice` |
-| Slice IR drop | 0.6% (its share) | 0.42% at 78.4 mW (S3) | `make signoff-slice` |
-| Slice clock slew | 60 ps | 44.9 ps (S3) | `make signoff-slice` |
-| Slice DRC, LVS, routing, electrical | clean | pass (S3) | `make signoff-slice` |
-| Slice outline | at most 28,600 um2 | 28,568 um2, 169.02 um (S3) | `make signoff-slice` |
+| Slice setup at SS in `func` | 941 ps | -7.0 ps, 10 endpoints (S5 on E4, open after three ECOs) | `make signoff-slice` |
+| Slice hold, every mode | met | +6.1 ps at FF in `func` and `capture`, +7.2 ps in `shift` (S5) | `make signoff-slice` |
+| Slice IR drop | 0.6% (its share) | 0.42% on each rail at 78.4 mW (S5) | `make signoff-slice` |
+| Slice clock slew | 60 ps | 44.9 ps (S5) | `make signoff-slice` |
+| Slice port register skew | 47.05 ps | 17.1 ps at SS (S5) | `make signoff-slice` |
+| Slice DRC, LVS, routing, electrical, crossings | clean | pass (S5) | `make signoff-slice` |
+| Slice outline | at most 28,600 um2 | 28,568 um2, 169.02 um (S5) | `make signoff-slice` |
 | Slice utilisation | 54% +-1 | 53.12% (S3, own-floor on E3) | `make own-floor` |
 | Slice hold cells | fewest | 2,458, 250.9 um2, against 4,776 in E2 | `runs/slice_signoff.rst` |
 | Top setup in `func` | 941 ps | -343.2 ps at SS (1,879 endpoints), -96.4 ps at TT, +31.7 ps at FF (S4, open) | `make signoff-top` |
 | Top hold, every mode | met | -43.6 ps at FF in `func`, -89.9 ps in `shift` and -124.8 ps in `capture` at SS (S4, open) | `make signoff-top` |
-| Top port register skew | 47.05 ps | 123.7 ps at SS (S4, open); the leaves of K8 within 29 ps at placement | `make signoff-top` |
+| Top port register skew | 47.05 ps | 123.7 ps at SS (S4, open); the leaves of K9 within 28 ps at placement | `make signoff-top` |
 | Top clock slew | 60 ps at TT | 116.5 ps on 8 egress link registers (S4, open) | `make signoff-top` |
 | Top slew | 320 ps | 234 pins over, worst 1.205 ns on a scan input net (S4, open) | `make signoff-top` |
 | Top IR drop | 1.8% (its share) | 9.79% on VDD, 14.95% on VSS at the bumps on D2's grid (S4, open); the new grid about 1.5% estimated at placement (W5) | `make signoff-top` |
 | Top DRC, routing, crossings, constraints | clean | pass (S4) | `make signoff-top` |
 | Top LVS | clean | 1 short into the margin of `u_slice_4` (S4, open) | `make signoff-top` |
 | Flat setup and hold | met | setup -674.5 ps SS, -183.7 ps FF in `func`; hold -58.4 ps in `func`, -130.6 ps in `shift`, -106.2 ps in `capture` (O3, open) | `make own-flat-timing` |
-| Contribution interval, worst slice | at most 4.0 cycles | 4.000 (S3) | `test=workload`, `make -f tb/bench.mk bench` |
-| Requantized block interval, worst slice | at most 8.0 cycles | 8.000 (S3) | `test=requant` |
+| Contribution interval, worst slice | at most 4.0 cycles | 4.000 (S5) | `test=workload`, `make -f tb/bench.mk bench` |
+| Requantized block interval, worst slice | at most 8.0 cycles | 8.000 (S5) | `test=requant` |
 | Ingress flit to last partial-sum write | at most 8 cycles | 8 (144 flits, 0 over) | `make -f tb/bench.mk latency` |
 | Channels between slices | at most 12 um | 10.81 um (D2) | `make own-floor` |
 | Scan chains | at most 400 flops, balanced within 5% | 252 chains of 386 to 394 flops | `make own-floor` |
-| SLVT share | at most 25% of cells | slice 14.5% (E3), top 20.0%, die 15.0% | `make own-vt-share` |
-| Functional insertion delay | at most 595 ps | 882.3 ps at SS, 605.8 ps at FF (O3 on D2, open); slices' flops at 601.8 ps in K8 at placement | `make own-clocks` |
+| SLVT share | at most 25% of cells | slice 14.55% (E4), die 15.71%; the top alone 28.56% after G8's repair (open), 20.0% in D2 | `make own-vt-share` |
+| Functional insertion delay | at most 595 ps | 882.3 ps at SS, 605.8 ps at FF (O3 on D2, open); slices' flops at 605.7 ps in K9 at placement | `make own-clocks` |
 | Skew in `func` | at most 100 ps | 255.2 ps at SS, 189.7 ps at FF (O3, open) | `make own-clocks` |
 | Skew in each shift group | at most 100 ps | groups 1 to 3 at most 74.9 ps, group 0 255.2 ps (O3, open) | `make own-clocks` |
 | Stagger spacing at the flops | at least 200 ps, FF and SS | at SS 377.6, 432.3 and 531.4 ps; at FF 128.9, 176.6 and 233.9 ps with the common path credit (O3, open at FF) | `make own-clocks` |
 | Hold in shift at FF across groups | met | +70.2 ps through the lockup latches (O3) | `make own-shift-hold` |
 | Static IR drop at 1.25 x power | 3% (0.6% slice, 1.8% top at 1 x) | `func` 12.72% on VDD and 20.12% on VSS, `shift` 1.66% and 3.57% (O4 on D2's grid, open) | `make own-ir` |
-| Coverage | 90% lines and branches | pass (S3) | `signoff run ... --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | slice pass (S3); top 28 of 30 and 19 of 20 with `test=scan`, 26 of 30 before | `signoff run ... --only mutants` |
+| Coverage | 90% lines and branches | pass (S5) | `signoff run ... --only coverage` |
+| Mutants | 26 of 30, 14 of 20 | slice pass (S5); top 28 of 30 and 19 of 20 with `test=scan`, 26 of 30 before | `signoff run ... --only mutants` |
 | CI | toward 20 minutes | about 22 minutes on a loaded machine (commit 7533d04) | `make ci` |
 
 The slice has 66,374 cells (11,213 flops) and the top 31,120 (7,872
@@ -127,31 +128,35 @@ Closed:
 - the Murphi models of the message protocol and the accumulator pipeline
   (`make model`, outside CI);
 - RTL of both levels at full size, frozen; the bit-exact reference model and
-  the self-checking bench, now with a scan-mode run; the latency test;
-- the slice at its locked outline through GDS, with IR drop, clock slew,
-  DRC, LVS, routing, electrical, equivalence, gatesim, crossings (alone),
-  coverage and mutants passing in S3;
+  the self-checking bench, with a scan-mode run; the latency test;
+- the slice at its locked outline through GDS (E4), with every sign-off check
+  but setup passing in S5: hold in every mode, IR drop, clock slew, port
+  register skew, DRC, LVS, routing, electrical, equivalence, gatesim,
+  crossings, coverage and mutants; its netlist scan and four-state runs pass;
 - the project's own checks as make targets, each seen to reject a damaged
   input, with the own power equal to sign-off's and a shift workload that
   annotates every pin;
 - the hand-off target `make handoff` (views of both levels and a manifest);
-- CI at about 22 minutes.
+- CI at about 20 minutes.
 
 Open (also listed in `signoff/pending` where the sign-off command judges
 them):
 
-- the slice's setup (-15.9 ps) and its hold in `capture` (-4.7 ps);
-- the top of the new outline: not routed. Its tree stage's repair needs to
-  finish (the paths into the far slices stood at -170 ps after the tree), and
-  then global route, detailed route, ECO and sign-off, to show the new grid,
-  the removed LVS short and LEF mismatch, the scan input slews and the port
-  register skew;
-- the slew repair after the top's last full global route, whose wire buffers
-  may now move up to 100 um to legalise, has not run yet;
-- the insertion delay (601.8 ps for the slices' flops in K8) and the stagger
-  spacing at FF;
+- the slice's setup, 7.0 ps short on 10 endpoints after three ECOs. The
+  ECO's repair cannot see the wires of the nets that it changes, and the full
+  route after it takes back about 22 ps;
+- the top of the new outline: routed (D3) but without a whole sign-off run.
+  Setup is 239.6 ps short after routing (277.9 ps at global route, G8) on the spine's transport into the far slices and on the ingress
+  scale logic behind the input ports. The specification's spine budget put
+  the far column 8.6 ps short with ideal clocks; the tree's skew and the hold
+  buffers on the input ports' nets add the rest;
+- the top's tree: the slices' flops at 605.7 ps against 595 ps, the ring
+  clock mux fix (K10) not yet in a routed top, and the stagger spacing at FF;
+- the top's SLVT share, 28.56% after the bounded repairs of K9 and G8 swapped
+  about 8,000 of its cells to SLVT on paths that thresholds cannot mend (the
+  die is at 15.71%);
 - the own IR check, flat timing and clock checks on a routed top of the new
-  outline, and the netlist simulations on E3;
+  outline, and the top's netlist simulations with E4;
 - release 1.0, which waits for a signed-off engine.
 
 Weaknesses found and left open:
@@ -172,11 +177,19 @@ Weaknesses found and left open:
 - the tap step and the tap select cannot be seen in RTL simulation, where the
   kit delay cells have no delay, so only the netlist stagger check covers
   them;
-- an ECO stage routes every signal wire again, which moves setup by a few
-  picoseconds either way;
-- a flow script edited while a stage reads it can stop that stage (the
-  slice's global route stopped once so), so the flow's scripts are replaced,
-  not edited in place, while runs go on.
+- an ECO stage routes every signal wire again: a route that kept the
+  untouched nets' wires ended its first pass with 2.4 million violations;
+- the setup repair at levels with blocks is bounded, and after the tree it
+  made the worst path worse while improving the total; at global route it no
+  longer removes buffers;
+- at the top, slew after the last full global route is left to the ECO stage,
+  which passes a level through unchanged while setup misses by more than
+  50 ps, since repair_design's own legalisation stopped on wire buffers over a
+  slice three times;
+- the top's capture-mode hold at the ring input ports is cut from the flow's
+  SDC, as it was in the slice, and has no repair step at the top yet;
+- a flow script edited while a stage reads it can stop that stage, so the
+  flow's scripts are replaced, not edited in place, while runs go on.
 
 ## Building and testing
 
