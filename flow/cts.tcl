@@ -175,7 +175,7 @@ if {$balance_groups} {
     set index 0
     foreach point $trunk_points {
         set buffer [odb::dbInst_create $block $buffer_master core_clk_trunk_$index]
-        set net [odb::dbNet_create $block core_clk_trunk_$index]
+        set net [odb::dbNet_create $block core_clk_trunk_net_$index]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $input
         [$buffer findITerm Y] connect $net
@@ -248,14 +248,14 @@ if {[llength $slice_ring_pins]} {
     set ring_x [$ring_box xMin]
     set spine_y [expr {([[[$block findInst u_slice_0] getBBox] yMin] + [[[$block findInst u_slice_4] getBBox] yMax]) / 2}]
     set ring_buffer [odb::dbInst_create $block $buffer_master ring_clk_feed_port]
-    set net [odb::dbNet_create $block ring_clk_feed_port]
+    set net [odb::dbNet_create $block ring_clk_feed_port_net]
     $net setSigType CLOCK
     [$ring_buffer findITerm A] connect $ring_net
     [$ring_buffer findITerm Y] connect $net
     $ring_buffer setLocation $ring_x [expr {[[$block getCoreArea] yMax] - 2 * $row_height}]
     $ring_buffer setPlacementStatus PLACED
     set spine_buffer [odb::dbInst_create $block $buffer_master ring_clk_feed_spine]
-    set spine_net [odb::dbNet_create $block ring_clk_feed_spine]
+    set spine_net [odb::dbNet_create $block ring_clk_feed_spine_net]
     $spine_net setSigType CLOCK
     [$spine_buffer findITerm A] connect $net
     [$spine_buffer findITerm Y] connect $spine_net
@@ -277,7 +277,7 @@ if {[llength $slice_ring_pins]} {
             }
         }
         set column_buffer [odb::dbInst_create $block $buffer_master ring_clk_feed_$column]
-        set column_net [odb::dbNet_create $block ring_clk_feed_$column]
+        set column_net [odb::dbNet_create $block ring_clk_feed_${column}_net]
         $column_net setSigType CLOCK
         [$column_buffer findITerm A] connect [expr {$pin_x < $ring_x ? $spine_net : $east_input}]
         [$column_buffer findITerm Y] connect $column_net

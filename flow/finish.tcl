@@ -19,8 +19,17 @@ check_placement -verbose
 global_connect
 
 # NAMES
-# A net named like an instance stops Verilog readers.
+# A net named like an instance stops Verilog readers. The top's clock trunk
+# and ring feed of D3 named their nets after their buffers, so such a net
+# gets a suffix here, and any clash left stops the stage.
 set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set net [$block findNet [$inst getName]]
+    if {$net ne "NULL" && [$block findNet [$inst getName]_net] eq "NULL"} {
+        puts "names: net [$net getName] renamed [$inst getName]_net"
+        $net rename [$inst getName]_net
+    }
+}
 foreach inst [$block getInsts] {
     if {[$block findNet [$inst getName]] ne "NULL"} {
         error "net and instance share the name [$inst getName]"

@@ -111,3 +111,18 @@ The ECO stages passed the database through, since setup misses by more than
 50 ps::
 
     eco: setup misses by 239.6 ps, no ECO
+
+The finish stage then stopped on its own name check: the tree stage had named
+the nets of the clock trunk and of the ring feed after their buffers
+(``core_clk_trunk_0`` to ``_2``, ``ring_clk_feed_*``), which stops Verilog
+readers. Sign-off's ``ir`` check, run on the routed database before the finish
+stage, stopped on the same clash in Yosys. The finish stage now renames such a
+net with the suffix ``_net`` and reports each (nine in D3), and the tree stage
+gives those nets their own names. The filled layout and its GDS took 2.6
+minutes.
+
+On D3 and E4 ``own-floor`` passes (channels 10.79 um, 252 chains of 386 to
+394 flops, the slice at 53.13%), and ``own-vt-share`` fails on the top alone:
+28.56% of its cells are SLVT, against 20.0% in D2, after the repairs of K9
+and G8 swapped about 8,000 cells on paths that thresholds could not mend. The
+die stays at 15.71%.
