@@ -9,6 +9,37 @@
 # reached them. Lockup latches, buffers and ports end a run, so every clock
 # root keeps its place in the chain, and a synchroniser's second stage stays
 # behind its first.
+proc scan_path_behind {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set buffer ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [regexp {^SDFH} $master]} {
+                return 1
+            }
+            if {[regexp {^DLL} $master]} {
+                return 1
+            }
+            if {[regexp {^(BUF|HB)} $master]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                return 1
+            }
+        }
+        if {$buffer eq ""} {
+            return 0
+        }
+        set net [[$buffer findITerm Y] getNet]
+    }
+    return 0
+}
+
 proc scan_successor {net} {
     foreach iterm [$net getITerms] {
         set name [[$iterm getMTerm] getName]
@@ -17,8 +48,18 @@ proc scan_successor {net} {
             return [list iterm $iterm]
         }
     }
+    # A buffer continues the chain only if the scan path goes on behind it. A
+    # flop's output net can also carry a buffer of its functional loads, and
+    # taking that one rewired functional logic to another flop (top tree K9,
+    # 3,436 registers unequal to the synthesised netlist).
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(DLL|BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^DLL} [[[$iterm getInst] getMaster] getName]]} {
+            return [list iterm $iterm]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] \
+                && [scan_path_behind [[[$iterm getInst] findITerm Y] getNet]]} {
             return [list iterm $iterm]
         }
     }

@@ -263,3 +263,70 @@ Two runs of O3 did not finish. The first shift power session was killed by
 the kernel for want of memory (21 GB beside a sign-off run and the top's
 flow), and the first shift flat session read ``scripts/own_flat.tcl`` while
 it was being rewritten and stopped on a parse error. Both were run again.
+
+Partial runs S6 on D3
+---------------------
+
+D3 (the new outline, slice views and GDS of E4) has no whole sign-off run.
+The checks below ran with ``--only`` in separate folders (``build/signoff/
+allreduce_engine_s6*``), on D3's routed database for ``ir``, ``grid``,
+``macros`` and the timing checks and on the filled layout for ``lvs`` and
+``equiv``. None of them is a verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - D3 (S6)
+     - D2 (S4)
+   * - ``lvs``
+     - passes; only its stale pending row failed, now removed
+     - 1 short into the margin of ``u_slice_4``
+   * - ``macros``
+     - passes; only its stale pending row failed, now removed
+     - LEF of the placed slice
+   * - ``grid``
+     - passes
+     - passes
+   * - setup, func SS / TT
+     - -279.1 ps (1,854 endpoints) / -48.6 ps
+     - -343.2 ps / -96.4 ps
+   * - output setup, func SS
+     - -93.8 ps, 81 of 417
+     - -91.2 ps, 17 of 417
+   * - hold, func FF
+     - -40.8 ps, 143 endpoints
+     - -43.6 ps
+   * - hold, shift SS
+     - -420.7 ps (``scan_in[0]`` into the top's ring registers)
+     - -89.9 ps
+   * - hold, capture SS
+     - -497.0 ps (``ring_in_data[5]`` into the top's ring registers)
+     - -124.8 ps
+   * - slew over 320 ps
+     - 219 pins, worst 871 ps on a wire buffer's input
+     - 234 pins, worst 1,205 ps
+   * - ``equiv``
+     - **fails**: 3,436 of 7,872 registers and 1,604 of 2,048 slice inputs differ
+     - passes
+   * - ``ir``
+     - **could not run**: the functional workload fails on the final netlist
+     - 9.79% / 14.95%
+
+The shift and capture hold misses are the ring registers that K9's tree
+clocks about 400 ps late in scan mode (the ring clock mux, see Top clock
+tree), which the tree step now mends.
+
+The equivalence failure is a fault of the flow, and D3 must not be handed
+off. The check passes on the placed top T10 and fails on K9's tree before
+its repair, so a step of the tree stage changed logic. The registers that
+differ are the ingress buffers' slot data, counters, pointers and credits and
+the steering's locks. The scan reorder (``flow/scan_reorder.tcl``) follows a
+chain from a flop's output net to the next scan input, and where that net
+had no scan input it took the first buffer on the net as the chain's next
+step. A flop's output net can also carry a buffer of its functional loads, and
+the reorder then reconnected that buffer to another flop of the chain. The
+reorder now takes a buffer only if the scan path goes on behind it. The
+functional workload that sign-off's ``ir`` check simulates on the final
+netlist failed too (338 results of slices 0 and 4 differ), so the new grid
+has still not been judged by sign-off. @@K10EQ@@

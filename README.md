@@ -36,8 +36,14 @@ route G8 ends with setup 277.9 ps short at SS, on the ingress paths into the
 far slices' `in_flit` and on the ingress scale registers, and hold 23.2 ps
 short. Its detailed route D3 ended with no violation, and the ECO stage's
 extraction read setup 239.6 ps short and hold 43.0 ps short in the flow's
-SDC (D2: 320.8 and 75.8 ps). The top's last whole sign-off run is still S4 on D2
-(`runs/top_signoff.rst`: SIGNOFF OPEN, 22 checks pass).
+SDC (D2: 320.8 and 75.8 ps). Partial sign-off runs on D3 (S6,
+`runs/top_signoff.rst`) show the LVS short and the LEF mismatch gone, but also
+a fault of the flow: D3's netlist is **not equivalent** to the synthesised
+one (3,436 of 7,872 registers), because the tree stage's scan reorder
+rewired buffers of functional loads. The reorder is mended, D3 is not
+rebuilt, and D3 must not be handed off. The functional workload fails on its
+netlist too, so sign-off's `ir` check has not judged the new grid. The top's
+last whole sign-off run is still S4 on D2 (SIGNOFF OPEN, 22 checks pass).
 
 K9 also showed a tree fault that sign-off had not reached: the tree builder
 put 460 ps of delay in front of the ring clock mux's group 0 input, so in
@@ -60,8 +66,10 @@ scale, two commits) and from the stagger spacing measured on the placed top
 ## Targets and measured results
 
 Slice figures come from sign-off run S5 on the slice E4 (flow of commit
-f23cbfa to detailed route, ECO stage of 06124d8). Top figures come from sign-off run S4 on the routed top D2
-(flow of dc07cf5, SDC of 4c58b20) and the flat figures from the own checks on
+f23cbfa to detailed route, ECO stage of 06124d8). Top figures come from the
+partial sign-off runs S6 on the routed top D3 (flow of 2072cef, finish stage
+of 5b55125) where the row names S6, otherwise from sign-off run S4 on the
+routed top D2 (flow of dc07cf5, SDC of 4c58b20), and the flat figures from the own checks on
 the final layouts D2 and E2 (runs O3 and O4, `runs/top_signoff.rst`,
 `runs/own_checks_o4.rst`). All are on the RTL of f75f768. Figures through
 the SRAMs rest on their typical-only views and are estimates, and sign-off's
@@ -79,14 +87,15 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Slice outline | at most 28,600 um2 | 28,568 um2, 169.02 um (S5) | `make signoff-slice` |
 | Slice utilisation | 54% +-1 | 53.12% (S3, own-floor on E3) | `make own-floor` |
 | Slice hold cells | fewest | 2,458, 250.9 um2, against 4,776 in E2 | `runs/slice_signoff.rst` |
-| Top setup in `func` | 941 ps | -343.2 ps at SS (1,879 endpoints), -96.4 ps at TT, +31.7 ps at FF (S4, open) | `make signoff-top` |
-| Top hold, every mode | met | -43.6 ps at FF in `func`, -89.9 ps in `shift` and -124.8 ps in `capture` at SS (S4, open) | `make signoff-top` |
+| Top setup in `func` | 941 ps | -279.1 ps at SS (1,854 endpoints), -48.6 ps at TT (S6 on D3, partial); D2: -343.2 ps (S4) | `make signoff-top` |
+| Top hold, every mode | met | -40.8 ps at FF in `func`; -420.7 ps in `shift` and -497.0 ps in `capture` at SS into the ring registers that K9 clocks late (S6 on D3, partial) | `make signoff-top` |
 | Top port register skew | 47.05 ps | 123.7 ps at SS (S4, open); the leaves of K9 within 28 ps at placement | `make signoff-top` |
 | Top clock slew | 60 ps at TT | 116.5 ps on 8 egress link registers (S4, open) | `make signoff-top` |
-| Top slew | 320 ps | 234 pins over, worst 1.205 ns on a scan input net (S4, open) | `make signoff-top` |
-| Top IR drop | 1.8% (its share) | 9.79% on VDD, 14.95% on VSS at the bumps on D2's grid (S4, open); the new grid about 1.5% estimated at placement (W5) | `make signoff-top` |
-| Top DRC, routing, crossings, constraints | clean | pass (S4) | `make signoff-top` |
-| Top LVS | clean | 1 short into the margin of `u_slice_4` (S4, open) | `make signoff-top` |
+| Top slew | 320 ps | 219 pins over, worst 871 ps on a wire buffer (S6 on D3, partial); D2: 234 pins (S4) | `make signoff-top` |
+| Top IR drop | 1.8% (its share) | not judged on D3 (S6: the workload fails on its netlist); D2: 9.79% on VDD, 14.95% on VSS (S4); the new grid about 1.5% estimated at placement (W5) | `make signoff-top` |
+| Top DRC, routing, crossings, constraints | clean | pass on D2 (S4); not run on D3 | `make signoff-top` |
+| Top netlist equivalence | proved | fails on D3: 3,436 of 7,872 registers (S6, partial; a scan reorder fault, mended, D3 not rebuilt); pass on D2 (S4) | `make signoff-top` |
+| Top LVS | clean | pass on D3 (S6, partial); D2: 1 short into the margin of `u_slice_4` (S4) | `make signoff-top` |
 | Flat setup and hold | met | setup -674.5 ps SS, -183.7 ps FF in `func`; hold -58.4 ps in `func`, -130.6 ps in `shift`, -106.2 ps in `capture` (O3, open) | `make own-flat-timing` |
 | Contribution interval, worst slice | at most 4.0 cycles | 4.000 (S5) | `test=workload`, `make -f tb/bench.mk bench` |
 | Requantized block interval, worst slice | at most 8.0 cycles | 8.000 (S5) | `test=requant` |
@@ -145,8 +154,10 @@ them):
 - the slice's setup, 7.0 ps short on 10 endpoints after three ECOs. The
   ECO's repair cannot see the wires of the nets that it changes, and the full
   route after it takes back about 22 ps;
-- the top of the new outline: routed (D3) but without a whole sign-off run.
-  Setup is 239.6 ps short after routing (277.9 ps at global route, G8) on the spine's transport into the far slices and on the ingress
+- the top of the new outline: routed (D3) but not equivalent to its
+  synthesised netlist, through the scan reorder fault that is now mended, and
+  without a whole sign-off run. Setup is 279.1 ps short at SS (S6; 277.9 ps
+  at global route, G8) on the spine's transport into the far slices and on the ingress
   scale logic behind the input ports. The specification's spine budget put
   the far column 8.6 ps short with ideal clocks; the tree's skew and the hold
   buffers on the input ports' nets add the rest;
