@@ -9,33 +9,36 @@
 # reached them. Lockup latches, buffers and ports end a run, so every clock
 # root keeps its place in the chain, and a synchroniser's second stage stays
 # behind its first.
-proc scan_path_behind {net} {
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-        set buffer ""
+proc scan_only_behind {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set buffers {}
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
             set master [[[$iterm getInst] getMaster] getName]
-            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [regexp {^SDFH} $master]} {
-                return 1
+            if {[[$iterm getMTerm] getName] eq "SI" && [regexp {^SDFH} $master]} {
+                continue
             }
-            if {[regexp {^DLL} $master]} {
-                return 1
+            if {[regexp {^DLL} $master] && [[$iterm getMTerm] getName] eq "D"} {
+                continue
             }
             if {[regexp {^(BUF|HB)} $master]} {
-                set buffer [$iterm getInst]
+                lappend buffers [$iterm getInst]
+                continue
             }
-        }
-        foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} {
-                return 1
-            }
-        }
-        if {$buffer eq ""} {
             return 0
         }
-        set net [[$buffer findITerm Y] getNet]
+        if {[llength $buffers] == 0} {
+            return 1
+        }
+        if {[llength $buffers] > 1} {
+            return 0
+        }
+        set net [[[lindex $buffers 0] findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
     }
     return 0
 }
@@ -48,10 +51,11 @@ proc scan_successor {net} {
             return [list iterm $iterm]
         }
     }
-    # A buffer continues the chain only if the scan path goes on behind it. A
-    # flop's output net can also carry a buffer of its functional loads, and
-    # taking that one rewired functional logic to another flop (top tree K9,
-    # 3,436 registers unequal to the synthesised netlist).
+    # A buffer continues the chain only if it drives scan inputs alone. Repair
+    # buffers a flop's output with its functional loads and the next scan input
+    # together, and rewiring such a buffer moved functional logic to another
+    # flop (top tree K9: 32 buffers, 3,436 registers unequal to the synthesised
+    # netlist). The chain's walk stops there, and its run stays as stitched.
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [regexp {^DLL} [[[$iterm getInst] getMaster] getName]]} {
             return [list iterm $iterm]
@@ -59,7 +63,7 @@ proc scan_successor {net} {
     }
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] \
-                && [scan_path_behind [[[$iterm getInst] findITerm Y] getNet]]} {
+                && [scan_only_behind [[[$iterm getInst] findITerm Y] getNet]]} {
             return [list iterm $iterm]
         }
     }

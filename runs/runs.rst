@@ -353,11 +353,11 @@ sign-off figure.
      - no database written
    * - K10
      - ``allreduce_engine``
-     - f75f768, 4a567ce
-     - tree alone on T10, ring mux input off its delay chain (experiment)
+     - f75f768, 4a567ce; reorder of the commit that adds this row
+     - tree alone on T10, ring mux input off its delay chain, scan reorder mended (experiment); ``equiv`` passes
      - not read
      - not read
-     - capture -102.8 ps before repair (K9 -494.9 ps)
+     - capture -102.8 ps before repair (K9 -494.9 ps), read before the reorder was mended
      - not run
      - not run
      - not written

@@ -362,3 +362,36 @@ the functional mode; the ring input ports it cuts from ``core_clk``, as the
 slice's flow SDC does, so their capture hold needs a step of its own like the
 slice's ECO step. K10 was made after the top's global route G7 had started
 from K9, so the routed top D3 carries K9's tree and its ring mux chain.
+
+The scan reorder in the tree stage
+----------------------------------
+
+Partial sign-off on the routed top D3 found its netlist unequal to the
+synthesised one, and the fault lies in this stage: the check passes on T10
+and fails on K9's tree before its repair (Top sign-off, S6). The scan
+reorder had rewired 32 buffers of functional loads to other flops. K10 was
+built again twice with the reorder mended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree (alone on T10)
+     - Reorder
+     - Non-clock buffers with another driver than at placement
+     - ``equiv``
+   * - K9
+     - any buffer on a flop's output net continues the chain
+     - 32
+     - 3,436 registers differ
+   * - K10, first mend
+     - a buffer with a scan input anywhere behind it
+     - 24
+     - 3,436 registers differ
+   * - K10
+     - a buffer that drives scan inputs alone
+     - 19, all on scan paths
+     - passes
+
+The mended reorder regroups 5,378 flops in 38 runs, against 7,487 in 65 in
+K9, since a chain's walk now stops at a buffer that also drives functional
+loads.

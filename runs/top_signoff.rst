@@ -303,6 +303,12 @@ allreduce_engine_s6*``), on D3's routed database for ``ir``, ``grid``,
    * - hold, capture SS
      - -497.0 ps (``ring_in_data[5]`` into the top's ring registers)
      - -124.8 ps
+   * - port register skew, core_clk at SS
+     - 56.8 ps, 74 of 1,236 over
+     - 123.7 ps, 981 over
+   * - clock slew at TT
+     - 122.65 ps, 91 pins of the ring clock tree
+     - 116.5 ps, 8 egress link registers
    * - slew over 320 ps
      - 219 pins, worst 871 ps on a wire buffer's input
      - 234 pins, worst 1,205 ps
@@ -325,8 +331,18 @@ the steering's locks. The scan reorder (``flow/scan_reorder.tcl``) follows a
 chain from a flop's output net to the next scan input, and where that net
 had no scan input it took the first buffer on the net as the chain's next
 step. A flop's output net can also carry a buffer of its functional loads, and
-the reorder then reconnected that buffer to another flop of the chain. The
-reorder now takes a buffer only if the scan path goes on behind it. The
-functional workload that sign-off's ``ir`` check simulates on the final
+the reorder then reconnected that buffer to another flop of the chain. A
+comparison of the two databases shows it: 32 buffers that are not on clock
+nets (``load_slew*``, ``rebuffer*`` and ``wire*`` from repair) are driven by
+another flop after the tree than at placement, for example ``wire30701``,
+which carries ``u_top_ring_node.ring_out_valid`` and was moved to
+``input_data[12]``. Repair had buffered some flops' outputs with their
+functional loads and the next scan input together. The reorder now takes a
+buffer for the chain's next step only if it drives scan inputs alone, and
+otherwise leaves the rest of the chain as stitched. The functional workload that sign-off's ``ir`` check simulates on the final
 netlist failed too (338 results of slices 0 and 4 differ), so the new grid
-has still not been judged by sign-off. @@K10EQ@@
+has still not been judged by sign-off. K10, the tree alone on T10 with the mended reorder and
+the ring clock mux step, passes ``equiv`` (``--only equiv``, its only failure
+the pending row for D3). A first mend, which took a buffer if a scan input
+lay anywhere behind it, still moved 24 functional buffers and failed with the
+same 3,436 registers.

@@ -40,7 +40,8 @@ SDC (D2: 320.8 and 75.8 ps). Partial sign-off runs on D3 (S6,
 `runs/top_signoff.rst`) show the LVS short and the LEF mismatch gone, but also
 a fault of the flow: D3's netlist is **not equivalent** to the synthesised
 one (3,436 of 7,872 registers), because the tree stage's scan reorder
-rewired buffers of functional loads. The reorder is mended, D3 is not
+rewired buffers of functional loads. The reorder is mended (the tree alone
+on the same placement, K10, then passes the equivalence check), D3 is not
 rebuilt, and D3 must not be handed off. The functional workload fails on its
 netlist too, so sign-off's `ir` check has not judged the new grid. The top's
 last whole sign-off run is still S4 on D2 (SIGNOFF OPEN, 22 checks pass).
@@ -89,8 +90,8 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Slice hold cells | fewest | 2,458, 250.9 um2, against 4,776 in E2 | `runs/slice_signoff.rst` |
 | Top setup in `func` | 941 ps | -279.1 ps at SS (1,854 endpoints), -48.6 ps at TT (S6 on D3, partial); D2: -343.2 ps (S4) | `make signoff-top` |
 | Top hold, every mode | met | -40.8 ps at FF in `func`; -420.7 ps in `shift` and -497.0 ps in `capture` at SS into the ring registers that K9 clocks late (S6 on D3, partial) | `make signoff-top` |
-| Top port register skew | 47.05 ps | 123.7 ps at SS (S4, open); the leaves of K9 within 28 ps at placement | `make signoff-top` |
-| Top clock slew | 60 ps at TT | 116.5 ps on 8 egress link registers (S4, open) | `make signoff-top` |
+| Top port register skew | 47.05 ps | 56.8 ps at SS, 74 of 1,236 over (S6 on D3, partial); D2: 123.7 ps (S4) | `make signoff-top` |
+| Top clock slew | 60 ps at TT | 122.65 ps on 91 pins of the ring clock tree (S6 on D3, partial); D2: 116.5 ps on 8 pins (S4) | `make signoff-top` |
 | Top slew | 320 ps | 219 pins over, worst 871 ps on a wire buffer (S6 on D3, partial); D2: 234 pins (S4) | `make signoff-top` |
 | Top IR drop | 1.8% (its share) | not judged on D3 (S6: the workload fails on its netlist); D2: 9.79% on VDD, 14.95% on VSS (S4); the new grid about 1.5% estimated at placement (W5) | `make signoff-top` |
 | Top DRC, routing, crossings, constraints | clean | pass on D2 (S4); not run on D3 | `make signoff-top` |
