@@ -12,8 +12,9 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(gds_file)
 view.load_layer_props(layer_file)
-# Routing metals only, so that implant and boundary layers do not cover the wiring
-shown = {20, 30, 40, 50, 60, 70, 80, 90}
+# Signal metals only (M2 to M7), so that implants, boundaries and the top's
+# supply meshes on M8 and M9 do not cover the wiring
+shown = {20, 30, 40, 50, 60, 70}
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current()

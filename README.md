@@ -10,13 +10,15 @@ merged onto four 96-bit egress links. The kit is ASAP7 and the core clock is
 256x128 single-port SRAMs, so the engine places 48 macros. Scan shift clocks
 are staggered over four groups of two slices.
 
-![Routed allreduce_engine, run D2](runs/allreduce_engine_routed.png)
+![Routed allreduce_engine, run D3](runs/allreduce_engine_routed.png)
 
-The picture is the routed top of run D2 (metals only) on the old 163.62 um
-slice: two rows of four slices facing the spine, which carries the broadcast
-bus and the egress links, with the ingress FIFOs in the west strip.
-`runs/reduce_slice_routed.png` is the routed slice E3 at its new outline, and
-the `_placed` pictures show the units of the placed levels by colour.
+The picture is the routed top of run D3 on the 169.02 um slice (signal
+metals M2 to M7, without the supply meshes on M8 and M9): two rows of four
+slices facing the spine, which carries the broadcast bus and the egress
+links, with the ingress FIFOs in the west strip. D3 is the latest routed top,
+not a hand-off database (see below). `runs/reduce_slice_routed.png` is the
+routed slice E4, and the `_placed` pictures show the units of the placed
+levels by colour.
 
 The design is **not signed off**.
 
