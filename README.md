@@ -114,7 +114,7 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Static IR drop at 1.25 x power | 3% (0.6% slice, 1.8% top at 1 x) | `func` 12.72% on VDD and 20.12% on VSS, `shift` 1.66% and 3.57% (O4 on D2's grid, open) | `make own-ir` |
 | Coverage | 90% lines and branches | pass (S5) | `signoff run ... --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | slice pass (S5); top 28 of 30 and 19 of 20 with `test=scan`, 26 of 30 before | `signoff run ... --only mutants` |
-| CI | toward 20 minutes | 19 min 10 s on a clean clone (commit b4a658e) | `make ci` |
+| CI | toward 20 minutes | 14 min 7 s on a clean clone of f3d6767, 19 min 10 s of b4a658e while layout runs shared the machine | `make ci` |
 
 The slice has 66,374 cells (11,213 flops) and the top 31,120 (7,872
 flops) at synthesis, about 560,000 cells in all. The specification explains
@@ -149,7 +149,7 @@ Closed:
   input, with the own power equal to sign-off's and a shift workload that
   annotates every pin;
 - the hand-off target `make handoff` (views of both levels and a manifest);
-- CI at 19 min 10 s.
+- CI at 14 to 19 minutes.
 
 Open (also listed in `signoff/pending` where the sign-off command judges
 them):
@@ -220,8 +220,9 @@ on both levels, synthesizes both levels, takes the slice through placement,
 judges each level's constraints early, and runs the project's own floorplan
 and scan check (and its planted-fault case) and the latency test (and its
 lowered-limit case). The slice's flow runs beside the other checks on at most
-14 cores, and a run took 19 min 10 s on a clean clone of commit b4a658e,
-nearly all of it in the slice's placement stages.
+14 cores. A run took 14 min 7 s on a clean clone of commit f3d6767 and
+19 min 10 s of b4a658e while layout runs shared the machine, nearly all of
+it in the slice's placement stages.
 
 Other targets: `make synth-slice`, `make place-slice`, `make cts-slice`,
 `make route-slice`, `make eco-slice` (the ECO stages on the routed
