@@ -47,7 +47,7 @@ synth-top: $(TOP)/synth.v
 place-top: $(TOP)/4_place.odb
 cts-top: $(TOP)/5_1_cts.odb
 route-top: $(TOP)/5_3_route.odb
-eco-top: $(TOP)/5_5_vt.odb
+eco-top: $(TOP)/5_6_hold.odb
 final-top: $(TOP)/6_final.gds
 
 # KIT VIEWS
@@ -152,7 +152,33 @@ $(eval $(call stage_rules,allreduce_engine,5_4_eco,flow/eco.tcl,$(TOP)/5_3_route
     constraints/allreduce_engine.flow.sdc constraints/allreduce_engine.func.sdc constraints/allreduce_engine.tree.sdc))
 $(eval $(call stage_rules,allreduce_engine,5_5_vt,flow/vt_swap.tcl,$(TOP)/5_4_eco.odb \
     constraints/allreduce_engine.flow.sdc constraints/allreduce_engine.func.sdc constraints/allreduce_engine.tree.sdc))
-$(eval $(call stage_rules,allreduce_engine,6_final,flow/finish.tcl,$(TOP)/5_5_vt.odb \
+
+# PORT HOLD BY MODE
+# Delay cells from one session per sign-off mode at the fast corner, then slew
+# repair and a reroute
+HOLD_MODES := func shift capture
+HOLD_INPUTS := $(TOP)/5_5_vt.odb $(TOP)/5_4_eco.spef flow/eco_hold.tcl flow/eco_reroute.tcl flow/blocks.tcl \
+    $(foreach mode,flow tree $(HOLD_MODES),constraints/allreduce_engine.$(mode).sdc)
+$(TOP)/5_6_hold.stamp: $(HOLD_INPUTS) FORCE
+	@$(call stamp,$@,$(allreduce_engine_SETTINGS),$(FLOW_COMMON) $(HOLD_INPUTS))
+
+$(TOP)/5_6_hold.odb: $(TOP)/5_6_hold.stamp
+	@mkdir -p $(@D)/logs
+	source=$(TOP)/5_5_vt.odb; \
+	for mode in $(HOLD_MODES); do \
+	    $(allreduce_engine_SETTINGS) VIEW_CORNER=fast HOLD_MODE=$$mode HOLD_IN=$$source HOLD_SPEF=$(TOP)/5_4_eco.spef \
+	        HOLD_OUT=$(TOP)/5_6_hold_$$mode.odb $(OPENROAD) flow/eco_hold.tcl > $(@D)/logs/5_6_hold_$$mode.log 2>&1 \
+	        || { tail -30 $(@D)/logs/5_6_hold_$$mode.log; exit 1; }; \
+	    grep -E "^hold: .*(ends|round)" $(@D)/logs/5_6_hold_$$mode.log; \
+	    source=$(TOP)/5_6_hold_$$mode.odb; \
+	done; \
+	$(allreduce_engine_SETTINGS) ROUTE_IN=$$source ROUTE_SPEF=$(TOP)/5_4_eco.spef ROUTE_OUT=$@ \
+	    $(OPENROAD) flow/eco_reroute.tcl > $(@D)/logs/5_6_reroute.log 2>&1 \
+	    || { tail -30 $(@D)/logs/5_6_reroute.log; exit 1; }
+	@! grep -E "$(UNMATCHED)|$(UNCONSTRAINED)|$(MISMATCHED)" $(@D)/logs/5_6_reroute.log
+
+$(TOP)/6_final.odb: export FINISH_SOURCE = 5_6_hold
+$(eval $(call stage_rules,allreduce_engine,6_final,flow/finish.tcl,$(TOP)/5_6_hold.odb \
     constraints/allreduce_engine.flow.sdc constraints/allreduce_engine.func.sdc constraints/allreduce_engine.tree.sdc))
 
 # GDS

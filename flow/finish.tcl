@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set build $::env(BUILD_DIR)
-read_db $build/5_5_vt.odb
+read_db $build/[expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : {5_5_vt}}].odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set tree_sdc constraints/$::env(LEVEL).tree.sdc

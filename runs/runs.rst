@@ -421,6 +421,16 @@ sign-off figure.
      - 0
      - 0 (route and ECO route)
      - 237,322 um2, 78%; 1,126,426 um of wire
+   * - D5
+     - ``allreduce_engine``
+     - f75f768, this commit
+     - port hold ECO on D4's routed database: 693 delay cells from one session per sign-off mode at FF, slew repair on D4's extraction (50 buffers), every wire routed again (79 min, 8 threads); ``equiv`` passes
+     - -279.1 after its route
+     - -216,354
+     - -10.8 ps on 19 ingress scale registers (flow SDC)
+     - 0
+     - 0 (route)
+     - 237,373 um2, 78%
    * - E6
      - ``reduce_slice``
      - f75f768, 72b0509

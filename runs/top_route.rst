@@ -176,3 +176,64 @@ resizes the wire buffers::
 
 The hold repair ended at -11.2 ps on one endpoint
 (``ingress[1].u_port.input_flit[31]_reg/D``), from -32.6 ps on 184.
+
+Port hold ECO, D5 and D6
+------------------------
+
+S8 read hold at -29.5 ps at FF in ``func`` on 160 ingress port registers,
+where the flow's ECO had ended at -11.2 ps. The cause is the order in which
+the flow reads its constraints. A port delay takes as its reference the
+register nearest the mean clock arrival at the moment the SDC is read, and
+every flow stage reads the SDC before its parasitics. On D4 the flow's
+session at FF picked ``ingress[3].u_port.u_buffer.slot[3].data[100]_reg``
+(437.7 ps), and sign-off, which reads the SPEF first, picked
+``ingress[0].u_port.u_buffer.slot[3].data[189]_reg`` (416.4 ps). The
+ingress launch was 21 ps later in the flow, so the flow saw -8.2 ps where
+sign-off saw -29.5 ps. With the SPEF read first, a flow session reads
+-29.46 ps, as sign-off does.
+
+The new stage ``5_6_hold`` (``flow/eco_hold.tcl``, ``flow/eco_reroute.tcl``)
+works on the routed database of the threshold stage:
+
+- one session for each sign-off mode, with that mode's SDC, the fast corner
+  alone and the SPEF read ahead of the SDC;
+- a delay cell (HB1 to HB4, L flavour) in front of each port endpoint under
+  15 ps whose path from the port holds only buffers and has at most 150 ps
+  of data delay, sized by the miss, in up to four rounds, and in the test
+  modes also in front of each synchroniser's first stage;
+- then every signal wire is removed and the top is routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode (FF, sign-off SDC)
+     - worst hold before
+     - endpoints under 15 ps
+     - delay cells
+     - left under 0 ps
+   * - ``func``
+     - -29.5 ps
+     - 519
+     - 680
+     - 19, with logic on the path (``input_scale``, ``input_valid``, worst -12.4 ps)
+   * - ``shift``
+     - -24.4 ps (``scan_in[1]``)
+     - 3
+     - 6
+     - none
+   * - ``capture``
+     - -40.6 ps (``u_snapshot_valid_sync``, ``u_acknowledge_sync``)
+     - 5
+     - 7
+     - 16, the same ``input_scale`` registers
+
+The 19 registers left in ``func`` also miss setup at SS by 107 to 155 ps
+(S8), so delay in front of them would trade one miss for a larger one.
+
+D5 repaired slew once more on the old extraction and then routed every net
+again (79 minutes on 8 threads beside a sign-off run, no violation). Its
+flow report after the route reads setup -279.1 ps and 149 pins over the slew
+limit, against 122 before. The repair saw its split nets as short, and the
+new global route detoured them. D6 therefore repairs slew on the new global
+routes, legalises the new cells, and routes globally again before the
+detailed route.

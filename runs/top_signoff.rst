@@ -405,3 +405,76 @@ ring registers is mended, as the tree records predicted. Hold at FF in
 them to -29.5 ps. The own flat-timing and clock checks on D4 were ended by
 the same memory shortage (the flat session at SS), so the insertion, skew
 and stagger figures stay those of D2 (O3).
+
+S9, whole run on D4
+-------------------
+
+S9 is ``signoff run signoff/allreduce_engine.toml --record -j 6`` on D4
+(flow of 9bd76bb, RTL f75f768) with E4's views and GDS. It took 13,703 s
+(3 h 48 min) while the port hold ECO ran beside it, and reads SIGNOFF OPEN:
+24 checks pass, and ``ir``, ``slack``, ``clocks``, ``electrical`` and
+``levels`` are open. ``levels`` is open because the slice has no passing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S9 (D4)
+   * - ``equiv``, ``lvs``, ``drc`` (639 of 3,192 windows), ``routing``, ``grid``, ``macros``, ``power`` (655.53 mW), ``crossings``, ``parasitics``, ``corners``, ``sdc``, ``constrained``, ``exceptions``
+     - pass
+   * - setup, func SS
+     - -281.6 ps, 1,614 of 17,507 endpoints; outputs -99.6 ps on 79 of 417
+   * - hold, func
+     - -7.0 ps at TT (1 endpoint), -29.5 ps at FF (160, all ingress port registers)
+   * - hold, shift
+     - -9.1 / -21.1 / -32.8 ps at SS / TT / FF, 2 endpoints (``scan_in[0]``, ``scan_in[1]``)
+   * - hold, capture
+     - -34.7 ps at SS (4), -37.0 ps at TT (6), -46.8 ps at FF (138): the ring synchronisers' first stages behind ``u_top_counters``, and at FF the ingress port registers and ``scan_in[1]``
+   * - ``ir``
+     - VDD 1.73% (12.1 mV, in ``u_slice_3``) passes, VSS 1.84% (12.9 mV, in ``u_slice_4``) against 1.8%
+   * - ``clocks``
+     - port register skew 52.2 ps at SS (26 of 1,236, ``ingress[1].u_port.input_flit[1]_reg`` late), 49.5 and 49.2 ps at TT and FF, against 47.05 ps; clock slew 134.2 ps at TT at ``u_ring_reset_sync.stage2_reg/CLK`` (79 of 7,873 pins) against 60 ps
+   * - ``electrical``
+     - 94 pins over the slew limit at SS and TT, 122 at FF, worst 670 ps at ``wire39992/A``
+
+The late ingress port registers hang on long leaf nets of the top's tree
+(``clkbuf_leaf_61`` drives 20 of them over 31 ps of wire at FF), which is
+also why they miss port skew and hold. The ring tree's clock slew is the
+ring feed of D3, unchanged. The VSS drop misses by 0.04 points inside a
+slice.
+
+S10, partial runs on D5
+-----------------------
+
+S10 is a set of ``--only`` runs on D5, the port hold ECO of D4 (Top route),
+with ``-D layout=build/top_d5/6_final``: ``equiv`` (63 s), then
+``slack,clocks,electrical`` on 4 jobs, and ``lvs,ir,drc`` on 4 jobs beside
+it. None of them is a verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S9 (D4)
+     - S10 (D5)
+   * - ``equiv``
+     - pass
+     - pass
+   * - setup, func SS
+     - -281.6 ps, 1,614 endpoints; outputs -99.6 ps on 79
+     - -279.1 ps, 1,611 endpoints; outputs -91.4 ps on 76
+   * - setup, func TT
+     - +12.1 ps (S8)
+     - -5.4 ps, 1 endpoint (``u_slice_3/in_flit[41]``)
+   * - hold, func TT / FF
+     - -7.0 ps (1) / -29.5 ps (160)
+     - +8.2 ps / -6.4 ps on 10 ingress scale registers (``input_scale[2]`` of ``ingress[1]`` worst)
+   * - hold, func SS
+     - met
+     - +20.0 ps
+   * - hold, shift TT
+     - -21.1 ps (2)
+     - +14.7 ps
+   * - slew, func SS
+     - 94 pins
+     - 133 pins

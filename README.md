@@ -26,7 +26,8 @@ The engine is **not signed off**, and there is no release.
 | Level | Layout | Last sign-off | Verdict | Open |
 |---|---|---|---|---|
 | `reduce_slice` | E4, 169.02 um square | S5, whole run with `--record` | SIGNOFF OPEN, 27 checks pass | setup, 7.0 ps short at SS on 10 endpoints |
-| `allreduce_engine` | D4, 751.68 x 413.64 um | S8, partial runs with `--only` | no verdict (not a whole run) | setup -281.6 ps at SS, hold -29.5 ps at FF in `func`; LVS, DRC, IR, clocks and electrical not yet judged on D4 |
+| `allreduce_engine` | D4, 751.68 x 413.64 um | S9, whole run with `--record` | SIGNOFF OPEN, 24 checks pass | setup -281.6 ps at SS, hold in every mode, VSS drop 1.84%, clock slew and port register skew, signal slew |
+| `allreduce_engine` | D5, the port hold ECO of D4 | S10, partial runs with `--only` | no verdict (not a whole run) | hold at FF on 10 ingress scale registers (-6.4 ps), setup, slew; LVS, DRC and IR were still running |
 
 - The slice passes every check but setup. Four ECOs have missed it by 20.8,
   15.9, 7.0 and 7.1 ps (E2, E3, E4, E6). Each ECO routes every net again,
@@ -41,6 +42,17 @@ The engine is **not signed off**, and there is no release.
   within its limit again (24.88%).
 - In scan mode the ring clock mux step took the top's shift hold from
   -420.7 ps (D3) to -9.1 ps (D4), on two `scan_in` ports.
+- S9 is the first whole sign-off run of a top of the 169.02 um slice. LVS,
+  DRC, equivalence, routing, crossings, grid, macros and power pass on D4.
+- Hold at the top's ports missed in sign-off because every flow stage reads
+  its SDC before its parasitics. A port delay takes the register nearest the
+  mean clock arrival at that moment as its reference, and in the flow it
+  took one 21 ps later at FF than sign-off does. A new stage (`5_6_hold`)
+  times each sign-off mode at FF with the SPEF read first, puts delay cells
+  in front of the port registers and the ring synchronisers, and routes the
+  top again. On its result D5, hold passes at TT in `func` and `shift` and
+  misses at FF only on 10 ingress scale registers (-6.4 ps, against -29.5 ps
+  on 160 registers in D4), whose paths also miss setup.
 - The top's setup is far from closed at SS (it passes at TT, +12.1 ps). The
   spine's transport into the slices' inputs misses by up to 281.6 ps, the
   ingress registers behind the input ports by 203.0 ps and the egress ports
@@ -59,8 +71,9 @@ scale, two commits) and from the stagger spacing measured on the placed top
 
 Slice figures come from sign-off run S5 on the slice E4 (flow of commit
 f23cbfa to detailed route, ECO stage of 06124d8). Top figures come from the
-partial sign-off runs S8 on the routed top D4 (flow of 9bd76bb) where the
-row names S8, from S6 on D3 or S4 on D2 where it names those, and the flat
+whole sign-off run S9 on the routed top D4 (flow of 9bd76bb, sign-off
+configuration of 0179eac) and from the partial runs S10 on D5 (flow of
+PORTHOLD) where the row names them, and the flat
 figures from the own checks named in the row (`runs/top_signoff.rst`,
 `runs/own_checks_o4.rst`). All are on the RTL of f75f768. Figures through
 the SRAMs rest on their typical-only views and are estimates, and sign-off's
@@ -78,15 +91,15 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Slice outline | at most 28,600 um2 | 28,568 um2, 169.02 um (S5) | `make signoff-slice` |
 | Slice utilisation | 54% +-1 | 53.12% (S3, own-floor on E3) | `make own-floor` |
 | Slice hold cells | fewest | 2,458, 250.9 um2, against 4,776 in E2 | `runs/slice_signoff.rst` |
-| Top setup in `func` | 941 ps | -281.6 ps at SS (1,693 endpoints), +12.1 ps at TT (S8 on D4, partial); D3: -279.1 ps (S6) | `make signoff-top` |
-| Top hold, every mode | met | -29.5 ps at FF in `func` (160 ingress port registers), -9.1 ps at SS, -21.1 ps at TT and -32.8 ps at FF in `shift` on two `scan_in` ports (S8 on D4, partial); `capture` not reached | `make signoff-top` |
-| Top port register skew | 47.05 ps | not reached on D4 (S8 partial); D3: 56.8 ps at SS, 74 of 1,236 over (S6) | `make signoff-top` |
-| Top clock slew | 60 ps at TT | not reached on D4 (S8 partial); D3: 122.65 ps on 91 pins of the ring clock tree (S6) | `make signoff-top` |
-| Top slew | 320 ps | 122 pins over in the ECO stage's last report on D4 (flow SDC, worst 670 ps at `wire39992/A`), not reached in S8; D3: 219 pins (S6) | `make signoff-top` |
-| Top IR drop | 1.8% (its share) | not judged on D4: the S8 run that held `ir` was ended by the kernel's out-of-memory killer after its VDD analysis, which read 1.73% (12.1 mV) worst; D2: 9.79% on VDD, 14.95% on VSS (S4) | `make signoff-top` |
-| Top DRC, routing, crossings, constraints | clean | not judged on D4 (S8's `drc` run was stopped to free memory); pass on D2 (S4) | `make signoff-top` |
-| Top netlist equivalence | proved | pass on D4 (S8); D3 failed on a scan reorder fault, since mended (S6) | `make signoff-top` |
-| Top LVS | clean | not judged on D4 (its S8 run was ended before `lvs` reported); pass on D3 (S6) | `make signoff-top` |
+| Top setup in `func` | 941 ps | -281.6 ps at SS on 1,614 endpoints, outputs -99.6 ps on 79 (S9 on D4); -279.1 ps at SS and -5.4 ps at TT on one endpoint (S10 on D5) | `make signoff-top` |
+| Top hold, every mode | met | D4 (S9): `func` -29.5 ps at FF (160 ingress port registers), `shift` -32.8 ps at FF (`scan_in[1]`), `capture` -46.8 ps at FF (138); D5 (S10): `func` +8.2 ps at TT and -6.4 ps at FF on 10 ingress scale registers, `shift` +14.7 ps at TT | `make signoff-top` |
+| Top port register skew | 47.05 ps | 52.2 ps at SS, 26 of 1,236 over (S9 on D4) | `make signoff-top` |
+| Top clock slew | 60 ps at TT | 134.2 ps at `u_ring_reset_sync.stage2_reg/CLK`, 79 of 7,873 pins over (S9 on D4) | `make signoff-top` |
+| Top slew | 320 ps | 94 pins over at SS, worst 670 ps at `wire39992/A` (S9 on D4); 133 on D5 (S10) | `make signoff-top` |
+| Top IR drop | 1.8% (its share) | VDD 1.73% (12.1 mV), VSS 1.84% (12.9 mV) inside `u_slice_4`, fed at the bumps (S9 on D4) | `make signoff-top` |
+| Top DRC, routing, crossings, constraints | clean | pass (S9 on D4, DRC on 639 of 3,192 windows) | `make signoff-top` |
+| Top netlist equivalence | proved | pass on D4 (S9) and D5 (S10) | `make signoff-top` |
+| Top LVS | clean | pass (S9 on D4) | `make signoff-top` |
 | Flat setup and hold | met | setup -674.5 ps SS, -183.7 ps FF in `func`; hold -58.4 ps in `func`, -130.6 ps in `shift`, -106.2 ps in `capture` (O3, open) | `make own-flat-timing` |
 | Contribution interval, worst slice | at most 4.0 cycles | 4.000 (S5) | `test=workload`, `make -f tb/bench.mk bench` |
 | Requantized block interval, worst slice | at most 8.0 cycles | 8.000 (S5) | `test=requant` |
@@ -111,7 +124,7 @@ the difference from the planned 27,000 and 15,000.
 Netlist simulations (`tb/netlist.mk`) on the final netlists: the slice's
 scan test through all 29 chains and its four-state run pass on E4, and the
 top's four-state run passes on D4 with E4 (no control output unknown in 300
-cycles after reset). BIST of all 48 macros passes on D4 with E4 (572 s) and reports the stuck bit planted in `u_slice_5.residual_1` (STATUS 0181, fail bit 7). The top's scan shift run and shift workload on D4 had not finished when these figures were taken. The earlier top netlists D2 with E2 passed
+cycles after reset). BIST of all 48 macros passes on D4 with E4 (572 s) and reports the stuck bit planted in `u_slice_5.residual_1` (STATUS 0181, fail bit 7). The top's scan shift run and shift workload were not run on D4, and the scan run on D5 was still building when these figures were taken. The earlier top netlists D2 with E2 passed
 the scan shift through every chain, BIST of all 48 macros (which also reports
 a stuck bit planted in one SRAM model) and the shift workload that annotates
 all 2,375,748 pins for the own IR check.
@@ -130,9 +143,11 @@ Closed:
   the self-checking bench, with a scan-mode run; the latency test;
 - the slice at its locked outline through GDS (E4), with every sign-off check
   but setup passing in S5; its netlist scan and four-state runs pass;
-- the top D4 through GDS, equivalent to its synthesised netlist, with
-  `grid`, `power` and `macros` passing (S8) and its four-state netlist run
-  passing;
+- the top D4 through GDS with a whole sign-off run (S9): 24 checks pass,
+  among them `equiv`, `lvs`, `drc`, `routing`, `crossings`, `grid`,
+  `macros` and `power`; its four-state and BIST netlist runs pass;
+- the port hold stage of the flow and its result D5, equivalent to the
+  synthesised netlist (S10);
 - the project's own checks as make targets, each seen to reject a damaged
   input; `own-floor` and `own-vt-share` pass on D4 and E4;
 - the hand-off views of D4 and E4 (`make handoff`, 20 files and a manifest
@@ -143,19 +158,21 @@ Open (also listed in `signoff/pending` where the sign-off command judges
 them):
 
 - the slice's setup, 7.0 ps short on 10 endpoints after four ECOs;
-- the top's setup at SS, 281.6 ps short: the spine's transport into the
-  slices' inputs, the ingress registers behind the input ports and the egress
-  ports. The spine needs faster repeaters at their optimal spacing, the
-  ingress scale logic a budget that leaves room for the input hold buffers,
-  or an RTL stage (see the specification's spine transport budget);
-- the top's hold at FF in `func` (160 ingress port registers, -29.5 ps):
-  the ECO's hold margin of 8 ps did not hold through its full reroute;
-- the top's slew on the spine's wire buffers after the ECO's reroute (122
-  pins in the flow's last report), clock slew and port register skew
-  (not judged on D4; D3 read clock slew 122.65 ps and port register skew 56.8 ps);
-- the top's whole sign-off run, its DRC and LVS on D4 (the run that held `lvs`, `routing`, `parasitics` and `ir` was ended by the out-of-memory killer, and `drc` was stopped to free memory), the own
-  flat timing, clock and IR checks on D4, and the top's BIST and scan
-  netlist runs with D4 (the scan run was stopped to free memory);
+- the top's setup at SS, 281.6 ps short (S9): the spine's transport into
+  the slices' inputs, the ingress registers behind the input ports and the
+  egress ports. The spine needs faster repeaters at their optimal spacing,
+  the ingress scale logic a budget that leaves room for the input hold
+  buffers, or an RTL stage (see the specification's spine transport budget).
+  D5 also misses at TT by 5.4 ps on one endpoint;
+- the top's hold: on D4 in every mode (S9), on D5 at FF on 10 ingress scale
+  registers (-6.4 ps), whose paths miss setup at SS by 107 to 155 ps; S10's
+  `shift` at SS and FF and its `capture` sessions had not reported when
+  these figures were taken;
+- the top's slew (94 pins on D4, 133 on D5), clock slew on the ring tree
+  (134.2 ps), port register skew (52.2 ps) and the VSS drop (1.84%), all S9;
+- D5's LVS, DRC and IR (S10's run was still going), the own flat timing,
+  clock and IR checks on the final layout, and the top's scan netlist run
+  and shift workload on D4 or D5 (the D5 scan run was still building);
 - the insertion delay, 605.5 ps for the slices' flops at placement (K11)
   against 595 ps;
 - release 1.0, which waits for a signed-off engine.
@@ -192,7 +209,18 @@ Weaknesses found and left open:
 - the top's tree stage leaves 6,164 scan inputs under its hold margin before
   repair with the mended reorder (2,596 in K9), whose cause was not traced;
 - a flow script edited while a stage reads it can stop that stage, so the
-  flow's scripts are replaced, not edited in place, while runs go on.
+  flow's scripts are replaced, not edited in place, while runs go on;
+- every stage before the port hold stage reads its SDC before its
+  parasitics, so its port delays take a reference register chosen on
+  arrivals without wires (21 ps late at FF on D4), and the first ECO's hold
+  and setup repair of the port paths rests on that reference;
+- a slew repair on an extraction sees its split nets as short, and the full
+  reroute after it detoured them (D5: 122 pins before, 149 after in the
+  flow's report). A repair on the new global routes (D6) was stopped: this
+  OpenROAD legalises every cell after each of its steps when the parasitics
+  come from the global route, about two minutes a step at the top;
+- the port hold stage and the first ECO repeat the wire removal and route
+  loop, which `duplicates` lists.
 
 ## Building and testing
 
@@ -211,7 +239,7 @@ it in the slice's placement stages.
 
 Other targets: `make synth-slice`, `make place-slice`, `make cts-slice`,
 `make route-slice`, `make eco-slice` (the ECO stages on the routed
-database), `make final-slice` (GDS), `make abstract-slice`, the same for the
+database; at the top `make eco-top` adds the port hold stage), `make final-slice` (GDS), `make abstract-slice`, the same for the
 top (`-top`), `make pictures`, `make check-floorplan`, `make model`,
 `make -f tb/bench.mk bench`, the own checks (`make own-checks`,
 `make netlist-sim`, `make ir-maps`), `make signoff-sources` (the bump feed
