@@ -423,7 +423,7 @@ sign-off figure.
      - 237,322 um2, 78%; 1,126,426 um of wire
    * - D5
      - ``allreduce_engine``
-     - f75f768, this commit
+     - f75f768, f46ff84
      - port hold ECO on D4's routed database: 693 delay cells from one session per sign-off mode at FF, slew repair on D4's extraction (50 buffers), every wire routed again (79 min, 8 threads); ``equiv`` passes
      - -279.1 after its route
      - -216,354

@@ -73,7 +73,7 @@ Slice figures come from sign-off run S5 on the slice E4 (flow of commit
 f23cbfa to detailed route, ECO stage of 06124d8). Top figures come from the
 whole sign-off run S9 on the routed top D4 (flow of 9bd76bb, sign-off
 configuration of 0179eac) and from the partial runs S10 on D5 (flow of
-PORTHOLD) where the row names them, and the flat
+f46ff84) where the row names them, and the flat
 figures from the own checks named in the row (`runs/top_signoff.rst`,
 `runs/own_checks_o4.rst`). All are on the RTL of f75f768. Figures through
 the SRAMs rest on their typical-only views and are estimates, and sign-off's
