@@ -378,7 +378,15 @@ shift edges (run 9 s), and no control output unknown in the four-state run
 
 On the final top D4 with E4, ``netlist-four-state-top`` passes: no control
 output is unknown in 300 core cycles after a 16 ns reset, with ``scan_out``
-excluded (188 bits unknown), in 122 s. ``netlist-bist`` passes with all 48 macros (572 s), and with a stuck bit planted in ``u_slice_5.residual_1.macro`` it reports STATUS 0181 (fail bit 7, 883 s). The top's scan run and its shift workload on D4 were started after them and had not finished when this was written, so the own IR check of the shift mode has no D4 activity yet.
+excluded (188 bits unknown), in 122 s. ``netlist-bist`` passes with all 48 macros (572 s), and with a stuck bit planted in ``u_slice_5.residual_1.macro`` it reports STATUS 0181 (fail bit 7, 883 s). The top's scan run and its shift workload were not run on D4.
+
+On D5, the port hold ECO of D4, with E4 (``NETSIM_DIR=build/netsim_d5``),
+``netlist-scan-top`` passes: 252 chains of 386 to 394 flops, 97,539 scan
+flops (7,867 of them the top's) and 9 lockup latches, shift, load and
+capture match, 51,148 flops captured, and ``scan_en`` is high at all 1,584
+shift edges. The build took 1,707 s and the run 892 s, beside sign-off runs.
+The shift workload, and with it the own IR check of the shift mode, has no
+D4 or D5 activity yet.
 
 Results on the placed netlists
 ------------------------------

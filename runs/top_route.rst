@@ -234,6 +234,17 @@ D5 repaired slew once more on the old extraction and then routed every net
 again (79 minutes on 8 threads beside a sign-off run, no violation). Its
 flow report after the route reads setup -279.1 ps and 149 pins over the slew
 limit, against 122 before. The repair saw its split nets as short, and the
-new global route detoured them. D6 therefore repairs slew on the new global
-routes, legalises the new cells, and routes globally again before the
-detailed route.
+new global route detoured them. ``equiv`` passes on D5, and the partial
+sign-off runs S10 (Top sign-off) read hold +8.2 ps at TT in ``func``
+(D4: -7.0 ps), +14.7 ps at TT in ``shift`` (D4: -21.1 ps) and -6.4 ps at
+FF in ``func`` on 10 ingress scale registers only (D4: -29.5 ps on 160).
+Setup at SS moved from -281.6 to -279.1 ps, and at TT from +12.1 to -5.4 ps
+on one slice input, which the full reroute moved.
+
+D6 was to repair slew on the new global routes instead, legalise the new
+cells and route globally again before the detailed route. It was stopped
+after 14 minutes in its repair: with the parasitics taken from the global
+route, this OpenROAD legalised all 56,400 cells after each repair step
+(``DPL-0005`` four times in 12 minutes), and the run could not have been
+routed and judged in the time left. The committed reroute script is the one
+that made D5.

@@ -457,9 +457,9 @@ it. None of them is a verdict.
    * - Check
      - S9 (D4)
      - S10 (D5)
-   * - ``equiv``
+   * - ``equiv``, ``lvs``
      - pass
-     - pass
+     - pass (``lvs`` 1,796 s)
    * - setup, func SS
      - -281.6 ps, 1,614 endpoints; outputs -99.6 ps on 79
      - -279.1 ps, 1,611 endpoints; outputs -91.4 ps on 76
@@ -472,9 +472,9 @@ it. None of them is a verdict.
    * - hold, func SS
      - met
      - +20.0 ps
-   * - hold, shift TT
-     - -21.1 ps (2)
-     - +14.7 ps
+   * - hold, shift TT / FF
+     - -21.1 ps / -32.8 ps (2)
+     - +14.7 ps / +4.9 ps
    * - slew, func SS
      - 94 pins
      - 133 pins

@@ -27,7 +27,7 @@ The engine is **not signed off**, and there is no release.
 |---|---|---|---|---|
 | `reduce_slice` | E4, 169.02 um square | S5, whole run with `--record` | SIGNOFF OPEN, 27 checks pass | setup, 7.0 ps short at SS on 10 endpoints |
 | `allreduce_engine` | D4, 751.68 x 413.64 um | S9, whole run with `--record` | SIGNOFF OPEN, 24 checks pass | setup -281.6 ps at SS, hold in every mode, VSS drop 1.84%, clock slew and port register skew, signal slew |
-| `allreduce_engine` | D5, the port hold ECO of D4 | S10, partial runs with `--only` | no verdict (not a whole run) | hold at FF on 10 ingress scale registers (-6.4 ps), setup, slew; LVS, DRC and IR were still running |
+| `allreduce_engine` | D5, the port hold ECO of D4 | S10, partial runs with `--only` | no verdict (not a whole run); `equiv` and `lvs` pass | hold at FF on 10 ingress scale registers (-6.4 ps), setup, slew; DRC and IR were still running |
 
 - The slice passes every check but setup. Four ECOs have missed it by 20.8,
   15.9, 7.0 and 7.1 ps (E2, E3, E4, E6). Each ECO routes every net again,
@@ -99,7 +99,7 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Top IR drop | 1.8% (its share) | VDD 1.73% (12.1 mV), VSS 1.84% (12.9 mV) inside `u_slice_4`, fed at the bumps (S9 on D4) | `make signoff-top` |
 | Top DRC, routing, crossings, constraints | clean | pass (S9 on D4, DRC on 639 of 3,192 windows) | `make signoff-top` |
 | Top netlist equivalence | proved | pass on D4 (S9) and D5 (S10) | `make signoff-top` |
-| Top LVS | clean | pass (S9 on D4) | `make signoff-top` |
+| Top LVS | clean | pass on D4 (S9) and D5 (S10) | `make signoff-top` |
 | Flat setup and hold | met | setup -674.5 ps SS, -183.7 ps FF in `func`; hold -58.4 ps in `func`, -130.6 ps in `shift`, -106.2 ps in `capture` (O3, open) | `make own-flat-timing` |
 | Contribution interval, worst slice | at most 4.0 cycles | 4.000 (S5) | `test=workload`, `make -f tb/bench.mk bench` |
 | Requantized block interval, worst slice | at most 8.0 cycles | 8.000 (S5) | `test=requant` |
@@ -115,7 +115,7 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Static IR drop at 1.25 x power | 3% (0.6% slice, 1.8% top at 1 x) | `func` 12.72% on VDD and 20.12% on VSS, `shift` 1.66% and 3.57% (O4 on D2's grid, open) | `make own-ir` |
 | Coverage | 90% lines and branches | pass (S5) | `signoff run ... --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | slice pass (S5); top 28 of 30 and 19 of 20 with `test=scan`, 26 of 30 before | `signoff run ... --only mutants` |
-| CI | toward 20 minutes | 20 min 28 s on a clean clone of 7db40a7 while sign-off runs shared the machine; 14 min 7 s of f3d6767 on a quieter one | `make ci` |
+| CI | toward 20 minutes | 22 min 59 s on a clean clone of 95c0db5 while sign-off runs and a netlist simulation shared the machine; 14 min 7 s of f3d6767 on a quieter one | `make ci` |
 
 The slice has 66,374 cells (11,213 flops) and the top 31,120 (7,872
 flops) at synthesis, about 560,000 cells in all. The specification explains
@@ -124,7 +124,7 @@ the difference from the planned 27,000 and 15,000.
 Netlist simulations (`tb/netlist.mk`) on the final netlists: the slice's
 scan test through all 29 chains and its four-state run pass on E4, and the
 top's four-state run passes on D4 with E4 (no control output unknown in 300
-cycles after reset). BIST of all 48 macros passes on D4 with E4 (572 s) and reports the stuck bit planted in `u_slice_5.residual_1` (STATUS 0181, fail bit 7). The top's scan shift run and shift workload were not run on D4, and the scan run on D5 was still building when these figures were taken. The earlier top netlists D2 with E2 passed
+cycles after reset). BIST of all 48 macros passes on D4 with E4 (572 s) and reports the stuck bit planted in `u_slice_5.residual_1` (STATUS 0181, fail bit 7). The top's scan shift run passes on D5 with E4 (252 chains, `scan_en` high at all 1,584 shift edges, 892 s); the shift workload was not run on D4 or D5. The earlier top netlists D2 with E2 passed
 the scan shift through every chain, BIST of all 48 macros (which also reports
 a stuck bit planted in one SRAM model) and the shift workload that annotates
 all 2,375,748 pins for the own IR check.
@@ -152,7 +152,7 @@ Closed:
   input; `own-floor` and `own-vt-share` pass on D4 and E4;
 - the hand-off views of D4 and E4 (`make handoff`, 20 files and a manifest
   with checksums, 888 MB in `build/handoff/`);
-- CI at 14 to 21 minutes.
+- CI at 14 to 23 minutes.
 
 Open (also listed in `signoff/pending` where the sign-off command judges
 them):
@@ -170,9 +170,9 @@ them):
   these figures were taken;
 - the top's slew (94 pins on D4, 133 on D5), clock slew on the ring tree
   (134.2 ps), port register skew (52.2 ps) and the VSS drop (1.84%), all S9;
-- D5's LVS, DRC and IR (S10's run was still going), the own flat timing,
-  clock and IR checks on the final layout, and the top's scan netlist run
-  and shift workload on D4 or D5 (the D5 scan run was still building);
+- D5's DRC and IR (S10's run was still going; its LVS passes), the own
+  flat timing, clock and IR checks on the final layout, and the top's shift
+  workload on D4 or D5;
 - the insertion delay, 605.5 ps for the slices' flops at placement (K11)
   against 595 ps;
 - release 1.0, which waits for a signed-off engine.
@@ -233,8 +233,8 @@ on both levels, synthesizes both levels, takes the slice through placement,
 judges each level's constraints early, and runs the project's own floorplan
 and scan check (and its planted-fault case) and the latency test (and its
 lowered-limit case). The slice's flow runs beside the other checks on at most
-14 cores. A run took 20 min 28 s on a clean clone of commit 7db40a7 while
-sign-off runs shared the machine, and 14 min 7 s of f3d6767 on a quieter one, nearly all of
+14 cores. A run took 22 min 59 s on a clean clone of commit 95c0db5 while
+sign-off runs and a netlist simulation shared the machine, and 14 min 7 s of f3d6767 on a quieter one, nearly all of
 it in the slice's placement stages.
 
 Other targets: `make synth-slice`, `make place-slice`, `make cts-slice`,
