@@ -385,6 +385,9 @@ On D5, the port hold ECO of D4, with E4 (``NETSIM_DIR=build/netsim_d5``),
 flops (7,867 of them the top's) and 9 lockup latches, shift, load and
 capture match, 51,148 flops captured, and ``scan_en`` is high at all 1,584
 shift edges. The build took 1,707 s and the run 892 s, beside sign-off runs.
+``netlist-bist`` passes on D5 with all 48 macros (677 s, build 1,104 s), and
+with the stuck bit planted in ``u_slice_5.residual_1.macro`` it reports
+STATUS 0181 (fail bit 7, 1,040 s).
 The shift workload, and with it the own IR check of the shift mode, has no
 D4 or D5 activity yet.
 

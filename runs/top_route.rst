@@ -228,7 +228,10 @@ works on the routed database of the threshold stage:
      - 16, the same ``input_scale`` registers
 
 The 19 registers left in ``func`` also miss setup at SS by 107 to 155 ps
-(S8), so delay in front of them would trade one miss for a larger one.
+(S8), so delay in front of them would trade one miss for a larger one. D5's
+``func`` and ``shift`` sessions ran before the synchroniser rule was added
+to the script. In ``func`` the rule does not apply, and whether it would add
+cells in ``shift`` was not checked.
 
 D5 repaired slew once more on the old extraction and then routed every net
 again (79 minutes on 8 threads beside a sign-off run, no violation). Its

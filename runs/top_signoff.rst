@@ -472,9 +472,18 @@ it. None of them is a verdict.
    * - hold, func SS
      - met
      - +20.0 ps
-   * - hold, shift TT / FF
-     - -21.1 ps / -32.8 ps (2)
-     - +14.7 ps / +4.9 ps
+   * - hold, shift SS / TT / FF
+     - -9.1 / -21.1 / -32.8 ps (2)
+     - +20.0 / +14.7 / +4.9 ps
+   * - hold, capture SS / TT / FF
+     - -34.7 / -37.0 / -46.8 ps
+     - +20.0 / +9.0 ps / not reported when this was written
+   * - ``ir``
+     - VDD 1.73%, VSS 1.84%
+     - the same figures: VDD 1.73% passes, VSS 1.84% (12.9 mV, in ``u_slice_4``) fails
+   * - ``drc``
+     - pass
+     - not finished: 105 of 639 windows done after about 50 minutes beside the other runs
    * - slew, func SS
      - 94 pins
      - 133 pins

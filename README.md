@@ -27,7 +27,7 @@ The engine is **not signed off**, and there is no release.
 |---|---|---|---|---|
 | `reduce_slice` | E4, 169.02 um square | S5, whole run with `--record` | SIGNOFF OPEN, 27 checks pass | setup, 7.0 ps short at SS on 10 endpoints |
 | `allreduce_engine` | D4, 751.68 x 413.64 um | S9, whole run with `--record` | SIGNOFF OPEN, 24 checks pass | setup -281.6 ps at SS, hold in every mode, VSS drop 1.84%, clock slew and port register skew, signal slew |
-| `allreduce_engine` | D5, the port hold ECO of D4 | S10, partial runs with `--only` | no verdict (not a whole run); `equiv` and `lvs` pass | hold at FF on 10 ingress scale registers (-6.4 ps), setup, slew; DRC and IR were still running |
+| `allreduce_engine` | D5, the port hold ECO of D4 | S10, partial runs with `--only` | no verdict (not a whole run); `equiv` and `lvs` pass | hold at FF on 10 ingress scale registers (-6.4 ps), setup, slew, VSS drop 1.84% as on D4; DRC not finished |
 
 - The slice passes every check but setup. Four ECOs have missed it by 20.8,
   15.9, 7.0 and 7.1 ps (E2, E3, E4, E6). Each ECO routes every net again,
@@ -92,11 +92,11 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Slice utilisation | 54% +-1 | 53.12% (S3, own-floor on E3) | `make own-floor` |
 | Slice hold cells | fewest | 2,458, 250.9 um2, against 4,776 in E2 | `runs/slice_signoff.rst` |
 | Top setup in `func` | 941 ps | -281.6 ps at SS on 1,614 endpoints, outputs -99.6 ps on 79 (S9 on D4); -279.1 ps at SS and -5.4 ps at TT on one endpoint (S10 on D5) | `make signoff-top` |
-| Top hold, every mode | met | D4 (S9): `func` -29.5 ps at FF (160 ingress port registers), `shift` -32.8 ps at FF (`scan_in[1]`), `capture` -46.8 ps at FF (138); D5 (S10): `func` +8.2 ps at TT and -6.4 ps at FF on 10 ingress scale registers, `shift` +14.7 ps at TT | `make signoff-top` |
+| Top hold, every mode | met | D4 (S9): `func` -29.5 ps at FF (160 ingress port registers), `shift` -32.8 ps at FF (`scan_in[1]`), `capture` -46.8 ps at FF (138); D5 (S10): `func` +20.0 ps at SS, +8.2 ps at TT and -6.4 ps at FF on 10 ingress scale registers, `shift` +20.0, +14.7 and +4.9 ps at SS, TT and FF, `capture` +20.0 and +9.0 ps at SS and TT | `make signoff-top` |
 | Top port register skew | 47.05 ps | 52.2 ps at SS, 26 of 1,236 over (S9 on D4) | `make signoff-top` |
 | Top clock slew | 60 ps at TT | 134.2 ps at `u_ring_reset_sync.stage2_reg/CLK`, 79 of 7,873 pins over (S9 on D4) | `make signoff-top` |
 | Top slew | 320 ps | 94 pins over at SS, worst 670 ps at `wire39992/A` (S9 on D4); 133 on D5 (S10) | `make signoff-top` |
-| Top IR drop | 1.8% (its share) | VDD 1.73% (12.1 mV), VSS 1.84% (12.9 mV) inside `u_slice_4`, fed at the bumps (S9 on D4) | `make signoff-top` |
+| Top IR drop | 1.8% (its share) | VDD 1.73% (12.1 mV), VSS 1.84% (12.9 mV) inside `u_slice_4`, fed at the bumps (S9 on D4, the same on D5 in S10) | `make signoff-top` |
 | Top DRC, routing, crossings, constraints | clean | pass (S9 on D4, DRC on 639 of 3,192 windows) | `make signoff-top` |
 | Top netlist equivalence | proved | pass on D4 (S9) and D5 (S10) | `make signoff-top` |
 | Top LVS | clean | pass on D4 (S9) and D5 (S10) | `make signoff-top` |
@@ -124,7 +124,7 @@ the difference from the planned 27,000 and 15,000.
 Netlist simulations (`tb/netlist.mk`) on the final netlists: the slice's
 scan test through all 29 chains and its four-state run pass on E4, and the
 top's four-state run passes on D4 with E4 (no control output unknown in 300
-cycles after reset). BIST of all 48 macros passes on D4 with E4 (572 s) and reports the stuck bit planted in `u_slice_5.residual_1` (STATUS 0181, fail bit 7). The top's scan shift run passes on D5 with E4 (252 chains, `scan_en` high at all 1,584 shift edges, 892 s); the shift workload was not run on D4 or D5. The earlier top netlists D2 with E2 passed
+cycles after reset). BIST of all 48 macros passes on D4 with E4 (572 s) and reports the stuck bit planted in `u_slice_5.residual_1` (STATUS 0181, fail bit 7). The top's scan shift run passes on D5 with E4 (252 chains, `scan_en` high at all 1,584 shift edges, 892 s), and so does BIST with its planted stuck bit (677 s and 1,040 s); the shift workload was not run on D4 or D5. The earlier top netlists D2 with E2 passed
 the scan shift through every chain, BIST of all 48 macros (which also reports
 a stuck bit planted in one SRAM model) and the shift workload that annotates
 all 2,375,748 pins for the own IR check.
@@ -166,11 +166,10 @@ them):
   D5 also misses at TT by 5.4 ps on one endpoint;
 - the top's hold: on D4 in every mode (S9), on D5 at FF on 10 ingress scale
   registers (-6.4 ps), whose paths miss setup at SS by 107 to 155 ps; S10's
-  `shift` at SS and FF and its `capture` sessions had not reported when
-  these figures were taken;
+  `capture` session at FF had not reported when these figures were taken;
 - the top's slew (94 pins on D4, 133 on D5), clock slew on the ring tree
   (134.2 ps), port register skew (52.2 ps) and the VSS drop (1.84%), all S9;
-- D5's DRC and IR (S10's run was still going; its LVS passes), the own
+- D5's DRC (S10's run had not finished; its LVS passes), the own
   flat timing, clock and IR checks on the final layout, and the top's shift
   workload on D4 or D5;
 - the insertion delay, 605.5 ps for the slices' flops at placement (K11)
