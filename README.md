@@ -50,9 +50,10 @@ The engine is **not signed off**, and there is no release.
   took one 21 ps later at FF than sign-off does. A new stage (`5_6_hold`)
   times each sign-off mode at FF with the SPEF read first, puts delay cells
   in front of the port registers and the ring synchronisers, and routes the
-  top again. On its result D5, hold passes at TT in `func` and `shift` and
-  misses at FF only on 10 ingress scale registers (-6.4 ps, against -29.5 ps
-  on 160 registers in D4), whose paths also miss setup.
+  top again. On its result D5, hold passes in `shift` at every corner and in
+  `func` and `capture` at SS and TT, and misses at FF in `func` only on 10
+  ingress scale registers (-6.4 ps, against -29.5 ps on 160 registers in
+  D4), whose paths also miss setup. `capture` at FF had not reported.
 - The top's setup is far from closed at SS (it passes at TT, +12.1 ps). The
   spine's transport into the slices' inputs misses by up to 281.6 ps, the
   ingress registers behind the input ports by 203.0 ps and the egress ports
