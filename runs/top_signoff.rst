@@ -477,7 +477,7 @@ it. None of them is a verdict.
      - +20.0 / +14.7 / +4.9 ps
    * - hold, capture SS / TT / FF
      - -34.7 / -37.0 / -46.8 ps
-     - +20.0 / +9.0 ps / not reported when this was written
+     - +20.0 / +9.0 / -5.0 ps (7 ingress scale registers)
    * - ``ir``
      - VDD 1.73%, VSS 1.84%
      - the same figures: VDD 1.73% passes, VSS 1.84% (12.9 mV, in ``u_slice_4``) fails

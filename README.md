@@ -51,9 +51,9 @@ The engine is **not signed off**, and there is no release.
   times each sign-off mode at FF with the SPEF read first, puts delay cells
   in front of the port registers and the ring synchronisers, and routes the
   top again. On its result D5, hold passes in `shift` at every corner and in
-  `func` and `capture` at SS and TT, and misses at FF in `func` only on 10
-  ingress scale registers (-6.4 ps, against -29.5 ps on 160 registers in
-  D4), whose paths also miss setup. `capture` at FF had not reported.
+  `func` and `capture` at SS and TT. At FF it misses only on the ingress
+  scale registers, by 6.4 ps on 10 in `func` and 5.0 ps on 7 in `capture`
+  (D4: -29.5 ps on 160 and -46.8 ps on 138), whose paths also miss setup.
 - The top's setup is far from closed at SS (it passes at TT, +12.1 ps). The
   spine's transport into the slices' inputs misses by up to 281.6 ps, the
   ingress registers behind the input ports by 203.0 ps and the egress ports
@@ -93,7 +93,7 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Slice utilisation | 54% +-1 | 53.12% (S3, own-floor on E3) | `make own-floor` |
 | Slice hold cells | fewest | 2,458, 250.9 um2, against 4,776 in E2 | `runs/slice_signoff.rst` |
 | Top setup in `func` | 941 ps | -281.6 ps at SS on 1,614 endpoints, outputs -99.6 ps on 79 (S9 on D4); -279.1 ps at SS and -5.4 ps at TT on one endpoint (S10 on D5) | `make signoff-top` |
-| Top hold, every mode | met | D4 (S9): `func` -29.5 ps at FF (160 ingress port registers), `shift` -32.8 ps at FF (`scan_in[1]`), `capture` -46.8 ps at FF (138); D5 (S10): `func` +20.0 ps at SS, +8.2 ps at TT and -6.4 ps at FF on 10 ingress scale registers, `shift` +20.0, +14.7 and +4.9 ps at SS, TT and FF, `capture` +20.0 and +9.0 ps at SS and TT | `make signoff-top` |
+| Top hold, every mode | met | D4 (S9): `func` -29.5 ps at FF (160 ingress port registers), `shift` -32.8 ps at FF (`scan_in[1]`), `capture` -46.8 ps at FF (138); D5 (S10): `func` +20.0 ps at SS, +8.2 ps at TT and -6.4 ps at FF on 10 ingress scale registers, `shift` +20.0, +14.7 and +4.9 ps at SS, TT and FF, `capture` +20.0 and +9.0 ps at SS and TT and -5.0 ps at FF on 7 ingress scale registers | `make signoff-top` |
 | Top port register skew | 47.05 ps | 52.2 ps at SS, 26 of 1,236 over (S9 on D4) | `make signoff-top` |
 | Top clock slew | 60 ps at TT | 134.2 ps at `u_ring_reset_sync.stage2_reg/CLK`, 79 of 7,873 pins over (S9 on D4) | `make signoff-top` |
 | Top slew | 320 ps | 94 pins over at SS, worst 670 ps at `wire39992/A` (S9 on D4); 133 on D5 (S10) | `make signoff-top` |
@@ -166,8 +166,8 @@ them):
   buffers, or an RTL stage (see the specification's spine transport budget).
   D5 also misses at TT by 5.4 ps on one endpoint;
 - the top's hold: on D4 in every mode (S9), on D5 at FF on 10 ingress scale
-  registers (-6.4 ps), whose paths miss setup at SS by 107 to 155 ps; S10's
-  `capture` session at FF had not reported when these figures were taken;
+  registers (-6.4 ps in `func`, -5.0 ps in `capture`), whose paths miss
+  setup at SS by 107 to 155 ps;
 - the top's slew (94 pins on D4, 133 on D5), clock slew on the ring tree
   (134.2 ps), port register skew (52.2 ps) and the VSS drop (1.84%), all S9;
 - D5's DRC (S10's run had not finished; its LVS passes), the own
