@@ -47,7 +47,7 @@ synth-top: $(TOP)/synth.v
 place-top: $(TOP)/4_place.odb
 cts-top: $(TOP)/5_1_cts.odb
 route-top: $(TOP)/5_3_route.odb
-eco-top: $(TOP)/5_6_hold.odb
+eco-top: $(TOP)/5_7_patch.odb
 final-top: $(TOP)/6_final.gds
 
 # KIT VIEWS
@@ -133,7 +133,15 @@ $(eval $(call stage_rules,reduce_slice,5_4_eco,flow/eco.tcl,$(SLICE)/5_3_route.o
     constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc))
 $(eval $(call stage_rules,reduce_slice,5_5_vt,flow/vt_swap.tcl,$(SLICE)/5_4_eco.odb \
     constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc))
-$(eval $(call stage_rules,reduce_slice,6_final,flow/finish.tcl,$(SLICE)/5_5_vt.odb \
+# USEFUL SKEW
+# A buffer in front of the clock pins of the two branches that carry the
+# slice's last setup misses, and a route of their nets alone (flow/eco_skew.tcl)
+$(eval $(call stage_rules,reduce_slice,5_6_skew,flow/eco_skew.tcl,$(SLICE)/5_5_vt.odb \
+    constraints/reduce_slice.func.sdc))
+$(SLICE)/5_6_skew.odb: export SKEW_IN = $(SLICE)/5_5_vt.odb
+$(SLICE)/5_6_skew.odb: export SKEW_OUT = $(SLICE)/5_6_skew.odb
+$(SLICE)/6_final.odb: export FINISH_SOURCE = 5_6_skew
+$(eval $(call stage_rules,reduce_slice,6_final,flow/finish.tcl,$(SLICE)/5_6_skew.odb \
     constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc))
 
 $(eval $(call stage_rules,allreduce_engine,2_floorplan,flow/floorplan_top.tcl,$(TOP)/synth.v $(TOP_VIEWS) flow/scan_swap.tcl))
@@ -177,8 +185,37 @@ $(TOP)/5_6_hold.odb: $(TOP)/5_6_hold.stamp
 	    || { tail -30 $(@D)/logs/5_6_reroute.log; exit 1; }
 	@! grep -E "$(UNMATCHED)|$(UNCONSTRAINED)|$(MISMATCHED)" $(@D)/logs/5_6_reroute.log
 
-$(TOP)/6_final.odb: export FINISH_SOURCE = 5_6_hold
-$(eval $(call stage_rules,allreduce_engine,6_final,flow/finish.tcl,$(TOP)/5_6_hold.odb \
+# ROUTED PATCH
+# Driver copies on the clock nets over the slew limit, the scan and ring port
+# chains built again through the spine, copies of the widest spine buffers,
+# then a general hold repair and the port delay cells per mode, and a reroute
+# without its repair (flow/eco_patch.tcl)
+PATCH_INPUTS := $(TOP)/5_6_hold.odb $(TOP)/5_6_hold.spef flow/eco_patch.tcl flow/eco_hold.tcl flow/eco_reroute.tcl \
+    flow/blocks.tcl $(foreach mode,flow tree $(HOLD_MODES),constraints/allreduce_engine.$(mode).sdc)
+$(TOP)/5_7_patch.stamp: $(PATCH_INPUTS) FORCE
+	@$(call stamp,$@,$(allreduce_engine_SETTINGS),$(FLOW_COMMON) $(PATCH_INPUTS))
+
+$(TOP)/5_7_patch.odb: $(TOP)/5_7_patch.stamp
+	@mkdir -p $(@D)/logs
+	$(allreduce_engine_SETTINGS) VIEW_CORNER=typical PATCH_IN=$(TOP)/5_6_hold.odb PATCH_SPEF=$(TOP)/5_6_hold.spef \
+	    PATCH_OUT=$(TOP)/5_7_patch_edit.odb $(OPENROAD) flow/eco_patch.tcl > $(@D)/logs/5_7_patch.log 2>&1 \
+	    || { tail -30 $(@D)/logs/5_7_patch.log; exit 1; }
+	@grep -E "^patch: [0-9]+ (chains|clock)" $(@D)/logs/5_7_patch.log
+	source=$(TOP)/5_7_patch_edit.odb; \
+	for mode in $(HOLD_MODES); do \
+	    $(allreduce_engine_SETTINGS) VIEW_CORNER=fast HOLD_MODE=$$mode HOLD_IN=$$source HOLD_SPEF=$(TOP)/5_6_hold.spef \
+	        HOLD_REPAIR=1 HOLD_LOGIC_MARGIN=10 HOLD_OUT=$(TOP)/5_7_hold_$$mode.odb $(OPENROAD) flow/eco_hold.tcl \
+	        > $(@D)/logs/5_7_hold_$$mode.log 2>&1 || { tail -30 $(@D)/logs/5_7_hold_$$mode.log; exit 1; }; \
+	    grep -E "^hold: .*(ends|round)" $(@D)/logs/5_7_hold_$$mode.log; \
+	    source=$(TOP)/5_7_hold_$$mode.odb; \
+	done; \
+	$(allreduce_engine_SETTINGS) ROUTE_IN=$$source ROUTE_SPEF=$(TOP)/5_6_hold.spef ROUTE_OUT=$@ ROUTE_REPAIR=0 \
+	    $(OPENROAD) flow/eco_reroute.tcl > $(@D)/logs/5_7_reroute.log 2>&1 \
+	    || { tail -30 $(@D)/logs/5_7_reroute.log; exit 1; }
+	@! grep -E "$(UNMATCHED)|$(UNCONSTRAINED)|$(MISMATCHED)" $(@D)/logs/5_7_reroute.log
+
+$(TOP)/6_final.odb: export FINISH_SOURCE = 5_7_patch
+$(eval $(call stage_rules,allreduce_engine,6_final,flow/finish.tcl,$(TOP)/5_7_patch.odb \
     constraints/allreduce_engine.flow.sdc constraints/allreduce_engine.func.sdc constraints/allreduce_engine.tree.sdc))
 
 # GDS

@@ -15,6 +15,20 @@ source flow/settings.tcl
 set block [ord::get_db_block]
 puts "hold: $mode before"
 report_worst_slack -min
+set existing [dict create]
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+}
+
+# GENERAL REPAIR
+# HOLD_REPAIR = 1 repairs every endpoint first, for a run whose clock tree
+# changed after the last general repair (the patch stage's driver copies move
+# the far sinks of a leaf earlier).
+if {[info exists ::env(HOLD_REPAIR)] && $::env(HOLD_REPAIR)} {
+    repair_timing -hold -hold_margin 10 -allow_setup_violations
+    puts "hold: general repair in $mode done"
+    report_worst_slack -min
+}
 
 # PORT HOLD BY MODE
 # Each sign-off mode is timed with its own SDC and the fast corner alone, as
@@ -25,6 +39,11 @@ report_worst_slack -min
 # ring registers' clock comes 40 ps after the core registers' (D4).
 set margin 15.0
 set data_limit 150.0
+# A port path with logic is left to the setup budget unless its hold slack is
+# under HOLD_LOGIC_MARGIN (unset: never). At D5 ten ingress scale registers missed
+# by up to 6.4 ps at FF (S10); their setup misses at SS by 107 to 155 ps,
+# under the spine's 279 ps, so a delay cell there moves no worst slack.
+set logic_margin [expr {[info exists ::env(HOLD_LOGIC_MARGIN)] ? $::env(HOLD_LOGIC_MARGIN) : -1e9}]
 proc port_hold_ends {margin data_limit {verbose 0}} {
     set ends [dict create]
     set skipped 0
@@ -53,7 +72,11 @@ proc port_hold_ends {margin data_limit {verbose 0}} {
             }
         }
         set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-        if {!$buffered || $data > $data_limit} {
+        if {(!$buffered || $data > $data_limit) && $slack < $::logic_margin} {
+            if {$verbose} {
+                puts [format "hold: %s at %.1f ps taken, logic on its path" $end $slack]
+            }
+        } elseif {!$buffered || $data > $data_limit} {
             if {$verbose} {
                 puts [format "hold: %s at %.1f ps left, logic on its path or %.1f ps of data delay" $end $slack $data]
             }
@@ -100,7 +123,7 @@ puts "hold: $mode ends with [dict size $left] port and synchroniser endpoints un
 source flow/blocks.tcl
 set locked {}
 foreach inst [$block getInsts] {
-    if {![string match eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

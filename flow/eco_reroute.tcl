@@ -34,7 +34,12 @@ set wire_limit {}
 if {[info exists ::env(MAX_WIRE_LENGTH)]} {
     set wire_limit [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
 }
-repair_design -slew_margin 20 -cap_margin 10 {*}$wire_limit
+# ROUTE_REPAIR = 0 leaves it out where an earlier step placed the repeaters
+# by plan (the patch stage), since on the extraction the split nets read as
+# short and the repair put its buffers at their far ends (D5).
+if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
+    repair_design -slew_margin 20 -cap_margin 10 {*}$wire_limit
+}
 
 # PLACEMENT
 # Changed cells legalised, others locked
