@@ -388,8 +388,11 @@ shift edges. The build took 1,707 s and the run 892 s, beside sign-off runs.
 ``netlist-bist`` passes on D5 with all 48 macros (677 s, build 1,104 s), and
 with the stuck bit planted in ``u_slice_5.residual_1.macro`` it reports
 STATUS 0181 (fail bit 7, 1,040 s).
-The shift workload, and with it the own IR check of the shift mode, has no
-D4 or D5 activity yet.
+``netlist-shift-workload`` passes on D5 with E4: 300 cycles of 10 ns through
+all 252 chains, 3,081,486 variables and 657 MB of VCD, built in 2,733 s and
+run in 291 s beside two detailed routes. ``netlist-shift-workload-slice``
+passes on E4 (build 341 s, run 6 s). The own IR check of the shift mode was
+not run on them in this pass.
 
 Results on the placed netlists
 ------------------------------

@@ -342,3 +342,56 @@ hold misses in ``func``; the slice's final layout stays E4. What would close
 it is an ECO that routes only the changed nets and keeps every other wire,
 which ended its first pass with 2.4 million violations when tried on E4, or
 more slack in the RTL on the ``queue`` to ``decoder`` and ``tracker`` paths.
+
+E7, useful skew on two clock branches
+-------------------------------------
+
+The four ECOs repaired data paths and missed because each full route moves
+the near-critical paths by a few picoseconds. E7 takes the other lever: the
+clock. On E4 the misses sit on two branches (S5):
+
+- the decoder's stage 1 registers (169, behind their own clock gate) are
+  clocked at 237 ps at SS, 54 ps before the queue register that launches
+  into them (291 ps); setup into them is -7.0 ps and out of them +18.2 ps
+  (to ``decoder.lane_c``);
+- ``requant.lane[3].datapath.p1_overflow``, behind an SRAM read, at -2.3 ps
+  in and +451.4 ps out.
+
+The stage ``5_6_skew`` (``flow/eco_skew.tcl``) puts one buffer in front of
+each branch's clock pin (the gate's clock input, the register's clock pin)
+and tries five cells there. It keeps the one with the largest of the
+smallest slack among setup into and out of the branch at SS and hold into
+and out of it at FF less 2 ps, on E4's extraction with the functional SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - stage 1: setup in / out (SS), hold in (FF)
+     - overflow: setup in (SS), hold in (FF)
+   * - none (E4)
+     - -7.0 / +18.2 ps, +14.8 ps
+     - -2.3 ps, +18.4 ps
+   * - BUFx2 SLVT
+     - +7.5 / +0.2 ps, +12.0 ps
+     - +10.1 ps, +10.1 ps
+   * - BUFx2 RVT
+     - +17.4 / -12.3 ps, +7.7 ps
+     - +18.5 ps, +6.6 ps
+   * - BUFx3 SLVT (taken for both)
+     - +5.3 / +3.6 ps, +13.7 ps
+     - +9.0 ps, +10.8 ps
+   * - BUFx4 SLVT
+     - +11.9 / -3.4 ps, +8.8 ps
+     - +16.2 ps, +5.3 ps
+   * - BUFx2 LVT
+     - +11.1 / -4.4 ps, +10.4 ps
+     - +13.2 ps, +8.8 ps
+
+The first E7 run removed only the four touched nets' wires and kept every
+other (and scored the cells without the hold terms, which took the RVT
+buffer for the overflow branch). Its detailed route had no violation at 20%
+of its first pass, grew to 27 GB and was ended by the kernel's out-of-memory
+killer beside the top's reroute. The second removes every signal wire and
+routes from the guides, which the incremental global route kept for every
+untouched net, as the ECO stage does.

@@ -251,3 +251,72 @@ route, this OpenROAD legalised all 56,400 cells after each repair step
 (``DPL-0005`` four times in 12 minutes), and the run could not have been
 routed and judged in the time left. The committed reroute script is the one
 that made D5.
+
+D7, the routed patch stage
+--------------------------
+
+The stage ``5_7_patch`` (``flow/eco_patch.tcl``, then ``flow/eco_hold.tcl``
+per mode and ``flow/eco_reroute.tcl``) works on D5's routed database and its
+extraction, and changes only what the sign-off runs S9 and S10 named.
+
+- **Clock nets.** In one session at TT, where sign-off judges clock slew, a
+  clock net gets a copy of its driver for its far sinks when a sink that is
+  no buffer sees more than 55 ps (limit 60 ps), or when those sinks'
+  arrivals spread by more than 25 ps. The copy is fed from the driver's own
+  input net, so both groups keep the same delay to the buffer and each hangs
+  on a short net. Where every sink is far, the driver moves to them instead.
+  Nets that feed a slice's clock pin are left alone, so that the stagger
+  groups keep the tree stage's balance. On D5 this took 13 nets: the two
+  long leaves with the late ingress port registers (``clkbuf_leaf_35``,
+  130.3 ps and 40.0 ps of spread; ``clkbuf_leaf_61``, 106.5 ps and 31.6 ps),
+  the ring tree's branch to the ring reset synchroniser (130.5 ps), three
+  egress output clock branches, four more leaves and three wire buffers in
+  front of two clock gates and the ring clock mux. Eight drivers were copied
+  and five moved.
+- **Edge chains.** S9's and S10's slew misses were all on nets that ran 175
+  um along the die's top or bottom edge, in the 2.7 um strip beside a slice,
+  where no row can hold a repeater: the scan ports at the west corner, the
+  ring outputs at the mouths of the channels and the scan inputs of
+  registers at the east end of the spine. Earlier repairs had put their
+  repeaters in the channel mouths. A hop is a net whose driver and load both
+  lie within 8 um of the edge and more than 120 um apart. The stage took the
+  28 chains through the 33 hops on D5, removed their 353 repeaters, and built
+  each again along the west strip or its channel to the spine and along the
+  spine, with a BUFx6f every 80 um (224 repeaters; 504 to 952 um of path).
+- **Wide spine nets.** The two spine buffers with more than 60 loads and a
+  load over the slew limit (88 and 82 loads) got a copy for their far loads
+  (52 and 33).
+- **Hold.** Each mode's session at FF repairs every endpoint first
+  (``HOLD_REPAIR``, 10 ps margin), because the copies move far sinks
+  earlier, and then places the port delay cells as the port hold stage does,
+  now also on port paths with logic whose slack is under 10 ps
+  (``HOLD_LOGIC_MARGIN``): the ingress scale registers that missed by 6.4 ps
+  in S10. Their setup at SS misses by 107 to 155 ps (S10), under the spine's
+  279 ps, so the delay cells move no worst slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode (FF)
+     - worst hold after the patch
+     - general repair
+     - port delay cells
+   * - ``func``
+     - -21.6 ps, 88 endpoints
+     - 136 buffers, then +10.0 ps
+     - 13 in two rounds
+   * - ``shift``
+     - +10.0 ps
+     - none needed
+     - none
+   * - ``capture``
+     - -26.5 ps, 7 endpoints
+     - 17 buffers, then +10.0 ps
+     - none
+
+The reroute then routes every net again without its slew repair
+(``ROUTE_REPAIR=0``), because the chains now have their repeaters by plan
+and D5's repair on the old extraction had put its 50 buffers at the far ends
+of the hops. The first reroute was ended by the kernel's out-of-memory
+killer beside the slice's route (E7) and a sign-off run; the second ran on
+7 threads.

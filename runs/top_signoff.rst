@@ -487,3 +487,16 @@ it. None of them is a verdict.
    * - slew, func SS
      - 94 pins
      - 133 pins
+
+S11, whole run on D5, ended by the kernel
+-----------------------------------------
+
+S11 was ``signoff run signoff/allreduce_engine.toml --record -j 6`` on D5.
+The kernel's out-of-memory killer ended its main process (26.8 GB) after
+1 h 55 min, while two detailed routes of the patch stages below shared the
+machine, so it has no verdict and wrote no record. Before that it passed
+``lock``, ``size``, ``design``, ``structure``, ``equiv``, ``bench``,
+``coverage``, ``placement``, ``rtl``, ``gatesim``, ``crossings`` (first run
+on D5), ``mutants`` and ``power`` (each slice counted with the 78.42 mW of
+its own run). Its ``drc`` had 441 of its windows written and its timing
+sessions had started; neither is a verdict.
