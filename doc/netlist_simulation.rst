@@ -391,8 +391,11 @@ STATUS 0181 (fail bit 7, 1,040 s).
 ``netlist-shift-workload`` passes on D5 with E4: 300 cycles of 10 ns through
 all 252 chains, 3,081,486 variables and 657 MB of VCD, built in 2,733 s and
 run in 291 s beside two detailed routes. ``netlist-shift-workload-slice``
-passes on E4 (build 341 s, run 6 s). The own IR check of the shift mode was
-not run on them in this pass.
+passes on E4 (build 341 s, run 6 s). The own IR check of both workloads ran on them
+(O5, ``runs/ir_workloads.rst``). ``netlist-four-state-top`` passes on D5 with
+E4: no control output is unknown in 300 core cycles after a 16 ns reset,
+with ``scan_out`` excluded (188 bits unknown); build 133 s, run 174 s.
+None of the netlist runs has been repeated on D7 or E7.
 
 Results on the placed netlists
 ------------------------------

@@ -80,5 +80,6 @@ O4's voltage files, one picture per workload, level and rail:
 ``ir_func_top_VDD.png`` to ``ir_shift_slice_VSS.png`` in this folder. The
 colours run from blue at no drop to red at 21 mV for the top (the whole 3%)
 and at 4.2 mV for the slice (its 0.6%), grey where no cell reports a voltage.
-The top's maps show each slice as one load at its centre. They are maps of
-D2's grid and of E2, not of the grid and slice now in the flow.
+The top's maps show each slice as one load at its centre. The pictures in
+this folder are now those of O5 on D5 and E4 (``runs/ir_workloads.rst``);
+O4's figures above are D2's grid and E2.

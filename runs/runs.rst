@@ -441,6 +441,26 @@ sign-off figure.
      - 0
      - 0 (route)
      - not kept
+   * - E7
+     - ``reduce_slice``
+     - f75f768, 7d1002d
+     - useful skew on E4's routed database: one BUFx3 SLVT in front of the decoder's stage 1 clock gate and one in front of ``requant.lane[3].datapath.p1_overflow``, every wire routed again from its guide (4 threads; a first route that kept the untouched wires was ended by the kernel at 27 GB)
+     - -0.86 after its route; S6: -0.86 (SIGNOFF OPEN, 27 checks pass)
+     - -1
+     - +7.3 ps
+     - 0
+     - 0 (route; S6 drc passes)
+     - 14,698 um2, 53%
+   * - D7
+     - ``allreduce_engine``
+     - f75f768, 7d1002d
+     - routed patch of D5: 8 clock driver copies and 5 moves, 28 edge chains built again through the spine (353 repeaters out, 224 in), 2 wide spine nets split, general hold repair per mode at FF (153 buffers) and 7 port delay cells; the reroute was ended twice by memory (out-of-memory kill, then stopped for E7's route) and runs a third time
+     - -279.1 before the reroute
+     - not read
+     - +10.0 ps at FF per mode before the reroute (sign-off SDCs)
+     - not read
+     - not read
+     - not read
 
 The records of the runs that decided something are Slice placement, Top
 placement, Slice clock tree, Top clock tree and Slice sign-off, which holds the figures of the slice's first whole
@@ -472,7 +492,7 @@ slews remain on the scan input nets that detour around the bottom row.
 E1, E2 and V2 are the slice's ECO stages on the routed database and D2 the
 top's detailed route (Slice sign-off, Top route). Their WNS
 and hold come from OpenRCX extraction in the ECO stage. ``reduce_slice_routed.png``
-is now E4 and ``allreduce_engine_routed.png`` is D3 (M2 to M7), drawn by ``make pictures``
+is now E7 and ``allreduce_engine_routed.png`` is D4 (M2 to M7), drawn by ``make pictures``
 (``scripts/layout_picture.py``) from the GDS with the platform's layer
 colours. ``allreduce_engine_placed.png`` is T2 and
 ``reduce_slice_placed.png`` is P5, drawn by

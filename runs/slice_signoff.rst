@@ -395,3 +395,51 @@ of its first pass, grew to 27 GB and was ended by the kernel's out-of-memory
 killer beside the top's reroute. The second removes every signal wire and
 routes from the guides, which the incremental global route kept for every
 untouched net, as the ECO stage does.
+
+The second route took about two hours on 4 threads (21 GB) and ended with no
+violation. The flow's report after it reads setup -0.86 ps, hold +7.3 ps,
+with the decoder at +7.7 ps in and +1.6 ps out and the overflow register at
++9.8 ps in. The slice's final stage, GDS and views were then made from it
+(``make final-slice abstract-slice`` with the earlier stages held), and the
+abstract is the same file as E4's.
+
+S6 is ``signoff run signoff/reduce_slice.toml --record -j 8`` on E7 (34
+minutes beside the top's reroute): SIGNOFF OPEN, 27 checks pass, open:
+``slack``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S5 (E4)
+     - S6 (E7)
+   * - setup, func SS
+     - -7.0 ps, 10 endpoints, -26.5 ps in all
+     - -0.86 ps, 4 endpoints, -1.4 ps in all
+   * - worst setup path
+     - ``queue.head_select[3]`` to ``decoder.stage1_int[56]``
+     - ``residual_1.macro/rd_out[62]`` to ``requant.lane[3].datapath.p1_magnitude[14]``
+   * - setup, func TT and FF
+     - pass
+     - +120.3 ps, +159.3 ps
+   * - hold, FF (func, shift, capture)
+     - +6.1, +7.2, +6.1 ps
+     - +7.1, +8.0, +7.1 ps
+   * - port register skew, SS
+     - 17.1 ps
+     - 17.7 ps
+   * - clock slew, TT
+     - 44.9 ps
+     - 45.9 ps
+   * - IR drop
+     - 0.42%
+     - 0.42% (2.92 mV)
+   * - DRC, LVS, routing, electrical
+     - pass
+     - pass
+
+The four endpoints left are stage 1 registers of the requantizer's lane 3,
+fed by an SRAM read, behind the clock gate ``requant.p1_gate``. The
+requantizer register that E7 moved (``p1_overflow``) now passes. The next
+step is the same stage with that gate as a third branch, which costs another
+full route of the slice.

@@ -288,11 +288,14 @@ extraction, and changes only what the sign-off runs S9 and S10 named.
   (52 and 33).
 - **Hold.** Each mode's session at FF repairs every endpoint first
   (``HOLD_REPAIR``, 10 ps margin), because the copies move far sinks
-  earlier, and then places the port delay cells as the port hold stage does,
-  now also on port paths with logic whose slack is under 10 ps
-  (``HOLD_LOGIC_MARGIN``): the ingress scale registers that missed by 6.4 ps
-  in S10. Their setup at SS misses by 107 to 155 ps (S10), under the spine's
-  279 ps, so the delay cells move no worst slack.
+  earlier and the rebuilt chains have new delays, and then places the port
+  delay cells as the port hold stage does, also on port paths with logic
+  whose slack is under 10 ps (``HOLD_LOGIC_MARGIN``), meant for the ingress
+  scale registers that missed by 6.4 ps in S10. On D5 the general repair
+  already lifted every endpoint to +10.0 ps, so no path with logic was left
+  under that margin. The ingress scale registers' setup at SS misses by 107
+  to 155 ps (S10), under the spine's 279 ps, so buffers there move no worst
+  slack.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +307,7 @@ extraction, and changes only what the sign-off runs S9 and S10 named.
    * - ``func``
      - -21.6 ps, 88 endpoints
      - 136 buffers, then +10.0 ps
-     - 13 in two rounds
+     - 7 in two rounds
    * - ``shift``
      - +10.0 ps
      - none needed

@@ -16,7 +16,7 @@ The picture is the routed top D4 on the slice E4 (signal metals M2 to M7,
 without the supply meshes on M8 and M9): two rows of four slices facing the
 spine, which carries the broadcast bus and the egress links, with the
 ingress FIFOs in the west strip. `runs/reduce_slice_routed.png` is the routed
-slice E4, and the `_placed` pictures show the units of the placed levels by
+slice E7 (drawn from its GDS by `scripts/layout_picture.py`), and the `_placed` pictures show the units of the placed levels by
 colour.
 
 ## Status
@@ -25,40 +25,49 @@ The engine is **not signed off**, and there is no release.
 
 | Level | Layout | Last sign-off | Verdict | Open |
 |---|---|---|---|---|
+| `reduce_slice` | E7, E4 with a clock buffer in front of two branches | S6, whole run with `--record` | SIGNOFF OPEN, 27 checks pass | setup, 0.86 ps short at SS on 4 endpoints (`requant.lane[3].datapath.p1_magnitude`, behind an SRAM read) |
 | `reduce_slice` | E4, 169.02 um square | S5, whole run with `--record` | SIGNOFF OPEN, 27 checks pass | setup, 7.0 ps short at SS on 10 endpoints |
-| `allreduce_engine` | D4, 751.68 x 413.64 um | S9, whole run with `--record` | SIGNOFF OPEN, 24 checks pass | setup -281.6 ps at SS, hold in every mode, VSS drop 1.84%, clock slew and port register skew, signal slew |
-| `allreduce_engine` | D5, the port hold ECO of D4 | S10, partial runs with `--only` | no verdict (not a whole run); `equiv` and `lvs` pass | hold at FF on 10 ingress scale registers (-6.4 ps), setup, slew, VSS drop 1.84% as on D4; DRC not finished |
+| `allreduce_engine` | D4, 751.68 x 413.64 um, on E4 | S9, whole run with `--record` | SIGNOFF OPEN, 24 checks pass | setup -281.6 ps at SS, hold in every mode, VSS drop 1.84%, clock slew and port register skew, signal slew |
+| `allreduce_engine` | D5, the port hold ECO of D4, on E4 | S10 and S12, partial runs with `--only`; S11, a whole run ended by the kernel after 1 h 55 min | no verdict; `equiv`, `lvs`, `crossings` and `power` (655.66 mW) pass | hold at FF on 10 ingress scale registers (-6.4 ps), setup, slew, VSS drop 1.84% as on D4; DRC not judged |
+| `allreduce_engine` | D7, the routed patch of D5, on E4 | none | not judged | its reroute had not finished when this was written |
 
-- The slice passes every check but setup. Four ECOs have missed it by 20.8,
-  15.9, 7.0 and 7.1 ps (E2, E3, E4, E6). Each ECO routes every net again,
-  and that route moves the near-critical paths by a few picoseconds either
-  way. E6 repaired a second time on fresh global routes and then missed on
-  another endpoint, so the slice's layout stays E4.
+- E7 moves the clock of the two branches that carry the slice's last setup
+  misses (the decoder's stage 1 behind its clock gate, one requantizer
+  register) by one buffer each, instead of repairing their data paths again:
+  S6 reads setup -0.86 ps at SS on 4 of 23,048 endpoints (E4: -7.0 ps on
+  10 in S5), and every other check passes, hold at +7.1 ps at FF. The
+  decoder's paths now pass; the 4 left run from the SRAM `residual_1` into
+  the requantizer's stage 1 registers of lane 3, which sit behind another
+  clock gate (`requant.p1_gate`) that E7 left alone. Four ECOs on
+  the data paths had missed by 20.8, 15.9, 7.0 and 7.1 ps (E2, E3, E4, E6),
+  because each full route moves the near-critical paths by a few
+  picoseconds.
+- The top's figures are all on E4. E7 changes only cells inside the slice;
+  its abstract is the same outline and pins, and the top was not judged
+  with it.
+- D7 takes the causes that S9 and S10 named, on D5's routed database: copies
+  of the drivers of the clock nets over the slew limit or with late port
+  registers, the scan and ring port chains that ran 175 um along the die's
+  edge beside a slice built again through the spine, copies of the two
+  widest spine buffers, and hold repair per mode. Its edits and hold
+  sessions ran; its reroute was ended twice by memory and was running a third
+  time when these figures were written, so D7 has no figures of its own.
 - D4 is the first routed top of the 169.02 um slice whose netlist is
-  equivalent to the synthesised one. Its tree K11 carries the mended scan
-  reorder, the ring clock mux step and a capture check of the ring inputs.
-  Its ECO stage repaired slew and hold, resized 806 spine repeaters, and the
-  threshold stage took 1,565 cells back to LVT, so the top's SLVT share is
-  within its limit again (24.88%).
-- In scan mode the ring clock mux step took the top's shift hold from
-  -420.7 ps (D3) to -9.1 ps (D4), on two `scan_in` ports.
-- S9 is the first whole sign-off run of a top of the 169.02 um slice. LVS,
-  DRC, equivalence, routing, crossings, grid, macros and power pass on D4.
+  equivalent to the synthesised one; S9 passes LVS, DRC, equivalence,
+  routing, crossings, grid, macros and power on it.
 - Hold at the top's ports missed in sign-off because every flow stage reads
-  its SDC before its parasitics. A port delay takes the register nearest the
-  mean clock arrival at that moment as its reference, and in the flow it
-  took one 21 ps later at FF than sign-off does. A new stage (`5_6_hold`)
-  times each sign-off mode at FF with the SPEF read first, puts delay cells
-  in front of the port registers and the ring synchronisers, and routes the
-  top again. On its result D5, hold passes in `shift` at every corner and in
-  `func` and `capture` at SS and TT. At FF it misses only on the ingress
-  scale registers, by 6.4 ps on 10 in `func` and 5.0 ps on 7 in `capture`
-  (D4: -29.5 ps on 160 and -46.8 ps on 138), whose paths also miss setup.
-- The top's setup is far from closed at SS (it passes at TT, +12.1 ps). The
-  spine's transport into the slices' inputs misses by up to 281.6 ps, the
-  ingress registers behind the input ports by 203.0 ps and the egress ports
-  by 99.6 ps. These are budget and RTL questions (see the specification's
-  spine transport budget), which ECOs cannot mend.
+  its SDC before its parasitics, and a port delay takes the register nearest
+  the mean clock arrival at that moment as its reference (21 ps later at FF
+  in the flow than in sign-off). The port hold stage (`5_6_hold`) times each
+  mode at FF with the SPEF read first; on its result D5 hold passes in
+  `shift` at every corner and in `func` and `capture` at SS and TT, and
+  misses at FF only on the ingress scale registers (6.4 ps on 10 in `func`,
+  5.0 ps on 7 in `capture`).
+- The top's setup misses by 279.1 ps at SS (D5) on the spine's transport
+  into the slices' inputs. The worst path holds 945 ps of data against the
+  941 ps period, and the 8-cycle latency leaves no cycle for a spine
+  register stage, which would take one out of the slice's issue pipeline.
+  Three attempts have missed it (see `signoff/pending`).
 
 ## RTL freeze
 
@@ -71,33 +80,35 @@ scale, two commits) and from the stagger spacing measured on the placed top
 ## Targets and measured results
 
 Slice figures come from sign-off run S5 on the slice E4 (flow of commit
-f23cbfa to detailed route, ECO stage of 06124d8). Top figures come from the
-whole sign-off run S9 on the routed top D4 (flow of 9bd76bb, sign-off
-configuration of 0179eac) and from the partial runs S10 on D5 (flow of
-f46ff84) where the row names them, and the flat
-figures from the own checks named in the row (`runs/top_signoff.rst`,
-`runs/own_checks_o4.rst`). All are on the RTL of f75f768. Figures through
+f23cbfa to detailed route, ECO stage of 06124d8) and, where the row names
+it, from S6 on E7 (the useful-skew stage of 7d1002d). Top figures come from
+the whole sign-off run S9 on the routed top D4 (flow of 9bd76bb, sign-off
+configuration of 0179eac) and from the partial runs S10 and S12 on D5 (flow
+of f46ff84) where the row names them, and the own checks' figures from the
+runs named in the row (`runs/top_signoff.rst`, `runs/own_checks_o4.rst`,
+`runs/ir_workloads.rst`; own-floor, own-vt-share and own-ir on D5 and E4
+with the scripts of 7d1002d). All are on the RTL of f75f768. Figures through
 the SRAMs rest on their typical-only views and are estimates, and sign-off's
 power adds the locked SRAM figures to the views' own clock-pin power, which
 counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Slice setup at SS in `func` | 941 ps | -7.0 ps, 10 endpoints (S5 on E4, open after four ECOs) | `make signoff-slice` |
-| Slice hold, every mode | met | +6.1 ps at FF in `func` and `capture`, +7.2 ps in `shift` (S5) | `make signoff-slice` |
-| Slice IR drop | 0.6% (its share) | 0.42% on each rail at 78.4 mW (S5) | `make signoff-slice` |
-| Slice clock slew | 60 ps | 44.9 ps (S5) | `make signoff-slice` |
-| Slice port register skew | 47.05 ps | 17.1 ps at SS (S5) | `make signoff-slice` |
-| Slice DRC, LVS, routing, electrical, crossings | clean | pass (S5) | `make signoff-slice` |
+| Slice setup at SS in `func` | 941 ps | -0.86 ps, 4 endpoints, -1.4 ps in all (S6 on E7); -7.0 ps on 10 (S5 on E4) | `make signoff-slice` |
+| Slice hold, every mode | met | +7.1 ps at FF in `func` and `capture`, +8.0 ps in `shift` (S6 on E7) | `make signoff-slice` |
+| Slice IR drop | 0.6% (its share) | 0.42% (2.92 mV) at 78.42 mW (S6 on E7; S5 the same on E4) | `make signoff-slice` |
+| Slice clock slew | 60 ps | 45.9 ps (S6 on E7) | `make signoff-slice` |
+| Slice port register skew | 47.05 ps | 17.7 ps at SS (S6 on E7) | `make signoff-slice` |
+| Slice DRC, LVS, routing, electrical, crossings | clean | pass (S5 on E4, S6 on E7) | `make signoff-slice` |
 | Slice outline | at most 28,600 um2 | 28,568 um2, 169.02 um (S5) | `make signoff-slice` |
 | Slice utilisation | 54% +-1 | 53.12% (S3, own-floor on E3) | `make own-floor` |
 | Slice hold cells | fewest | 2,458, 250.9 um2, against 4,776 in E2 | `runs/slice_signoff.rst` |
-| Top setup in `func` | 941 ps | -281.6 ps at SS on 1,614 endpoints, outputs -99.6 ps on 79 (S9 on D4); -279.1 ps at SS and -5.4 ps at TT on one endpoint (S10 on D5) | `make signoff-top` |
+| Top setup in `func` | 941 ps | -281.6 ps at SS on 1,614 endpoints, outputs -99.6 ps on 79 (S9 on D4); -279.1 ps at SS and -5.4 ps at TT on one endpoint (S10 on D5); open after three attempts | `make signoff-top` |
 | Top hold, every mode | met | D4 (S9): `func` -29.5 ps at FF (160 ingress port registers), `shift` -32.8 ps at FF (`scan_in[1]`), `capture` -46.8 ps at FF (138); D5 (S10): `func` +20.0 ps at SS, +8.2 ps at TT and -6.4 ps at FF on 10 ingress scale registers, `shift` +20.0, +14.7 and +4.9 ps at SS, TT and FF, `capture` +20.0 and +9.0 ps at SS and TT and -5.0 ps at FF on 7 ingress scale registers | `make signoff-top` |
 | Top port register skew | 47.05 ps | 52.2 ps at SS, 26 of 1,236 over (S9 on D4) | `make signoff-top` |
 | Top clock slew | 60 ps at TT | 134.2 ps at `u_ring_reset_sync.stage2_reg/CLK`, 79 of 7,873 pins over (S9 on D4) | `make signoff-top` |
 | Top slew | 320 ps | 94 pins over at SS, worst 670 ps at `wire39992/A` (S9 on D4); 133 on D5 (S10) | `make signoff-top` |
-| Top IR drop | 1.8% (its share) | VDD 1.73% (12.1 mV), VSS 1.84% (12.9 mV) inside `u_slice_4`, fed at the bumps (S9 on D4, the same on D5 in S10) | `make signoff-top` |
+| Top IR drop | 1.8% (its share) | VDD 1.73% (12.1 mV), VSS 1.84% (12.9 mV) at `u_slice_4`'s supply terminal, fed at the bumps (S9 on D4, the same on D5 in S10) | `make signoff-top` |
 | Top DRC, routing, crossings, constraints | clean | pass (S9 on D4, DRC on 639 of 3,192 windows) | `make signoff-top` |
 | Top netlist equivalence | proved | pass on D4 (S9) and D5 (S10) | `make signoff-top` |
 | Top LVS | clean | pass on D4 (S9) and D5 (S10) | `make signoff-top` |
@@ -105,15 +116,15 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Contribution interval, worst slice | at most 4.0 cycles | 4.000 (S5) | `test=workload`, `make -f tb/bench.mk bench` |
 | Requantized block interval, worst slice | at most 8.0 cycles | 8.000 (S5) | `test=requant` |
 | Ingress flit to last partial-sum write | at most 8 cycles | 8 (144 flits, 0 over) | `make -f tb/bench.mk latency` |
-| Channels between slices | at most 12 um | 10.79 um (D4) | `make own-floor` |
+| Channels between slices | at most 12 um | 10.79 um (D5, own-floor) | `make own-floor` |
 | Scan chains | at most 400 flops, balanced within 5% | 252 chains of 386 to 394 flops | `make own-floor` |
-| SLVT share | at most 25% of cells | slice 14.55% (E4), the top alone 24.88%, die 15.44% (D4, after 1,565 cells went back to LVT) | `make own-vt-share` |
+| SLVT share | at most 25% of cells | slice 14.55% (E4), the top alone 24.56%, die 15.43% (D5, own-vt-share) | `make own-vt-share` |
 | Functional insertion delay | at most 595 ps | 882.3 ps at SS, 605.8 ps at FF (O3 on D2, open); slices' flops at 605.5 ps in K11 at placement | `make own-clocks` |
 | Skew in `func` | at most 100 ps | 255.2 ps at SS, 189.7 ps at FF (O3, open) | `make own-clocks` |
 | Skew in each shift group | at most 100 ps | groups 1 to 3 at most 74.9 ps, group 0 255.2 ps (O3, open) | `make own-clocks` |
 | Stagger spacing at the flops | at least 200 ps, FF and SS | at SS 377.6, 432.3 and 531.4 ps; at FF 128.9, 176.6 and 233.9 ps with the common path credit (O3, open at FF) | `make own-clocks` |
 | Hold in shift at FF across groups | met | +70.2 ps through the lockup latches (O3) | `make own-shift-hold` |
-| Static IR drop at 1.25 x power | 3% (0.6% slice, 1.8% top at 1 x) | `func` 12.72% on VDD and 20.12% on VSS, `shift` 1.66% and 3.57% (O4 on D2's grid, open) | `make own-ir` |
+| Static IR drop at 1.25 x power | 3%, the slice's share 0.75% and the top's 2.25% | `func` 2.55% on VDD and 2.69% on VSS (top 2.02% and 2.17%, slice 0.52%), `shift` 0.32% and 0.35% (O5 on D5 and E4, `runs/ir_workloads.rst`) | `make own-ir` |
 | Coverage | 90% lines and branches | pass (S5) | `signoff run ... --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | slice pass (S5); top 28 of 30 and 19 of 20 with `test=scan`, 26 of 30 before | `signoff run ... --only mutants` |
 | CI | toward 20 minutes | 22 min 59 s on a clean clone of 95c0db5 while sign-off runs and a netlist simulation shared the machine; 14 min 7 s of f3d6767 on a quieter one | `make ci` |
@@ -122,13 +133,19 @@ The slice has 66,374 cells (11,213 flops) and the top 31,120 (7,872
 flops) at synthesis, about 560,000 cells in all. The specification explains
 the difference from the planned 27,000 and 15,000.
 
-Netlist simulations (`tb/netlist.mk`) on the final netlists: the slice's
-scan test through all 29 chains and its four-state run pass on E4, and the
-top's four-state run passes on D4 with E4 (no control output unknown in 300
-cycles after reset). BIST of all 48 macros passes on D4 with E4 (572 s) and reports the stuck bit planted in `u_slice_5.residual_1` (STATUS 0181, fail bit 7). The top's scan shift run passes on D5 with E4 (252 chains, `scan_en` high at all 1,584 shift edges, 892 s), and so does BIST with its planted stuck bit (677 s and 1,040 s); the shift workload was not run on D4 or D5. The earlier top netlists D2 with E2 passed
-the scan shift through every chain, BIST of all 48 macros (which also reports
-a stuck bit planted in one SRAM model) and the shift workload that annotates
-all 2,375,748 pins for the own IR check.
+Netlist simulations (`tb/netlist.mk`) on the netlists of D5 and E4, the
+top and slice that the hand-off views come from:
+
+| Run | Level | Result |
+|---|---|---|
+| scan shift, load and capture through every chain | slice (E4) | pass, 29 chains, one lockup latch |
+| four-state, no control output unknown after reset | slice (E4) | pass |
+| scan shift, load and capture through every chain | top (D5 with E4) | pass, 252 chains of 386 to 394 flops, 9 lockup latches, `scan_en` high at all 1,584 shift edges (892 s) |
+| BIST of all 48 macros, and a planted stuck bit | top (D5 with E4) | pass (677 s); the bit in `u_slice_5.residual_1` reported as STATUS 0181 (1,040 s) |
+| four-state, no control output unknown after reset | top (D5 with E4) | pass, 300 core cycles, `scan_out` excluded (174 s) |
+| random shift workload for the IR check | top (D5 with E4), slice (E4) | pass, every pin annotated (291 s, 6 s) |
+
+None of them has been repeated on D7 or E7.
 `doc/netlist_simulation.rst` has the figures.
 
 ## What is closed and open
@@ -142,37 +159,41 @@ Closed:
   (`make model`, outside CI);
 - RTL of both levels at full size, frozen; the bit-exact reference model and
   the self-checking bench, with a scan-mode run; the latency test;
-- the slice at its locked outline through GDS (E4), with every sign-off check
-  but setup passing in S5; its netlist scan and four-state runs pass;
+- the slice at its locked outline through GDS (E4, and E7 with its
+  useful-skew stage), with every sign-off check but setup passing (S5, S6);
+  its netlist scan and four-state runs pass on E4;
 - the top D4 through GDS with a whole sign-off run (S9): 24 checks pass,
   among them `equiv`, `lvs`, `drc`, `routing`, `crossings`, `grid`,
   `macros` and `power`; its four-state and BIST netlist runs pass;
-- the port hold stage of the flow and its result D5, equivalent to the
-  synthesised netlist (S10);
+- the port hold stage and its result D5: `equiv`, `lvs`, `crossings` and
+  `power` pass (S10, S11, S12); its scan, BIST and shift workload netlist
+  runs pass;
 - the project's own checks as make targets, each seen to reject a damaged
-  input; `own-floor` and `own-vt-share` pass on D4 and E4;
-- the hand-off views of D4 and E4 (`make handoff`, 20 files and a manifest
-  with checksums, 888 MB in `build/handoff/`);
-- CI at 14 to 23 minutes.
+  input; `own-floor`, `own-vt-share` and `own-ir` (both workloads at
+  1.25 x) pass on D5 and E4;
+- the hand-off views (`make handoff`, 20 files and a manifest with
+  checksums in `build/handoff/`), written from D5 and E4 (932 MB, 22 min);
+- CI at 14 to 26 minutes.
 
 Open (also listed in `signoff/pending` where the sign-off command judges
 them):
 
-- the slice's setup, 7.0 ps short on 10 endpoints after four ECOs;
-- the top's setup at SS, 281.6 ps short (S9): the spine's transport into
-  the slices' inputs, the ingress registers behind the input ports and the
-  egress ports. The spine needs faster repeaters at their optimal spacing,
-  the ingress scale logic a budget that leaves room for the input hold
-  buffers, or an RTL stage (see the specification's spine transport budget).
-  D5 also misses at TT by 5.4 ps on one endpoint;
-- the top's hold: on D4 in every mode (S9), on D5 at FF on 10 ingress scale
-  registers (-6.4 ps in `func`, -5.0 ps in `capture`), whose paths miss
-  setup at SS by 107 to 155 ps;
-- the top's slew (94 pins on D4, 133 on D5), clock slew on the ring tree
-  (134.2 ps), port register skew (52.2 ps) and the VSS drop (1.84%), all S9;
-- D5's DRC (S10's run had not finished; its LVS passes), the own
-  flat timing, clock and IR checks on the final layout, and the top's shift
-  workload on D4 or D5;
+- the slice's setup, 0.86 ps short on 4 endpoints (S6 on E7), after four
+  ECOs on the data paths and one on the clock; the next step is the same
+  stage with the requantizer's stage 1 gate as a third branch;
+- the top's setup at SS, 279.1 ps short (S10 on D5), after three attempts:
+  the worst path's data alone (945 ps) exceeds the period, and a spine
+  register stage needs a cycle from the slice's issue pipeline, which is an
+  RTL change at both levels (see the specification's spine transport
+  budget). D5 also misses at TT by 5.4 ps on one endpoint;
+- the top's hold on D5 at FF on 10 ingress scale registers (-6.4 ps in
+  `func`, -5.0 ps in `capture`), its slew (133 pins), the ring tree's clock
+  slew (134.2 ps) and port register skew (52.2 ps), which the patch stage
+  D7 addresses in the flow and no sign-off run has judged;
+- the top's VSS drop in sign-off (1.84% at 1 x at `u_slice_4`'s terminal,
+  against the top's 1.8% share), while the own check at 1.25 x passes;
+- D5's DRC (not judged: S10's run was stopped, S11 was ended by the kernel),
+  and the own flat timing and clock checks on D5 (O3's figures on D2 stand);
 - the insertion delay, 605.5 ps for the slices' flops at placement (K11)
   against 595 ps;
 - release 1.0, which waits for a signed-off engine.
@@ -197,7 +218,16 @@ Weaknesses found and left open:
   them;
 - an ECO stage routes every signal wire again, which moves near-critical
   paths by a few picoseconds either way (E6): a route that kept the untouched
-  nets' wires ended its first pass with 2.4 million violations;
+  nets' wires ended its first pass with 2.4 million violations on E4, and on
+  E7 it had no violation at 20% of its first pass but grew to 27 GB and was
+  ended by the kernel; a detailed route takes 20 to 27 GB at either level,
+  so only one fits beside a sign-off run on this 47 GB machine;
+- the patch stage's hold sessions load the fast corner alone, as sign-off
+  does, so their general hold repair sees no setup at SS; D7's setup is
+  known only from the flow's reports;
+- E7's views differ from E4's in about 3,300 lines of each Liberty file
+  (every arc, from the new extraction), with the same abstract, so the top's
+  figures on E4 do not carry over to E7 without a new run;
 - the setup repairs at levels with blocks are bounded, and at the top they
   swap thousands of cells to SLVT on paths that thresholds cannot mend (4,216
   in G9); the threshold stage takes back only cells with 200 ps of slack;
