@@ -112,15 +112,15 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Top DRC, routing, crossings, constraints | clean | pass (S9 on D4, DRC on 639 of 3,192 windows) | `make signoff-top` |
 | Top netlist equivalence | proved | pass on D4 (S9) and D5 (S10) | `make signoff-top` |
 | Top LVS | clean | pass on D4 (S9) and D5 (S10) | `make signoff-top` |
-| Flat setup and hold | met | setup -674.5 ps SS, -183.7 ps FF in `func`; hold -58.4 ps in `func`, -130.6 ps in `shift`, -106.2 ps in `capture` (O3, open) | `make own-flat-timing` |
+| Flat setup and hold | met | D5 with E4, `func` sessions of the own checks (not yet judged, the `shift` and `capture` sessions had not ended): setup -327.5 ps at SS, +103.1 ps at FF, hold -14.6 ps at FF; O3 on D2: setup -674.5 ps SS, hold -58.4, -130.6 and -106.2 ps in `func`, `shift`, `capture` | `make own-flat-timing` |
 | Contribution interval, worst slice | at most 4.0 cycles | 4.000 (S5) | `test=workload`, `make -f tb/bench.mk bench` |
 | Requantized block interval, worst slice | at most 8.0 cycles | 8.000 (S5) | `test=requant` |
 | Ingress flit to last partial-sum write | at most 8 cycles | 8 (144 flits, 0 over) | `make -f tb/bench.mk latency` |
 | Channels between slices | at most 12 um | 10.79 um (D5, own-floor) | `make own-floor` |
 | Scan chains | at most 400 flops, balanced within 5% | 252 chains of 386 to 394 flops | `make own-floor` |
 | SLVT share | at most 25% of cells | slice 14.55% (E4), the top alone 24.56%, die 15.43% (D5, own-vt-share) | `make own-vt-share` |
-| Functional insertion delay | at most 595 ps | 882.3 ps at SS, 605.8 ps at FF (O3 on D2, open); slices' flops at 605.5 ps in K11 at placement | `make own-clocks` |
-| Skew in `func` | at most 100 ps | 255.2 ps at SS, 189.7 ps at FF (O3, open) | `make own-clocks` |
+| Functional insertion delay | at most 595 ps | 764.9 ps at SS, 566.3 ps at FF (D5 with E4, `func` sessions, not yet judged); 882.3 and 605.8 ps in O3 on D2 | `make own-clocks` |
+| Skew in `func` | at most 100 ps | 149.2 ps at SS, 136.8 ps at FF (D5 with E4, `func` sessions, not yet judged); 255.2 and 189.7 ps in O3 | `make own-clocks` |
 | Skew in each shift group | at most 100 ps | groups 1 to 3 at most 74.9 ps, group 0 255.2 ps (O3, open) | `make own-clocks` |
 | Stagger spacing at the flops | at least 200 ps, FF and SS | at SS 377.6, 432.3 and 531.4 ps; at FF 128.9, 176.6 and 233.9 ps with the common path credit (O3, open at FF) | `make own-clocks` |
 | Hold in shift at FF across groups | met | +70.2 ps through the lockup latches (O3) | `make own-shift-hold` |
@@ -193,7 +193,10 @@ them):
 - the top's VSS drop in sign-off (1.84% at 1 x at `u_slice_4`'s terminal,
   against the top's 1.8% share), while the own check at 1.25 x passes;
 - D5's DRC (not judged: S10's run was stopped, S11 was ended by the kernel),
-  and the own flat timing and clock checks on D5 (O3's figures on D2 stand);
+  and the own flat timing, clock and shift hold checks on D5, whose `func`
+  sessions read setup -327.5 ps, hold -14.6 ps, insertion 764.9 ps and skew
+  149.2 ps and whose other sessions had not ended (the stagger spacing is
+  still O3's);
 - the insertion delay, 605.5 ps for the slices' flops at placement (K11)
   against 595 ps;
 - release 1.0, which waits for a signed-off engine.
