@@ -21,11 +21,11 @@ reduce_slice,core_area_um2,27662.3
 reduce_slice,die_area_um2,28567.8
 reduce_slice,excepted_endpoints,12854
 reduce_slice,exceptions,21
-reduce_slice,hold_slack_ns,0.00713
+reduce_slice,hold_slack_ns,0.005726
 reduce_slice,max_delays_ns,14.941
 reduce_slice,period_ns,0.941
-reduce_slice,power_mw,78.423
-reduce_slice,setup_slack_ns,-0.000864
+reduce_slice,power_mw,78.4196
+reduce_slice,setup_slack_ns,0.00078
 reduce_slice,synth_cells,66374
 reduce_slice,timed_endpoints,58329
 reduce_slice,wire_length_um,517273

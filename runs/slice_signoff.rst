@@ -443,3 +443,90 @@ fed by an SRAM read, behind the clock gate ``requant.p1_gate``. The
 requantizer register that E7 moved (``p1_overflow``) now passes. The next
 step is the same stage with that gate as a third branch, which costs another
 full route of the slice.
+
+E8, the clock threshold stage, and S7
+-------------------------------------
+
+E8 is the stage ``5_7_clockvt`` (``flow/clock_vt.tcl``, commit 935d85b) on
+E7's routed database. Every cell of the paths into ``requant.p1_gate``'s
+registers was already SLVT, so the stage moves that gate's branch later
+without new wires: the buffer in front of the gate, which drives the gate
+alone, and the buffers from the gate's output down to the branch's worst
+endpoint each try their SLVT, LVT and RVT twins, which have the same
+footprint, pins and wires, in one pass from the root down. It keeps, for
+each buffer, the flavour with the largest of the smallest slack among setup
+into and out of the branch's 574 registers and the gate's enable at SS, and
+hold into and out of them at FF less 2 ps, all on E7's own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer (flavour tried)
+     - setup into the branch, SS
+     - hold into the branch, FF
+   * - none (E7)
+     - -0.86 ps
+     - +7.33 ps
+   * - ``delaybuf_7_core_clk`` LVT (taken) / RVT
+     - +3.18 / +10.33 ps
+     - +5.70 / +2.24 ps
+   * - ``clkbuf_0_...p1_clk`` LVT / RVT (kept SLVT)
+     - +6.85 / +13.49 ps
+     - +4.47 / +1.62 ps
+   * - ``clkbuf_1_0_0_...p1_clk`` LVT / RVT (kept SLVT)
+     - +7.20 / +12.12 ps
+     - +4.07 / +1.02 ps
+   * - ``clkbuf_3_3_0_...p1_clk`` LVT / RVT (kept SLVT)
+     - +9.13 / +12.31 ps
+     - +3.29 / -1.97 ps
+   * - ``clkbuf_leaf_31_...p1_clk`` LVT (taken) / RVT
+     - +3.67 / +3.63 ps
+     - +5.73 / +5.75 ps
+
+The flow's report after the stage reads setup +0.78 ps (now on
+``tracker.alloc_onehot[31]``, outside the branch) and hold +5.73 ps at FF. A
+separate session per mode at FF alone read hold +5.73 ps in ``func`` and
+``capture`` and +8.34 ps in ``shift``. The final stage, GDS and views were
+made from it by make (the earlier stages held), and the abstract is the
+same file as E4's and E7's.
+
+S7 is ``signoff run signoff/reduce_slice.toml --record -j 8`` on E8 (31
+minutes beside the top's reroute; the pending file without the slice's
+slack row, commit 1c53b4d):
+
+.. code-block:: text
+
+   SIGNOFF PASS reduce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S6 (E7)
+     - S7 (E8)
+   * - setup, func SS
+     - -0.86 ps, 4 endpoints
+     - +0.78 ps, ``queue.head_select[0]`` to ``tracker.alloc_onehot[31]``
+   * - setup, func TT and FF
+     - +120.3 ps, +159.3 ps
+     - +120.0 ps, +158.7 ps
+   * - hold, FF (func, shift, capture)
+     - +7.1, +8.0, +7.1 ps
+     - +5.7, +6.9, +5.7 ps
+   * - port register skew, SS
+     - 17.7 ps
+     - 17.5 ps
+   * - clock slew, TT
+     - 45.9 ps
+     - 45.9 ps
+   * - IR drop
+     - 0.42% (2.92 mV)
+     - 0.42% (2.92 mV) at 78.42 mW
+   * - DRC (58 of 289 windows), LVS, routing, electrical, gatesim, equiv
+     - pass
+     - pass
+
+The setup margin is 0.78 ps at SS, and the hold margin 5.7 ps at FF, which
+is near the 4 to 6 ps by which hold inside a block read worse in flat timing
+than alone on other designs; the top's flat timing on E8 is the check of
+that.
