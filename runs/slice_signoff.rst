@@ -492,7 +492,7 @@ same file as E4's and E7's.
 
 S7 is ``signoff run signoff/reduce_slice.toml --record -j 8`` on E8 (31
 minutes beside the top's reroute; the pending file without the slice's
-slack row, commit 1c53b4d):
+slack row, commit 15769fd):
 
 .. code-block:: text
 
