@@ -16,21 +16,29 @@ The picture is the routed top D4 on the slice E4 (signal metals M2 to M7,
 without the supply meshes on M8 and M9): two rows of four slices facing the
 spine, which carries the broadcast bus and the egress links, with the
 ingress FIFOs in the west strip. `runs/reduce_slice_routed.png` is the routed
-slice E7 (drawn from its GDS by `scripts/layout_picture.py`), and the `_placed` pictures show the units of the placed levels by
+slice E7, whose wires E8 keeps (drawn from its GDS by `scripts/layout_picture.py`), and the `_placed` pictures show the units of the placed levels by
 colour.
 
 ## Status
 
-The engine is **not signed off**, and there is no release.
+The slice is **signed off** (SIGNOFF PASS, S7 on E8). The engine as a whole
+is **not signed off**, and there is no release.
 
 | Level | Layout | Last sign-off | Verdict | Open |
 |---|---|---|---|---|
+| `reduce_slice` | E8, E7 with slower threshold twins of two buffers on the requantizer's stage 1 clock branch | S7, whole run with `--record` (commit 15769fd) | **SIGNOFF PASS**, 28 checks pass | none |
 | `reduce_slice` | E7, E4 with a clock buffer in front of two branches | S6, whole run with `--record` | SIGNOFF OPEN, 27 checks pass | setup, 0.86 ps short at SS on 4 endpoints (`requant.lane[3].datapath.p1_magnitude`, behind an SRAM read) |
 | `reduce_slice` | E4, 169.02 um square | S5, whole run with `--record` | SIGNOFF OPEN, 27 checks pass | setup, 7.0 ps short at SS on 10 endpoints |
 | `allreduce_engine` | D4, 751.68 x 413.64 um, on E4 | S9, whole run with `--record` | SIGNOFF OPEN, 24 checks pass | setup -281.6 ps at SS, hold in every mode, VSS drop 1.84%, clock slew and port register skew, signal slew |
 | `allreduce_engine` | D5, the port hold ECO of D4, on E4 | S10 and S12, partial runs with `--only`; S11, a whole run ended by the kernel after 1 h 55 min | no verdict; `equiv`, `lvs`, `crossings` and `power` (655.66 mW) pass | hold at FF on 10 ingress scale registers (-6.4 ps), setup, slew, VSS drop 1.84% as on D4; DRC not judged |
 | `allreduce_engine` | D7, the routed patch of D5, on E4 | none | not judged | its reroute had not finished when this was written |
 
+- E8 moves the last branch, behind the requantizer's stage 1 clock gate,
+  without new wires: the clock threshold stage (`5_7_clockvt`) gives the
+  buffer in front of the gate and the leaf buffer of the worst endpoint
+  their LVT twins, which share footprint, pins and wires with the SLVT
+  cells. S7 reads setup +0.78 ps at SS and hold +5.7 ps at FF, and every
+  check passes (`runs/slice_signoff.rst`).
 - E7 moves the clock of the two branches that carry the slice's last setup
   misses (the decoder's stage 1 behind its clock gate, one requantizer
   register) by one buffer each, instead of repairing their data paths again:
@@ -79,9 +87,10 @@ scale, two commits) and from the stagger spacing measured on the placed top
 
 ## Targets and measured results
 
-Slice figures come from sign-off run S5 on the slice E4 (flow of commit
-f23cbfa to detailed route, ECO stage of 06124d8) and, where the row names
-it, from S6 on E7 (the useful-skew stage of 7d1002d). Top figures come from
+Slice figures come from the whole sign-off run S7 on the slice E8 (flow of
+commit f23cbfa to detailed route, ECO stage of 06124d8, useful-skew stage of
+7d1002d, clock threshold stage of 935d85b) and, where the row names it,
+from S5 on E4 or S6 on E7. Top figures come from
 the whole sign-off run S9 on the routed top D4 (flow of 9bd76bb, sign-off
 configuration of 0179eac) and from the partial runs S10 and S12 on D5 (flow
 of f46ff84) where the row names them, and the own checks' figures from the
@@ -94,12 +103,12 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Slice setup at SS in `func` | 941 ps | -0.86 ps, 4 endpoints, -1.4 ps in all (S6 on E7); -7.0 ps on 10 (S5 on E4) | `make signoff-slice` |
-| Slice hold, every mode | met | +7.1 ps at FF in `func` and `capture`, +8.0 ps in `shift` (S6 on E7) | `make signoff-slice` |
-| Slice IR drop | 0.6% (its share) | 0.42% (2.92 mV) at 78.42 mW (S6 on E7; S5 the same on E4) | `make signoff-slice` |
-| Slice clock slew | 60 ps | 45.9 ps (S6 on E7) | `make signoff-slice` |
-| Slice port register skew | 47.05 ps | 17.7 ps at SS (S6 on E7) | `make signoff-slice` |
-| Slice DRC, LVS, routing, electrical, crossings | clean | pass (S5 on E4, S6 on E7) | `make signoff-slice` |
+| Slice setup at SS in `func` | 941 ps | +0.78 ps (S7 on E8); -0.86 ps on 4 endpoints (S6 on E7); -7.0 ps on 10 (S5 on E4) | `make signoff-slice` |
+| Slice hold, every mode | met | +5.7 ps at FF in `func` and `capture`, +6.9 ps in `shift` (S7 on E8) | `make signoff-slice` |
+| Slice IR drop | 0.6% (its share) | 0.42% (2.92 mV) at 78.42 mW (S7 on E8; S5 and S6 the same) | `make signoff-slice` |
+| Slice clock slew | 60 ps | 45.9 ps (S7 on E8) | `make signoff-slice` |
+| Slice port register skew | 47.05 ps | 17.5 ps at SS (S7 on E8) | `make signoff-slice` |
+| Slice DRC, LVS, routing, electrical, crossings | clean | pass (S7 on E8) | `make signoff-slice` |
 | Slice outline | at most 28,600 um2 | 28,568 um2, 169.02 um (S5) | `make signoff-slice` |
 | Slice utilisation | 54% +-1 | 53.12% (S3, own-floor on E3) | `make own-floor` |
 | Slice hold cells | fewest | 2,458, 250.9 um2, against 4,776 in E2 | `runs/slice_signoff.rst` |
@@ -159,9 +168,10 @@ Closed:
   (`make model`, outside CI);
 - RTL of both levels at full size, frozen; the bit-exact reference model and
   the self-checking bench, with a scan-mode run; the latency test;
-- the slice at its locked outline through GDS (E4, and E7 with its
-  useful-skew stage), with every sign-off check but setup passing (S5, S6);
-  its netlist scan and four-state runs pass on E4;
+- the slice at its locked outline through GDS, **signed off**: E8 (E4
+  with its useful-skew and clock threshold stages) passes every sign-off
+  check in the whole run S7 (SIGNOFF PASS, recorded in
+  `runs/signoff.csv`); its netlist scan and four-state runs pass on E4;
 - the top D4 through GDS with a whole sign-off run (S9): 24 checks pass,
   among them `equiv`, `lvs`, `drc`, `routing`, `crossings`, `grid`,
   `macros` and `power`; its four-state and BIST netlist runs pass;
@@ -178,9 +188,6 @@ Closed:
 Open (also listed in `signoff/pending` where the sign-off command judges
 them):
 
-- the slice's setup, 0.86 ps short on 4 endpoints (S6 on E7), after four
-  ECOs on the data paths and one on the clock; the next step is the same
-  stage with the requantizer's stage 1 gate as a third branch;
 - the top's setup at SS, 279.1 ps short (S10 on D5), after three attempts:
   the worst path's data alone (945 ps) exceeds the period, and a spine
   register stage needs a cycle from the slice's issue pipeline, which is an
