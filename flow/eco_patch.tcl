@@ -381,13 +381,25 @@ dict for {hop chain} $chains {
         }
         incr walked $leg
     }
-    set load_pin [sta_pin $tail]
+    # Each repeater is made in the database at its site, from the tail back:
+    # insert_buffer appends a number to the name it is given, and with the
+    # next load pin looked up by that name, only one repeater a chain was
+    # left, at the tail (D7).
+    set load $tail
+    set head_net [$tail getNet]
     foreach site [lreverse $sites] {
         lassign $site x y
         set name patch_chain_${rebuilt}_$inserted
-        insert_buffer -buffer_cell [get_lib_cells */BUFx6f_ASAP7_75t_L] -load_pins $load_pin \
-            -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
-        set load_pin [get_pins $name/A]
+        set buffer [odb::dbInst_create $block $repeater $name]
+        set buffer_net [odb::dbNet_create $block ${name}_net]
+        $buffer_net setSigType SIGNAL
+        $load disconnect
+        $load connect $buffer_net
+        [$buffer findITerm Y] connect $buffer_net
+        [$buffer findITerm A] connect $head_net
+        $buffer setLocation [expr {$x - [[$buffer getBBox] getDX] / 2}] [expr {$y - [[$buffer getBBox] getDY] / 2}]
+        $buffer setPlacementStatus PLACED
+        set load [$buffer findITerm A]
         incr inserted
     }
     incr rebuilt
