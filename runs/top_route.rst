@@ -323,3 +323,31 @@ and D5's repair on the old extraction had put its 50 buffers at the far ends
 of the hops. The first reroute was ended by the kernel's out-of-memory
 killer beside the slice's route (E7) and a sign-off run; the second ran on
 7 threads.
+The second was stopped to free memory for E7's route. The third (8 threads,
+about 90 minutes, 22 GB) ended with no routing violation, and its report
+showed the chains wrong:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow report after the reroute, SS and FF)
+     - D5
+     - D7
+   * - setup
+     - -278.3 ps
+     - -293.8 ps
+   * - hold
+     - +9.6 ps before the reroute
+     - -31.95 ps (``egress[3].u_merge`` scan inputs)
+   * - worst slew
+     - 627.8 ps
+     - 2,470 ps at ``patch_chain_6_4240923/A``
+
+Each chain kept one repeater, at its tail, behind up to 700 um of wire from
+its head. ``insert_buffer`` appends a number to the buffer name it is given
+(``patch_chain_6_42`` became ``patch_chain_6_4240923``), and the stage
+looked up the next load pin by the name it had given, so every later insert
+of the chain found no pin. D7 was not taken further and has no sign-off run.
+The stage now makes each repeater in the database at its site and connects
+it there (commit of this record's flow change), as the clock copies already
+were.
