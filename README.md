@@ -136,7 +136,7 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Static IR drop at 1.25 x power | 3%, the slice's share 0.75% and the top's 2.25% | `func` 2.55% on VDD and 2.69% on VSS (top 2.02% and 2.17%, slice 0.52%), `shift` 0.32% and 0.35% (O5 on D5 and E4, `runs/ir_workloads.rst`) | `make own-ir` |
 | Coverage | 90% lines and branches | pass (S5) | `signoff run ... --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | slice pass (S5); top 28 of 30 and 19 of 20 with `test=scan`, 26 of 30 before | `signoff run ... --only mutants` |
-| CI | toward 20 minutes | 26 min 6 s on a clean clone of bc3d723 beside a detailed route; 14 min 7 s of f3d6767 on a quieter machine | `make ci` |
+| CI | toward 20 minutes | 18 min 50 s on a clean clone of b53a805 beside a detailed route; 26 min 6 s of bc3d723; 14 min 7 s of f3d6767 on a quieter machine | `make ci` |
 
 The slice has 66,374 cells (11,213 flops) and the top 31,120 (7,872
 flops) at synthesis, about 560,000 cells in all. The specification explains
@@ -183,7 +183,7 @@ Closed:
   1.25 x) pass on D5 and E4;
 - the hand-off views (`make handoff`, 20 files and a manifest with
   checksums in `build/handoff/`), written from D5 and E4 (932 MB, 22 min);
-- CI at 14 to 26 minutes.
+- CI at 14 to 26 minutes (18 min 50 s on b53a805).
 
 Open (also listed in `signoff/pending` where the sign-off command judges
 them):
@@ -273,7 +273,8 @@ on both levels, synthesizes both levels, takes the slice through placement,
 judges each level's constraints early, and runs the project's own floorplan
 and scan check (and its planted-fault case) and the latency test (and its
 lowered-limit case). The slice's flow runs beside the other checks on at most
-14 cores. A run took 26 min 6 s on a clean clone of commit bc3d723 while a
+14 cores. A run took 18 min 50 s on a clean clone of commit b53a805 beside
+the top's detailed route, 26 min 6 s of bc3d723 while a
 detailed route and the own IR runs shared the machine, 22 min 59 s of
 95c0db5 beside sign-off runs, and 14 min 7 s of f3d6767 on a quieter one,
 nearly all of it in the slice's placement stages.
