@@ -530,3 +530,12 @@ The setup margin is 0.78 ps at SS, and the hold margin 5.7 ps at FF, which
 is near the 4 to 6 ps by which hold inside a block read worse in flat timing
 than alone on other designs; the top's flat timing on E8 is the check of
 that.
+
+A flat OpenSTA session at FF in ``func`` (both netlists, each level's final
+extraction: the top D5 with eight copies of E8, the SRAM derate of the
+slice's SDC; ``scripts/own_read_flat.tcl`` with a query of its own) listed
+6,048 hold endpoints under 15 ps with start and end inside a slice. The
+worst is +5.04 ps, ``u_slice_5/decoder.lane_c[177]`` into
+``regfile[2].memory.macro/wdata_in[49]``, and the branch that E8 moved reads
++5.73 ps in every copy, as in the slice alone. No hold path inside a slice
+misses in flat timing.
