@@ -143,10 +143,13 @@ flops) at synthesis, about 560,000 cells in all. The specification explains
 the difference from the planned 27,000 and 15,000.
 
 Netlist simulations (`tb/netlist.mk`) on the netlists of D5 and E4, the
-top and slice that the hand-off views come from:
+top and slice that the hand-off views in `build/handoff/` come from, and of
+the signed-off slice E8:
 
 | Run | Level | Result |
 |---|---|---|
+| scan shift, load and capture through every chain | slice (E8) | pass, 29 chains of 386 to 387 flops, one lockup latch, `scan_en` high at all 1,556 shift edges (build 140 s, run 8 s) |
+| four-state, no control output unknown after reset | slice (E8) | pass, 400 core cycles (10 s) |
 | scan shift, load and capture through every chain | slice (E4) | pass, 29 chains, one lockup latch |
 | four-state, no control output unknown after reset | slice (E4) | pass |
 | scan shift, load and capture through every chain | top (D5 with E4) | pass, 252 chains of 386 to 394 flops, 9 lockup latches, `scan_en` high at all 1,584 shift edges (892 s) |
@@ -154,7 +157,7 @@ top and slice that the hand-off views come from:
 | four-state, no control output unknown after reset | top (D5 with E4) | pass, 300 core cycles, `scan_out` excluded (174 s) |
 | random shift workload for the IR check | top (D5 with E4), slice (E4) | pass, every pin annotated (291 s, 6 s) |
 
-None of them has been repeated on D7 or E7.
+The top's runs have not been repeated on E8 or on the patch stage's result.
 `doc/netlist_simulation.rst` has the figures.
 
 ## What is closed and open
