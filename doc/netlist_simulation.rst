@@ -397,6 +397,14 @@ E4: no control output is unknown in 300 core cycles after a 16 ns reset,
 with ``scan_out`` excluded (188 bits unknown); build 133 s, run 174 s.
 None of the netlist runs has been repeated on D7 or E7.
 
+The signed-off slice E8 (E7's wires, with two clock buffers of the
+requantizer's stage 1 branch swapped to LVT) passes both slice runs with the
+same figures (``NETSIM_DIR=build/netsim_e8``): 29 chains of 386 to 387
+flops, 11,209 scan flops and 1 lockup latch, 5,526 flops captured,
+``scan_en`` high at all 1,556 shift edges (build 140 s, run 8 s), and no
+control output unknown in 400 core cycles of the four-state run (build 9 s,
+run 10 s). The top's runs were not repeated with E8.
+
 Results on the placed netlists
 ------------------------------
 
