@@ -349,5 +349,54 @@ its head. ``insert_buffer`` appends a number to the buffer name it is given
 looked up the next load pin by the name it had given, so every later insert
 of the chain found no pin. D7 was not taken further and has no sign-off run.
 The stage now makes each repeater in the database at its site and connects
-it there (commit of this record's flow change), as the clock copies already
+it there (commit eb61b07), as the clock copies already
 were.
+
+D8, the patch stage with its chains mended
+------------------------------------------
+
+D8 is ``make eco-top``'s patch stage run again on D5's port hold database
+with the mended chain step (commit eb61b07), then the top's final
+stage and GDS by make, on E8's views and GDS. The edits were the same as
+D7's: 33 edge hops, 28 chains built again (353 repeaters out, 224 in, now
+each at its site), 8 clock drivers copied and 5 moved, 2 wide nets split.
+The hold sessions at FF repaired 138 endpoints in ``func`` and added 7 port
+delay cells there, and 1 in ``capture``; every mode ended at +10 ps or more.
+The reroute took 63 minutes on 8 threads (peak 23.4 GB) and ended with no
+violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - D5
+     - D8
+   * - setup, SS (flow report after the reroute)
+     - -278.3 ps
+     - -282.4 ps
+   * - pins over the 320 ps slew limit, SS (one corner a session)
+     - 133
+     - 1 (``wire32184/A``, 461 ps)
+   * - worst clock pin slew, TT
+     - 130.5 ps at ``u_ring_reset_sync.stage1_reg``, 92 pins over 60 ps
+     - 80.2 ps at ``ingress[2].u_port.input_flit[27]_reg``, 37 pins over
+   * - hold, FF, ``func`` (one corner a session)
+     - +9.6 ps before D5's reroute; -6.4 ps in sign-off (S10)
+     - -38.3 ps at ``egress[0].u_merge.source[1].u_buffer.slot[0].data[51]``
+
+The one-corner figures come from a session of the flow's extraction per
+corner with the SPEF read before the SDC (``build/dbg``, not committed),
+which read D5 as sign-off did: setup -278.3 ps against S10's -279.1 ps, 133
+and 134 slew pins at SS and TT as in S10.
+
+The hold miss and the one slew pin have one cause. Among the 5 clock drivers
+that the patch stage moved to their sinks was ``wire32184``, the wire buffer
+in front of the entry clock gate of ``egress[0].u_merge.source[1]``'s slot 0.
+It moved from x = 267 um to x = 139 um, next to the gate, and so the net from
+``max_length32185`` into it grew from about 140 to 270 um (51 fF): 461 ps of
+slew at its input and 174 ps of delay through it at FF, which clocks the
+slot's registers about 48 ps later than D5 did. The move takes a driver to
+its sinks without looking at its own input net. The next step is to place a
+moved driver between its input's driver and its sinks, and to judge the move
+on its input net's slew too. That costs another reroute of the top (about an
+hour) and was not done.
