@@ -5,7 +5,7 @@ set_thread_count $::env(THREADS)
 source $platform/liberty_suppressions.tcl
 
 # CORNERS
-# Slow is SS at 0.63 V and 100 C, fast is FF at 0.77 V and 25 C, and TT serves
+# Slow is SS at 0.63 V and 100 C, fast is FF at 0.77 V and 0 C, and TT serves
 # only the block's views. Each view is written with one corner loaded, because
 # with both the fast view took the slow clock-to-output.
 set processes {slow SS fast FF typical TT}
