@@ -31,7 +31,8 @@ is **not signed off**, and there is no release.
 | `reduce_slice` | E4, 169.02 um square | S5, whole run with `--record` | SIGNOFF OPEN, 27 checks pass | setup, 7.0 ps short at SS on 10 endpoints |
 | `allreduce_engine` | D4, 751.68 x 413.64 um, on E4 | S9, whole run with `--record` | SIGNOFF OPEN, 24 checks pass | setup -281.6 ps at SS, hold in every mode, VSS drop 1.84%, clock slew and port register skew, signal slew |
 | `allreduce_engine` | D5, the port hold ECO of D4, on E4 | S10 and S12, partial runs with `--only`; S11, a whole run ended by the kernel after 1 h 55 min | no verdict; `equiv`, `lvs`, `crossings` and `power` (655.66 mW) pass | hold at FF on 10 ingress scale registers (-6.4 ps), setup, slew, VSS drop 1.84% as on D4; DRC not judged |
-| `allreduce_engine` | D7, the routed patch of D5, on E4 | none | not judged | its reroute had not finished when this was written |
+| `allreduce_engine` | D8, the routed patch stage on D5, on E8 | S13, partial runs with `--only` | no verdict; `equiv`, `lvs`, `crossings`, `grid`, `macros`, `placement` and `power` pass | setup -282.4 ps at SS; hold -38.3 ps at FF behind one moved clock wire buffer, which is also the one pin over the slew limit; `clocks`, `ir`, `routing` and `drc` had not ended when this was written |
+| `allreduce_engine` | D7, the first run of the patch stage | none | not judged | each rebuilt chain kept one repeater, at its tail (2,470 ps of slew); not taken further |
 
 - E8 moves the last branch, behind the requantizer's stage 1 clock gate,
   without new wires: the clock threshold stage (`5_7_clockvt`) gives the
@@ -50,16 +51,22 @@ is **not signed off**, and there is no release.
   the data paths had missed by 20.8, 15.9, 7.0 and 7.1 ps (E2, E3, E4, E6),
   because each full route moves the near-critical paths by a few
   picoseconds.
-- The top's figures are all on E4. E7 changes only cells inside the slice;
-  its abstract is the same outline and pins, and the top was not judged
-  with it.
-- D7 takes the causes that S9 and S10 named, on D5's routed database: copies
-  of the drivers of the clock nets over the slew limit or with late port
-  registers, the scan and ring port chains that ran 175 um along the die's
-  edge beside a slice built again through the spine, copies of the two
-  widest spine buffers, and hold repair per mode. Its edits and hold
-  sessions ran; its reroute was ended twice by memory and was running a third
-  time when these figures were written, so D7 has no figures of its own.
+- The top's figures up to D5 are on E4; D8's are on E8, whose abstract is
+  E4's file.
+- The patch stage (`5_7_patch`) takes the causes that S9 and S10 named, on
+  D5's routed database: copies of the drivers of the clock nets over the
+  slew limit or with late port registers, the scan and ring port chains that
+  ran 175 um along the die's edge beside a slice built again through the
+  spine, copies of the two widest spine buffers, and hold repair per mode.
+  Its first result D7 kept one repeater a chain, because `insert_buffer`
+  renames the buffer it is given; the stage now makes each repeater itself.
+  On its second result D8, S13 reads 1 pin over the slew limit (D5: 133),
+  and a clock slew of about 80 ps at TT in the flow's one-corner sessions
+  (D5: 130.5 ps); D8's hold misses by 38.3 ps at FF at the slot registers of
+  `egress[0].u_merge.source[1]`, because the stage moved the wire buffer in
+  front of their entry clock gate next to the gate and left a 270 um net at
+  its input. That buffer's input is the one slew pin. The next step is to
+  place a moved driver between its input's driver and its sinks.
 - D4 is the first routed top of the 169.02 um slice whose netlist is
   equivalent to the synthesised one; S9 passes LVS, DRC, equivalence,
   routing, crossings, grid, macros and power on it.
@@ -92,11 +99,13 @@ commit f23cbfa to detailed route, ECO stage of 06124d8, useful-skew stage of
 7d1002d, clock threshold stage of 935d85b) and, where the row names it,
 from S5 on E4 or S6 on E7. Top figures come from
 the whole sign-off run S9 on the routed top D4 (flow of 9bd76bb, sign-off
-configuration of 0179eac) and from the partial runs S10 and S12 on D5 (flow
-of f46ff84) where the row names them, and the own checks' figures from the
-runs named in the row (`runs/top_signoff.rst`, `runs/own_checks_o4.rst`,
-`runs/ir_workloads.rst`; own-floor, own-vt-share and own-ir on D5 and E4
-with the scripts of 7d1002d). All are on the RTL of f75f768. Figures through
+configuration of 0179eac), the partial runs S10 and S12 on D5 (flow of
+f46ff84) and the partial runs S13 on D8 with E8 (flow of eb61b07, pending
+file of 42dc109) where the row names them, and the own checks'
+figures from the runs named in the row (`runs/top_signoff.rst`,
+`runs/own_checks_o4.rst`, `runs/own_checks_o6.rst`, `runs/ir_workloads.rst`;
+own-ir on D5 and E4 with the scripts of 7d1002d, O6 on D8 and E8 with those
+of eb61b07). All are on the RTL of f75f768. Figures through
 the SRAMs rest on their typical-only views and are estimates, and sign-off's
 power adds the locked SRAM figures to the views' own clock-pin power, which
 counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
@@ -112,27 +121,27 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Slice outline | at most 28,600 um2 | 28,568 um2, 169.02 um (S5) | `make signoff-slice` |
 | Slice utilisation | 54% +-1 | 53.12% (S3, own-floor on E3) | `make own-floor` |
 | Slice hold cells | fewest | 2,458, 250.9 um2, against 4,776 in E2 | `runs/slice_signoff.rst` |
-| Top setup in `func` | 941 ps | -281.6 ps at SS on 1,614 endpoints, outputs -99.6 ps on 79 (S9 on D4); -279.1 ps at SS and -5.4 ps at TT on one endpoint (S10 on D5); open after three attempts | `make signoff-top` |
-| Top hold, every mode | met | D4 (S9): `func` -29.5 ps at FF (160 ingress port registers), `shift` -32.8 ps at FF (`scan_in[1]`), `capture` -46.8 ps at FF (138); D5 (S10): `func` +20.0 ps at SS, +8.2 ps at TT and -6.4 ps at FF on 10 ingress scale registers, `shift` +20.0, +14.7 and +4.9 ps at SS, TT and FF, `capture` +20.0 and +9.0 ps at SS and TT and -5.0 ps at FF on 7 ingress scale registers | `make signoff-top` |
-| Top port register skew | 47.05 ps | 52.2 ps at SS, 26 of 1,236 over (S9 on D4) | `make signoff-top` |
-| Top clock slew | 60 ps at TT | 134.2 ps at `u_ring_reset_sync.stage2_reg/CLK`, 79 of 7,873 pins over (S9 on D4) | `make signoff-top` |
-| Top slew | 320 ps | 94 pins over at SS, worst 670 ps at `wire39992/A` (S9 on D4); 133 on D5 (S10) | `make signoff-top` |
+| Top setup in `func` | 941 ps | -282.4 ps at SS on 1,624 endpoints, outputs -92.6 ps on 79, -5.4 ps at TT on 3 (S13 on D8); -279.1 ps at SS (S10 on D5, the best); -281.6 ps (S9 on D4); open after three attempts | `make signoff-top` |
+| Top hold, every mode | met | D8 (S13): `func` +4.6 ps at SS, -21.5 ps at TT and -38.3 ps at FF, `capture` -21.5 and -38.3 ps at TT and FF, `shift` -10.3 and -30.0 ps at TT and FF, all at `egress[0].u_merge.source[1]`'s slot registers; D5 (S10): -6.4 ps at FF on 10 ingress scale registers in `func`, -5.0 ps on 7 in `capture`, `shift` met; D4 (S9): -29.5, -32.8 and -46.8 ps at FF | `make signoff-top` |
+| Top port register skew | 47.05 ps | 52.2 ps at SS, 26 of 1,236 over (S9 on D4); D8 not yet read by sign-off (the flow's one-corner session puts the ingress port registers within 27.7 ps of their mean at SS) | `make signoff-top` |
+| Top clock slew | 60 ps at TT | 134.2 ps at `u_ring_reset_sync.stage2_reg/CLK`, 79 of 7,873 pins over (S9 on D4); D8 not yet read by sign-off (the flow's one-corner session reads 80.2 ps at TT, 37 pins over) | `make signoff-top` |
+| Top slew | 320 ps | 1 pin over in every mode and corner, `wire32184/A` at 461 ps at SS (S13 on D8); 133 on D5 (S10), 94 on D4 (S9) | `make signoff-top` |
 | Top IR drop | 1.8% (its share) | VDD 1.73% (12.1 mV), VSS 1.84% (12.9 mV) at `u_slice_4`'s supply terminal, fed at the bumps (S9 on D4, the same on D5 in S10) | `make signoff-top` |
 | Top DRC, routing, crossings, constraints | clean | pass (S9 on D4, DRC on 639 of 3,192 windows) | `make signoff-top` |
-| Top netlist equivalence | proved | pass on D4 (S9) and D5 (S10) | `make signoff-top` |
-| Top LVS | clean | pass on D4 (S9) and D5 (S10) | `make signoff-top` |
-| Flat setup and hold | met | D5 with E4, `func` sessions of the own checks (not yet judged, the `shift` and `capture` sessions had not ended): setup -327.5 ps at SS, +103.1 ps at FF, hold -14.6 ps at FF; O3 on D2: setup -674.5 ps SS, hold -58.4, -130.6 and -106.2 ps in `func`, `shift`, `capture` | `make own-flat-timing` |
+| Top netlist equivalence | proved | pass on D4 (S9), D5 (S10) and D8 (S13) | `make signoff-top` |
+| Top LVS | clean | pass on D4 (S9), D5 (S10) and D8 (S13) | `make signoff-top` |
+| Flat setup and hold | met | D8 with E8 (O6): setup -316.6 ps at SS; hold -54.8 ps at FF in `func` and `capture`, -30.0 ps in `shift`, all behind the moved clock wire buffer; inside the slices +5.04 ps at FF (D5 with E8); O3 on D2: setup -674.5 ps, hold -58.4, -130.6 and -106.2 ps | `make own-flat-timing` |
 | Contribution interval, worst slice | at most 4.0 cycles | 4.000 (S5) | `test=workload`, `make -f tb/bench.mk bench` |
 | Requantized block interval, worst slice | at most 8.0 cycles | 8.000 (S5) | `test=requant` |
 | Ingress flit to last partial-sum write | at most 8 cycles | 8 (144 flits, 0 over) | `make -f tb/bench.mk latency` |
-| Channels between slices | at most 12 um | 10.79 um (D5, own-floor) | `make own-floor` |
+| Channels between slices | at most 12 um | 10.79 um (D8 with E8, O6) | `make own-floor` |
 | Scan chains | at most 400 flops, balanced within 5% | 252 chains of 386 to 394 flops | `make own-floor` |
-| SLVT share | at most 25% of cells | slice 14.55% (E4), the top alone 24.56%, die 15.43% (D5, own-vt-share) | `make own-vt-share` |
-| Functional insertion delay | at most 595 ps | 764.9 ps at SS, 566.3 ps at FF (D5 with E4, `func` sessions, not yet judged); 882.3 and 605.8 ps in O3 on D2 | `make own-clocks` |
-| Skew in `func` | at most 100 ps | 149.2 ps at SS, 136.8 ps at FF (D5 with E4, `func` sessions, not yet judged); 255.2 and 189.7 ps in O3 | `make own-clocks` |
-| Skew in each shift group | at most 100 ps | groups 1 to 3 at most 74.9 ps, group 0 255.2 ps (O3, open) | `make own-clocks` |
-| Stagger spacing at the flops | at least 200 ps, FF and SS | at SS 377.6, 432.3 and 531.4 ps; at FF 128.9, 176.6 and 233.9 ps with the common path credit (O3, open at FF) | `make own-clocks` |
-| Hold in shift at FF across groups | met | +70.2 ps through the lockup latches (O3) | `make own-shift-hold` |
+| SLVT share | at most 25% of cells | slice 14.55%, the top alone 24.55%, die 15.43% (D8 with E8, O6) | `make own-vt-share` |
+| Functional insertion delay | at most 595 ps | 749.3 ps at SS, 554.1 ps at FF (O6 on D8 with E8); 764.9 ps on D5 with E4; 882.3 ps in O3 | `make own-clocks` |
+| Skew in `func` | at most 100 ps | 147.1 ps at SS, 137.1 ps at FF (O6); 149.2 ps on D5; 255.2 ps in O3 | `make own-clocks` |
+| Skew in each shift group | at most 100 ps | groups 1 to 3 at most 87.3 ps, group 0 (the top's registers) 147.1 ps (O6) | `make own-clocks` |
+| Stagger spacing at the flops | at least 200 ps, FF and SS | at SS 520.2, 481.3 and 501.0 ps; at FF 183.8, 188.6 and 217.4 ps with the common path credit (O6, open at FF; O3: 128.9, 176.6, 233.9 ps) | `make own-clocks` |
+| Hold in shift at FF across groups | met | +119.2 ps through the lockup latches (O6) | `make own-shift-hold` |
 | Static IR drop at 1.25 x power | 3%, the slice's share 0.75% and the top's 2.25% | `func` 2.55% on VDD and 2.69% on VSS (top 2.02% and 2.17%, slice 0.52%), `shift` 0.32% and 0.35% (O5 on D5 and E4, `runs/ir_workloads.rst`) | `make own-ir` |
 | Coverage | 90% lines and branches | pass (S5) | `signoff run ... --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | slice pass (S5); top 28 of 30 and 19 of 20 with `test=scan`, 26 of 30 before | `signoff run ... --only mutants` |
@@ -174,41 +183,53 @@ Closed:
 - the slice at its locked outline through GDS, **signed off**: E8 (E4
   with its useful-skew and clock threshold stages) passes every sign-off
   check in the whole run S7 (SIGNOFF PASS, recorded in
-  `runs/signoff.csv`); its netlist scan and four-state runs pass on E4;
+  `runs/signoff.csv`); its netlist scan and four-state runs pass on E8,
+  and its hold inside the top's flat timing is +5.04 ps at FF;
 - the top D4 through GDS with a whole sign-off run (S9): 24 checks pass,
   among them `equiv`, `lvs`, `drc`, `routing`, `crossings`, `grid`,
   `macros` and `power`; its four-state and BIST netlist runs pass;
 - the port hold stage and its result D5: `equiv`, `lvs`, `crossings` and
   `power` pass (S10, S11, S12); its scan, BIST and shift workload netlist
   runs pass;
+- the patch stage's second result D8 on E8: `equiv`, `lvs`, `crossings`,
+  `grid`, `macros`, `placement` and `power` pass (S13), and its slew misses
+  fell from 133 pins to 1;
 - the project's own checks as make targets, each seen to reject a damaged
-  input; `own-floor`, `own-vt-share` and `own-ir` (both workloads at
-  1.25 x) pass on D5 and E4;
+  input; `own-floor`, `own-vt-share` and `own-shift-hold` pass on D8 and E8
+  (O6), and `own-ir` (both workloads at 1.25 x) on D5 and E4 (O5);
 - the hand-off views (`make handoff`, 20 files and a manifest with
-  checksums in `build/handoff/`), written from D5 and E4 (932 MB, 22 min);
+  checksums in `build/handoff/`), written from D8 and E8 (891 MB, 11 min
+  19 s); those of D5 and E4 are kept in `build/handoff_d5/`;
 - CI at 14 to 26 minutes (18 min 50 s on b53a805).
 
 Open (also listed in `signoff/pending` where the sign-off command judges
 them):
 
-- the top's setup at SS, 279.1 ps short (S10 on D5), after three attempts:
-  the worst path's data alone (945 ps) exceeds the period, and a spine
-  register stage needs a cycle from the slice's issue pipeline, which is an
-  RTL change at both levels (see the specification's spine transport
-  budget). D5 also misses at TT by 5.4 ps on one endpoint;
-- the top's hold on D5 at FF on 10 ingress scale registers (-6.4 ps in
-  `func`, -5.0 ps in `capture`), its slew (133 pins), the ring tree's clock
-  slew (134.2 ps) and port register skew (52.2 ps), which the patch stage
-  D7 addresses in the flow and no sign-off run has judged;
+- the top's setup at SS, 282.4 ps short on D8 and 279.1 ps on D5 (S13,
+  S10), after three attempts: the worst path's data alone (945 ps) exceeds
+  the period, and a spine register stage needs a cycle from the slice's
+  issue pipeline, which is an RTL change at both levels (see the
+  specification's spine transport budget). D8 also misses at TT by 5.4 ps
+  on 3 ingress scale registers;
+- the top's hold on D8, -38.3 ps at FF in `func` and `capture` and -30.0 ps
+  in `shift`, and its one slew pin (461 ps), all from one clock wire buffer
+  that the patch stage moved next to its sink (`runs/top_route.rst`); the
+  fix places a moved driver between its input's driver and its sinks, and
+  costs a reroute of the top;
+- the top's clock slew and port register skew on D8, whose `clocks` check
+  had not ended when this was written (the flow's one-corner sessions read
+  80.2 ps at TT, 37 pins over 60 ps, and the ingress port registers within
+  27.7 ps of their mean);
 - the top's VSS drop in sign-off (1.84% at 1 x at `u_slice_4`'s terminal,
   against the top's 1.8% share), while the own check at 1.25 x passes;
-- D5's DRC (not judged: S10's run was stopped, S11 was ended by the kernel),
-  and the own flat timing, clock and shift hold checks on D5, whose `func`
-  sessions read setup -327.5 ps, hold -14.6 ps, insertion 764.9 ps and skew
-  149.2 ps and whose other sessions had not ended (the stagger spacing is
-  still O3's);
-- the insertion delay, 605.5 ps for the slices' flops at placement (K11)
-  against 595 ps;
+- DRC on D5 and D8 (not judged; S9 passed it on D4), and `ir`, `routing`,
+  `levels`, `parasitics` and `corners` on D8, whose run had not ended when
+  this was written;
+- the own flat timing and clock checks on D8 with E8 (O6): flat setup
+  -316.6 ps, flat hold -54.8 ps at FF behind the moved wire buffer,
+  insertion 749.3 ps at SS against 595 ps, skew 147.1 ps against 100 ps,
+  and stagger spacing at FF of 183.8 and 188.6 ps against 200 ps; `own-ir`
+  was not run on D8;
 - release 1.0, which waits for a signed-off engine.
 
 Weaknesses found and left open:
