@@ -257,11 +257,21 @@ Weaknesses found and left open:
   ended by the kernel; a detailed route takes 20 to 27 GB at either level,
   so only one fits beside a sign-off run on this 47 GB machine;
 - the patch stage's hold sessions load the fast corner alone, as sign-off
-  does, so their general hold repair sees no setup at SS; D7's setup is
-  known only from the flow's reports;
-- E7's views differ from E4's in about 3,300 lines of each Liberty file
-  (every arc, from the new extraction), with the same abstract, so the top's
-  figures on E4 do not carry over to E7 without a new run;
+  does, so their general hold repair sees no setup at SS (D8's setup moved
+  from -279.1 to -282.4 ps);
+- the patch stage moves a clock driver to its sinks without looking at its
+  own input net, which on D8 left a 270 um clock net and the top's hold
+  misses; its hold sessions ran before the reroute, which is where that net
+  got its length;
+- `insert_buffer` appends a number to the buffer name it is given; the
+  stages that look a new buffer up again find it through its net, and the
+  patch stage's chains now make their repeaters in the database;
+- E7's and E8's views differ from E4's in about 3,300 lines of each Liberty
+  file (every arc, from the new extraction), with the same abstract; the top
+  was judged with E8 only on D8;
+- the slice's margins are thin: setup +0.78 ps at SS and hold +5.7 ps at FF
+  (S7), so a new extraction of the slice or a change of its views can move
+  it to a miss;
 - the setup repairs at levels with blocks are bounded, and at the top they
   swap thousands of cells to SLVT on paths that thresholds cannot mend (4,216
   in G9); the threshold stage takes back only cells with 200 ps of slack;
