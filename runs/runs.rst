@@ -454,13 +454,33 @@ sign-off figure.
    * - D7
      - ``allreduce_engine``
      - f75f768, 7d1002d
-     - routed patch of D5: 8 clock driver copies and 5 moves, 28 edge chains built again through the spine (353 repeaters out, 224 in), 2 wide spine nets split, general hold repair per mode at FF (153 buffers) and 7 port delay cells; the reroute was ended twice by memory (out-of-memory kill, then stopped for E7's route) and runs a third time
-     - -279.1 before the reroute
+     - routed patch of D5: 8 clock driver copies and 5 moves, 28 edge chains built again through the spine (353 repeaters out, but only one of the 224 repeaters a chain made, at its tail, since ``insert_buffer`` renamed them), 2 wide spine nets split, general hold repair per mode at FF (153 buffers) and 7 port delay cells; rerouted on the third try (90 min, 22 GB); not taken further
+     - -293.8 after the reroute
      - not read
-     - +10.0 ps at FF per mode before the reroute (sign-off SDCs)
+     - -31.95 ps after the reroute
+     - worst 2,470 ps at ``patch_chain_6_4240923/A``
+     - 0 (route)
      - not read
-     - not read
-     - not read
+   * - E8
+     - ``reduce_slice``
+     - f75f768, 935d85b
+     - clock threshold stage on E7's routed database: ``delaybuf_7_core_clk`` and ``clkbuf_leaf_31_requant.lane[0].datapath.p1_clk`` from SLVT to LVT, no wire changed
+     - +0.78 in the flow; S7: +0.78 (SIGNOFF PASS, 28 checks pass)
+     - 0
+     - +5.73 ps
+     - 0
+     - 0 (S7 drc passes)
+     - 14,698 um2, 53%
+   * - D8
+     - ``allreduce_engine``
+     - f75f768, eb61b07
+     - D7's patch again with each chain repeater made at its site (224), on E8's views; reroute 63 min on 8 threads, peak 23.4 GB
+     - -282.4 after the reroute; S13: -282.4 on 1,624 endpoints
+     - -236,813 (flow)
+     - S13: -38.3 ps at FF (148 endpoints in ``func``)
+     - S13: 1 pin (``wire32184/A``, 461 ps)
+     - 0 (route; drc not judged)
+     - own-floor channels 10.79 um
 
 The records of the runs that decided something are Slice placement, Top
 placement, Slice clock tree, Top clock tree and Slice sign-off, which holds the figures of the slice's first whole
