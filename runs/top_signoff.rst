@@ -500,3 +500,55 @@ machine, so it has no verdict and wrote no record. Before that it passed
 on D5), ``mutants`` and ``power`` (each slice counted with the 78.42 mW of
 its own run). Its ``drc`` had 441 of its windows written and its timing
 sessions had started; neither is a verdict.
+
+S13, partial runs on D8 with E8
+-------------------------------
+
+S13 is two ``--only`` runs on D8 (``build/allreduce_engine/6_final``) with
+the signed-off slice E8 (its views and GDS), the pending file of 42dc109,
+started together on 4 jobs each:
+
+- ``--only slack,clocks,electrical`` (``build/signoff/s13_d8_timing``);
+- ``--only equiv,lvs,levels,crossings,power,ir,routing,grid,macros,parasitics,placement,structure,size,corners``
+  (``build/signoff/s13_d8_phys``).
+
+``drc`` was not run. Results when this was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - S13 on D8
+     - S10 on D5
+   * - ``equiv``, ``lvs``, ``crossings``, ``grid``, ``macros``, ``placement``, ``power``, ``structure``, ``size``
+     - pass
+     - ``equiv``, ``lvs`` pass (S10); ``crossings``, ``power`` pass (S11, S12)
+   * - setup, func SS
+     - -282.4 ps, 1,624 of 17,507 endpoints, ``ingress[0].u_port.input_target[4]`` to ``u_slice_4/in_scale[0]``; outputs -92.6 ps on 79
+     - -279.1 ps, 1,611 endpoints; outputs -91.4 ps on 76
+   * - setup, func TT
+     - -5.4 ps on 3 ingress scale registers (``ingress_3_flit[159]`` into ``input_scale[2]``)
+     - -5.4 ps, 1 endpoint
+   * - hold, func SS / TT / FF
+     - +4.6 / -21.5 (91) / -38.3 ps (148)
+     - +20.0 / +8.2 / -6.4 ps (10)
+   * - hold, shift SS / TT / FF
+     - +19.8 / -10.3 (2) / -30.0 ps (12)
+     - +20.0 / +14.7 / +4.9 ps
+   * - hold, capture TT / FF
+     - -21.5 (91) / -38.3 ps (169)
+     - +9.0 / -5.0 ps (7)
+   * - slew, every mode and corner
+     - 1 pin, ``wire32184/A``, 461 ps at SS
+     - 133 pins at SS, 147 at FF
+   * - ``clocks``, ``ir``, ``routing``, ``levels``, ``parasitics``, ``corners``
+     - had not ended
+     - ``clocks``: S9 on D4, port register skew 52.2 ps, clock slew 134.2 ps; ``ir``: VSS 1.84%
+
+Every hold miss ends at or passes into the slot registers of
+``egress[0].u_merge.source[1]``, in ``func`` from ``u_slice_4/out_flit``.
+Their capture clock runs through ``wire32184``, which the patch stage moved
+next to the slot's entry clock gate, and at FF 174 ps of the capture path
+lie in that one buffer behind its 270 um input net, whose 461 ps of slew is
+also the only pin over the limit (``runs/top_route.rst``, D8). The ingress
+scale registers that missed hold on D5 now pass.
