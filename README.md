@@ -10,9 +10,9 @@ merged onto four 96-bit egress links. The kit is ASAP7 and the core clock is
 256x128 single-port SRAMs, so the engine places 48 macros. Scan shift clocks
 are staggered over four groups of two slices.
 
-![Routed allreduce_engine, run D4](runs/allreduce_engine_routed.png)
+![Routed allreduce_engine, run D8](runs/allreduce_engine_routed.png)
 
-The picture is the routed top D4 on the slice E4 (signal metals M2 to M7,
+The picture is the routed top D8 on the slice E8 (signal metals M2 to M7,
 without the supply meshes on M8 and M9): two rows of four slices facing the
 spine, which carries the broadcast bus and the egress links, with the
 ingress FIFOs in the west strip. `runs/reduce_slice_routed.png` is the routed
