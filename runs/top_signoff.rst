@@ -508,7 +508,8 @@ S13 is two ``--only`` runs on D8 (``build/allreduce_engine/6_final``) with
 the signed-off slice E8 (its views and GDS), the pending file of 42dc109,
 started together on 4 jobs each:
 
-- ``--only slack,clocks,electrical`` (``build/signoff/s13_d8_timing``);
+- ``--only slack,clocks,electrical`` (``build/signoff/s13_d8_timing``, 118
+  minutes: ``SIGNOFF PARTIAL``, all three open);
 - ``--only equiv,lvs,levels,crossings,power,ir,routing,grid,macros,parasitics,placement,structure,size,corners``
   (``build/signoff/s13_d8_phys``).
 
@@ -541,9 +542,15 @@ started together on 4 jobs each:
    * - slew, every mode and corner
      - 1 pin, ``wire32184/A``, 461 ps at SS
      - 133 pins at SS, 147 at FF
-   * - ``clocks``, ``ir``, ``routing``, ``levels``, ``parasitics``, ``corners``
+   * - ``clocks``, port register skew at SS
+     - 53.0 ps, 57 of 1,236 over, ``egress[3].u_port.link_flit[67]`` early (590 ps against a mean of 643 ps); 45.7 ps at TT and 42.3 ps at FF pass
+     - 52.2 ps on D4 (S9), ingress port registers late
+   * - ``clocks``, clock slew at TT
+     - 80.2 ps at ``ingress[2].u_port.input_flit[27]_reg/CLK``, 37 of 7,873 pins
+     - 134.2 ps on the ring tree, 79 pins (S9 on D4)
+   * - ``ir``, ``routing``, ``levels``, ``parasitics``, ``corners``
      - had not ended
-     - ``clocks``: S9 on D4, port register skew 52.2 ps, clock slew 134.2 ps; ``ir``: VSS 1.84%
+     - ``ir``: VSS 1.84% (S9, S10)
 
 Every hold miss ends at or passes into the slot registers of
 ``egress[0].u_merge.source[1]``, in ``func`` from ``u_slice_4/out_flit``.

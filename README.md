@@ -31,7 +31,7 @@ is **not signed off**, and there is no release.
 | `reduce_slice` | E4, 169.02 um square | S5, whole run with `--record` | SIGNOFF OPEN, 27 checks pass | setup, 7.0 ps short at SS on 10 endpoints |
 | `allreduce_engine` | D4, 751.68 x 413.64 um, on E4 | S9, whole run with `--record` | SIGNOFF OPEN, 24 checks pass | setup -281.6 ps at SS, hold in every mode, VSS drop 1.84%, clock slew and port register skew, signal slew |
 | `allreduce_engine` | D5, the port hold ECO of D4, on E4 | S10 and S12, partial runs with `--only`; S11, a whole run ended by the kernel after 1 h 55 min | no verdict; `equiv`, `lvs`, `crossings` and `power` (655.66 mW) pass | hold at FF on 10 ingress scale registers (-6.4 ps), setup, slew, VSS drop 1.84% as on D4; DRC not judged |
-| `allreduce_engine` | D8, the routed patch stage on D5, on E8 | S13, partial runs with `--only` | no verdict; `equiv`, `lvs`, `crossings`, `grid`, `macros`, `placement` and `power` pass | setup -282.4 ps at SS; hold -38.3 ps at FF behind one moved clock wire buffer, which is also the one pin over the slew limit; `clocks`, `ir`, `routing` and `drc` had not ended when this was written |
+| `allreduce_engine` | D8, the routed patch stage on D5, on E8 | S13, partial runs with `--only` | no verdict; `equiv`, `lvs`, `crossings`, `grid`, `macros`, `placement` and `power` pass | setup -282.4 ps at SS; hold -38.3 ps at FF behind one moved clock wire buffer, which is also the one pin over the slew limit; clock slew 80.2 ps at TT (37 pins), port register skew 53.0 ps at SS; `ir`, `routing` and `drc` had not ended when this was written |
 | `allreduce_engine` | D7, the first run of the patch stage | none | not judged | each rebuilt chain kept one repeater, at its tail (2,470 ps of slew); not taken further |
 
 - E8 moves the last branch, behind the requantizer's stage 1 clock gate,
@@ -60,9 +60,10 @@ is **not signed off**, and there is no release.
   spine, copies of the two widest spine buffers, and hold repair per mode.
   Its first result D7 kept one repeater a chain, because `insert_buffer`
   renames the buffer it is given; the stage now makes each repeater itself.
-  On its second result D8, S13 reads 1 pin over the slew limit (D5: 133),
-  and a clock slew of about 80 ps at TT in the flow's one-corner sessions
-  (D5: 130.5 ps); D8's hold misses by 38.3 ps at FF at the slot registers of
+  On its second result D8, S13 reads 1 pin over the slew limit (D5: 133)
+  and a clock slew of 80.2 ps at TT on 37 pins (D4: 134.2 ps on 79), and
+  port register skew of 53.0 ps at SS with the egress link registers
+  early. D8's hold misses by 38.3 ps at FF at the slot registers of
   `egress[0].u_merge.source[1]`, because the stage moved the wire buffer in
   front of their entry clock gate next to the gate and left a 270 um net at
   its input. That buffer's input is the one slew pin. The next step is to
@@ -123,8 +124,8 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Slice hold cells | fewest | 2,458, 250.9 um2, against 4,776 in E2 | `runs/slice_signoff.rst` |
 | Top setup in `func` | 941 ps | -282.4 ps at SS on 1,624 endpoints, outputs -92.6 ps on 79, -5.4 ps at TT on 3 (S13 on D8); -279.1 ps at SS (S10 on D5, the best); -281.6 ps (S9 on D4); open after three attempts | `make signoff-top` |
 | Top hold, every mode | met | D8 (S13): `func` +4.6 ps at SS, -21.5 ps at TT and -38.3 ps at FF, `capture` -21.5 and -38.3 ps at TT and FF, `shift` -10.3 and -30.0 ps at TT and FF, all at `egress[0].u_merge.source[1]`'s slot registers; D5 (S10): -6.4 ps at FF on 10 ingress scale registers in `func`, -5.0 ps on 7 in `capture`, `shift` met; D4 (S9): -29.5, -32.8 and -46.8 ps at FF | `make signoff-top` |
-| Top port register skew | 47.05 ps | 52.2 ps at SS, 26 of 1,236 over (S9 on D4); D8 not yet read by sign-off (the flow's one-corner session puts the ingress port registers within 27.7 ps of their mean at SS) | `make signoff-top` |
-| Top clock slew | 60 ps at TT | 134.2 ps at `u_ring_reset_sync.stage2_reg/CLK`, 79 of 7,873 pins over (S9 on D4); D8 not yet read by sign-off (the flow's one-corner session reads 80.2 ps at TT, 37 pins over) | `make signoff-top` |
+| Top port register skew | 47.05 ps | 53.0 ps at SS, 57 of 1,236 over, `egress[3].u_port.link_flit[67]` early (S13 on D8); 45.7 ps at TT and 42.3 ps at FF pass; 52.2 ps on D4 (S9) | `make signoff-top` |
+| Top clock slew | 60 ps at TT | 80.2 ps at `ingress[2].u_port.input_flit[27]_reg/CLK`, 37 of 7,873 pins over (S13 on D8); 134.2 ps, 79 over on D4 (S9) | `make signoff-top` |
 | Top slew | 320 ps | 1 pin over in every mode and corner, `wire32184/A` at 461 ps at SS (S13 on D8); 133 on D5 (S10), 94 on D4 (S9) | `make signoff-top` |
 | Top IR drop | 1.8% (its share) | VDD 1.73% (12.1 mV), VSS 1.84% (12.9 mV) at `u_slice_4`'s supply terminal, fed at the bumps (S9 on D4, the same on D5 in S10) | `make signoff-top` |
 | Top DRC, routing, crossings, constraints | clean | pass (S9 on D4, DRC on 639 of 3,192 windows) | `make signoff-top` |
@@ -216,10 +217,9 @@ them):
   that the patch stage moved next to its sink (`runs/top_route.rst`); the
   fix places a moved driver between its input's driver and its sinks, and
   costs a reroute of the top;
-- the top's clock slew and port register skew on D8, whose `clocks` check
-  had not ended when this was written (the flow's one-corner sessions read
-  80.2 ps at TT, 37 pins over 60 ps, and the ingress port registers within
-  27.7 ps of their mean);
+- the top's clock slew on D8, 80.2 ps at TT on 37 of 7,873 clock pins of
+  the ingress input registers (D4: 134.2 ps on 79), and its port register
+  skew, 53.0 ps at SS with the egress link registers early (S13);
 - the top's VSS drop in sign-off (1.84% at 1 x at `u_slice_4`'s terminal,
   against the top's 1.8% share), while the own check at 1.25 x passes;
 - DRC on D5 and D8 (not judged; S9 passed it on D4), and `ir`, `routing`,
