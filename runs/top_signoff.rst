@@ -548,9 +548,15 @@ started together on 4 jobs each:
    * - ``clocks``, clock slew at TT
      - 80.2 ps at ``ingress[2].u_port.input_flit[27]_reg/CLK``, 37 of 7,873 pins
      - 134.2 ps on the ring tree, 79 pins (S9 on D4)
-   * - ``ir``, ``routing``, ``levels``, ``parasitics``, ``corners``
+   * - ``ir``
+     - VDD 1.73% passes, VSS 1.843% (12.9 mV at ``u_slice_4``) against 1.8%
+     - the same (S9, S10)
+   * - ``parasitics``, ``corners``
+     - pass
+     - pass (S9)
+   * - ``routing``, ``levels``
      - had not ended
-     - ``ir``: VSS 1.84% (S9, S10)
+     - ``routing`` passes on D4 (S9)
 
 Every hold miss ends at or passes into the slot registers of
 ``egress[0].u_merge.source[1]``, in ``func`` from ``u_slice_4/out_flit``.

@@ -31,7 +31,7 @@ is **not signed off**, and there is no release.
 | `reduce_slice` | E4, 169.02 um square | S5, whole run with `--record` | SIGNOFF OPEN, 27 checks pass | setup, 7.0 ps short at SS on 10 endpoints |
 | `allreduce_engine` | D4, 751.68 x 413.64 um, on E4 | S9, whole run with `--record` | SIGNOFF OPEN, 24 checks pass | setup -281.6 ps at SS, hold in every mode, VSS drop 1.84%, clock slew and port register skew, signal slew |
 | `allreduce_engine` | D5, the port hold ECO of D4, on E4 | S10 and S12, partial runs with `--only`; S11, a whole run ended by the kernel after 1 h 55 min | no verdict; `equiv`, `lvs`, `crossings` and `power` (655.66 mW) pass | hold at FF on 10 ingress scale registers (-6.4 ps), setup, slew, VSS drop 1.84% as on D4; DRC not judged |
-| `allreduce_engine` | D8, the routed patch stage on D5, on E8 | S13, partial runs with `--only` | no verdict; `equiv`, `lvs`, `crossings`, `grid`, `macros`, `placement` and `power` pass | setup -282.4 ps at SS; hold -38.3 ps at FF behind one moved clock wire buffer, which is also the one pin over the slew limit; clock slew 80.2 ps at TT (37 pins), port register skew 53.0 ps at SS; `ir`, `routing` and `drc` had not ended when this was written |
+| `allreduce_engine` | D8, the routed patch stage on D5, on E8 | S13, partial runs with `--only` | no verdict; `equiv`, `lvs`, `crossings`, `grid`, `macros`, `placement`, `power`, `parasitics` and `corners` pass | setup -282.4 ps at SS; hold -38.3 ps at FF behind one moved clock wire buffer, which is also the one pin over the slew limit; clock slew 80.2 ps at TT (37 pins), port register skew 53.0 ps at SS; VSS drop 1.843% (VDD 1.73% passes); `routing`, `levels` and `drc` had not ended when this was written |
 | `allreduce_engine` | D7, the first run of the patch stage | none | not judged | each rebuilt chain kept one repeater, at its tail (2,470 ps of slew); not taken further |
 
 - E8 moves the last branch, behind the requantizer's stage 1 clock gate,
@@ -127,7 +127,7 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Top port register skew | 47.05 ps | 53.0 ps at SS, 57 of 1,236 over, `egress[3].u_port.link_flit[67]` early (S13 on D8); 45.7 ps at TT and 42.3 ps at FF pass; 52.2 ps on D4 (S9) | `make signoff-top` |
 | Top clock slew | 60 ps at TT | 80.2 ps at `ingress[2].u_port.input_flit[27]_reg/CLK`, 37 of 7,873 pins over (S13 on D8); 134.2 ps, 79 over on D4 (S9) | `make signoff-top` |
 | Top slew | 320 ps | 1 pin over in every mode and corner, `wire32184/A` at 461 ps at SS (S13 on D8); 133 on D5 (S10), 94 on D4 (S9) | `make signoff-top` |
-| Top IR drop | 1.8% (its share) | VDD 1.73% (12.1 mV), VSS 1.84% (12.9 mV) at `u_slice_4`'s supply terminal, fed at the bumps (S9 on D4, the same on D5 in S10) | `make signoff-top` |
+| Top IR drop | 1.8% (its share) | VDD 1.73% (12.1 mV), VSS 1.843% (12.9 mV) inside `u_slice_4`, fed at the bumps (S13 on D8; the same on D4 in S9 and D5 in S10) | `make signoff-top` |
 | Top DRC, routing, crossings, constraints | clean | pass (S9 on D4, DRC on 639 of 3,192 windows) | `make signoff-top` |
 | Top netlist equivalence | proved | pass on D4 (S9), D5 (S10) and D8 (S13) | `make signoff-top` |
 | Top LVS | clean | pass on D4 (S9), D5 (S10) and D8 (S13) | `make signoff-top` |
@@ -193,8 +193,8 @@ Closed:
   `power` pass (S10, S11, S12); its scan, BIST and shift workload netlist
   runs pass;
 - the patch stage's second result D8 on E8: `equiv`, `lvs`, `crossings`,
-  `grid`, `macros`, `placement` and `power` pass (S13), and its slew misses
-  fell from 133 pins to 1;
+  `grid`, `macros`, `placement`, `power`, `parasitics` and `corners` pass
+  (S13), and its slew misses fell from 133 pins to 1;
 - the project's own checks as make targets, each seen to reject a damaged
   input; `own-floor`, `own-vt-share` and `own-shift-hold` pass on D8 and E8
   (O6), and `own-ir` (both workloads at 1.25 x) on D5 and E4 (O5);
@@ -220,11 +220,11 @@ them):
 - the top's clock slew on D8, 80.2 ps at TT on 37 of 7,873 clock pins of
   the ingress input registers (D4: 134.2 ps on 79), and its port register
   skew, 53.0 ps at SS with the egress link registers early (S13);
-- the top's VSS drop in sign-off (1.84% at 1 x at `u_slice_4`'s terminal,
-  against the top's 1.8% share), while the own check at 1.25 x passes;
-- DRC on D5 and D8 (not judged; S9 passed it on D4), and `ir`, `routing`,
-  `levels`, `parasitics` and `corners` on D8, whose run had not ended when
-  this was written;
+- the top's VSS drop in sign-off (1.843% at 1 x inside `u_slice_4` on D8,
+  S13, as on D4 and D5, against the top's 1.8% share), while the own check
+  at 1.25 x passes on D5;
+- DRC on D5 and D8 (not judged; S9 passed it on D4), and `routing` and
+  `levels` on D8, whose run had not ended when this was written;
 - the own flat timing and clock checks on D8 with E8 (O6): flat setup
   -316.6 ps, flat hold -54.8 ps at FF behind the moved wire buffer,
   insertion 749.3 ps at SS against 595 ps, skew 147.1 ps against 100 ps,
