@@ -316,7 +316,7 @@ nearly all of it in the slice's placement stages.
 Other targets: `make synth-slice`, `make place-slice`, `make cts-slice`,
 `make route-slice`, `make eco-slice` (the ECO stages on the routed
 database; at the top `make eco-top` adds the port hold and patch
-stages), `make final-slice` (GDS, after the slice's useful-skew stage),
+stages), `make final-slice` (GDS, after the slice's useful-skew and clock threshold stages),
 `make abstract-slice`, the same for the
 top (`-top`), `make pictures`, `make check-floorplan`, `make model`,
 `make -f tb/bench.mk bench`, the own checks (`make own-checks`,
