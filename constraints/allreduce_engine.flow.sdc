@@ -42,4 +42,8 @@ set_max_transition 320 [current_design]
 # Cut setup through the lockup latches where a chain passes from the ring clock
 # to a core clock group, which the ring-to-core bound would time through the
 # latch's transparency. Shift and capture time that setup, and hold stays here.
-set_false_path -setup -through [get_pins -of_objects [get_cells scan_lockup_*] -filter "direction == output"]
+# Global placement reads this file before the chains and their latch exist.
+set scan_lockups [get_cells -quiet scan_lockup_*]
+if {[llength $scan_lockups] > 0} {
+    set_false_path -setup -through [get_pins -of_objects $scan_lockups -filter "direction == output"]
+}
