@@ -312,7 +312,8 @@ CI_THREADS := 8
 CI_JOBS := 3
 CI_MAKE = $(MAKE) --keep-going --output-sync=target --no-print-directory THREADS=$(CI_THREADS)
 
-.PHONY: ci ci-flow ci-sources ci-slice-early ci-top-early ci-slice-function ci-top-function ci-latency
+.PHONY: ci ci-flow ci-sources ci-slice-early ci-top-early ci-slice-function ci-top-function ci-latency \
+        ci-west-end ci-lookahead
 
 # The slice's stages run in a make of their own with the flow's eight threads,
 # which give the same databases as a default build. In a single make a flow
@@ -325,7 +326,7 @@ ci: $(KIT_LIBS)
 
 ci-flow: ci-slice-early check-floorplan check-floorplan-bad
 
-ci-sources: ci-top-function ci-slice-function ci-top-early ci-latency
+ci-sources: ci-top-function ci-slice-function ci-top-early ci-latency ci-west-end ci-lookahead
 
 # FUNCTION CHECKS
 ci-slice-function:
@@ -342,6 +343,15 @@ ci-slice-early: $(SLICE)/4_place.odb
 
 ci-top-early: $(TOP)/synth.v
 	signoff run signoff/allreduce_engine.toml --early $< -D slice_views=$(CI)/no_views -j $(CI_JOBS) --out $(CI)/top_early
+
+# WEST END
+# The steering's registered grant: its proof, the mutants the proof must
+# reject, and the unit testbench with the rule faults only it can see
+ci-west-end:
+	$(MAKE) -f tb/west_end.mk west-end west-end-mutants WEST_DIR=$(CI)/west_end WEST_JOBS=$(CI_JOBS)
+
+ci-lookahead:
+	$(MAKE) -f tb/formal/formal.mk lookahead-proof lookahead-mutants FORMAL_DIR=$(CI)/formal
 
 # LATENCY
 ci-latency:

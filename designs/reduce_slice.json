@@ -59,6 +59,7 @@
       "rtl/top/link_credit_return.sv",
       "rtl/top/link_fifo.sv",
       "rtl/top/round_robin_arbiter.sv",
+      "rtl/top/round_robin_pick.sv",
       "rtl/top/slice_input_mux.sv",
       "rtl/top/test_clock_control.sv",
       "rtl/top/top_counters.sv",

@@ -165,8 +165,9 @@ Later changes
 -------------
 
 The RTL, the testbench, the models and the first synthesis changed the plan
-in the points below after the reviews. Each is in the specification, and
-none of them has been reviewed yet.
+in the points below after the reviews. Each is in the specification. Only the
+last, the grant register of the steering, has had a review of its own, which
+is given after the table.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +198,57 @@ none of them has been reviewed yet.
    * - 29 scan chains per slice and 20 in the top.
      - Test modes and scan
      - ``make check-floorplan``
+   * - Each slice's grant is a register loaded a cycle ahead from the next
+       cycle's heads, pointer and lock, which takes the arbitration off the
+       spine path that missed setup by 279 ps at SS on the routed top D5.
+     - Pipeline and latency, Spine transport
+     - ``lookahead-proof``, ``lookahead-mutants``, ``west-end``,
+       ``west-end-mutants``, ``make bench``, ``make latency``
+
+Review of the grant register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The review was given the requirements and the changed plan, wrote the
+west-end testbench with a reference model of the arbitration rule from them,
+and hunted faults with mutated copies of the RTL. It found no fault. The real
+RTL passed 24 seeds of about a million compared cycles each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault hunted
+     - Caught by
+   * - a push into the entry that becomes the next head, compared with the
+       wrong pointer, or forwarded when the buffer already holds the next head
+     - testbench and the look-ahead check, the proof
+   * - a pop that empties the buffer, a pop of the bypassed input register
+       while a new flit arrives
+     - testbench and the look-ahead check, the proof
+   * - a tail arriving in the bypass, hashed instead of keeping its head's
+       slice
+     - testbench and the look-ahead check, the proof
+   * - the next head's slice taken from the current head, the next request
+       ignoring the slice
+     - testbench and the look-ahead check
+   * - the pick made with the lock or pointer before this cycle's send
+     - testbench and the look-ahead check, the proof
+   * - the pointer or the lock moved on a grant without a send, a send
+       without a credit, a stale lock link, a lock dropped while a late tail
+       is awaited, lock or pointer kept through reset, the rule reduced to
+       lowest request first, a locked slice granted before its tail arrives
+     - testbench only (``west-end-mutants``)
+
+Three mutants survived, and each is equivalent. Moving the pointer on a
+locked send sets it to the link that set it at the head's send. The grant's
+own reset, the look-ahead valid held low in reset and the look-ahead target
+held at zero in reset each cover the others, and with all three removed a
+wrong grant lasts one cycle in which every slice credit counter is still
+zero, so only the look-ahead check sees it.
+
+The look-ahead check in ``ingress_steering`` shares the rule and the state
+with the design, so it shows only that the grant register matches the
+combinational arbitration. Faults in the rule itself are caught by the
+west-end testbench alone. The testbench sends only legal traffic, and it
+compares flit and scale only while a slice's valid is high. Timing of the two
+new paths into the grant register is judged in the flow, not here.

@@ -88,8 +88,8 @@ Top units:
   credit return, the slice hash and the contribution scale, which travels
   with the flit to the slice.
 - ``ingress_steering`` sits at the west end beside the FIFOs. It holds one
-  round-robin arbiter and one credit counter per slice. Only a 4:1 data
-  multiplexer per slice sits at the slices.
+  round-robin arbiter, one grant register and one credit counter per slice.
+  Only a 4:1 data multiplexer per slice sits at the slices.
 - ``egress_merge`` (four) sits in front of each column and merges the
   column's two slices onto one egress link.
 - ``top_ring_node`` is hop 0 of the ring and holds the top registers.
@@ -207,8 +207,8 @@ presented at an ingress port.
      - ingress register at the west edge, slice hash and contribution scale
        computed on the way in
    * - 2
-     - FIFO bypass, west-end arbitration, spine, data multiplexer, slice port
-       register
+     - FIFO bypass, spine, data multiplexer selected by the grant register,
+       slice port register
    * - 3
      - issue of a top-k flit: tracker lookup, allocation and count update,
        decoder stage 1, with the scale already in the slice port register
@@ -231,6 +231,17 @@ An MXFP8 contribution issues only when its tail is in the slice, either in the
 queue or in the port register. With the tail presented one cycle after the
 head, the tail reaches the port register at edge 3, the contribution issues at
 edge 4 and its beats are written at edges 6 to 9.
+
+Each slice's grant (the link it takes) is a register. It is loaded at each
+edge from the state of the next cycle: the four link heads after this cycle's
+pushes and pops, the round-robin pointer after this cycle's advance and the
+packet lock after this cycle's send. In every cycle after a core reset it
+therefore holds the grant that arbitration on that cycle's own heads, pointer
+and lock gives, so the order, the packet lock, the credits and the latency
+are those of a combinational arbiter, while the arbitration runs a cycle
+ahead, off the path from the FIFOs down the spine. The grant of a flit that
+enters through the bypass is arbitrated from the link's pins in the cycle in
+which the flit is presented, after the slice hash.
 
 Latency counts from the cycle in which a flit is presented at an ingress port
 to the write of the last beat that holds its data, without contention.
@@ -1206,6 +1217,20 @@ slices. If that does not suffice, the spine needs a register stage of its own
 and a cycle taken out elsewhere to keep the latency at 8 cycles, which is an
 RTL change.
 
+The faster repeaters, the launch registers on the slices' tree and the port
+hold stage were tried (D3 to D5), and the routed top still missed by 279 ps
+at SS. Its worst path held 945 ps of data against the 941 ps period: 68 ps
+from clock to output, 480 ps of FIFO bypass, arbitration and link select,
+120 ps of the slice's multiplexer and 275 ps of repeated wire. Since a spine
+register would cost a cycle of the slice's issue pipeline, the arbitration
+now runs a cycle ahead into a grant register per slice (Pipeline and
+latency). The path from the FIFO's read pointer down the spine then carries
+only the entry and bypass multiplexers, the wire and the slice's
+multiplexer, whose select comes from a register. The arbitration moves onto
+two paths that stay at the west end: from the grant and credit registers
+through the pops and the FIFOs' next heads, and from the link's pins through
+the slice hash, both into the grant register.
+
 Flat and hierarchical timing differed by 330 ps on the worst path of D2. The
 slice's views give scalar setup and hold at each input, taken at the ideal
 input slew of a view without drivers. In D2 the top's last wire into
@@ -1700,6 +1725,23 @@ the existing targets are kept in the run records.
      -
    * - ``make latency_limit_check``
      - the latency test fails with the limit lowered to 7
+     -
+   * - ``make -f tb/formal/formal.mk lookahead-proof``
+     - the steering's grant register equals the arbitration of the current
+       heads, pointer and lock after a core reset, by k-induction (SBY)
+     -
+   * - ``make -f tb/formal/formal.mk lookahead-mutants``
+     - each look-ahead fault of the mutant list gives a counterexample
+       within 20 cycles of reset
+     -
+   * - ``make -f tb/west_end.mk west-end``
+     - the west end (four ingress ports, the steering and the slice
+       multiplexers) against a reference model of the arbitration rule, on
+       four seeds of about a million cycles each
+     -
+   * - ``make -f tb/west_end.mk west-end-mutants``
+     - each fault of the arbitration rule in the mutant list fails the
+       west-end testbench
      -
    * - ``make model``
      - both Murphi models, outside CI

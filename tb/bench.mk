@@ -7,7 +7,7 @@ BENCH_RTL    = $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv) $(wildcard
 BENCH_MODELS = $(wildcard tb/models/*.vlt) $(wildcard tb/models/*.v) $(wildcard tb/models/*.sv)
 BENCH_CELLS  = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 BENCH_TB     = tb/ingress_agent.sv tb/egress_agent.sv tb/ring_agent.sv tb/result_scoreboard.sv tb/allreduce_tb.sv
-BENCH_FLAGS  = --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Irtl/common
+BENCH_FLAGS  = --binary --timing --assert -j $(BENCH_JOBS) -Wno-fatal -Irtl/common
 
 # One run per entry, plusargs separated by commas
 BENCH_RUNS = \

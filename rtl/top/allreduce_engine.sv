@@ -105,6 +105,8 @@ module allreduce_engine (
   logic [3:0][7:0]   head_scale;
   logic [3:0][7:0]   head_target;
   logic [3:0]        head_opens;
+  logic [3:0]        next_head_valid;
+  logic [3:0][7:0]   next_head_target;
   logic [3:0]        head_pop;
   logic [3:0]        ingress_flit_received;
 
@@ -130,6 +132,8 @@ module allreduce_engine (
       .head_scale   (head_scale[n]),
       .head_target  (head_target[n]),
       .head_opens   (head_opens[n]),
+      .next_head_valid (next_head_valid[n]),
+      .next_head_target(next_head_target[n]),
       .flit_received(ingress_flit_received[n])
     );
   end
@@ -147,6 +151,8 @@ module allreduce_engine (
     .head_valid  (head_valid),
     .head_target (head_target),
     .head_opens  (head_opens),
+    .next_head_valid (next_head_valid),
+    .next_head_target(next_head_target),
     .pop         (head_pop),
     .slice_credit(slice_in_credit),
     .slice_valid (slice_in_valid),

@@ -14,6 +14,8 @@ module ingress_port (
   output logic [7:0]   head_scale,    // contribution scale
   output logic [7:0]   head_target,   // one-hot slice
   output logic         head_opens,    // MXFP8 head, its tail follows on this link
+  output logic         next_head_valid,   // the head of the next cycle, after this cycle's pop
+  output logic [7:0]   next_head_target,
 
   output logic         flit_received
 );
@@ -117,6 +119,8 @@ module ingress_port (
   logic         buffer_valid;
   logic [208:0] buffer_head;
   logic         bypass;
+  logic         buffer_next_valid;
+  logic [208:0] buffer_next_head;
 
   assign bypass = !buffer_valid;
 
@@ -131,7 +135,9 @@ module ingress_port (
     .push_data ({input_scale, input_opens, input_target, input_flit}),
     .pop       (pop && !bypass),
     .head_valid(buffer_valid),
-    .head_data (buffer_head)
+    .head_data (buffer_head),
+    .next_head_valid(buffer_next_valid),
+    .next_head_data (buffer_next_head)
   );
 
   // HEAD SELECT
@@ -140,6 +146,18 @@ module ingress_port (
   assign head_target = bypass ? input_target : buffer_head[199:192];
   assign head_opens  = bypass ? input_opens : buffer_head[200];
   assign head_scale  = bypass ? input_scale : buffer_head[208:201];
+
+  // HEAD LOOK-AHEAD
+  // The next cycle's head from the register inputs, so that the steering can
+  // register its grant one cycle ahead and keep arbitration off the spine
+  logic       next_input_valid;
+  logic [7:0] next_input_target;
+
+  assign next_input_valid  = !rst && link_valid;
+  assign next_input_target = rst ? '0 : (link_valid && !tail_expected) ? hashed_target : input_target;
+
+  assign next_head_valid  = buffer_next_valid ? 1'b1 : next_input_valid;
+  assign next_head_target = buffer_next_valid ? buffer_next_head[199:192] : next_input_target;
 
   // CREDIT RETURN
   link_credit_return #(

@@ -3,9 +3,11 @@ module ingress_steering (
   input  logic            clk,
   input  logic            rst,
 
-  input  logic [3:0]      head_valid,
-  input  logic [3:0][7:0] head_target,
+  input  logic [3:0]      head_valid,        // read only by the look-ahead check in simulation
+  input  logic [3:0][7:0] head_target,       // read only by the look-ahead check in simulation
   input  logic [3:0]      head_opens,
+  input  logic [3:0]      next_head_valid,   // the heads after this cycle's pops
+  input  logic [3:0][7:0] next_head_target,
   output logic [3:0]      pop,
 
   input  logic [7:0]      slice_credit,
@@ -17,44 +19,63 @@ module ingress_steering (
   logic [7:0]      slice_send;
 
   for (genvar s = 0; s < 8; s++) begin : slice
-    logic [3:0] request;
-    logic [3:0] arbiter_grant;
     logic [3:0] grant;
+    logic [3:0] next_request;
+    logic [3:0] next_grant;
     logic       locked;
     logic [3:0] locked_link;
+    logic       next_locked;
+    logic [3:0] next_locked_link;
+    logic [3:1] after_last;         // requesters behind the last arbitrated grant
+    logic [3:1] after_grant;
+    logic [3:1] next_after_last;
     logic       credit_returned;
     logic [2:0] credit_count;
     logic       send;
 
-    // REQUESTS
-    for (genvar n = 0; n < 4; n++) begin : link
-      assign request[n] = head_valid[n] && head_target[n][s];
+    assign send = (credit_count != 3'd0) && (grant != 4'b0);
+
+    // NEXT ARBITRATION STATE
+    // The round-robin pointer moves behind a grant that was taken without the lock
+    for (genvar i = 1; i < 4; i++) begin : position
+      assign after_grant[i] = (grant[i-1:0] != '0);
     end
 
-    // ARBITRATION
-    round_robin_arbiter #(
+    // An open MXFP8 packet holds the slice for its own link until the tail has gone
+    always_comb begin
+      next_after_last  = (send && !locked) ? after_grant : after_last;
+      next_locked      = send ? (!locked && ((grant & head_opens) != 4'b0)) : locked;
+      next_locked_link = send ? grant : locked_link;
+      if (rst) begin
+        next_after_last  = '0;
+        next_locked      = 1'b0;
+        next_locked_link = '0;
+      end
+    end
+
+    // NEXT GRANT
+    // The grant register is loaded from the heads, pointer and lock of the next
+    // cycle, so it holds what arbitration on that cycle's own state would give,
+    // and the arbitration stays off the path from the link buffers to the slices.
+    for (genvar n = 0; n < 4; n++) begin : link
+      assign next_request[n] = next_head_valid[n] && next_head_target[n][s];
+    end
+
+    round_robin_pick #(
       .WIDTH(4)
-    ) u_arbiter (
-      .clk    (clk),
-      .rst    (rst),
-      .request(request),
-      .advance(send && !locked),
-      .grant  (arbiter_grant)
+    ) u_pick (
+      .request   (next_request),
+      .after_last(next_after_last),
+      .locked    (next_locked),
+      .lock_mask (next_locked_link),
+      .grant     (next_grant)
     );
 
-    // An open MXFP8 packet holds the slice for its own link until the tail has gone
-    assign grant = locked ? (request & locked_link) : arbiter_grant;
-    assign send  = (credit_count != 3'd0) && (grant != 4'b0);
-
-    // PACKET LOCK
     always_ff @(posedge clk) begin
-      if (rst) begin
-        locked      <= 1'b0;
-        locked_link <= '0;
-      end else if (send) begin
-        locked      <= !locked && ((grant & head_opens) != 4'b0);
-        locked_link <= grant;
-      end
+      after_last  <= next_after_last;
+      locked      <= next_locked;
+      locked_link <= next_locked_link;
+      grant       <= rst ? 4'b0 : next_grant;
     end
 
     // SLICE CREDITS
@@ -74,6 +95,48 @@ module ingress_steering (
     assign slice_valid[s]   = send;
     assign slice_link[s][0] = grant[1] || grant[3];
     assign slice_link[s][1] = grant[2] || grant[3];
+
+    // LOOK-AHEAD CHECK
+    // The registered grant equals the arbitration of this cycle's own heads,
+    // pointer and lock, from the first reset on. Only the assertion reads
+    // this logic, so synthesis removes it.
+    logic [3:0] request;
+    logic [3:0] current_grant;
+    logic       reset_seen = 1'b0;
+
+    for (genvar n = 0; n < 4; n++) begin : current_link
+      assign request[n] = head_valid[n] && head_target[n][s];
+    end
+
+    round_robin_pick #(
+      .WIDTH(4)
+    ) u_current_pick (
+      .request   (request),
+      .after_last(after_last),
+      .locked    (locked),
+      .lock_mask (locked_link),
+      .grant     (current_grant)
+    );
+
+    always_ff @(posedge clk) begin
+      reset_seen <= reset_seen || rst;
+    end
+
+    // The proof checks it at every step of its own clock, since the clocked
+    // form needs more than twice the induction depth
+`ifdef FORMAL
+    always_comb begin
+      if (reset_seen) assert (grant == current_grant);
+    end
+`else
+    always_ff @(posedge clk) begin
+      if (reset_seen && !rst) begin
+        assert (grant == current_grant)
+          else $error("ingress_steering: slice %0d registered grant %b, arbitration of the current heads %b",
+                      s, grant, current_grant);
+      end
+    end
+`endif
   end
 
   // LINK POP

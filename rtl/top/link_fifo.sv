@@ -10,7 +10,11 @@ module link_fifo #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic             head_valid,
-  output logic [WIDTH-1:0] head_data
+  output logic [WIDTH-1:0] head_data,
+  // The head after this cycle's push and pop, for a consumer that registers
+  // its decision one cycle ahead
+  output logic             next_head_valid,
+  output logic [WIDTH-1:0] next_head_data
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -20,22 +24,32 @@ module link_fifo #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   count;
   logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [POINTER_BITS-1:0] next_write_pointer;
+  logic [POINTER_BITS-1:0] next_read_pointer;
+  logic [COUNT_BITS-1:0]   next_count;
 
   // POINTERS
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      count         <= '0;
-    end else begin
-      if (push) begin
-        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      end
-      if (pop) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+  always_comb begin
+    next_write_pointer = write_pointer;
+    next_read_pointer  = read_pointer;
+    next_count         = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    if (push) begin
+      next_write_pointer = (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
     end
+    if (pop) begin
+      next_read_pointer = (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+    end
+    if (rst) begin
+      next_write_pointer = '0;
+      next_read_pointer  = '0;
+      next_count         = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_pointer <= next_write_pointer;
+    read_pointer  <= next_read_pointer;
+    count         <= next_count;
   end
 
   // ENTRIES
@@ -60,5 +74,11 @@ module link_fifo #(
   // HEAD
   assign head_valid = (count != '0);
   assign head_data  = entry[read_pointer];
+
+  // LOOK-AHEAD
+  // The entry written in this cycle is already the head of the next one when
+  // the next read pointer points at it
+  assign next_head_valid = (next_count != '0);
+  assign next_head_data  = (push && (write_pointer == next_read_pointer)) ? push_data : entry[next_read_pointer];
 
 endmodule
