@@ -15,11 +15,17 @@ if {[info exists ::env(MAX_WIRE_LENGTH)]} {
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
 # Clock structure cells kept
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {(delay_cell|select_cell|select_inverter)$} [$inst getName]]} {
-        set_dont_touch [get_cells [$inst getName]]
+# The clock multiplexers are kept only after slew repair, which stops with
+# RSZ-3006 when it cannot buffer a net, such as scan_mode, that reaches a kept
+# select pin.
+proc keep_clock_cells {pattern} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [$inst getName]]} {
+            set_dont_touch [get_cells [$inst getName]]
+        }
     }
 }
+keep_clock_cells {delay_cell$}
 
 # REPAIR
 # One tie cell per load
@@ -28,6 +34,7 @@ repair_tie_fanout -separation 2.0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design {*}$wire_limit
+keep_clock_cells {(select_cell|select_inverter)$}
 repair_timing -setup -setup_margin 0
 
 # LEGALISATION
