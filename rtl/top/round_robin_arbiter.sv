@@ -11,18 +11,17 @@ module round_robin_arbiter #(
 
   logic [WIDTH-1:1] after_last;      // requesters behind the last grant
   logic [WIDTH-1:1] after_grant;
-  logic [WIDTH-1:0] masked_request;
-  logic [WIDTH-1:0] masked_grant;
-  logic [WIDTH-1:0] plain_grant;
 
   // LOWEST REQUEST
-  assign masked_request = request & {after_last, 1'b0};
-
-  assign masked_grant = masked_request & (~masked_request + WIDTH'(1));
-
-  assign plain_grant = request & (~request + WIDTH'(1));
-
-  assign grant = (masked_request != '0) ? masked_grant : plain_grant;
+  round_robin_pick #(
+    .WIDTH(WIDTH)
+  ) u_pick (
+    .request   (request),
+    .after_last(after_last),
+    .locked    (1'b0),
+    .lock_mask ('0),
+    .grant     (grant)
+  );
 
   // POINTER
   for (genvar i = 1; i < WIDTH; i++) begin : position
