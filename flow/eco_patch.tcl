@@ -186,13 +186,21 @@ foreach entry $clock_nets {
     if {!$dry && [llength $far] && [llength $far] < [llength $loads]} {
         clone_driver $net $far $location patch_clock
     } elseif {!$dry && [llength $far]} {
-        # Every sink is far from the driver: the driver moves to them.
+        # Every sink is far from the driver. Moved onto them, the driver left
+        # its own input on a 270 um net (D8, 461 ps of slew at SS), so it
+        # moves halfway from its input's driver to its sinks.
         set inst [$driver getInst]
+        set feed [driver_of [[$inst findITerm A] getNet]]
         lassign $location x y
+        if {$feed ne "NULL"} {
+            lassign [centre [$feed getInst]] fx fy
+            set x [expr {($fx + $x) / 2}]
+            set y [expr {($fy + $y) / 2}]
+        }
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         lappend ::moved $inst
-        puts "patch: [$inst getName] moved to its sinks"
+        puts [format "patch: %s moved halfway to its sinks, to (%.1f, %.1f) um" [$inst getName] [microns $x] [microns $y]]
     }
 }
 set clock_clones $clones
