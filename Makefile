@@ -351,7 +351,7 @@ ci-west-end:
 	$(MAKE) -f tb/west_end.mk west-end west-end-mutants WEST_DIR=$(CI)/west_end WEST_JOBS=$(CI_JOBS)
 
 ci-lookahead:
-	$(MAKE) -f tb/formal/formal.mk lookahead-proof lookahead-mutants FORMAL_DIR=$(CI)/formal
+	$(MAKE) -f tb/formal/formal.mk lookahead-proof lookahead-mutants FORMAL_DIR=$(CI)/formal FORMAL_JOBS=$(CI_JOBS)
 
 # LATENCY
 ci-latency:

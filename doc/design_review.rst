@@ -199,8 +199,10 @@ is given after the table.
      - Test modes and scan
      - ``make check-floorplan``
    * - Each slice's grant is a register loaded a cycle ahead from the next
-       cycle's heads, pointer and lock, which takes the arbitration off the
-       spine path that missed setup by 279 ps at SS on the routed top D5.
+       cycle's heads, pointer and lock, and each link's head is a register
+       loaded a cycle ahead from its buffer, input register or pins, which
+       takes the arbitration and the buffer's read logic off the spine path
+       that missed setup by 279 ps at SS on the routed top D5.
      - Pipeline and latency, Spine transport
      - ``lookahead-proof``, ``lookahead-mutants``, ``west-end``,
        ``west-end-mutants``, ``make bench``, ``make latency``
@@ -208,7 +210,8 @@ is given after the table.
 Review of the grant register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The review was given the requirements and the changed plan, wrote the
+The review covered the grant register, before the head register was added.
+It was given the requirements and the changed plan, wrote the
 west-end testbench with a reference model of the arbitration rule from them,
 and hunted faults with mutated copies of the RTL. It found no fault. The real
 RTL passed 24 seeds of about a million compared cycles each.
@@ -251,4 +254,7 @@ with the design, so it shows only that the grant register matches the
 combinational arbitration. Faults in the rule itself are caught by the
 west-end testbench alone. The testbench sends only legal traffic, and it
 compares flit and scale only while a slice's valid is high. Timing of the two
-new paths into the grant register is judged in the flow, not here.
+new paths into the grant register is judged in the flow, not here. The head
+register came after the review. The proof covers it, with two mutants of its
+own, and the west-end testbench, which compares each slice's flit and scale,
+passes with it, but it has had no review of its own.

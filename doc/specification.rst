@@ -207,8 +207,8 @@ presented at an ingress port.
      - ingress register at the west edge, slice hash and contribution scale
        computed on the way in
    * - 2
-     - FIFO bypass, spine, data multiplexer selected by the grant register,
-       slice port register
+     - head register, spine, data multiplexer selected by the grant
+       register, slice port register
    * - 3
      - issue of a top-k flit: tracker lookup, allocation and count update,
        decoder stage 1, with the scale already in the slice port register
@@ -242,6 +242,14 @@ are those of a combinational arbiter, while the arbitration runs a cycle
 ahead, off the path from the FIFOs down the spine. The grant of a flit that
 enters through the bypass is arbitrated from the link's pins in the cycle in
 which the flit is presented, after the slice hash.
+
+The head of each link (flit, scale, slice and the MXFP8 open flag) is loaded
+into a head register in the same way: at each edge from the buffer entry that
+becomes the head, the flit being pushed into it, or the link's pins when the
+buffer will be empty. The spine is then driven from that register and not
+through the buffer's read and bypass multiplexers. The input register and
+the buffer keep their roles, and the head register holds a copy of the head
+that they give.
 
 Latency counts from the cycle in which a flit is presented at an ingress port
 to the write of the last beat that holds its data, without contention.
@@ -1224,12 +1232,15 @@ from clock to output, 480 ps of FIFO bypass, arbitration and link select,
 120 ps of the slice's multiplexer and 275 ps of repeated wire. Since a spine
 register would cost a cycle of the slice's issue pipeline, the arbitration
 now runs a cycle ahead into a grant register per slice (Pipeline and
-latency). The path from the FIFO's read pointer down the spine then carries
-only the entry and bypass multiplexers, the wire and the slice's
-multiplexer, whose select comes from a register. The arbitration moves onto
-two paths that stay at the west end: from the grant and credit registers
-through the pops and the FIFOs' next heads, and from the link's pins through
-the slice hash, both into the grant register.
+latency). Placed with the slice's placed views (T11), that gained only about
+10 ps on the far columns, because the data path from the FIFO's read
+pointer through its fanout, the entry multiplexer and the bypass took about
+430 ps before the spine. The head of each link is therefore also loaded a
+cycle ahead into a head register, so that the spine starts at a register.
+The read, bypass and arbitration logic moves onto paths that stay at the
+west end: from the grant and credit registers through the pops and the
+FIFOs' next heads, and from the link's pins through the slice hash, into the
+grant and head registers.
 
 Flat and hierarchical timing differed by 330 ps on the worst path of D2. The
 slice's views give scalar setup and hold at each input, taken at the ideal
@@ -1728,7 +1739,8 @@ the existing targets are kept in the run records.
      -
    * - ``make -f tb/formal/formal.mk lookahead-proof``
      - the steering's grant register equals the arbitration of the current
-       heads, pointer and lock after a core reset, by k-induction (SBY)
+       heads, pointer and lock, and each head register the head of its input
+       register and buffer, after a core reset, by k-induction (SBY)
      -
    * - ``make -f tb/formal/formal.mk lookahead-mutants``
      - each look-ahead fault of the mutant list gives a counterexample

@@ -140,24 +140,67 @@ module ingress_port (
     .next_head_data (buffer_next_head)
   );
 
-  // HEAD SELECT
-  assign head_valid  = bypass ? input_valid : 1'b1;
-  assign head_flit   = bypass ? input_flit : buffer_head[191:0];
-  assign head_target = bypass ? input_target : buffer_head[199:192];
-  assign head_opens  = bypass ? input_opens : buffer_head[200];
-  assign head_scale  = bypass ? input_scale : buffer_head[208:201];
-
   // HEAD LOOK-AHEAD
   // The next cycle's head from the register inputs, so that the steering can
   // register its grant one cycle ahead and keep arbitration off the spine
   logic       next_input_valid;
   logic [7:0] next_input_target;
+  logic       next_input_opens;
 
   assign next_input_valid  = !rst && link_valid;
   assign next_input_target = rst ? '0 : (link_valid && !tail_expected) ? hashed_target : input_target;
+  assign next_input_opens  = rst ? 1'b0 : link_valid ? is_mxfp8_head : input_opens;
 
   assign next_head_valid  = buffer_next_valid ? 1'b1 : next_input_valid;
   assign next_head_target = buffer_next_valid ? buffer_next_head[199:192] : next_input_target;
+
+  // HEAD REGISTER
+  // The head is loaded a cycle ahead as well, so that the spine is driven from
+  // a register and not through the buffer's read and bypass multiplexers
+  logic [208:0] next_head;
+  logic [208:0] head;
+  logic         head_present;
+
+  assign next_head = buffer_next_valid ? buffer_next_head : {link_scale, next_input_opens, next_input_target, link_flit};
+
+  always_ff @(posedge clk) begin
+    head_present <= next_head_valid;
+    head         <= next_head;
+  end
+
+  assign head_valid  = head_present;
+  assign head_flit   = head[191:0];
+  assign head_target = head[199:192];
+  assign head_opens  = head[200];
+  assign head_scale  = head[208:201];
+
+  // HEAD CHECK
+  // The head register equals the head that the input register and the buffer
+  // give, from the first reset on. Only the assertion reads this logic.
+  logic [208:0] current_head;
+  logic         current_valid;
+  logic         reset_seen = 1'b0;
+
+  assign current_head  = bypass ? {input_scale, input_opens, input_target, input_flit} : buffer_head;
+  assign current_valid = bypass ? input_valid : 1'b1;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen || rst;
+  end
+
+`ifdef FORMAL
+  always_comb begin
+    if (reset_seen) assert (head_present == current_valid && head == current_head);
+  end
+`else
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
+      assert (head_present == current_valid && head == current_head)
+        else $error("ingress_port: head register %b %h, head of the input register and buffer %b %h",
+                    head_present, head, current_valid, current_head);
+    end
+  end
+`endif
 
   // CREDIT RETURN
   link_credit_return #(

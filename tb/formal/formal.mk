@@ -1,5 +1,6 @@
 SHELL := /bin/bash
 FORMAL_DIR ?= build/formal
+FORMAL_JOBS ?= 4
 FORMAL_RTL  = rtl/common/clock_gate.sv rtl/top/link_fifo.sv rtl/top/link_credit_return.sv rtl/top/round_robin_pick.sv \
               rtl/top/ingress_port.sv rtl/top/ingress_steering.sv
 FORMAL_HARNESS = tb/formal/icg_model.sv tb/formal/lookahead_top.sv tb/formal/lookahead.sby
@@ -18,30 +19,15 @@ lookahead-proof: $(FORMAL_RTL) $(FORMAL_HARNESS)
 	cd $(FORMAL_DIR)/lookahead/src && sby -f -d ../prove lookahead.sby prove > ../prove.log 2>&1 || true
 	@if grep -q "DONE (PASS" $(FORMAL_DIR)/lookahead/prove.log && \
 	    grep -q "successful proof by k-induction" $(FORMAL_DIR)/lookahead/prove.log && \
-	    [ "$$(grep -c '^; yosys-smt2-assert ' $(FORMAL_DIR)/lookahead/prove/model/design_smt2.smt2)" -eq 8 ]; then \
-	  echo "lookahead-proof: proved, 8 assertions"; \
+	    [ "$$(grep -c '^; yosys-smt2-assert ' $(FORMAL_DIR)/lookahead/prove/model/design_smt2.smt2)" -eq 12 ]; then \
+	  echo "lookahead-proof: proved, 12 assertions"; \
 	else \
 	  tail -20 $(FORMAL_DIR)/lookahead/prove.log; echo "lookahead-proof: FAIL"; exit 1; \
 	fi
 
 # MUTANTS
 # Every mutant must give a counterexample within 20 clock cycles of reset
-lookahead-mutants: $(FORMAL_RTL) $(FORMAL_HARNESS) $(LOOKAHEAD_MUTANTS)
-	@failed=0; count=0; \
-	while IFS='|' read -r name file edit; do \
-	  count=$$((count + 1)); \
-	  dir=$(FORMAL_DIR)/mutant_$$name; rm -rf $$dir; mkdir -p $$dir/src; \
-	  cp $(FORMAL_RTL) $(FORMAL_HARNESS) $$dir/src/; \
-	  sed -i "$$edit" $$dir/src/$$(basename $$file); \
-	  if cmp -s $$file $$dir/src/$$(basename $$file); then \
-	    echo "mutant $$name: the edit did not apply"; failed=1; continue; \
-	  fi; \
-	  (cd $$dir/src && sby -f -d ../bmc lookahead.sby bmc > ../prove.log 2>&1) || true; \
-	  if grep -q "DONE (FAIL" $$dir/prove.log && grep -q "Assert failed" $$dir/prove.log; then \
-	    echo "mutant $$name: rejected"; \
-	  else \
-	    echo "mutant $$name: NOT rejected ($$dir/prove.log)"; failed=1; \
-	  fi; \
-	done < $(LOOKAHEAD_MUTANTS); \
-	(( count > 0 )) || { echo "lookahead-mutants: no mutant read"; exit 1; }; \
-	exit $$failed
+lookahead-mutants: $(FORMAL_RTL) $(FORMAL_HARNESS) $(LOOKAHEAD_MUTANTS) tb/formal/mutant.sh
+	@(( $$(grep -c . $(LOOKAHEAD_MUTANTS)) > 0 )) || { echo "lookahead-mutants: no mutant read"; exit 1; }
+	grep . $(LOOKAHEAD_MUTANTS) | xargs -d '\n' -P $(FORMAL_JOBS) -I {} \
+	    tb/formal/mutant.sh $(FORMAL_DIR) {} $(FORMAL_RTL) $(FORMAL_HARNESS)

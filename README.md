@@ -90,10 +90,11 @@ is **not signed off**, and there is no release.
 The RTL was frozen at commit f75f768. Later RTL changes cite the report,
 review row or failing test that needs them. One was made since: the top's
 steering registers each slice's grant a cycle ahead, from the next cycle's
-heads, pointer and lock, because the spine path from the FIFOs into the
-slices missed setup by 279 ps at SS on the routed top D5 with the
+heads, pointer and lock, and each ingress link registers its head a cycle
+ahead, because the spine path from the FIFOs into the slices missed setup by
+279 ps at SS on the routed top D5 with the buffer's read logic and the
 arbitration in it (`signoff/pending`, the specification's Spine transport).
-Its behaviour is cycle for cycle that of the arbiter before it, and its
+Its behaviour is cycle for cycle that of the design before it, and its
 proof, its mutants, the west-end testbench of its review, the bench and the
 latency test pass. Every top figure below was measured on the RTL before
 this change, and the slice's RTL did not change. The last changes before the
