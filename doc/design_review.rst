@@ -195,7 +195,8 @@ is given after the table.
        clock insertion margin.
      - Levels and units, Floorplan, Insertion and skew
      - ``make synth-slice``, ``make check-floorplan``
-   * - 29 scan chains per slice and 20 in the top.
+   * - 29 scan chains per slice and 20 in the top, 23 since the
+       steering's look-ahead registers.
      - Test modes and scan
      - ``make check-floorplan``
    * - Each slice's grant is a register loaded a cycle ahead from the next

@@ -12,7 +12,10 @@ signals use M1 to M7 over its whole outline, and M8 and M9 over it carry only
 its supply, fed from the chip's bumps.
 
 The slice is signed off (SIGNOFF PASS, run S7 on E8); the engine as a whole
-is not. Figures below name the run that measured them.
+is not. Figures below name the run that measured them. D8 and its views
+predate the steering's look-ahead registers, which widened ``scan_in`` and
+``scan_out`` from 252 to 255 bits (three more top chains). No top has been
+routed since, so no views of the current RTL exist yet.
 Targets that the current layout misses are marked as misses and stand in the
 sign-off pending list. Derivations are in the specification, and the port
 and register lists in Engine interfaces. Figures that name D2 come from the

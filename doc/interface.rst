@@ -141,14 +141,14 @@ Top ports
      - ring word
    * - ``scan_in``
      - in
-     - 252
+     - 255
      - group clock
      - south
-     - chain inputs, bits [19:0] the top's own chains, bits [20 + 29s +: 29]
+     - chain inputs, bits [22:0] the top's own chains, bits [23 + 29s +: 29]
        slice s
    * - ``scan_out``
      - out
-     - 252
+     - 255
      - group clock
      - south
      - chain outputs, same order

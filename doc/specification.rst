@@ -915,7 +915,8 @@ stagger group, and no chain ends on the first stage of a synchroniser. A DLLx1
 lockup latch goes wherever a chain must cross groups. A level has
 ceil(flops / 400) chains or more. The counts follow from the synthesis
 after the timing changes of the issue stage and the requantizer, which added
-about 1,200 flops to the slice.
+about 1,200 flops to the slice, and of the steering's grant, select and head
+registers, which added 904 flops to the top and three top chains.
 
 .. list-table::
    :header-rows: 1
@@ -929,14 +930,14 @@ about 1,200 flops to the slice.
      - 29
      - 386 to 387
    * - top
-     - 7,872
-     - 20
-     - 393 to 394
+     - 8,776
+     - 23
+     - 381 to 382
 
 All chains of the design are therefore within 5% of each other. The slice has
 ``scan_in[28:0]`` and ``scan_out[28:0]``. The top's ``scan_in`` and
-``scan_out`` are 20 + 8 x 29 = 252 bits wide. Bits [19:0] are the top's own
-chains, and bits [20 + 29s +: 29] pass straight to slice s. Scan ports stand
+``scan_out`` are 23 + 8 x 29 = 255 bits wide. Bits [22:0] are the top's own
+chains, and bits [23 + 29s +: 29] pass straight to slice s. Scan ports stand
 in the RTL with their outputs tied low.
 
 Stagger groups

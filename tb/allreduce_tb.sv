@@ -71,14 +71,14 @@ module allreduce_tb;
   logic [15:0]        ring_in_data;
   logic               ring_out_valid;
   logic [15:0]        ring_out_data;
-  logic [251:0]       scan_out;
+  logic [254:0]       scan_out;
 
   // In the scan test the bench drives the ports itself, on the test clock, and
   // the agents see idle ports.
   logic               scan_active = 1'b0;
   logic               scan_mode = 1'b0;
   logic               scan_en = 1'b0;
-  logic [251:0]       scan_in = '0;
+  logic [254:0]       scan_in = '0;
   logic               scan_reset = 1'b0;
   logic [3:0]         scan_ingress_valid = '0;
   logic [3:0][191:0]  scan_ingress_flit = '0;
@@ -358,8 +358,8 @@ module allreduce_tb;
   logic        shifted;
   logic        probe_bit;
   int          scan_out_strobes;
-  int          scan_out_toggles [252];
-  logic [251:0] scan_out_last;
+  int          scan_out_toggles [255];
+  logic [254:0] scan_out_last;
 
   logic [9:0]  block_address [SCAN_BLOCKS];
   logic [SCAN_BLOCKS-1:0] block_due;
@@ -467,7 +467,7 @@ module allreduce_tb;
 
   task automatic strobe_scan_out();
     scan_out_strobes++;
-    for (int bit_index = 0; bit_index < 252; bit_index++)
+    for (int bit_index = 0; bit_index < 255; bit_index++)
       if (scan_out[bit_index] !== scan_out_last[bit_index])
         scan_out_toggles[bit_index]++;
     scan_out_last = scan_out;
@@ -480,7 +480,7 @@ module allreduce_tb;
     #(TEST_DRIVE_NS);
     scan_en = shift;
     scan_reset = reset;
-    scan_in = {252{probe_bit}};
+    scan_in = {255{probe_bit}};
     if (shift)
       shifted = 1'b1;
     drive_ring(feed);
@@ -539,7 +539,7 @@ module allreduce_tb;
     shifted = 1'b0;
     probe_bit = 1'b0;
     scan_out_strobes = 0;
-    for (int n = 0; n < 252; n++)
+    for (int n = 0; n < 255; n++)
       scan_out_toggles[n] = 0;
     results_seen = 0;
     result_errors = 0;
@@ -605,7 +605,7 @@ module allreduce_tb;
       probe_bit = 1'(k);
       test_cycle(1'b1, 1'b0, 1'b0, 1'b0);
     end
-    for (int n = 0; n < 252; n++) begin
+    for (int n = 0; n < 255; n++) begin
       if (scan_out_toggles[n] > 0)
         chain_bits++;
     end
@@ -618,7 +618,7 @@ module allreduce_tb;
       $display("scan test: scan chains on %0d scan_out bits, so the %0d ring mismatches after the first shift are not judged",
                chain_bits, ring_shift_errors);
     end else begin
-      for (int n = 0; n < 252; n++)
+      for (int n = 0; n < 255; n++)
         if (scan_out_last[n] !== 1'b0)
           stuck_bits++;
       $display("scan test: no scan chain, %0d ring errors after the first shift", ring_shift_errors);

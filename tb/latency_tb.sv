@@ -32,7 +32,7 @@ module latency_tb;
   logic [15:0]       ring_in_data;
   logic              ring_out_valid;
   logic [15:0]       ring_out_data;
-  logic [251:0]      scan_out;
+  logic [254:0]      scan_out;
   int                ring_errors;
 
   allreduce_engine dut (
@@ -69,7 +69,7 @@ module latency_tb;
     .ring_in_data     (ring_in_data),
     .ring_out_valid   (ring_out_valid),
     .ring_out_data    (ring_out_data),
-    .scan_in          (252'b0),
+    .scan_in          (255'b0),
     .scan_out         (scan_out),
     .scan_en          (1'b0),
     .scan_mode        (1'b0)

@@ -69,7 +69,7 @@ $(NETSIM_DIR)/slice/scan_probes.svh: $(NETSIM_DIR)/slice/netlist.v tb/netlist/sc
 $(NETSIM_DIR)/top/scan_probes.svh: $(NETSIM_DIR)/top/netlist.v $(NETSIM_DIR)/slice/netlist.v tb/netlist/scan_chains.py \
                                    $(NETSIM_MODELS)
 	$(NETSIM_TRACE) --netlist $< --top allreduce_engine --block reduce_slice=$(NETSIM_DIR)/slice/netlist.v \
-	    --top-chains 20 --out $(@D)/scan > $(@D)/scan_trace.log \
+	    --top-chains 23 --out $(@D)/scan > $(@D)/scan_trace.log \
 	    || { grep -v "^scan_in" $(@D)/scan_trace.log | tail -20; rm -f $@; exit 1; }
 
 # SCAN SHIFT AND CAPTURE

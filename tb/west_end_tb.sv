@@ -33,7 +33,7 @@ module west_end_tb;
   logic [LINKS-1:0]              flit_received;
   logic [SLICES-1:0]             slice_credit;
   logic [SLICES-1:0]             slice_valid;
-  logic [SLICES-1:0][1:0]        slice_link;
+  logic [SLICES-1:0][3:0][1:0]   slice_link;
   logic [SLICES-1:0][191:0]      slice_flit;
   logic [SLICES-1:0][7:0]        slice_scale;
 

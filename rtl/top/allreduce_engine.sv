@@ -43,14 +43,14 @@ module allreduce_engine (
   // TEST
   // The top's own chains are stitched at scan insertion, so their inputs are not read here
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [251:0] scan_in,
+  input  logic [254:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [251:0] scan_out,
+  output logic [254:0] scan_out,
   input  logic         scan_en,
   input  logic         scan_mode
 );
 
-  localparam int TOP_CHAINS   = 20;
+  localparam int TOP_CHAINS   = 23;
   localparam int SLICE_CHAINS = 29;
 
   // CLOCKS
@@ -140,7 +140,7 @@ module allreduce_engine (
 
   // STEERING
   logic [7:0]        slice_in_valid;
-  logic [7:0][1:0]   slice_in_link;
+  logic [7:0][3:0][1:0] slice_in_link;
   logic [7:0][191:0] slice_in_flit;
   logic [7:0][7:0]   slice_in_scale;
   logic [7:0]        slice_in_credit;

@@ -12,7 +12,7 @@ module ingress_steering (
 
   input  logic [7:0]      slice_credit,
   output logic [7:0]      slice_valid,
-  output logic [7:0][1:0] slice_link
+  output logic [7:0][3:0][1:0] slice_link   // one copy of the link select per quarter of the multiplexer
 );
 
   logic [7:0][3:0] slice_grant;
@@ -90,11 +90,20 @@ module ingress_steering (
     end
 
     // SELECT TO SLICE
-    assign slice_grant[s]   = grant;
-    assign slice_send[s]    = send;
-    assign slice_valid[s]   = send;
-    assign slice_link[s][0] = grant[1] || grant[3];
-    assign slice_link[s][1] = grant[2] || grant[3];
+    // The slice's multiplexer has 200 select loads, so each quarter of them
+    // gets a register of its own, kept apart through synthesis.
+    logic [3:0][1:0] select;
+
+    (* keep *) always_ff @(posedge clk) begin
+      for (int copy = 0; copy < 4; copy++) begin
+        select[copy] <= rst ? 2'd0 : {next_grant[2] || next_grant[3], next_grant[1] || next_grant[3]};
+      end
+    end
+
+    assign slice_grant[s] = grant;
+    assign slice_send[s]  = send;
+    assign slice_valid[s] = send;
+    assign slice_link[s]  = select;
 
     // LOOK-AHEAD CHECK
     // The registered grant equals the arbitration of this cycle's own heads,
@@ -102,7 +111,12 @@ module ingress_steering (
     // this logic, so synthesis removes it.
     logic [3:0] request;
     logic [3:0] current_grant;
+    logic [1:0] grant_link;
+    logic       copies_agree;
     logic       reset_seen = 1'b0;
+
+    assign grant_link   = {grant[2] || grant[3], grant[1] || grant[3]};
+    assign copies_agree = (select == {4{grant_link}});
 
     for (genvar n = 0; n < 4; n++) begin : current_link
       assign request[n] = head_valid[n] && head_target[n][s];
@@ -126,14 +140,14 @@ module ingress_steering (
     // form needs more than twice the induction depth
 `ifdef FORMAL
     always_comb begin
-      if (reset_seen) assert (grant == current_grant);
+      if (reset_seen) assert (grant == current_grant && copies_agree);
     end
 `else
     always_ff @(posedge clk) begin
       if (reset_seen && !rst) begin
-        assert (grant == current_grant)
-          else $error("ingress_steering: slice %0d registered grant %b, arbitration of the current heads %b",
-                      s, grant, current_grant);
+        assert (grant == current_grant && copies_agree)
+          else $error("ingress_steering: slice %0d registered grant %b and selects %b, arbitration of the current heads %b",
+                      s, grant, select, current_grant);
       end
     end
 `endif

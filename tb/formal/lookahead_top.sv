@@ -39,7 +39,7 @@ module lookahead_top (
   logic [3:0]      link_credit;
   logic [3:0]      flit_received;
   logic [7:0]      slice_valid;
-  logic [7:0][1:0] slice_link;
+  logic [7:0][3:0][1:0] slice_link;
 
   for (genvar n = 0; n < 4; n++) begin : ingress
     ingress_port u_port (

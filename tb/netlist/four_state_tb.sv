@@ -29,7 +29,7 @@ module four_state_tb;
   logic [3:0][95:0]   egress_flit;
   logic               ring_out_valid;
   logic [15:0]        ring_out_data;
-  logic [251:0]       scan_out;
+  logic [254:0]       scan_out;
 
   allreduce_engine dut (
     .core_clk         (core_clk),
@@ -65,7 +65,7 @@ module four_state_tb;
     .ring_in_data     (16'bx),
     .ring_out_valid   (ring_out_valid),
     .ring_out_data    (ring_out_data),
-    .scan_in          (252'b0),
+    .scan_in          (255'b0),
     .scan_out         (scan_out),
     .scan_en          (1'b0),
     .scan_mode        (1'b0)
