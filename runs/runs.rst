@@ -481,9 +481,39 @@ sign-off figure.
      - S13: 1 pin (``wire32184/A``, 461 ps)
      - 0 (route; drc not judged)
      - own-floor channels 10.79 um
+   * - T11
+     - ``allreduce_engine``
+     - 42fe097
+     - placed and repaired on the slice's placed views, grant register per slice
+     - -74.5 (``scan_out[13]``); slice inputs +1.6 at worst
+     - -104
+     - not run
+     - not run
+     - not run
+     - 236,001 um2, 77%
+   * - T12
+     - ``allreduce_engine``
+     - 0ff66c0
+     - as T11, head register per link
+     - -79.7 (``scan_out[10]``); slice inputs +57.4 at worst
+     - -124
+     - not run
+     - not run
+     - not run
+     - 236,308 um2, 78%
+   * - T13
+     - ``allreduce_engine``
+     - b81d0d8
+     - as T12, four select registers a slice, 23 top chains
+     - -22.1 (``egress_0_flit[68]``); slice inputs +63.4 at worst
+     - -140
+     - not run
+     - not run
+     - not run
+     - 236,363 um2, 78%
 
 The records of the runs that decided something are Slice placement, Top
-placement, Slice clock tree, Top clock tree and Slice sign-off, which holds the figures of the slice's first whole
+placement, Top placement on the look-ahead steering (T11 to T13), Slice clock tree, Top clock tree and Slice sign-off, which holds the figures of the slice's first whole
 sign-off run S1 on F1 (setup -21.9 ps at SS, hold +2.1 ps at FF).
 T3 and T4 read -42.8 ps on a scan path through the top's lockup latch,
 which the flow times at the core period (shift mode times it against the
