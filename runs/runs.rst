@@ -544,7 +544,7 @@ top's detailed route (Slice sign-off, Top route). Their WNS
 and hold come from OpenRCX extraction in the ECO stage. ``reduce_slice_routed.png``
 is now E7 and ``allreduce_engine_routed.png`` is D8 (M2 to M7), drawn by ``make pictures``
 (``scripts/layout_picture.py``) from the GDS with the platform's layer
-colours. ``allreduce_engine_placed.png`` is T2 and
+colours. ``allreduce_engine_placed.png`` is T13 (the look-ahead steering in orange at the east end of the ingress ports in blue, the slices' multiplexers among the light grey logic of the spine) and
 ``reduce_slice_placed.png`` is P5, drawn by
 ``scripts/placement_map.py`` from the placed DEF: each colour is one unit (by
 its registers' names), light grey is logic that synthesis flattened, dark grey
