@@ -555,7 +555,7 @@ started together on 4 jobs each:
      - pass
      - pass (S9)
    * - ``routing``, ``levels``
-     - had not ended
+     - never ended: the run was lost with its machine
      - ``routing`` passes on D4 (S9)
 
 Every hold miss ends at or passes into the slot registers of

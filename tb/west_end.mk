@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 FLOW_HOME  ?= /opt/orfs/flow
-WEST_DIR   ?= build/review_la
+WEST_DIR   ?= build/west_end
 WEST_JOBS  ?= 4
 WEST_SEEDS ?= 1 2 3 4
 WEST_CYCLES ?= 1000000

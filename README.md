@@ -24,6 +24,22 @@ colour.
 The slice is **signed off** (SIGNOFF PASS, S7 on E8). The engine as a whole
 is **not signed off**, and there is no release.
 
+The top's RTL changed after D8 (see RTL freeze): each slice's grant and
+link select and each ingress link's head are now registers loaded a cycle
+ahead, with behaviour and latency unchanged, to take the arbitration and the
+link buffers' read logic off the spine paths that miss setup. Every top
+figure from D4 to D8 below is on the RTL before that change. The new top has
+been placed on the slice's placed views only (T13, `runs/top_spine.rst`),
+where the far columns' inputs read +108.3 ps at SS with ideal clocks (-8.6
+ps in T8 to T10). It has had no tree, route or sign-off run.
+
+The databases of the runs below are not kept. `make` rebuilds them from the
+committed files. The slice was rebuilt from synthesis into its first ECO
+stage (SLICE_STAGE) with the current flow, whose placed database is
+byte-identical before and after the last placement change; whether it
+equals E8's earlier databases was not checked, since those are gone. The
+top was not rebuilt.
+
 | Level | Layout | Last sign-off | Verdict | Open |
 |---|---|---|---|---|
 | `reduce_slice` | E8, E7 with slower threshold twins of two buffers on the requantizer's stage 1 clock branch | S7, whole run with `--record` (commit 15769fd) | **SIGNOFF PASS**, 28 checks pass | none |
@@ -31,8 +47,9 @@ is **not signed off**, and there is no release.
 | `reduce_slice` | E4, 169.02 um square | S5, whole run with `--record` | SIGNOFF OPEN, 27 checks pass | setup, 7.0 ps short at SS on 10 endpoints |
 | `allreduce_engine` | D4, 751.68 x 413.64 um, on E4 | S9, whole run with `--record` | SIGNOFF OPEN, 24 checks pass | setup -281.6 ps at SS, hold in every mode, VSS drop 1.84%, clock slew and port register skew, signal slew |
 | `allreduce_engine` | D5, the port hold ECO of D4, on E4 | S10 and S12, partial runs with `--only`; S11, a whole run ended by the kernel after 1 h 55 min | no verdict; `equiv`, `lvs`, `crossings` and `power` (655.66 mW) pass | hold at FF on 10 ingress scale registers (-6.4 ps), setup, slew, VSS drop 1.84% as on D4; DRC not judged |
-| `allreduce_engine` | D8, the routed patch stage on D5, on E8 | S13, partial runs with `--only` | no verdict; `equiv`, `lvs`, `crossings`, `grid`, `macros`, `placement`, `power`, `parasitics` and `corners` pass | setup -282.4 ps at SS; hold -38.3 ps at FF behind one moved clock wire buffer, which is also the one pin over the slew limit; clock slew 80.2 ps at TT (37 pins), port register skew 53.0 ps at SS; VSS drop 1.843% (VDD 1.73% passes); `routing`, `levels` and `drc` had not ended when this was written |
+| `allreduce_engine` | D8, the routed patch stage on D5, on E8 | S13, partial runs with `--only` | no verdict; `equiv`, `lvs`, `crossings`, `grid`, `macros`, `placement`, `power`, `parasitics` and `corners` pass | setup -282.4 ps at SS; hold -38.3 ps at FF behind one moved clock wire buffer, which is also the one pin over the slew limit; clock slew 80.2 ps at TT (37 pins), port register skew 53.0 ps at SS; VSS drop 1.843% (VDD 1.73% passes); `routing`, `levels` and `drc` never ended, since the run was lost with its machine |
 | `allreduce_engine` | D7, the first run of the patch stage | none | not judged | each rebuilt chain kept one repeater, at its tail (2,470 ps of slew); not taken further |
+| `allreduce_engine` | T13, the look-ahead steering (b81d0d8) placed on the slice's placed views | none | not judged | tree, route and every sign-off check |
 
 - E8 moves the last branch, behind the requantizer's stage 1 clock gate,
   without new wires: the clock threshold stage (`5_7_clockvt`) gives the
@@ -131,7 +148,7 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Slice outline | at most 28,600 um2 | 28,568 um2, 169.02 um (S5) | `make signoff-slice` |
 | Slice utilisation | 54% +-1 | 53.12% (S3, own-floor on E3) | `make own-floor` |
 | Slice hold cells | fewest | 2,458, 250.9 um2, against 4,776 in E2 | `runs/slice_signoff.rst` |
-| Top setup in `func` | 941 ps | -282.4 ps at SS on 1,624 endpoints, outputs -92.6 ps on 79, -5.4 ps at TT on 3 (S13 on D8); -279.1 ps at SS (S10 on D5, the best); -281.6 ps (S9 on D4); open after three attempts | `make signoff-top` |
+| Top setup in `func` | 941 ps | -282.4 ps at SS on 1,624 endpoints, outputs -92.6 ps on 79, -5.4 ps at TT on 3 (S13 on D8); -279.1 ps at SS (S10 on D5, the best); -281.6 ps (S9 on D4); open after three attempts; on the look-ahead RTL only placed so far, the far columns' inputs +108.3 ps with ideal clocks (T13) | `make signoff-top` |
 | Top hold, every mode | met | D8 (S13): `func` +4.6 ps at SS, -21.5 ps at TT and -38.3 ps at FF, `capture` -21.5 and -38.3 ps at TT and FF, `shift` -10.3 and -30.0 ps at TT and FF, all at `egress[0].u_merge.source[1]`'s slot registers; D5 (S10): -6.4 ps at FF on 10 ingress scale registers in `func`, -5.0 ps on 7 in `capture`, `shift` met; D4 (S9): -29.5, -32.8 and -46.8 ps at FF | `make signoff-top` |
 | Top port register skew | 47.05 ps | 53.0 ps at SS, 57 of 1,236 over, `egress[3].u_port.link_flit[67]` early (S13 on D8); 45.7 ps at TT and 42.3 ps at FF pass; 52.2 ps on D4 (S9) | `make signoff-top` |
 | Top clock slew | 60 ps at TT | 80.2 ps at `ingress[2].u_port.input_flit[27]_reg/CLK`, 37 of 7,873 pins over (S13 on D8); 134.2 ps, 79 over on D4 (S9) | `make signoff-top` |
@@ -145,7 +162,7 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Requantized block interval, worst slice | at most 8.0 cycles | 8.000 (S5) | `test=requant` |
 | Ingress flit to last partial-sum write | at most 8 cycles | 8 (144 flits, 0 over) | `make -f tb/bench.mk latency` |
 | Channels between slices | at most 12 um | 10.79 um (D8 with E8, O6) | `make own-floor` |
-| Scan chains | at most 400 flops, balanced within 5% | 252 chains of 386 to 394 flops | `make own-floor` |
+| Scan chains | at most 400 flops, balanced within 5% | 252 chains of 386 to 394 flops on D8 with E8; the look-ahead RTL has 23 top chains of 381 to 382 flops (T13's stitching) and 255 in all | `make own-floor` |
 | SLVT share | at most 25% of cells | slice 14.55%, the top alone 24.55%, die 15.43% (D8 with E8, O6) | `make own-vt-share` |
 | Functional insertion delay | at most 595 ps | 749.3 ps at SS, 554.1 ps at FF (O6 on D8 with E8); 764.9 ps on D5 with E4; 882.3 ps in O3 | `make own-clocks` |
 | Skew in `func` | at most 100 ps | 147.1 ps at SS, 137.1 ps at FF (O6); 149.2 ps on D5; 255.2 ps in O3 | `make own-clocks` |
@@ -155,15 +172,16 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Static IR drop at 1.25 x power | 3%, the slice's share 0.75% and the top's 2.25% | `func` 2.55% on VDD and 2.69% on VSS (top 2.02% and 2.17%, slice 0.52%), `shift` 0.32% and 0.35% (O5 on D5 and E4, `runs/ir_workloads.rst`) | `make own-ir` |
 | Coverage | 90% lines and branches | pass (S5) | `signoff run ... --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | slice pass (S5); top 28 of 30 and 19 of 20 with `test=scan`, 26 of 30 before | `signoff run ... --only mutants` |
-| CI | toward 20 minutes | 18 min 50 s on a clean clone of b53a805 beside a detailed route; 26 min 6 s of bc3d723; 14 min 7 s of f3d6767 on a quieter machine | `make ci` |
+| CI | toward 20 minutes | CI_FIGURE; 18 min 50 s on a clean clone of b53a805 beside a detailed route; 14 min 7 s of f3d6767 on a quieter machine | `make ci` |
 
-The slice has 66,374 cells (11,213 flops) and the top 31,120 (7,872
-flops) at synthesis, about 560,000 cells in all. The specification explains
+The slice has 66,374 cells (11,213 flops) and the top 34,596 (8,776
+flops, 31,120 and 7,872 before the look-ahead registers) at synthesis,
+about 565,000 cells in all. The specification explains
 the difference from the planned 27,000 and 15,000.
 
 Netlist simulations (`tb/netlist.mk`) on the netlists of D5 and E4, the
-top and slice that the hand-off views in `build/handoff/` come from, and of
-the signed-off slice E8:
+top and slice of the first hand-off, and of the signed-off slice E8, all
+before the look-ahead RTL:
 
 | Run | Level | Result |
 |---|---|---|
@@ -190,6 +208,11 @@ Closed:
   (`make model`, outside CI);
 - RTL of both levels at full size, frozen; the bit-exact reference model and
   the self-checking bench, with a scan-mode run; the latency test;
+- the look-ahead steering at the top (grant, select and head registers):
+  its assertions in the RTL, its proof by k-induction with nine mutants
+  that the proof rejects (`tb/formal/formal.mk`), the west-end testbench of
+  its review with ten rule mutants that it rejects (`tb/west_end.mk`), the
+  bench and the latency test, all in CI;
 - the slice at its locked outline through GDS, **signed off**: E8 (E4
   with its useful-skew and clock threshold stages) passes every sign-off
   check in the whole run S7 (SIGNOFF PASS, recorded in
@@ -207,20 +230,24 @@ Closed:
 - the project's own checks as make targets, each seen to reject a damaged
   input; `own-floor`, `own-vt-share` and `own-shift-hold` pass on D8 and E8
   (O6), and `own-ir` (both workloads at 1.25 x) on D5 and E4 (O5);
-- the hand-off views (`make handoff`, 20 files and a manifest with
-  checksums in `build/handoff/`), written from D8 and E8 (891 MB, 11 min
-  19 s); those of D5 and E4 are kept in `build/handoff_d5/`;
-- CI at 14 to 26 minutes (18 min 50 s on b53a805).
+- the hand-off target (`make handoff`, 20 files and a manifest with
+  checksums), run on D8 and E8 (891 MB, 11 min 19 s) and on D5 and E4;
+  those views are not kept and predate the look-ahead RTL;
+- CI at 14 to 36 minutes (CI_SHORT).
 
 Open (also listed in `signoff/pending` where the sign-off command judges
 them):
 
 - the top's setup at SS, 282.4 ps short on D8 and 279.1 ps on D5 (S13,
-  S10), after three attempts: the worst path's data alone (945 ps) exceeds
-  the period, and a spine register stage needs a cycle from the slice's
-  issue pipeline, which is an RTL change at both levels (see the
-  specification's spine transport budget). D8 also misses at TT by 5.4 ps
-  on 3 ingress scale registers;
+  S10), after three attempts: the worst path's data alone (945 ps) exceeded
+  the period. The fourth attempt, the look-ahead steering, is placed only
+  (T13: +108.3 ps on the far columns with ideal clocks), and D5 lost about
+  270 ps from placement to sign-off. D8 also misses at TT by 5.4 ps on 3
+  ingress scale registers;
+- the top on the look-ahead RTL: tree, routes, sign-off, own checks,
+  netlist runs and hand-off views, none of which exist yet; the patch
+  stage's new rule for a moved clock driver (halfway from its input's
+  driver to its sinks) has not run;
 - the top's hold on D8, -38.3 ps at FF in `func` and `capture` and -30.0 ps
   in `shift`, and its one slew pin (461 ps), all from one clock wire buffer
   that the patch stage moved next to its sink (`runs/top_route.rst`); the
@@ -233,7 +260,7 @@ them):
   S13, as on D4 and D5, against the top's 1.8% share), while the own check
   at 1.25 x passes on D5;
 - DRC on D5 and D8 (not judged; S9 passed it on D4), and `routing` and
-  `levels` on D8, whose run had not ended when this was written;
+  `levels` on D8, whose run was lost with its machine before it ended;
 - the own flat timing and clock checks on D8 with E8 (O6): flat setup
   -316.6 ps, flat hold -54.8 ps at FF behind the moved wire buffer,
   insertion 749.3 ps at SS against 595 ps, skew 147.1 ps against 100 ps,
@@ -242,6 +269,16 @@ them):
 - release 1.0, which waits for a signed-off engine.
 
 Weaknesses found and left open:
+
+- the slice rebuilt from committed files came close to E4's record but not
+  to the same figures (setup -6.69 ps, TNS -35.4 ps and hold +4.49 ps after
+  `5_5_vt`, against -7.0 ps, -26 ps and +6.0 ps), so the flow does not give
+  the same databases on every run, and a rebuilt slice needs its own
+  sign-off run before the top rests on it;
+- the look-ahead checks in the RTL share the arbitration rule and the state
+  with the design, so they show only that each register equals the logic it
+  replaces; the rule itself is checked by the west-end testbench alone, and
+  the head and select registers have had no review of their own;
 
 - sign-off's power adds the locked SRAM figures (4 and 6 mW) to the SRAM
   views' own clock-pin power (5.85 and 2.99 mW), so each slice counts
@@ -314,8 +351,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
 on both levels, synthesizes both levels, takes the slice through placement,
 judges each level's constraints early, and runs the project's own floorplan
-and scan check (and its planted-fault case) and the latency test (and its
-lowered-limit case). The slice's flow runs beside the other checks on at most
+and scan check (and its planted-fault case), the latency test (and its
+lowered-limit case), the look-ahead proof with its mutants and the west-end
+testbench with its mutants. The slice's flow runs beside the other checks on at most
 14 cores. A run took 18 min 50 s on a clean clone of commit b53a805 beside
 the top's detailed route, 26 min 6 s of bc3d723 while a
 detailed route and the own IR runs shared the machine, 22 min 59 s of
@@ -328,7 +366,8 @@ database; at the top `make eco-top` adds the port hold and patch
 stages), `make final-slice` (GDS, after the slice's useful-skew and clock threshold stages),
 `make abstract-slice`, the same for the
 top (`-top`), `make pictures`, `make check-floorplan`, `make model`,
-`make -f tb/bench.mk bench`, the own checks (`make own-checks`,
+`make -f tb/bench.mk bench`, `make -f tb/formal/formal.mk lookahead-proof
+lookahead-mutants`, `make -f tb/west_end.mk west-end west-end-mutants`, the own checks (`make own-checks`,
 `make netlist-sim`, `make ir-maps`), `make signoff-sources` (the bump feed
 points of the top's grid for the sign-off configuration), `make handoff` (the
 hand-off views of both levels and their manifest in `build/handoff/`) and
