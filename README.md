@@ -172,7 +172,7 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Static IR drop at 1.25 x power | 3%, the slice's share 0.75% and the top's 2.25% | `func` 2.55% on VDD and 2.69% on VSS (top 2.02% and 2.17%, slice 0.52%), `shift` 0.32% and 0.35% (O5 on D5 and E4, `runs/ir_workloads.rst`) | `make own-ir` |
 | Coverage | 90% lines and branches | pass (S5) | `signoff run ... --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | slice pass (S5); top 28 of 30 and 19 of 20 with `test=scan`, 26 of 30 before | `signoff run ... --only mutants` |
-| CI | toward 20 minutes | CI_FIGURE; 18 min 50 s on a clean clone of b53a805 beside a detailed route; 14 min 7 s of f3d6767 on a quieter machine | `make ci` |
+| CI | toward 20 minutes | 32 min 15 s on a clean clone of b81d0d8 beside the slice's detailed route, with the look-ahead proof and the west-end lanes; 18 min 50 s of b53a805 beside a detailed route; 14 min 7 s of f3d6767 on a quieter machine | `make ci` |
 
 The slice has 66,374 cells (11,213 flops) and the top 34,596 (8,776
 flops, 31,120 and 7,872 before the look-ahead registers) at synthesis,
@@ -233,7 +233,7 @@ Closed:
 - the hand-off target (`make handoff`, 20 files and a manifest with
   checksums), run on D8 and E8 (891 MB, 11 min 19 s) and on D5 and E4;
   those views are not kept and predate the look-ahead RTL;
-- CI at 14 to 36 minutes (CI_SHORT).
+- CI at 14 to 33 minutes (32 min 15 s on b81d0d8, with the new lanes).
 
 Open (also listed in `signoff/pending` where the sign-off command judges
 them):
@@ -354,11 +354,11 @@ judges each level's constraints early, and runs the project's own floorplan
 and scan check (and its planted-fault case), the latency test (and its
 lowered-limit case), the look-ahead proof with its mutants and the west-end
 testbench with its mutants. The slice's flow runs beside the other checks on at most
-14 cores. A run took 18 min 50 s on a clean clone of commit b53a805 beside
+14 cores. A run took 32 min 15 s on a clean clone of commit b81d0d8 beside
+the slice's detailed route, 18 min 50 s of b53a805 beside
 the top's detailed route, 26 min 6 s of bc3d723 while a
 detailed route and the own IR runs shared the machine, 22 min 59 s of
-95c0db5 beside sign-off runs, and 14 min 7 s of f3d6767 on a quieter one,
-nearly all of it in the slice's placement stages.
+95c0db5 beside sign-off runs, and 14 min 7 s of f3d6767 on a quieter one.
 
 Other targets: `make synth-slice`, `make place-slice`, `make cts-slice`,
 `make route-slice`, `make eco-slice` (the ECO stages on the routed
