@@ -34,11 +34,13 @@ where the far columns' inputs read +108.3 ps at SS with ideal clocks (-8.6
 ps in T8 to T10). It has had no tree, route or sign-off run.
 
 The databases of the runs below are not kept. `make` rebuilds them from the
-committed files. The slice was rebuilt from synthesis into its first ECO
-stage (SLICE_STAGE) with the current flow, whose placed database is
-byte-identical before and after the last placement change; whether it
-equals E8's earlier databases was not checked, since those are gone. The
-top was not rebuilt.
+committed files. The slice was rebuilt from synthesis to its final stage
+with the current flow (its placed database is byte-identical before and
+after the last placement change), but it does not repeat E8: after its
+useful-skew and clock threshold stages the flow reads -10.73 ps at SS on the
+tracker's allocation registers, where E4 to E8 had no miss, because the
+detailed routes do not give the same wires on every run. It has had no
+sign-off run, and `signoff/pending` lists it. The top was not rebuilt.
 
 | Level | Layout | Last sign-off | Verdict | Open |
 |---|---|---|---|---|
@@ -238,6 +240,9 @@ Closed:
 Open (also listed in `signoff/pending` where the sign-off command judges
 them):
 
+- the slice as `make` rebuilds it now: -10.73 ps at SS in the flow on the
+  tracker's allocation registers after the clock threshold stage, no
+  sign-off run (E8 itself passed in S7);
 - the top's setup at SS, 282.4 ps short on D8 and 279.1 ps on D5 (S13,
   S10), after three attempts: the worst path's data alone (945 ps) exceeded
   the period. The fourth attempt, the look-ahead steering, is placed only
@@ -272,8 +277,10 @@ Weaknesses found and left open:
 
 - the slice rebuilt from committed files came close to E4's record but not
   to the same figures (setup -6.69 ps, TNS -35.4 ps and hold +4.49 ps after
-  `5_5_vt`, against -7.0 ps, -26 ps and +6.0 ps), so the flow does not give
-  the same databases on every run, and a rebuilt slice needs its own
+  `5_5_vt`, against -7.0 ps, -26 ps and +6.0 ps), and after its last stage
+  it misses by 10.73 ps on other paths, so the flow does not give the same
+  databases on every run, the useful-skew and clock threshold stages name
+  branches that fit only E4's routes, and a rebuilt slice needs its own
   sign-off run before the top rests on it;
 - the look-ahead checks in the RTL share the arbitration rule and the state
   with the design, so they show only that each register equals the logic it
