@@ -485,11 +485,11 @@ sign-off figure.
      - ``reduce_slice``
      - f75f768, 73685d1
      - the slice rebuilt from the committed files on a new machine, synthesis to GDS with every ECO stage (8 threads); its ECO stage after ``5_5_vt`` read -6.69 ps, TNS -35 ps, hold +4.49 ps (E4: -7.0, -26, +6.0); the useful-skew stage passed its two branches, and the clock threshold stage gave two buffers of its branch slower twins (LVT, RVT)
-     - -10.73 after the clock threshold stage, on ``tracker.alloc_onehot[9]``
+     - -10.73 after the clock threshold stage, on ``tracker.alloc_onehot[9]``; S14: -10.73 on 17 endpoints (SIGNOFF FAIL, 27 checks pass)
      - -103
-     - +4.46 ps
+     - S14: +4.5 ps at FF
      - 0
-     - 0 (route; drc not run)
+     - 0 (S14 drc passes)
      - not read
    * - T11
      - ``allreduce_engine``

@@ -39,12 +39,17 @@ with the current flow (its placed database is byte-identical before and
 after the last placement change), but it does not repeat E8: after its
 useful-skew and clock threshold stages the flow reads -10.73 ps at SS on the
 tracker's allocation registers, where E4 to E8 had no miss, because the
-detailed routes do not give the same wires on every run. It has had no
-sign-off run, and `signoff/pending` lists it. The top was not rebuilt.
+detailed routes do not give the same wires on every run. Its whole
+sign-off run S14 reads SIGNOFF FAIL with 27 checks passing: setup -10.73 ps
+at SS on 17 endpoints, and one scan input pin at 335.4 ps against the 320 ps
+slew limit, both now rows in `signoff/pending`; hold +4.5 ps at FF, IR
+0.42%, port skew 32.6 ps, clock slew 48.5 ps and DRC pass. The top was not
+rebuilt.
 
 | Level | Layout | Last sign-off | Verdict | Open |
 |---|---|---|---|---|
 | `reduce_slice` | E8, E7 with slower threshold twins of two buffers on the requantizer's stage 1 clock branch | S7, whole run with `--record` (commit 15769fd) | **SIGNOFF PASS**, 28 checks pass | none |
+| `reduce_slice` | R1, the slice rebuilt from the committed files (flow of 73685d1) | S14, whole run without `--record` | SIGNOFF FAIL, 27 checks pass | setup -10.73 ps at SS on 17 endpoints (`tracker.alloc_onehot[9]`), one slew pin at 335.4 ps (`config_regs.count_group_done[128]_reg/SI`) |
 | `reduce_slice` | E7, E4 with a clock buffer in front of two branches | S6, whole run with `--record` | SIGNOFF OPEN, 27 checks pass | setup, 0.86 ps short at SS on 4 endpoints (`requant.lane[3].datapath.p1_magnitude`, behind an SRAM read) |
 | `reduce_slice` | E4, 169.02 um square | S5, whole run with `--record` | SIGNOFF OPEN, 27 checks pass | setup, 7.0 ps short at SS on 10 endpoints |
 | `allreduce_engine` | D4, 751.68 x 413.64 um, on E4 | S9, whole run with `--record` | SIGNOFF OPEN, 24 checks pass | setup -281.6 ps at SS, hold in every mode, VSS drop 1.84%, clock slew and port register skew, signal slew |
@@ -240,9 +245,9 @@ Closed:
 Open (also listed in `signoff/pending` where the sign-off command judges
 them):
 
-- the slice as `make` rebuilds it now: -10.73 ps at SS in the flow on the
-  tracker's allocation registers after the clock threshold stage, no
-  sign-off run (E8 itself passed in S7);
+- the slice as `make` rebuilds it now (R1): S14 reads setup -10.73 ps at
+  SS on 17 endpoints of the tracker's allocation registers and one scan
+  input pin over the slew limit (335.4 ps), while E8 itself passed in S7;
 - the top's setup at SS, 282.4 ps short on D8 and 279.1 ps on D5 (S13,
   S10), after three attempts: the worst path's data alone (945 ps) exceeded
   the period. The fourth attempt, the look-ahead steering, is placed only
