@@ -280,6 +280,12 @@ them):
 
 Weaknesses found and left open:
 
+- sign-off's mutants on the top (CI on b81d0d8) leave a mutant that inverts
+  the pointer of `egress[1]`'s merge arbiter, since the bench does not check
+  the merge's round-robin order; the survivor that drops slice 6's packet
+  lock is killed by the west-end testbench, and the one on bit 0 of the
+  masked request is equivalent;
+
 - the slice rebuilt from committed files came close to E4's record but not
   to the same figures (setup -6.69 ps, TNS -35.4 ps and hold +4.49 ps after
   `5_5_vt`, against -7.0 ps, -26 ps and +6.0 ps), and after its last stage
