@@ -133,24 +133,14 @@ $(eval $(call stage_rules,reduce_slice,5_4_eco,flow/eco.tcl,$(SLICE)/5_3_route.o
     constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc))
 $(eval $(call stage_rules,reduce_slice,5_5_vt,flow/vt_swap.tcl,$(SLICE)/5_4_eco.odb \
     constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc))
-# USEFUL SKEW
-# A buffer in front of the clock pins of the two branches that carry the
-# slice's last setup misses, then every net routed again from its guide
-# (flow/eco_skew.tcl)
-$(eval $(call stage_rules,reduce_slice,5_6_skew,flow/eco_skew.tcl,$(SLICE)/5_5_vt.odb \
-    constraints/reduce_slice.func.sdc))
-$(SLICE)/5_6_skew.odb: export SKEW_IN = $(SLICE)/5_5_vt.odb
-$(SLICE)/5_6_skew.odb: export SKEW_OUT = $(SLICE)/5_6_skew.odb
-# CLOCK BRANCH THRESHOLD SWAP
-# Slower threshold twins for the buffers on both sides of the clock gate of
-# the branch that still missed setup after the skew stage, without new wires
-# (flow/clock_vt.tcl)
-$(eval $(call stage_rules,reduce_slice,5_7_clockvt,flow/clock_vt.tcl,$(SLICE)/5_6_skew.odb \
-    constraints/reduce_slice.func.sdc))
-$(SLICE)/5_7_clockvt.odb: export CLOCKVT_IN = $(SLICE)/5_6_skew.odb
-$(SLICE)/5_7_clockvt.odb: export CLOCKVT_OUT = $(SLICE)/5_7_clockvt.odb
-$(SLICE)/6_final.odb: export FINISH_SOURCE = 5_7_clockvt
-$(eval $(call stage_rules,reduce_slice,6_final,flow/finish.tcl,$(SLICE)/5_7_clockvt.odb \
+# REGISTER THRESHOLD SWAP
+# The registers at both ends of the paths still under 3 ps of setup slack, and
+# the drivers of pins over the slew limit, take their SLVT twins, without new
+# wires (flow/seq_vt.tcl)
+$(eval $(call stage_rules,reduce_slice,5_6_seqvt,flow/seq_vt.tcl,$(SLICE)/5_5_vt.odb $(SLICE)/5_4_eco.spef \
+    constraints/reduce_slice.flow.sdc))
+$(SLICE)/6_final.odb: export FINISH_SOURCE = 5_6_seqvt
+$(eval $(call stage_rules,reduce_slice,6_final,flow/finish.tcl,$(SLICE)/5_6_seqvt.odb \
     constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc))
 
 $(eval $(call stage_rules,allreduce_engine,2_floorplan,flow/floorplan_top.tcl,$(TOP)/synth.v $(TOP_VIEWS) flow/scan_swap.tcl))
