@@ -605,7 +605,8 @@ Where requests meet
      - The column's merge takes whole 3-flit packets, alternating by round
        robin at packet boundaries, and does not interleave two packets.
        After a core reset it starts with slice n, the lower-numbered one.
-     - Between the two slices the order is free. Each slice's results leave
+     - Set by when each slice's results are ready. With both slices waiting
+       at a packet boundary the packets alternate. Each slice's results leave
        in its completion order.
    * - Beats to one partial-sum row on adjacent cycles
      - The later beat takes the copy register instead of the regfile, so both

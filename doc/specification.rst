@@ -1669,8 +1669,10 @@ FIFO depth, and the scoreboard checks every result and the counters.
        after a partial top-k first contribution, first contributions to one
        block and beats to one row on adjacent cycles, zero and small first
        contributions against the minimum exponent, duplicate indices,
-       protocol errors and disabled groups, and a late tail on one link while
-       two other links wait for the same slice.
+       protocol errors and disabled groups, a late tail on one link while
+       two other links wait for the same slice, and top-k pairs whose
+       largest exponent lies between 1 and 7 in every pair position of every
+       link, so that the scale clamps at 0.
    * - ``test=overflow``
      - NaN, scale 255 and infinite BF16 inputs, alignment past 2^31, sums
        saturating both ways, the new scale clamped at 254 and at 0, elements
@@ -1678,8 +1680,21 @@ FIFO depth, and the scoreboard checks every result and the counters.
        read-back, and the overflow counter.
    * - ``test=credits``
      - Slow random egress credit return, random ingress gaps, order-free
-       blocks from every link to two slices, and a core reset after which the
+       blocks from every link to two slices, four MXFP8 blocks in a row from
+       all four links to each slice, and a core reset after which the
        downstream gives three credits per link and exactly three flits leave.
+       The downstream then holds its credits until both slices of every
+       column have results waiting and returns one credit at a time, and the
+       packets on each link must alternate, slice n first.
+   * - ``test=groups``
+     - A different number of completions in each group of slice 0 with one
+       group's counter wrapping, one block completing six times in a row,
+       every group enabled and then disabled on every slice, exact sums of
+       small integers in every lane of every slice that show each carry of
+       the lane adder, and on every slice a table
+       filled with one slot per group, where each group's last contribution
+       must let that group open again at once while the next group's first
+       contribution still counts as a share drop.
    * - ``test=table``
      - A full table on one slice while the others keep going, a group over
        its share, the free-group command, and all links opening one group's

@@ -6,7 +6,7 @@ import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from reference import (BLOCKS, ELEMENTS, GROUPS, KIND_HEAD, KIND_TOPK, LANES, LINKS, OP_BROADCAST, OP_READ,
+from reference import (BEATS, BLOCKS, ELEMENTS, GROUPS, KIND_HEAD, KIND_TOPK, LANES, LINKS, OP_BROADCAST, OP_READ,
                        OP_RESPONSE, OP_WRITE, SLICES, SLOTS, EngineModel, global_address, header, header_fields,
                        hop_of_slice, mxfp8_flits, ring_header, slice_of, topk_flit)
 
@@ -15,6 +15,7 @@ END, RING, TRAFFIC, DRAIN, WAIT, CORE_RESET, RING_RESET, BOTH_RESET = range(8)
 EPOCH, EGRESS, FIG_START, FIG_STOP, POLL, CREDITS, EGRESS_SEEN, RANDOM = range(8, 16)
 CHECKS, ORDERED, OPEN_LIMIT, RING_SYNC, RING_CYCLES, NO_RESULT = range(16, 22)
 RESET_READS, GAP, INTERVAL = range(22, 25)
+GRANT, MERGE_ORDER = range(26, 28)
 
 NO_DATA_CHECK = 0x01
 NO_ERROR_CHECK = 0x02
@@ -319,6 +320,12 @@ def padded_pairs(rng, count, lane, used=()):
     return valid + padding
 
 
+def bf16_integer(value, be):
+    """BF16 code that aligns to the integer value (1 to 255) at block exponent be."""
+    top = value.bit_length() - 1
+    return ((be - 16 + top) << 7) | ((value << (7 - top)) & 0x7F)
+
+
 def local_pool(rng, slice_index, size):
     return [global_address(slice_index, local) for local in rng.sample(range(BLOCKS), size)]
 
@@ -502,6 +509,7 @@ def mixed(case):
     case.configure(2, 4, min_exp=130, share=6)
     case.configure(6, 2, share=4)
     case.configure(10, 3, min_exp=140, share=4, limit=0)
+    case.configure(11, 1, share=8)
     case.configure(7, 3, enable=0)
     case.configure(8, 0, enable=1)
     case.configure(9, 65, enable=1)
@@ -538,6 +546,18 @@ def mixed(case):
     case.topk(3, 2, f, [(3, 0x0081), (17, 0x8001)])
     for _ in range(3):
         case.topk(3, 2, f, random_pairs(rng, 8, low=124, high=138))
+
+    # Top-k scale from exponents at or below 8, which give scale 0, on every link with each pair position
+    # holding the largest exponent in turn (links n to slices n and n+4, single-contribution blocks). A
+    # generator of its own leaves the data of the later steps as it was.
+    small = random.Random(case.seed + 100)
+    for link in range(LINKS):
+        for j in range(8):
+            largest = small.randint(1, 7)
+            pairs = [(index, (small.randrange(2) << 15) | (small.randrange(largest) << 7) | small.randrange(128))
+                     for index in small.sample(range(ELEMENTS), 8)]
+            pairs[j] = (pairs[j][0], (pairs[j][1] & 0x807F) | (largest << 7))
+            case.topk(link, 11, global_address(link + 4 * (j // 4), 90 + j), pairs)
 
     # Duplicate indices, the higher pair position wins (slice 5)
     g = global_address(5, 40)
@@ -680,6 +700,44 @@ def credits(case):
     case.command(INTERVAL, 7 | (4080 << 16))
     case.command(DRAIN, 50)
     case.command(ORDERED, 1)
+    case.command(CREDITS, 4)
+
+    # All four links feed each slice in turn with MXFP8 packets, so every slice's arbiter must keep a
+    # granted head's link until its tail. Each slice takes four blocks in a row, since the links fall out
+    # of step at each change of slice and a single block would meet little contention.
+    case.configure(13, 4, min_exp=150, share=8)
+    case.ring_sync()
+    for s in range(SLICES):
+        for n in range(4):
+            items = order_free_block(rng, 13, global_address(s, 100 + n), 4, 150, mxfp8_share=1.0)
+            for link in range(LINKS):
+                case.contribution(link, items[link], process=False, opens=1)
+    case.settle_order_free()
+    case.command(ORDERED, 0)
+    case.traffic()
+    case.command(ORDERED, 1)
+    case.command(CREDITS, 4)
+
+    # Merge order after a core reset. The downstream gives no credit until both slices of each column
+    # hold finished results, and then one credit a link at a time, so both slices wait at every packet
+    # boundary and the packets alternate, slice n first.
+    case.command(EGRESS, 0)
+    case.core_reset()
+    case.configure(0, 1, share=8)
+    case.ring_sync()
+    plans = [[global_address(s, 110 + n) for n in range(4)] for s in range(SLICES)]
+    for link in range(LINKS):
+        for address in interleave(plans[link], plans[link + 4]):
+            case.topk(link, 0, address, random_pairs(rng), opens=1)
+    case.traffic(settle=None)
+    case.command(WAIT, 400)
+    for link in range(LINKS):
+        case.command(EGRESS_SEEN, link)
+    case.command(GRANT, 0xF | (1 << 8))
+    case.command(DRAIN, 50)
+    for link in range(LINKS):
+        case.command(MERGE_ORDER, link | (8 << 8))
+    case.command(EGRESS, 12)
     case.command(CREDITS, 4)
 
 
@@ -1308,6 +1366,55 @@ def every_slice(case):
     case.traffic()
     case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO, REG_TABLE_FULL, REG_SHARE_DROP,
                                    REG_OVERFLOW), groups=(10, 11, 12, 29), top=False)
+
+    # Small sums exact to the last bit, with carries through the low bits of every lane's adder. Each
+    # value is an integer from 1 to 255 at be 140, so the result shows every bit of the sum.
+    carries = [(100, 4), (127, 1), (255, 1), (15, 241), (85, 171), (36, 28), (200, 56), (119, 137)]
+    case.configure(13, 2, min_exp=140, share=8, limit=0)
+    case.ring_sync()
+    for link in range(LINKS):
+        plans = []
+        for s in (link, link + 4):
+            plan = []
+            for k in range(2 * len(carries)):
+                beat = k % BEATS
+                sign = 0x8000 if k >= len(carries) else 0
+                first = []
+                second = []
+                for lane in range(LANES):
+                    a, c = carries[(k + lane) % len(carries)]
+                    first.append((beat * LANES + lane, sign | bf16_integer(a, 140)))
+                    second.append((beat * LANES + lane, sign | bf16_integer(c, 140)))
+                plan.append((global_address(s, 64 + k), first, second))
+            plans.append(plan)
+        for address, first, second in interleave(*plans):
+            case.topk(link, 13, address, first, opens=1)
+            case.topk(link, 13, address, second, opens=1)
+    case.traffic()
+
+    # Every group holds its share of one slot, which fills the table. A last contribution gives the slot
+    # back to its own group alone, so that group opens its next block at once, while the next group is
+    # still at its share and drops its probe as a share drop, not as a table-full drop.
+    for g in range(GROUPS):
+        case.configure(g, 2, share=1, limit=0)
+    case.ring_sync()
+    for link in range(LINKS):
+        plans = []
+        for s in (link, link + 4):
+            held = [global_address(s, g) for g in range(GROUPS)]
+            spare = [global_address(s, 32 + g) for g in range(GROUPS)]
+            probe = [global_address(s, 96 + g) for g in range(GROUPS)]
+            plan = [(g, held[g]) for g in range(GROUPS)] + [(g, spare[g]) for g in range(GROUPS)]
+            for g in range(GROUPS):
+                h = (g + 1) % GROUPS
+                plan += [(g, held[g]), (g, spare[g]), (h, probe[h])]
+            plan += [(g, spare[g]) for g in range(GROUPS)]
+            plans.append(plan)
+        for g, address in interleave(*plans):
+            case.topk(link, g, address, random_pairs(rng))
+    case.traffic()
+    case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO, REG_TABLE_FULL, REG_SHARE_DROP),
+                        groups=(0, 13, 23, 31), top=False)
 
 
 TESTS = {

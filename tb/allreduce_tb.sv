@@ -29,6 +29,8 @@ module allreduce_tb;
   localparam logic [7:0] CMD_GAP         = 8'h17;
   localparam logic [7:0] CMD_INTERVAL    = 8'h18;
   localparam logic [7:0] CMD_SCAN        = 8'h19;
+  localparam logic [7:0] CMD_GRANT       = 8'h1A;
+  localparam logic [7:0] CMD_MERGE_ORDER = 8'h1B;
 
   localparam int COMMANDS = 4096;
   localparam longint WATCHDOG_CYCLES = 200000;
@@ -770,6 +772,8 @@ module allreduce_tb;
           end
         end
         CMD_SCAN:        scan_test();
+        CMD_GRANT:       u_egress.grant(argument[3:0], int'(argument[15:8]));
+        CMD_MERGE_ORDER: bench_errors += u_egress.merge_errors(int'(argument[1:0]), int'(argument[15:8]));
         CMD_INTERVAL: begin
           real interval;
           int s;

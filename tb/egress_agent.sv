@@ -31,6 +31,7 @@ module egress_agent (
   int          initial_left [4];
   longint      cycle;
   int          in_reset;
+  int          sources [4][$];   // slice of each packet since reset, in arrival order
 
   task automatic set_credits(input int new_depth, input int new_period, input logic new_hold, input logic new_random,
                              input int new_start_delay);
@@ -40,6 +41,30 @@ module egress_agent (
     hold = new_hold;
     random_return = new_random;
   endtask
+
+  task automatic grant(input logic [3:0] links, input int count);
+    for (int link = 0; link < 4; link++)
+      if (links[link])
+        initial_left[link] += count;
+  endtask
+
+  // Packets on the link alternate between its two slices, slice n first
+  function automatic int merge_errors(input int link, input int count);
+    int wrong = 0;
+    if (sources[link].size() != count) begin
+      $display("ERROR: cycle %0d egress link %0d carried %0d packets since reset, expected %0d", cycle, link,
+               sources[link].size(), count);
+      wrong++;
+    end
+    for (int n = 0; n < sources[link].size(); n++) begin
+      if (sources[link][n] != link + 4 * (n % 2)) begin
+        $display("ERROR: cycle %0d egress link %0d packet %0d came from slice %0d, expected slice %0d", cycle, link, n,
+                 sources[link][n], link + 4 * (n % 2));
+        wrong++;
+      end
+    end
+    return wrong;
+  endfunction
 
   initial begin
     depth = 12;
@@ -86,6 +111,7 @@ module egress_agent (
         part[link] = 0;
         wait_count[link] = 0;
         initial_left[link] = depth;
+        sources[link].delete();
       end
     end else begin
       in_reset = 0;
@@ -113,6 +139,7 @@ module egress_agent (
             part[link] = 0;
             packet_valid[link] <= 1'b1;
             packet[link] <= assembly[link];
+            sources[link].push_back(int'(assembly[link][9:7] ^ assembly[link][12:10] ^ assembly[link][15:13]));
           end else begin
             part[link]++;
           end

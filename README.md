@@ -280,12 +280,16 @@ them):
 
 Weaknesses found and left open:
 
-- sign-off's mutants on the top (CI on b81d0d8) leave a mutant that inverts
-  the pointer of `egress[1]`'s merge arbiter, since the bench does not check
-  the merge's round-robin order; the survivor that drops slice 6's packet
-  lock is killed by the west-end testbench, and the one on bit 0 of the
-  masked request is equivalent;
-
+- sign-off's mutants on the top (CI on b81d0d8) left six survivors. The
+  bench now has checks for five of them: the merge order on the egress link
+  with both slices waiting (26, `test=credits`), scales that clamp at 0 in
+  every pair position (1, `test=mixed`), lane sums that show every adder
+  carry (0) and a table of one slot per group with each group's release
+  (96, both `test=groups`), and four MXFP8 blocks in a row from all links
+  to each slice (95, `test=credits`). Each of these runs fails with its
+  mutant on the mutated netlist of that CI run. Survivor 27, bit 0 of a
+  merge arbiter's masked request, is equivalent, since that bit is always
+  0;
 - the slice rebuilt from committed files came close to E4's record but not
   to the same figures (setup -6.69 ps, TNS -35.4 ps and hold +4.49 ps after
   `5_5_vt`, against -7.0 ps, -26 ps and +6.0 ps), and after its last stage
