@@ -491,6 +491,16 @@ sign-off figure.
      - 0
      - 0 (S14 drc passes)
      - not read
+   * - R2
+     - ``reduce_slice``
+     - f75f768, a56b463
+     - R1's ``5_5_vt`` database with the register threshold stage (``5_6_seqvt``) in place of the useful-skew and clock threshold stages: 21 registers and one scan input buffer to SLVT, no new wire
+     - +3.87 (flow); S16: +3.87
+     - 0
+     - S16: +4.49 ps at FF
+     - 0
+     - 0 (S16 drc passes)
+     - S16: 53.3%
    * - T11
      - ``allreduce_engine``
      - 42fe097

@@ -539,3 +539,101 @@ worst is +5.04 ps, ``u_slice_5/decoder.lane_c[177]`` into
 ``regfile[2].memory.macro/wdata_in[49]``, and the branch that E8 moved reads
 +5.73 ps in every copy, as in the slice alone. No hold path inside a slice
 misses in flat timing.
+
+R1 and R2, the slice rebuilt from the committed files
+-----------------------------------------------------
+
+R1 is the slice rebuilt by ``make`` on another machine from synthesis to
+GDS with every stage of the flow of 73685d1 (8 threads). The placed
+database is byte-identical with the one that a later ``make`` wrote again
+(sha256 1b32f2c5...), but the detailed route does not give the same wires
+on every run: after ``5_5_vt`` the flow read setup -6.69 ps at SS, TNS
+-35.4 ps and hold +4.49 ps at FF, against -7.0 ps, -26 ps and +6.0 ps on
+E4, and the worst path was a different one, ``queue.head_select[0]`` into
+``tracker.alloc_onehot[31]``. The useful-skew stage then passed its two
+named branches (the decoder's stage 1 registers read -0.2 ps before it,
+not a miss) and routed every wire again, which took setup to -10.73 ps on
+17 endpoints. The whole run S14 on R1 read SIGNOFF FAIL with 27 checks
+passing: setup -10.73 ps at SS, and one scan input pin over the slew limit
+(``config_regs.count_group_done[128]_reg/SI``, 335.4 ps against 320 ps),
+behind an input buffer (``BUFx2`` in LVT) that drives 36 fF of wire.
+
+The named stages fit one routed slice only, so R2 replaces them with one
+that reads its targets from the timing report (``5_6_seqvt``,
+``flow/seq_vt.tcl``, commit a56b463). The data paths' cells are all SLVT
+after the threshold stage, while every register is still LVT. The
+registers at both ends of each path under 3 ps of setup slack at SS take
+their SLVT twin, which has the same footprint, pins and wires, where that
+raises the smaller of the setup slacks into and out of the register and
+leaves hold into and out of it at 5 ps or above at FF (or no lower than
+before). A driver of a pin over the slew limit takes its SLVT twin as
+well. On R1's ``5_5_vt`` database the stage kept 21 of 21 registers and
+swapped the scan input buffer:
+
+.. code-block:: text
+
+   seq vt: queue.head_select[0]_reg SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL, setup -6.69 to 10.46 ps (SS), hold 16.57 to 11.53 ps (FF), kept
+   seq vt: tracker.alloc_onehot[31]_reg SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL, setup -1.18 to 4.67 ps (SS), hold 31.38 to 24.66 ps (FF), kept
+   seq vt: pass 1, 20 paths under 3.0 ps, 21 registers kept so far, setup 3.87 ps, hold 4.49 ps
+   seq vt: config_regs.count_group_done[128]_reg/SI over the slew limit, driver input10595 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL
+
+The final stage, GDS and the three views (one session a corner) were made
+from R2 by ``make abstract-slice``, with the earlier stages held. S15, a
+whole run on R2 with the slice's two pending rows still in place, passed
+slack and electrical in every item and failed both only because their rows
+had nothing under them, so the rows were removed (commit 6d7c244). S16 is
+``signoff run signoff/reduce_slice.toml --record -j 6`` on R2 (38 minutes
+beside the top's tree and global route):
+
+.. code-block:: text
+
+   SIGNOFF PASS reduce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S14 (R1)
+     - S16 (R2)
+     - S7 (E8)
+   * - setup, func SS
+     - -10.73 ps, 17 endpoints
+     - +3.87 ps
+     - +0.78 ps
+   * - setup, func TT and FF
+     - not read
+     - +120.5 ps, +161.7 ps
+     - +120.0 ps, +158.7 ps
+   * - hold, FF
+     - +4.5 ps
+     - +4.49 ps
+     - +5.7 ps
+   * - slew
+     - 1 pin at 335.4 ps
+     - pass
+     - pass
+   * - port register skew, SS
+     - 32.6 ps
+     - 32.2 ps
+     - 17.5 ps
+   * - clock slew
+     - 48.5 ps
+     - 47.6 ps
+     - 45.9 ps
+   * - IR drop
+     - 0.42%
+     - 0.42% (2.92 mV) at 78.48 mW
+     - 0.42% at 78.42 mW
+   * - DRC, LVS, routing, equivalence, gatesim, mutants, coverage
+     - pass
+     - pass
+     - pass
+
+Hold at FF is 4.49 ps, at the low end of the 4 to 6 ps by which hold
+inside a block read worse in flat timing than alone on other designs. The
+flat check of the top on R2 has not run. The final stage's own report
+after its extraction reads hold -55.6 ps on scan inputs, with the flow's
+SDC, which leaves ``scan_en`` free and times the scan ports at the core
+period. Sign-off times each mode with its own SDC and passes. The cause of
+the difference from the 4.49 ps that the same SDC gave on the ECO stage's
+extraction was not traced.
