@@ -21,33 +21,33 @@ colour.
 
 ## Status
 
-The slice is **signed off** (SIGNOFF PASS, S7 on E8). The engine as a whole
-is **not signed off**, and there is no release.
+The slice is **signed off** as `make` builds it now: the whole run S16 on
+R2, the slice rebuilt from the committed files, reads SIGNOFF PASS with 28
+checks (setup +3.87 ps at SS, hold +4.49 ps at FF, recorded in
+`runs/signoff.csv`). The engine as a whole is **not signed off**, and there
+is no release.
 
 The top's RTL changed after D8 (see RTL freeze): each slice's grant and
 link select and each ingress link's head are now registers loaded a cycle
 ahead, with behaviour and latency unchanged, to take the arbitration and the
 link buffers' read logic off the spine paths that miss setup. Every top
-figure from D4 to D8 below is on the RTL before that change. The new top has
-been placed on the slice's placed views only (T13, `runs/top_spine.rst`),
-where the far columns' inputs read +108.3 ps at SS with ideal clocks (-8.6
-ps in T8 to T10). It has had no tree, route or sign-off run.
+figure from D4 to D8 below is on the RTL before that change, and no
+database of those runs is kept.
 
-The databases of the runs below are not kept. `make` rebuilds them from the
-committed files. The slice was rebuilt from synthesis to its final stage
-with the current flow (its placed database is byte-identical before and
-after the last placement change), but it does not repeat E8: after its
-useful-skew and clock threshold stages the flow reads -10.73 ps at SS on the
-tracker's allocation registers, where E4 to E8 had no miss, because the
-detailed routes do not give the same wires on every run. Its whole
-sign-off run S14 reads SIGNOFF FAIL with 27 checks passing: setup -10.73 ps
-at SS on 17 endpoints, and one scan input pin at 335.4 ps against the 320 ps
-slew limit, both now rows in `signoff/pending`; hold +4.5 ps at FF, IR
-0.42%, port skew 32.6 ps, clock slew 48.5 ps and DRC pass. The top was not
-rebuilt.
+The rebuilt slice did not repeat E8 at first, because the detailed route
+does not give the same wires on every run: R1, with the useful-skew and
+clock threshold stages that named E4's branches, read setup -10.73 ps at SS
+on the tracker's allocation registers and one scan input pin at 335.4 ps
+against the 320 ps slew limit (S14, SIGNOFF FAIL). Those two stages are
+replaced by one that reads its targets from the timing report
+(`5_6_seqvt`): the registers at both ends of each path under 3 ps of setup
+slack, and the drivers of pins over the slew limit, take their SLVT twins,
+with no new wire. R2 is that stage on R1's routed database
+(`runs/slice_signoff.rst`).
 
 | Level | Layout | Last sign-off | Verdict | Open |
 |---|---|---|---|---|
+| `reduce_slice` | R2, the rebuilt slice R1 with the register threshold stage (flow of a56b463) | S16, whole run with `--record` (commit 6d7c244) | **SIGNOFF PASS**, 28 checks pass | none |
 | `reduce_slice` | E8, E7 with slower threshold twins of two buffers on the requantizer's stage 1 clock branch | S7, whole run with `--record` (commit 15769fd) | **SIGNOFF PASS**, 28 checks pass | none |
 | `reduce_slice` | R1, the slice rebuilt from the committed files (flow of 73685d1) | S14, whole run without `--record` | SIGNOFF FAIL, 27 checks pass | setup -10.73 ps at SS on 17 endpoints (`tracker.alloc_onehot[9]`), one slew pin at 335.4 ps (`config_regs.count_group_done[128]_reg/SI`) |
 | `reduce_slice` | E7, E4 with a clock buffer in front of two branches | S6, whole run with `--record` | SIGNOFF OPEN, 27 checks pass | setup, 0.86 ps short at SS on 4 endpoints (`requant.lane[3].datapath.p1_magnitude`, behind an SRAM read) |
@@ -59,7 +59,8 @@ rebuilt.
 | `allreduce_engine` | T13, the look-ahead steering (b81d0d8) placed on the slice's placed views | none | not judged | tree, route and every sign-off check |
 
 - E8 moves the last branch, behind the requantizer's stage 1 clock gate,
-  without new wires: the clock threshold stage (`5_7_clockvt`) gives the
+  without new wires: the clock threshold stage of commit 935d85b, since
+  replaced by the register threshold stage, gives the
   buffer in front of the gate and the leaf buffer of the worst endpoint
   their LVT twins, which share footprint, pins and wires with the SLVT
   cells. S7 reads setup +0.78 ps at SS and hold +5.7 ps at FF, and every
@@ -146,12 +147,12 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Slice setup at SS in `func` | 941 ps | +0.78 ps (S7 on E8); -0.86 ps on 4 endpoints (S6 on E7); -7.0 ps on 10 (S5 on E4) | `make signoff-slice` |
-| Slice hold, every mode | met | +5.7 ps at FF in `func` and `capture`, +6.9 ps in `shift` (S7 on E8) | `make signoff-slice` |
-| Slice IR drop | 0.6% (its share) | 0.42% (2.92 mV) at 78.42 mW (S7 on E8; S5 and S6 the same) | `make signoff-slice` |
-| Slice clock slew | 60 ps | 45.9 ps (S7 on E8) | `make signoff-slice` |
-| Slice port register skew | 47.05 ps | 17.5 ps at SS (S7 on E8) | `make signoff-slice` |
-| Slice DRC, LVS, routing, electrical, crossings | clean | pass (S7 on E8) | `make signoff-slice` |
+| Slice setup at SS in `func` | 941 ps | +3.87 ps (S16 on R2); +0.78 ps (S7 on E8); -10.73 ps on 17 endpoints (S14 on R1) | `make signoff-slice` |
+| Slice hold, every mode | met | +4.49 ps at FF in every mode (S16 on R2); +5.7 ps (S7 on E8) | `make signoff-slice` |
+| Slice IR drop | 0.6% (its share) | 0.42% (2.92 mV) at 78.48 mW (S16 on R2; S5 to S7 the same) | `make signoff-slice` |
+| Slice clock slew | 60 ps | 47.6 ps (S16 on R2) | `make signoff-slice` |
+| Slice port register skew | 47.05 ps | 32.2 ps at SS (S16 on R2); 17.5 ps (S7 on E8) | `make signoff-slice` |
+| Slice DRC, LVS, routing, electrical, crossings | clean | pass (S16 on R2) | `make signoff-slice` |
 | Slice outline | at most 28,600 um2 | 28,568 um2, 169.02 um (S5) | `make signoff-slice` |
 | Slice utilisation | 54% +-1 | 53.12% (S3, own-floor on E3) | `make own-floor` |
 | Slice hold cells | fewest | 2,458, 250.9 um2, against 4,776 in E2 | `runs/slice_signoff.rst` |
@@ -220,11 +221,11 @@ Closed:
   that the proof rejects (`tb/formal/formal.mk`), the west-end testbench of
   its review with ten rule mutants that it rejects (`tb/west_end.mk`), the
   bench and the latency test, all in CI;
-- the slice at its locked outline through GDS, **signed off**: E8 (E4
-  with its useful-skew and clock threshold stages) passes every sign-off
-  check in the whole run S7 (SIGNOFF PASS, recorded in
-  `runs/signoff.csv`); its netlist scan and four-state runs pass on E8,
-  and its hold inside the top's flat timing is +5.04 ps at FF;
+- the slice at its locked outline through GDS, **signed off** as `make`
+  rebuilds it: R2 passes every sign-off check in the whole run S16
+  (SIGNOFF PASS, recorded in `runs/signoff.csv`), as E8 did in S7; the
+  netlist scan and four-state runs passed on E8 and have not run on R2,
+  and E8's hold inside the top's flat timing was +5.04 ps at FF;
 - the top D4 through GDS with a whole sign-off run (S9): 24 checks pass,
   among them `equiv`, `lvs`, `drc`, `routing`, `crossings`, `grid`,
   `macros` and `power`; its four-state and BIST netlist runs pass;
@@ -245,9 +246,6 @@ Closed:
 Open (also listed in `signoff/pending` where the sign-off command judges
 them):
 
-- the slice as `make` rebuilds it now (R1): S14 reads setup -10.73 ps at
-  SS on 17 endpoints of the tracker's allocation registers and one scan
-  input pin over the slew limit (335.4 ps), while E8 itself passed in S7;
 - the top's setup at SS, 282.4 ps short on D8 and 279.1 ps on D5 (S13,
   S10), after three attempts: the worst path's data alone (945 ps) exceeded
   the period. The fourth attempt, the look-ahead steering, is placed only
@@ -290,13 +288,11 @@ Weaknesses found and left open:
   mutant on the mutated netlist of that CI run. Survivor 27, bit 0 of a
   merge arbiter's masked request, is equivalent, since that bit is always
   0;
-- the slice rebuilt from committed files came close to E4's record but not
-  to the same figures (setup -6.69 ps, TNS -35.4 ps and hold +4.49 ps after
-  `5_5_vt`, against -7.0 ps, -26 ps and +6.0 ps), and after its last stage
-  it misses by 10.73 ps on other paths, so the flow does not give the same
-  databases on every run, the useful-skew and clock threshold stages name
-  branches that fit only E4's routes, and a rebuilt slice needs its own
-  sign-off run before the top rests on it;
+- the detailed route does not give the same wires on every run, so a
+  rebuilt slice meets its last setup paths on other registers (R1 against
+  E4 to E8); the register threshold stage reads its targets from the
+  timing report, but a rebuild still needs its own sign-off run before the
+  top rests on it;
 - the look-ahead checks in the RTL share the arbitration rule and the state
   with the design, so they show only that each register equals the logic it
   replaces; the rule itself is checked by the west-end testbench alone, and
@@ -337,8 +333,8 @@ Weaknesses found and left open:
 - E7's and E8's views differ from E4's in about 3,300 lines of each Liberty
   file (every arc, from the new extraction), with the same abstract; the top
   was judged with E8 only on D8;
-- the slice's margins are thin: setup +0.78 ps at SS and hold +5.7 ps at FF
-  (S7), so a new extraction of the slice or a change of its views can move
+- the slice's margins are thin: setup +3.87 ps at SS and hold +4.49 ps at
+  FF (S16 on R2), so a new extraction of the slice or a change of its views can move
   it to a miss;
 - the setup repairs at levels with blocks are bounded, and at the top they
   swap thousands of cells to SLVT on paths that thresholds cannot mend (4,216
@@ -385,7 +381,7 @@ detailed route and the own IR runs shared the machine, 22 min 59 s of
 Other targets: `make synth-slice`, `make place-slice`, `make cts-slice`,
 `make route-slice`, `make eco-slice` (the ECO stages on the routed
 database; at the top `make eco-top` adds the port hold and patch
-stages), `make final-slice` (GDS, after the slice's useful-skew and clock threshold stages),
+stages), `make final-slice` (GDS, after the slice's register threshold stage),
 `make abstract-slice`, the same for the
 top (`-top`), `make pictures`, `make check-floorplan`, `make model`,
 `make -f tb/bench.mk bench`, `make -f tb/formal/formal.mk lookahead-proof
