@@ -405,6 +405,16 @@ flops, 11,209 scan flops and 1 lockup latch, 5,526 flops captured,
 control output unknown in 400 core cycles of the four-state run (build 9 s,
 run 10 s). The top's runs were not repeated with E8.
 
+The slice that ``make`` builds now, R2 (R1's routed database with the
+register threshold stage), passes the three slice runs
+(``NETSIM_DIR=build/netsim_r2``): 29 chains of 386 to 387 flops, 11,209
+scan flops and 1 lockup latch, 5,526 flops captured, ``scan_en`` high at
+all 1,556 shift edges (build 201 s, run 11 s); no control output unknown
+in 400 core cycles of the four-state run, ``scan_out`` excluded with 21 of
+29 bits unknown (build 13 s, run 16 s); and the shift workload, 300 cycles
+of 10 ns with 356,968 variables in a 74 MB VCD (build 302 s, run 6 s). No
+top netlist run exists on the look-ahead RTL.
+
 Results on the placed netlists
 ------------------------------
 
