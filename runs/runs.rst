@@ -531,6 +531,36 @@ sign-off figure.
      - not run
      - not run
      - 236,363 um2, 78%
+   * - T14
+     - ``allreduce_engine``
+     - b81d0d8, 71002d5
+     - placed and repaired on R2's views
+     - -83.9 (``scan_out[16]`` at the core period); ``egress_0_flit[71]`` -11.8
+     - -256
+     - not run
+     - not run
+     - not run
+     - 236,427 um2, 78%
+   * - K12
+     - ``allreduce_engine``
+     - b81d0d8, 71002d5
+     - tree and repair on T14; top registers at 572.3 ps, slice flops at 583.4 ps
+     - -78.6 (``ingress[0].u_port.head[200]``)
+     - -10,439
+     - -79.9 ps (before the global route's repair)
+     - not run
+     - not run
+     - not read
+   * - G10
+     - ``allreduce_engine``
+     - b81d0d8, 71002d5
+     - global route of K12 (Top spine)
+     - -116.5 (pins into ``u_ingress_steering.slice[3].select``), 626 endpoints
+     - -30,143
+     - -114.6 ps (``ingress[2].u_port.input_flit[139]``)
+     - 0 (18.7% use)
+     - not run
+     - not read
 
 The records of the runs that decided something are Slice placement, Top
 placement, Top placement on the look-ahead steering (T11 to T13), Slice clock tree, Top clock tree and Slice sign-off, which holds the figures of the slice's first whole

@@ -92,3 +92,95 @@ so T13 alone does not show that the top closes. A tree was started on T12
 with the placed views and stopped, because those views carry none of the
 slice's own clock tree, which the top's tree balances against. The next
 judgement is at global route on the final slice's views.
+
+T14, K12 and G10: the look-ahead top on the final slice's views
+---------------------------------------------------------------
+
+T14 is the look-ahead top (RTL of b81d0d8) placed on the views of the
+signed-off slice R2, K12 its tree and G10 its global route, all by
+``make`` with the committed flow (8 threads). Placement ends at -83.9 ps
+on ``scan_out[16]``, a shift path that the flow times at the core period,
+and -11.8 ps on ``egress_0_flit[71]``. The tree stage balances the top's
+registers to the slices' flops (572.3 ps against 583.4 ps at SS, 842
+leaves from 575.7 to 607.8 ps) and ends at -78.6 ps. The global route has
+no overflow (18.7% of the resources) and ends at -116.5 ps with TNS
+-30,143 ps on 626 endpoints, against -317.1 ps and -250,432 ps for G9 on
+the RTL before the change.
+
+A session on G10's database with its global routes extracted (the flow's
+SDC, SS) sorted the 650 endpoints below zero by start and end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Endpoints
+     - Worst (ps)
+   * - ``ingress_n_flit`` pins
+     - the steering's select registers
+     - 64
+     - -108.0
+   * - the steering's credit counters
+     - the link heads
+     - 57
+     - -107.9
+   * - ``egress[0]``'s link registers
+     - ``egress_0_flit`` pins
+     - 93
+     - -107.0
+   * - ``ingress_n_flit`` pins
+     - the link heads
+     - 53
+     - -106.4
+   * - the select registers
+     - ``u_slice_7/in_flit``
+     - 108
+     - -104.6
+   * - ``ingress_n_flit`` pins
+     - the input scale registers
+     - 32
+     - -100.6
+   * - the grant registers
+     - the link heads
+     - 131
+     - -78.5
+   * - the link heads
+     - ``u_slice_3`` and ``u_slice_7`` inputs
+     - 117
+     - -98.4
+   * - ``ingress_n_flit`` pins
+     - the input registers
+     - 9
+     - -31.7
+
+The look-ahead took the buffer's read logic and the arbitration off the
+spine, as planned, but it moved them onto two other cycles:
+
+- The pins of a link now reach the select and head registers through the
+  slice hash, the look-ahead multiplexers and, for the select, the
+  round-robin pick: 521 ps of logic after the 420 ps input delay. A port's
+  delay counts from a top register near the mean clock arrival, so the 5%
+  derates apply to the whole clock latency (about 635 ps at SS) with no
+  common path credit, which costs about 66 ps of setup here.
+- A pop reaches the link buffer's read multiplexer from the steering's
+  credit counters and grant registers, through its fanout of 209 bits
+  across the west strip, before the head register.
+
+The same derates cost hold at the ports. At FF the reference register of
+the port delays arrives at 405 ps and ``ingress[2].u_port.input_flit[139]``
+at 505 ps, so that register misses hold by 98 ps with no logic on its
+path, and the hold repair's delay cells take 127 and 223 ps at SS on the
+inputs that share their pin with the look-ahead logic. The port
+registers' clocks spread from 600 to 670 ps at SS on G10 (the mean of the
+groups 613 to 655 ps), against 575.7 to 607.8 ps for the leaves at the
+tree stage, and ``egress[0]``'s link registers sit near the column's merge
+and drive ten buffers (515 ps) to their pins on the die's edge.
+
+The direction of a fix follows from these figures and was not tried in
+this run: a shorter clock latency for the top's registers, which would cut
+the derate penalty on every port path and give the paths into the slices
+the difference to the slices' own tree, at the cost of hold on those paths
+and of setup on the paths out of the slices; the link's output registers
+placed at their pins; and the pop registered from the credit counters a
+cycle ahead, as the grant is.
