@@ -561,6 +561,16 @@ sign-off figure.
      - 0 (18.7% use)
      - not run
      - not read
+   * - D9
+     - ``allreduce_engine``
+     - b81d0d8, 71002d5
+     - detailed route of G10, 1 h 26 min on 8 threads, peak 19.8 GB
+     - -130.4 (ECO stage's extraction before repair)
+     - -22,832
+     - -138.9 ps at FF (ingress input registers)
+     - 0
+     - 0 (route; drc not judged)
+     - not read
 
 The records of the runs that decided something are Slice placement, Top
 placement, Top placement on the look-ahead steering (T11 to T13), Slice clock tree, Top clock tree and Slice sign-off, which holds the figures of the slice's first whole

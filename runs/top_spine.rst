@@ -184,3 +184,20 @@ the difference to the slices' own tree, at the cost of hold on those paths
 and of setup on the paths out of the slices; the link's output registers
 placed at their pins; and the pop registered from the credit counters a
 cycle ahead, as the grant is.
+
+D9, the detailed route of G10
+-----------------------------
+
+D9 is the detailed route of G10 by ``make`` (8 threads, 1 h 26 min beside
+the slice's sign-off and the global route analysis, peak 19.8 GB). It ends
+with no violation and 627,026 vias. The ECO stage's extraction of D9,
+before its repair, reads setup -130.4 ps at SS, TNS -22,832 ps, and hold
+-138.9 ps at FF with the flow's SDC. The hold misses are at the ingress
+input registers, whose clocks spread around the ports' reference as
+described above. A final stage and GDS were written from D9 outside
+``make`` (``build/top_d9``) for an early sign-off run, S17 (``--only
+slack,clocks,electrical,equiv,lvs,ir,power``). By this record ``equiv``
+had passed and one timing session had ended, ``shift`` at SS: setup
++2.81 ns against the 10 ns shift period, hold +17.6 ps, one pin over its
+capacitance limit and 920 pins over the slew limit, the ECO stage's slew
+repair not yet applied. The other sessions had not ended.

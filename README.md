@@ -32,7 +32,14 @@ link select and each ingress link's head are now registers loaded a cycle
 ahead, with behaviour and latency unchanged, to take the arbitration and the
 link buffers' read logic off the spine paths that miss setup. Every top
 figure from D4 to D8 below is on the RTL before that change, and no
-database of those runs is kept.
+database of those runs is kept. The new top was placed, given its tree and
+routed on R2's views (T14, K12, G10, D9, `runs/top_spine.rst`). Its global
+route reads -116.5 ps at SS with the flow's SDC (G9 on the RTL before:
+-317.1 ps), and its detailed route D9 has no violation and reads -130.4 ps
+of setup and -138.9 ps of hold with its own extraction, before the ECO
+stages. The look-ahead moved the worst paths from the spine onto the
+ingress pins' cycle: the slice hash and the round-robin pick now follow
+the 420 ps input delay. No sign-off run on the new top has ended.
 
 The rebuilt slice did not repeat E8 at first, because the detailed route
 does not give the same wires on every run: R1, with the useful-skew and
@@ -56,6 +63,7 @@ with no new wire. R2 is that stage on R1's routed database
 | `allreduce_engine` | D5, the port hold ECO of D4, on E4 | S10 and S12, partial runs with `--only`; S11, a whole run ended by the kernel after 1 h 55 min | no verdict; `equiv`, `lvs`, `crossings` and `power` (655.66 mW) pass | hold at FF on 10 ingress scale registers (-6.4 ps), setup, slew, VSS drop 1.84% as on D4; DRC not judged |
 | `allreduce_engine` | D8, the routed patch stage on D5, on E8 | S13, partial runs with `--only` | no verdict; `equiv`, `lvs`, `crossings`, `grid`, `macros`, `placement`, `power`, `parasitics` and `corners` pass | setup -282.4 ps at SS; hold -38.3 ps at FF behind one moved clock wire buffer, which is also the one pin over the slew limit; clock slew 80.2 ps at TT (37 pins), port register skew 53.0 ps at SS; VSS drop 1.843% (VDD 1.73% passes); `routing`, `levels` and `drc` never ended, since the run was lost with its machine |
 | `allreduce_engine` | D7, the first run of the patch stage | none | not judged | each rebuilt chain kept one repeater, at its tail (2,470 ps of slew); not taken further |
+| `allreduce_engine` | D9, the look-ahead steering (b81d0d8) routed on R2's views, before its ECO stages | S17, partial (`--only`), not ended | `equiv` passes | setup -130.4 ps and hold -138.9 ps in the flow's extraction; slew on 920 pins in the shift session at SS |
 | `allreduce_engine` | T13, the look-ahead steering (b81d0d8) placed on the slice's placed views | none | not judged | tree, route and every sign-off check |
 
 - E8 moves the last branch, behind the requantizer's stage 1 clock gate,
@@ -156,7 +164,7 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Slice outline | at most 28,600 um2 | 28,568 um2, 169.02 um (S5) | `make signoff-slice` |
 | Slice utilisation | 54% +-1 | 53.12% (S3, own-floor on E3) | `make own-floor` |
 | Slice hold cells | fewest | 2,458, 250.9 um2, against 4,776 in E2 | `runs/slice_signoff.rst` |
-| Top setup in `func` | 941 ps | -282.4 ps at SS on 1,624 endpoints, outputs -92.6 ps on 79, -5.4 ps at TT on 3 (S13 on D8); -279.1 ps at SS (S10 on D5, the best); -281.6 ps (S9 on D4); open after three attempts; on the look-ahead RTL only placed so far, the far columns' inputs +108.3 ps with ideal clocks (T13) | `make signoff-top` |
+| Top setup in `func` | 941 ps | -282.4 ps at SS on 1,624 endpoints, outputs -92.6 ps on 79, -5.4 ps at TT on 3 (S13 on D8); -279.1 ps at SS (S10 on D5, the best); -281.6 ps (S9 on D4); open after four attempts; on the look-ahead RTL -116.5 ps at global route (G10) and -130.4 ps on the routed D9 before its ECO stages, in the flow | `make signoff-top` |
 | Top hold, every mode | met | D8 (S13): `func` +4.6 ps at SS, -21.5 ps at TT and -38.3 ps at FF, `capture` -21.5 and -38.3 ps at TT and FF, `shift` -10.3 and -30.0 ps at TT and FF, all at `egress[0].u_merge.source[1]`'s slot registers; D5 (S10): -6.4 ps at FF on 10 ingress scale registers in `func`, -5.0 ps on 7 in `capture`, `shift` met; D4 (S9): -29.5, -32.8 and -46.8 ps at FF | `make signoff-top` |
 | Top port register skew | 47.05 ps | 53.0 ps at SS, 57 of 1,236 over, `egress[3].u_port.link_flit[67]` early (S13 on D8); 45.7 ps at TT and 42.3 ps at FF pass; 52.2 ps on D4 (S9) | `make signoff-top` |
 | Top clock slew | 60 ps at TT | 80.2 ps at `ingress[2].u_port.input_flit[27]_reg/CLK`, 37 of 7,873 pins over (S13 on D8); 134.2 ps, 79 over on D4 (S9) | `make signoff-top` |
@@ -246,16 +254,19 @@ Closed:
 Open (also listed in `signoff/pending` where the sign-off command judges
 them):
 
-- the top's setup at SS, 282.4 ps short on D8 and 279.1 ps on D5 (S13,
-  S10), after three attempts: the worst path's data alone (945 ps) exceeded
-  the period. The fourth attempt, the look-ahead steering, is placed only
-  (T13: +108.3 ps on the far columns with ideal clocks), and D5 lost about
-  270 ps from placement to sign-off. D8 also misses at TT by 5.4 ps on 3
-  ingress scale registers;
-- the top on the look-ahead RTL: tree, routes, sign-off, own checks,
-  netlist runs and hand-off views, none of which exist yet; the patch
-  stage's new rule for a moved clock driver (halfway from its input's
-  driver to its sinks) has not run;
+- the top's setup at SS, after four attempts: 282.4 ps short on D8 and
+  279.1 ps on D5 (S13, S10) on the RTL before the look-ahead steering, and
+  on the look-ahead RTL -116.5 ps at global route (G10) and -130.4 ps on
+  the detailed route D9 before its ECO stages, both in the flow. The worst
+  paths now run from the ingress pins through the slice hash and the
+  round-robin pick into the select and head registers, from the credit
+  counters through the pop into the link buffers' read multiplexer, from
+  `egress[0]`'s link registers to their pins, and from the select and head
+  registers into the far slices, all by about 105 ps (`runs/top_spine.rst`);
+- the top on the look-ahead RTL after its detailed route: the ECO, port
+  hold and patch stages, sign-off, own checks, netlist runs and hand-off
+  views; the patch stage's new rule for a moved clock driver (halfway from
+  its input's driver to its sinks) has not run;
 - the top's hold on D8, -38.3 ps at FF in `func` and `capture` and -30.0 ps
   in `shift`, and its one slew pin (461 ps), all from one clock wire buffer
   that the patch stage moved next to its sink (`runs/top_route.rst`); the
