@@ -10,14 +10,16 @@ merged onto four 96-bit egress links. The kit is ASAP7 and the core clock is
 256x128 single-port SRAMs, so the engine places 48 macros. Scan shift clocks
 are staggered over four groups of two slices.
 
-![Routed allreduce_engine, run D8](runs/allreduce_engine_routed.png)
+![Routed allreduce_engine, run D9](runs/allreduce_engine_routed.png)
 
-The picture is the routed top D8 on the slice E8 (signal metals M2 to M7,
-without the supply meshes on M8 and M9): two rows of four slices facing the
-spine, which carries the broadcast bus and the egress links, with the
-ingress FIFOs in the west strip. `runs/reduce_slice_routed.png` is the routed
-slice E7, whose wires E8 keeps (drawn from its GDS by `scripts/layout_picture.py`), and the `_placed` pictures show the units of the placed levels by
-colour.
+The picture is the routed top D9 on the look-ahead RTL and the slice R2
+(signal metals M2 to M7, without the supply meshes on M8 and M9), drawn by
+`scripts/layout_picture.py` from a GDS of its final stage written outside
+`make`, before the ECO stages: two rows of four slices facing the spine,
+which carries the broadcast bus and the egress links, with the ingress
+FIFOs and the steering in the west strip. `runs/reduce_slice_routed.png` is
+the routed slice E7, whose wires E8 keeps, and the `_placed` pictures show
+the units of the placed levels by colour.
 
 ## Status
 
