@@ -196,8 +196,15 @@ before its repair, reads setup -130.4 ps at SS, TNS -22,832 ps, and hold
 input registers, whose clocks spread around the ports' reference as
 described above. A final stage and GDS were written from D9 outside
 ``make`` (``build/top_d9``) for an early sign-off run, S17 (``--only
-slack,clocks,electrical,equiv,lvs,ir,power``). By this record ``equiv``
-had passed and one timing session had ended, ``shift`` at SS: setup
-+2.81 ns against the 10 ns shift period, hold +17.6 ps, one pin over its
-capacitance limit and 920 pins over the slew limit, the ECO stage's slew
-repair not yet applied. The other sessions had not ended.
+slack,clocks,electrical,equiv,lvs,ir,power``). It runs its timing sessions
+one after another, and the ``shift`` session at SS alone took 55 minutes.
+It was stopped after 1 h 34 min, having passed ``equiv`` and ended that
+one session: setup +2.81 ns against the 10 ns shift period, hold +17.6 ps,
+one pin over its capacitance limit and 920 pins over the slew limit, the
+ECO stage's slew repair not yet applied.
+
+The first run of the ECO stage on D9 was ended by the kernel for want of
+memory in its detailed route (22.8 GB), beside S17 (19 GB) and CI. It had
+upsized 822 spine repeaters (setup from -130.4 to -109.8 ps in its
+session) and changed 1,726 cells before the route. The stage was started
+again alone.

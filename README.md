@@ -65,7 +65,7 @@ with no new wire. R2 is that stage on R1's routed database
 | `allreduce_engine` | D5, the port hold ECO of D4, on E4 | S10 and S12, partial runs with `--only`; S11, a whole run ended by the kernel after 1 h 55 min | no verdict; `equiv`, `lvs`, `crossings` and `power` (655.66 mW) pass | hold at FF on 10 ingress scale registers (-6.4 ps), setup, slew, VSS drop 1.84% as on D4; DRC not judged |
 | `allreduce_engine` | D8, the routed patch stage on D5, on E8 | S13, partial runs with `--only` | no verdict; `equiv`, `lvs`, `crossings`, `grid`, `macros`, `placement`, `power`, `parasitics` and `corners` pass | setup -282.4 ps at SS; hold -38.3 ps at FF behind one moved clock wire buffer, which is also the one pin over the slew limit; clock slew 80.2 ps at TT (37 pins), port register skew 53.0 ps at SS; VSS drop 1.843% (VDD 1.73% passes); `routing`, `levels` and `drc` never ended, since the run was lost with its machine |
 | `allreduce_engine` | D7, the first run of the patch stage | none | not judged | each rebuilt chain kept one repeater, at its tail (2,470 ps of slew); not taken further |
-| `allreduce_engine` | D9, the look-ahead steering (b81d0d8) routed on R2's views, before its ECO stages | S17, partial (`--only`), not ended | `equiv` passes | setup -130.4 ps and hold -138.9 ps in the flow's extraction; slew on 920 pins in the shift session at SS |
+| `allreduce_engine` | D9, the look-ahead steering (b81d0d8) routed on R2's views, before its ECO stages | S17, partial (`--only`), stopped after one timing session | `equiv` passes | setup -130.4 ps and hold -138.9 ps in the flow's extraction; slew on 920 pins in the shift session at SS |
 | `allreduce_engine` | T13, the look-ahead steering (b81d0d8) placed on the slice's placed views | none | not judged | tree, route and every sign-off check |
 
 - E8 moves the last branch, behind the requantizer's stage 1 clock gate,
@@ -332,7 +332,9 @@ Weaknesses found and left open:
   nets' wires ended its first pass with 2.4 million violations on E4, and on
   E7 it had no violation at 20% of its first pass but grew to 27 GB and was
   ended by the kernel; a detailed route takes 20 to 27 GB at either level,
-  so only one fits beside a sign-off run on this 47 GB machine;
+  so only one fits beside a sign-off run on this 47 GB machine, and the
+  ECO stage's route on D9 was ended by the kernel beside an early sign-off
+  run of the top (19 GB) and CI;
 - the patch stage's hold sessions load the fast corner alone, as sign-off
   does, so their general hold repair sees no setup at SS (D8's setup moved
   from -279.1 to -282.4 ps);
