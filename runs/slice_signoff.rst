@@ -357,7 +357,7 @@ clock. On E4 the misses sit on two branches (S5):
 - ``requant.lane[3].datapath.p1_overflow``, behind an SRAM read, at -2.3 ps
   in and +451.4 ps out.
 
-The stage ``5_6_skew`` (``flow/eco_skew.tcl``) puts one buffer in front of
+The stage ``5_6_skew`` (``flow/eco_skew.tcl`` of commit 7d1002d, since replaced) puts one buffer in front of
 each branch's clock pin (the gate's clock input, the register's clock pin)
 and tries five cells there. It keeps the one with the largest of the
 smallest slack among setup into and out of the branch at SS and hold into
