@@ -189,8 +189,8 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Hold in shift at FF across groups | met | +119.2 ps through the lockup latches (O6) | `make own-shift-hold` |
 | Static IR drop at 1.25 x power | 3%, the slice's share 0.75% and the top's 2.25% | `func` 2.55% on VDD and 2.69% on VSS (top 2.02% and 2.17%, slice 0.52%), `shift` 0.32% and 0.35% (O5 on D5 and E4, `runs/ir_workloads.rst`) | `make own-ir` |
 | Coverage | 90% lines and branches | pass (S5) | `signoff run ... --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | slice pass (S5); top 28 of 30 and 19 of 20 with `test=scan`, 26 of 30 before | `signoff run ... --only mutants` |
-| CI | toward 20 minutes | 32 min 15 s on a clean clone of b81d0d8 beside the slice's detailed route, with the look-ahead proof and the west-end lanes; 18 min 50 s of b53a805 beside a detailed route; 14 min 7 s of f3d6767 on a quieter machine | `make ci` |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, slice 29 of 30 and 17 of 20 (CI on 65746e8) | `signoff run ... --only mutants` |
+| CI | toward 20 minutes | 33 min 4 s on a clean clone of 65746e8 beside the top's ECO stage and an early sign-off run; 32 min 15 s of b81d0d8 beside the slice's detailed route; 14 min 7 s of f3d6767 on a quieter machine | `make ci` |
 
 The slice has 66,374 cells (11,213 flops) and the top 34,596 (8,776
 flops, 31,120 and 7,872 before the look-ahead registers) at synthesis,
@@ -251,7 +251,7 @@ Closed:
 - the hand-off target (`make handoff`, 20 files and a manifest with
   checksums), run on D8 and E8 (891 MB, 11 min 19 s) and on D5 and E4;
   those views are not kept and predate the look-ahead RTL;
-- CI at 14 to 33 minutes (32 min 15 s on b81d0d8, with the new lanes).
+- CI at 14 to 34 minutes (33 min 4 s on 65746e8 on a loaded machine).
 
 Open (also listed in `signoff/pending` where the sign-off command judges
 them):
@@ -300,7 +300,14 @@ Weaknesses found and left open:
   to each slice (95, `test=credits`). Each of these runs fails with its
   mutant on the mutated netlist of that CI run. Survivor 27, bit 0 of a
   merge arbiter's masked request, is equivalent, since that bit is always
-  0;
+  0, and it is the only survivor on the top in CI on 65746e8;
+- sign-off's mutants on the slice (CI on 65746e8) leave four survivors
+  that no test answers yet: bit 4 of one group's expected count stuck at 1
+  in the open-group test (`block_tracker.sv:160`), slot 29's valid stuck at
+  0 in its share count (`block_tracker.sv:368`), the requantizer's read
+  entry stuck at 0 in the older-entry select (`requantizer.sv:114`), and
+  the apply condition inverted for the free-group command
+  (`slice_config.sv:165`);
 - the detailed route does not give the same wires on every run, so a
   rebuilt slice meets its last setup paths on other registers (R1 against
   E4 to E8); the register threshold stage reads its targets from the
@@ -387,7 +394,8 @@ judges each level's constraints early, and runs the project's own floorplan
 and scan check (and its planted-fault case), the latency test (and its
 lowered-limit case), the look-ahead proof with its mutants and the west-end
 testbench with its mutants. The slice's flow runs beside the other checks on at most
-14 cores. A run took 32 min 15 s on a clean clone of commit b81d0d8 beside
+14 cores. A run took 33 min 4 s on a clean clone of commit 65746e8 beside
+the top's ECO stage and an early sign-off run of the top, 32 min 15 s of b81d0d8 beside
 the slice's detailed route, 18 min 50 s of b53a805 beside
 the top's detailed route, 26 min 6 s of bc3d723 while a
 detailed route and the own IR runs shared the machine, 22 min 59 s of
