@@ -139,10 +139,12 @@ tap).
 
 ## Targets and measured results
 
-Slice figures come from the whole sign-off run S7 on the slice E8 (flow of
-commit f23cbfa to detailed route, ECO stage of 06124d8, useful-skew stage of
-7d1002d, clock threshold stage of 935d85b) and, where the row names it,
-from S5 on E4 or S6 on E7. Top figures come from
+Slice figures come from the whole sign-off run S16 on the slice R2 (flow
+of commit 73685d1 to the threshold stage, register threshold stage of
+a56b463, pending file of 6d7c244) and, where the row names it, from S7 on
+E8 (useful-skew stage of 7d1002d, clock threshold stage of 935d85b), S5 on
+E4 or S14 on R1. The look-ahead top's figures are the flow's, from G10 and
+D9 (flow of 71002d5). Other top figures come from
 the whole sign-off run S9 on the routed top D4 (flow of 9bd76bb, sign-off
 configuration of 0179eac), the partial runs S10 and S12 on D5 (flow of
 f46ff84) and the partial runs S13 on D8 with E8 (flow of eb61b07, pending
