@@ -1243,6 +1243,21 @@ west end: from the grant and credit registers through the pops and the
 FIFOs' next heads, and from the link's pins through the slice hash, into the
 grant and head registers.
 
+Routed on the final slice's views (G10, D9), the look-ahead top misses by
+about 110 ps at SS on those west-end paths, and no longer on the spine
+alone. The link's pins reach the select registers through the slice hash
+and the round-robin pick, 521 ps of logic after the 420 ps input delay. A
+port's delay counts from a top register near the mean clock arrival, and
+with the 5% derates on about 635 ps of clock latency and no common path
+credit a port path loses about 66 ps, which is also what spreads the input
+registers' hold. The pop from the credit counters crosses the west strip
+into the link buffers' read multiplexer, ``egress[0]``'s output registers
+were placed at their merge, 515 ps of wire from their pins, and the select
+and head registers reach the far slices' pins at about -105 ps. A shorter
+clock latency for the top's registers, output registers at their pins and
+a pop registered a cycle ahead address these paths, and none has been
+tried yet.
+
 Flat and hierarchical timing differed by 330 ps on the worst path of D2. The
 slice's views give scalar setup and hold at each input, taken at the ideal
 input slew of a view without drivers. In D2 the top's last wire into
