@@ -200,11 +200,15 @@ about 565,000 cells in all. The specification explains
 the difference from the planned 27,000 and 15,000.
 
 Netlist simulations (`tb/netlist.mk`) on the netlists of D5 and E4, the
-top and slice of the first hand-off, and of the signed-off slice E8, all
-before the look-ahead RTL:
+top and slice of the first hand-off, of the signed-off slice E8, and of the
+slice R2 that `make` builds now (the slice's RTL did not change with the
+look-ahead steering; no top netlist exists on the look-ahead RTL):
 
 | Run | Level | Result |
 |---|---|---|
+| scan shift, load and capture through every chain | slice (R2) | pass, 29 chains of 386 to 387 flops, one lockup latch, `scan_en` high at all 1,556 shift edges (build 201 s, run 11 s) |
+| four-state, no control output unknown after reset | slice (R2) | pass, 400 core cycles (16 s) |
+| random shift workload for the IR check | slice (R2) | pass, 356,968 variables (run 6 s) |
 | scan shift, load and capture through every chain | slice (E8) | pass, 29 chains of 386 to 387 flops, one lockup latch, `scan_en` high at all 1,556 shift edges (build 140 s, run 8 s) |
 | four-state, no control output unknown after reset | slice (E8) | pass, 400 core cycles (10 s) |
 | scan shift, load and capture through every chain | slice (E4) | pass, 29 chains, one lockup latch |
