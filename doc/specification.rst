@@ -1714,7 +1714,8 @@ FIFO depth, and the scoreboard checks every result and the counters.
      - A full table on one slice while the others keep going, a group over
        its share, the free-group command, and all links opening one group's
        blocks in a common order within its share with no drop and no
-       deadlock.
+       deadlock, and 32 blocks of three contributions open at once on one
+       slice, so that every slot counts past one.
    * - ``test=ring``
      - Snapshot reads before the first snapshot, ``SCRATCH`` of every node by
        hop, broadcast, unknown and write-only addresses, a hop beyond the

@@ -840,6 +840,20 @@ def table(case):
     case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO, REG_TABLE_FULL, REG_SHARE_DROP),
                         groups=(1, 2, 3, 4, 5, 7, 8, 9))
 
+    # Every slot counts past one (slice 4)
+    # A full table of blocks of three contributions, so each slot takes a middle contribution before its last.
+    case.configure(10, 3, share=32, limit=0)
+    case.ring_sync()
+    full = [global_address(4, 64 + n) for n in range(SLOTS)]
+    slots = [case.contribution(0, random_item(rng, 10, address))["slot"] for address in full]
+    assert slots == list(range(SLOTS))
+    for _ in range(2):
+        for address in full:
+            case.contribution(0, random_item(rng, 10, address))
+    case.traffic()
+    case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_TABLE_FULL), groups=(10,),
+                        group_hops=(hop_of_slice(4),), top=False)
+
 
 def ring(case):
     rng = case.rng
