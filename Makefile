@@ -303,20 +303,22 @@ CI_JOBS := 3
 CI_MAKE = $(MAKE) --keep-going --output-sync=target --no-print-directory THREADS=$(CI_THREADS)
 
 .PHONY: ci ci-flow ci-sources ci-slice-early ci-top-early ci-slice-function ci-top-function ci-latency \
-        ci-west-end ci-lookahead
+        ci-west-end ci-lookahead ci-equivalent
 
 # The slice's stages run in a make of their own with the flow's eight threads,
 # which give the same databases as a default build. In a single make a flow
 # stage could wait minutes for a free job.
 ci: $(KIT_LIBS)
 	$(CI_MAKE) --jobs=3 ci-flow & flow=$$!; \
-	sources=0; $(CI_MAKE) --jobs=2 ci-sources || sources=$$?; \
+	sources=0; $(CI_MAKE) --jobs=4 ci-sources || sources=$$?; \
 	wait $$flow && (( sources == 0 ))
 	@echo "ci: every step passed"
 
 ci-flow: ci-slice-early check-floorplan check-floorplan-bad
 
-ci-sources: ci-top-function ci-slice-function ci-top-early ci-latency ci-west-end ci-lookahead
+# Longest first: the top's mutants, then the top's synthesis ahead of its early
+# run, then the west-end builds, one mutant a job where slots are free
+ci-sources: ci-top-function ci-top-early ci-west-end ci-slice-function ci-lookahead ci-equivalent ci-latency
 
 # FUNCTION CHECKS
 ci-slice-function:
@@ -342,6 +344,12 @@ ci-west-end:
 
 ci-lookahead:
 	$(MAKE) -f tb/formal/formal.mk lookahead-proof lookahead-mutants FORMAL_DIR=$(CI)/formal FORMAL_JOBS=$(CI_JOBS)
+
+# EQUIVALENT MUTANTS
+# The slice's three surviving sign-off mutants, each proved equivalent, and each
+# proof seen to fail with its premise removed
+ci-equivalent:
+	$(MAKE) -f tb/formal/equivalent.mk equivalent-proofs equivalent-negative FORMAL_DIR=$(CI)/formal
 
 # LATENCY
 ci-latency:
