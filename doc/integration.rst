@@ -544,8 +544,10 @@ Ring and BIST
 -------------
 
 The ring controller sends frames on ``ring_in_*`` and gets every frame back
-on ``ring_out_*`` 11 ``ring_clk`` cycles later, as a response in place of
-the request. A frame is a header word and a data word, addressed by hop.
+on ``ring_out_*`` 11 ``ring_clk`` cycles later. A write or read to hops 0 to
+8 comes back as a response in place of the request. A broadcast comes back
+as a broadcast (op 10) with its hop unchanged and only E changed, and a frame
+with a hop above 8 comes back as a request with its hop less 9. A frame is a header word and a data word, addressed by hop.
 Hop 0 is the top node, and hops 1 to 8 are slices 0, 1, 2, 3, 7, 6, 5 and 4
 in ring order.
 
@@ -563,10 +565,12 @@ in ring order.
    * - [8:0]
      - register address
 
-- The controller leaves at least 6 idle ring cycles between the data word of
-  one frame and the header of the next frame that reaches a core-side
-  register of the same node. Broadcasts and the reads after a snapshot
-  command count too.
+- The controller leaves at least 9 idle ring cycles between the data word of
+  a write or broadcast to a core-side register of a node (a snapshot command
+  included) and the header of the next write or broadcast to that node's
+  core-side registers, or of a snapshot read after a snapshot command.
+  Frames for other nodes, frames for ring-side registers and reads of
+  write-only registers may pass in between.
 - A write that comes back with E set was not applied. The controller sends
   it again after the spacing.
 - Counters and ``STATUS`` are read from a snapshot. The controller writes

@@ -387,7 +387,8 @@ register then holds the written value instead.
      - ``CNT_GROUP_DONE[g]``
      - snapshot
      - R
-     - [7:0] last contributions issued to slots that hold group g, wrapping
+     - [7:0] last contributions of group g (the slot's group, or the
+       contribution's own group when the expected count is 1), wrapping
      - 0
    * - 0x0A0
      - ``SCRATCH``
@@ -401,8 +402,8 @@ as 0. ``COMMAND`` bits act only when set, and a write with none of them set
 changes nothing. Counters count from core reset. A drop is counted in one
 counter only, chosen by the order given under The slot table in the
 specification. ``CNT_CONTRIB``, ``CNT_COMPLETE`` and ``CNT_GROUP_DONE``
-count at issue, so a snapshot can include a block whose result has not yet
-left the slice.
+step one edge after issue, so a snapshot can include a block whose result
+has not yet left the slice.
 
 A core-side write takes effect a few core cycles after the ``ring_clk`` edge
 at which the slice takes its data word, because the request crosses two
@@ -417,12 +418,16 @@ synchroniser flops. Counting ``core_clk`` edges from that ring edge:
      - 3 or 4
    * - share test of a new share
      - 4 or 5
-   * - seed load, free group, start BIST, take snapshot
+   * - seed load, free group, start BIST
      - 4 or 5
+   * - take snapshot
+     - 4 or 5. The snapshot holds contributions issued at edge 2 or
+       earlier and none issued at edge 4 or later. One issued at edge 3 may
+       go either way.
 
-A contribution that issues at edge 3 or earlier sees the old value, one that
-issues at edge 6 or later sees the new one, and one in between may see
-either. For slice 4 the response leaves ``ring_out`` one ring cycle after
+For the other writes, a contribution that issues at edge 3 or earlier sees
+the old value, one that issues at edge 6 or later sees the new one, and one
+in between may see either. For slice 4 the response leaves ``ring_out`` one ring cycle after
 that ring edge, which can be before edge 5. A flit presented at an ingress
 port after the response has left ``ring_out`` still issues late enough to
 see every write, because it needs at least 3 core cycles to reach issue.
@@ -486,7 +491,13 @@ them.
 holds a flit, tails and flits sent without a credit included.
 ``CNT_EGRESS[n]`` steps at the edge at which the third flit of a result
 reaches the pins of egress link n. Each node loads its snapshot when its own
-handshake applies the command. A broadcast reaches the slices one ring cycle
+handshake applies the command. The top's node register takes the command's
+data word at the second ``ring_clk`` edge after it enters at ``ring_in``.
+The top loads its snapshot at core edge 3 after that ring edge, or 4 with a
+late synchroniser, and ``CNT_INGRESS[n]`` steps at the edge after the input
+register of link n takes a flit. Flits taken at core edge 1 or earlier are
+in the snapshot, those taken at edge 3 or later are not, and one taken at
+edge 2 may go either way. A broadcast reaches the slices one ring cycle
 apart, and the top needs its own write, so no two nodes take their snapshots
 in the same cycle.
 

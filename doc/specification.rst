@@ -286,7 +286,8 @@ minimum exponent and the scale of the contribution.
 - The scale of an MXFP8 contribution is min(x, 254), where x is its E8M0
   scale field.
 - The scale of a top-k contribution is the largest clamp(Eeff, 1, 254) over
-  its valid pairs, less 8, and at least 0. Here Eeff is the BF16 exponent
+  its pairs below the pair count, including a pair that a duplicate index
+  overrides, less 8, and at least 0. Here Eeff is the BF16 exponent
   field.
 
 The offset of 143 leaves 6 bits of headroom above the largest element of the
@@ -498,10 +499,12 @@ Throughput
 
 A slice accepts one contribution per 4 cycles (eight elements per cycle). The
 requantizer needs eight port cycles per block, so a slice completes at most
-one block per 8 cycles. The accumulator keeps its full rate while completions
-average at most one per 8 cycles, for example in groups of two or more
-contributors with their contributions interleaved. The run ``test=workload``
-is of this kind.
+one block per 8 cycles. The accumulator keeps its full rate when the last
+contributions at a slice come at least 8 cycles apart, for example in groups
+of two or more contributors with their contributions interleaved so that
+every second contribution is a last one. The run ``test=workload`` is of this
+kind. Closer last contributions wait at issue for a buffer entry, even where
+completions average one per 8 cycles.
 
 Two buffer entries sustain one block per 8 cycles only if an entry comes free
 again within 16 cycles of the issue that reserved it, including the cycles
@@ -840,18 +843,27 @@ A node acts on each header as follows, and the data word follows it.
 Nodes set E but do not clear it. A frame with a hop above 8 reaches no node and
 leaves ``ring_out`` as a request with its hop reduced by 9.
 
-A handshake is busy for up to 7 ring cycles after the data word of a write to
-a core-side register (two synchronisers each way and the apply in the core). A
-controller must leave at least 6 idle ring cycles between the data word of one
-frame and the header of the next frame that reaches a core-side register of
-the same node, including broadcasts and snapshot reads after a snapshot
-command. The next data word then arrives 8 cycles after the last. A write
-or broadcast whose header finds the handshake of a node still busy is not
-applied there and comes back with E set. A snapshot read that breaks the rule
-after a snapshot command is not reliably flagged. It can return the new
-snapshot with E clear, 0 with E clear or set, or at the top the new snapshot
-with E set. The interface document lists this under Known deviations,
-together with snapshot reads around a core reset.
+A handshake opens with the data word of a write or broadcast to a
+core-side register of a node, a snapshot command included, and the node is
+busy until its synchronised ack falls. Counting from the ring edge that takes
+the data word (edge 0), with every crossing path at its 941 ps bound and a
+late resolution in each of the four synchroniser crossings, the core raises
+ack within 4.71 ns, the ring side sees it at edge 4 and drops the request at
+edge 5, the core drops ack within 24.71 ns and the synchronised ack falls at
+edge 9. A header taken at edge 9 can therefore still find the node busy.
+
+A controller must leave at least 9 idle ring cycles between the data word
+that opens a handshake at a node and the header of the next write or
+broadcast to a core-side register of that node, or of a snapshot read after
+a snapshot command. The next data word then arrives 11 cycles after the
+last. Frames for other nodes, frames for ring-side registers and reads of
+write-only registers may pass in between. A write or broadcast whose header
+finds the handshake of a node still busy is not applied there and comes back
+with E set. A snapshot read that breaks the rule after a snapshot command is
+not reliably flagged. It can return the new snapshot with E clear, 0 with E
+clear or set, or at the top the new snapshot with E set. The interface
+document lists this under Known deviations, together with snapshot reads
+around a core reset.
 
 The slice and top register maps are in the interface document.
 
