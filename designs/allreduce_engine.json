@@ -92,7 +92,9 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=handshake",
       "+test=groups",
-      "+test=scan"
+      "+test=scan",
+      "+test=snapshot_reset",
+      "+test=scan_shift"
     ]
   },
   "spec": "doc/specification.rst",

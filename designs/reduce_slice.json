@@ -87,7 +87,8 @@
       "+test=bist",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=handshake",
-      "+test=groups"
+      "+test=groups",
+      "+test=snapshot_reset"
     ]
   },
   "spec": "doc/specification.rst",

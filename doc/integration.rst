@@ -142,7 +142,11 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous. Each level
 synchronises each reset in its own domain with two flops, and every other
 register resets synchronously. Both clocks must therefore run while a reset
-is asserted and while it is released.
+is asserted and while it is released. Inside the engine each reset pin feeds
+the top's synchroniser and all eight slices over paths that the engine's
+constraints bound, so that the top and the slices release within one cycle
+of each other (Resets in the specification). The chip's reset tree needs to
+reach only the one pin of each reset.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +170,9 @@ alone. During core reset the engine drives ``ingress_n_credit`` and
 ``egress_n_valid`` low and ignores ``ingress_n_valid`` and
 ``egress_n_credit``. During ring reset it drives ``ring_out_valid`` low and
 ignores ``ring_in_valid``. After ``ring_rst_n`` rises, the controller must
-not present a ring word before the third rising edge of ``ring_clk``.
+not present a ring word before the third rising edge of ``ring_clk``, or the
+fourth if the release can miss the recovery time of the synchronisers at the
+first edge (Resets at the ports in the interface document).
 
 In ``scan_mode`` the synchronisers hold their outputs inactive, and the
 tester keeps both resets steady through shift and capture.

@@ -298,8 +298,9 @@ Slice registers
 Addresses are the header's [8:0]. Core-side registers are written over the
 handshake, snapshot registers are read from the last snapshot, and ring-side
 registers are read and written at once. Reset values are those after core
-reset for core-side and snapshot registers and after ring reset for
-ring-side ones. A core-side write that is open or arrives during a core
+reset for core-side registers and after ring reset for ring-side ones. A core
+reset keeps the snapshot registers and clears the snapshot valid, so their
+reads return E set until the next snapshot. A core-side write that is open or arrives during a core
 reset is applied when the core leaves reset (Resets at the ports), and that
 register then holds the written value instead.
 
@@ -343,53 +344,54 @@ register then holds the written value instead.
      - snapshot
      - R
      - [0] BIST done, [1] BIST running, [5:2] BIST fail of regfiles 0 to 3,
-       [7:6] BIST fail of residual banks 0 and 1, [8] snapshot valid
-     - 0
+       [7:6] BIST fail of residual banks 0 and 1, [8] snapshot valid, set in
+       every read with E clear
+     - kept
    * - 0x060
      - ``CNT_CONTRIB``
      - snapshot
      - R
      - [15:0] contributions issued (drops not counted), wrapping
-     - 0
+     - kept
    * - 0x061
      - ``CNT_COMPLETE``
      - snapshot
      - R
      - [15:0] last contributions issued, wrapping
-     - 0
+     - kept
    * - 0x062
      - ``CNT_PROTO_ERR``
      - snapshot
      - R
      - [15:0] protocol-error drops (bad kind or pair count, disabled group),
        saturating
-     - 0
+     - kept
    * - 0x063
      - ``CNT_TABLE_FULL``
      - snapshot
      - R
      - [15:0] drops on a full table, saturating
-     - 0
+     - kept
    * - 0x064
      - ``CNT_SHARE_DROP``
      - snapshot
      - R
      - [15:0] drops of a group at its share, saturating
-     - 0
+     - kept
    * - 0x065
      - ``CNT_OVERFLOW``
      - snapshot
      - R
      - [15:0] lanes flagged as overflow in accumulation and residual reads,
        saturating
-     - 0
+     - kept
    * - 0x080 + g
      - ``CNT_GROUP_DONE[g]``
      - snapshot
      - R
      - [7:0] last contributions of group g (the slot's group, or the
        contribution's own group when the expected count is 1), wrapping
-     - 0
+     - kept
    * - 0x0A0
      - ``SCRATCH``
      - ring
@@ -467,13 +469,13 @@ them.
      - snapshot
      - R
      - [15:0] flits received on ingress link n, wrapping
-     - 0
+     - kept
    * - 0x014 + n
      - ``CNT_EGRESS[n]``
      - snapshot
      - R
      - [15:0] result packets sent on egress link n, wrapping
-     - 0
+     - kept
    * - 0x050
      - ``COMMAND``
      - core
@@ -484,8 +486,8 @@ them.
      - ``STATUS``
      - snapshot
      - R
-     - [8] snapshot valid
-     - 0
+     - [8] snapshot valid, set in every read with E clear
+     - kept
 
 ``CNT_INGRESS[n]`` counts every cycle in which the input register of link n
 holds a flit, tails and flits sent without a credit included.
@@ -526,70 +528,36 @@ Snapshot reads
 
 The ring side reads the snapshot registers across the clock boundary,
 qualified by the synchronised snapshot valid. The node samples that valid
-twice, for E while the header passes and for the data while the data word
-passes, so a read can see it change between its two words. A slice returns
-0 as data whenever it set E at the header. The top does not.
+once, while the header passes. With the valid high the read returns the
+snapshot with E clear, and with it low the read returns 0 with E set, at
+both levels. The data word takes the snapshot registers as they are when it
+passes, without sampling the valid again. They change only at a snapshot
+load, and a core reset keeps them.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Synchronised valid at the header
-     - at the data word
-     - Slice response
-     - Top response
-   * - high
-     - high
-     - snapshot value, E clear
-     - snapshot value, E clear
-   * - high
-     - low
-     - 0, E clear
-     - 0, E clear
-   * - low
-     - low
-     - 0, E set
-     - 0, E set
-   * - low
-     - high
-     - 0, E set
-     - snapshot value, E set
-
-Outside three windows the valid is steady, so only the first and third rows
-occur.
+The valid changes in three windows.
 
 - After a snapshot command the node loads its snapshot registers in one core
   cycle, about one ring cycle after it takes the command's data word, and
-  its valid is low for exactly that core cycle. The ring side may miss this pulse or see it for one ring
-  cycle. A read that keeps the frame spacing of Ring in the specification
-  returns the new snapshot with E clear. A read inside the spacing returns
-  the new snapshot or any other row of the table. It never returns the old
-  snapshot, because the load ends before the data word of the next frame can
-  reach the node. E is therefore not a reliable sign that a read broke the
-  spacing.
-- During a core reset the slices clear their snapshot registers at the first
-  core edge of the reset, and the top keeps its own. The synchronised valid
-  falls within 4 ring cycles after ``core_rst_n`` falls. A read whose data
-  word passes the node in that time can return 0 with E clear from a slice
-  and the pre-reset snapshot with E clear from the top, or any other row. In
-  silicon a slice read whose data word is sampled while the registers clear
-  can capture a mix of old bits and zeros. Later reads return 0 with E set
-  until the next snapshot.
+  its valid is low for exactly that core cycle. The ring side may miss this
+  pulse or see it for one ring cycle. A read that keeps the frame spacing of
+  Ring in the specification returns the new snapshot with E clear. A read
+  inside the spacing returns the new snapshot with E clear or 0 with E set.
+  It never returns the old snapshot, because the load ends before the data
+  word of the next frame can reach the node. E is therefore not a reliable
+  sign that a read broke the spacing.
+- During a core reset the synchronised valid falls within 4 ring cycles
+  after ``core_rst_n`` falls. A read whose header passes before that returns
+  the snapshot taken before the reset with E clear, and later reads return
+  0 with E set until the next snapshot.
 - After a ring reset the synchroniser restarts low and is high from the
-  fourth ``ring_clk`` edge (Resets at the ports). A top snapshot read whose
-  header is sampled at the third edge, the first one allowed, returns the
-  snapshot value with E set. A slice whose ring reset synchroniser releases
-  one cycle after the top's can return 0 with E set to such a read.
+  fourth ``ring_clk`` edge (Resets at the ports). A snapshot read whose
+  header is sampled at the third edge, the first one allowed, returns 0 with
+  E set.
 
-A controller keeps clear of all three windows with these rules.
-
-- It keeps the frame spacing after every snapshot command, for reads too.
-- It discards the snapshot reads whose data word can pass a node within 4
-  ring cycles after ``core_rst_n`` falls, and takes a new snapshot after the
-  reset.
-- It samples the header of the first snapshot read after a ring reset no
-  earlier than the fourth ``ring_clk`` edge.
-
-The Known deviations below list these cases.
+A controller keeps the frame spacing after every snapshot command, for reads
+too, and samples the header of the first snapshot read after a ring reset no
+earlier than the fourth ``ring_clk`` edge. The Known deviations below list
+the first and third windows.
 
 
 Where requests meet
@@ -846,30 +814,20 @@ of it.
      - Behaviour
      - Rule that avoids it
      - Where it is seen
-   * - Snapshot read during a core reset
-     - For up to 4 ring cycles after ``core_rst_n`` falls, a slice returns
-       0 with E clear and the top returns its pre-reset snapshot with E
-       clear. In silicon a slice read can return a mix of old bits and
-       zeros.
-     - Discard snapshot reads whose data word can pass a node in that time,
-       and take a new snapshot after the reset.
-     - ``ring_out_data`` and E of responses from slice and top snapshot
-       registers
    * - Snapshot read inside the spacing after a snapshot command
      - E is not reliably set. The read returns the new snapshot with E
-       clear, 0 with E clear or set, or at the top the new snapshot with E
-       set.
+       clear or 0 with E set.
      - Keep the frame spacing of Ring in the specification after every
        snapshot command, for reads too.
      - ``ring_out_data`` and E of responses from slice and top snapshot
        registers
-   * - First top snapshot read after a ring reset
-     - A read whose header is sampled at ring edge 3 returns the real
-       snapshot value with E set.
+   * - First snapshot read after a ring reset
+     - A read whose header is sampled at ring edge 3 returns 0 with E set,
+       although the snapshot is valid.
      - Sample the header of the first snapshot read no earlier than ring
        edge 4.
-     - E of responses from top ``CNT_INGRESS``, ``CNT_EGRESS`` and
-       ``STATUS``
+     - ``ring_out_data`` and E of responses from slice and top snapshot
+       registers
    * - Egress credits right after a core reset
      - Credits presented on ``egress_n_credit`` in cycles 0 and 1 are lost
        for good, so the link keeps fewer credits or stops.

@@ -627,9 +627,11 @@ synchroniser cycles and the credit register). The link partners outside (the
 crossbar's senders and the egress downstream) must therefore leave reset no
 later than 2 ``core_clk`` cycles after ``core_rst_n`` rises at the engine.
 Inside the engine, the top and each slice synchronise ``core_rst_n``
-separately, so they can leave reset one cycle apart. The slice credit path
-has two registers (the slice's ``in_credit`` register and the west-end
-register) before the counter, which absorbs that difference.
+separately, so they can leave reset one cycle apart, and never more (Resets).
+The slice credit path has two registers (the slice's ``in_credit`` register
+and the west-end register) before the counter, which absorbs that difference.
+The path back to the slice has two as well (the merge's credit register and
+the packer's input register).
 
 Round trips, without contention:
 
@@ -667,13 +669,12 @@ held inactive so that scan controls all flops.
        table (all free), fresh bits (all set), decoder and accumulator
        pipeline, requantizer buffer and state, residual-valid vector, LFSR
        states, egress packers, merges and their counters, core-side counters,
-       the slices' snapshot registers, snapshot valid, the group table (all
-       groups disabled, shares 0, minimum exponents 0), BIST state, the ack of
-       the handshake.
-     - All ring-domain registers. The top's snapshot registers. Snapshot
-       valid is cleared, so they read as 0 with E set until the next
-       snapshot, apart from the first ring cycles of the reset listed under
-       Known deviations in the interface document. Partial-sum and residual
+       snapshot valid, the group table (all groups disabled, shares 0,
+       minimum exponents 0), BIST state, the ack of the handshake.
+     - All ring-domain registers. The snapshot registers of the top and the
+       slices. Snapshot valid is cleared, so they read as 0 with E set until
+       the next snapshot, once the synchronised valid has fallen (Snapshot
+       reads in the interface document). Partial-sum and residual
        memory contents, which are no longer read because of the fresh bits
        and the residual-valid vector.
    * - ``ring_rst_n``
@@ -706,10 +707,42 @@ the synchroniser cycles.
 
 After ``ring_rst_n`` rises, the first ring word must not be sampled before
 the third rising edge of ``ring_clk`` after the deassertion, because each
-node's reset synchroniser holds the node for two cycles. A header word sent
+node's reset synchroniser holds the node for two cycles, or before the fourth
+where the release can reach a synchroniser too late for the recovery time at
+the first edge (Resets at the ports in the interface document). A header word sent
 earlier is ignored, its data word is then taken as a header, and the ring is
 misparsed until the next ring reset. On the links the first transfer after a
 core reset follows the first credit, so no transfer can arrive early.
+
+The top and the slices release each reset at most one cycle apart. Let t_i
+be the time at which the release reaches the clear pin of synchroniser flop
+i, less the arrival of that flop's own clock. A first flop may take the
+release at the first edge later than t_i less its removal time, and takes it
+for certain at the first edge at least its recovery time after t_i. A first
+flop that goes metastable resolves to one of these two outcomes. If every
+t_i of both stages lies in a window of width W, and W plus the recovery and
+removal times is less than the period, the earliest possible edge and the
+latest certain edge are at most one period apart, so any two synchronisers
+release at most one cycle apart. The same window keeps each second stage out
+of reset before the edge after its first stage takes the release.
+
+The top's constraints bound the port to each slice pin at 450 ps for
+``core_rst_n`` and 1000 ps for ``ring_rst_n``, and the slice bounds its pin
+to its synchronisers at 200 ps and 400 ps. Every release then reaches its
+flop between 0 and 650 ps after the port (1400 ps on the ring). With the
+100 ps skew limit and 75 ps of recovery and removal (the largest table
+entries of the synchroniser flop at SS), 116 ps of the 941 ps period is
+left. ``make own-reset-skew`` measures t_i at every synchroniser flop of the
+flat layout at SS and FF and fails on a negative margin.
+
+The ring needs less than this. A word that the top's input register takes
+at one edge reaches slice 0 two edges later, after the top's node register,
+and each later slice one edge after the slice before it. No node therefore
+misses a word, and the word parity of every node stays right, while each
+slice leaves ring reset no more than two ring cycles after the top. The
+handshakes and the snapshot crossings lie within one level and take that
+level's own synchronisers, so they need no common release. ``ring_rst_n``
+keeps the one-cycle bound all the same, since it costs nothing at 4000 ps.
 
 
 Clock-domain crossings
@@ -764,7 +797,8 @@ synchronised ack is high.
 Counters cross as a snapshot. A snapshot command (itself sent over the
 handshake) loads all snapshot registers in one core cycle. Snapshot valid is
 low in that load cycle, and high afterwards until the next core reset or load.
-The ring side reads the held values, qualified by the synchronised valid.
+The ring side reads the held values, qualified by the synchronised valid as
+the read's header passes.
 
 In ``scan_mode`` the ring-domain registers of each level run on that level's
 core clock pin through a ``clock_mux``, so they shift in their stagger group
@@ -860,10 +894,8 @@ last. Frames for other nodes, frames for ring-side registers and reads of
 write-only registers may pass in between. A write or broadcast whose header
 finds the handshake of a node still busy is not applied there and comes back
 with E set. A snapshot read that breaks the rule after a snapshot command is
-not reliably flagged. It can return the new snapshot with E clear, 0 with E
-clear or set, or at the top the new snapshot with E set. The interface
-document lists this under Known deviations, together with snapshot reads
-around a core reset.
+not reliably flagged. It returns the new snapshot with E clear or 0 with E
+set, which the interface document lists under Known deviations.
 
 The slice and top register maps are in the interface document.
 
@@ -1756,6 +1788,18 @@ FIFO depth, and the scoreboard checks every result and the counters.
        in scan mode. Catches the mutants of the bypass register and of the
        delay line's taps. The kit's delay cells have no delay in the RTL, so
        the tap step is seen only in the netlist scan test.
+   * - ``test=snapshot_reset``
+     - Back-to-back snapshot reads of ``CNT_CONTRIB`` at slice 1 and of
+       ``CNT_INGRESS[0]`` at the top with a core reset of 60 ring cycles
+       among them, its fall moved in quarter ring cycles over three ring
+       cycles. Each response must be 0 with E set or the pre-reset snapshot
+       with E clear, and at each node some reads with E clear must have
+       their data word within 4 ring cycles of the fall.
+   * - ``test=scan_shift``
+     - Scan mode entered with every clock stopped, 400 test clock cycles
+       with ``scan_en`` low in one of 97 and random ``scan_in``, ingress,
+       egress credit and ring inputs, then both resets at their minimum
+       length and checked traffic and counters. No assertion may fire.
 
 Each counterexample of the Murphi models is covered by one of these runs, as
 listed in Protocol and pipeline models.

@@ -15,7 +15,7 @@ END, RING, TRAFFIC, DRAIN, WAIT, CORE_RESET, RING_RESET, BOTH_RESET = range(8)
 EPOCH, EGRESS, FIG_START, FIG_STOP, POLL, CREDITS, EGRESS_SEEN, RANDOM = range(8, 16)
 CHECKS, ORDERED, OPEN_LIMIT, RING_SYNC, RING_CYCLES, NO_RESULT = range(16, 22)
 RESET_READS, GAP, INTERVAL = range(22, 25)
-GRANT, MERGE_ORDER = range(26, 28)
+GRANT, MERGE_ORDER, SNAPSHOT_RESET, SNAPSHOT_COUNT, SCAN_SHIFT = range(26, 31)
 
 NO_DATA_CHECK = 0x01
 NO_ERROR_CHECK = 0x02
@@ -1091,8 +1091,8 @@ def resets(case):
     case.command(DRAIN, 50)
     case.command(CREDITS, 4)
 
-    # Snapshot reads of slice 0 run back to back into a core reset. A word that the node takes after the
-    # reset edge must read 0, both while the synchronised snapshot valid is still high and after it falls.
+    # Snapshot reads of slice 0 run back to back into a core reset. Each returns the snapshot taken before
+    # the reset with E clear, or 0 with E set once the synchronised snapshot valid has fallen.
     for lead, address in ((4, REG_CONTRIB), (5, REG_COMPLETE), (6, REG_PROTO), (5, REG_GROUP_DONE + 1)):
         setup()
         for n in range(2 + lead):
@@ -1131,6 +1131,73 @@ def resets(case):
         case.command(EGRESS_SEEN, link | (18 << 8))
     case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO), top=True)
     case.command(EGRESS, 12)
+    case.command(CREDITS, 4)
+
+
+def snapshot_reset(case):
+    """Back-to-back snapshot reads of slice 1 and of the top with a core reset falling among them.
+
+    Each step moves the fall a quarter ring cycle earlier against the data word of the fourth read,
+    from 0.2 to 2.95 ring cycles, so that some data words pass the node after the reset has cleared
+    the snapshot valid in the core while the synchronised valid is still high."""
+    rng = case.rng
+    case.start()
+    steps = 12
+    reads = 8
+    target = 3
+    hold = 60
+    for hop, address, link, flits in ((hop_of_slice(1), REG_CONTRIB, 1, 1), (0, TOP_INGRESS, 0, 4)):
+        for step in range(steps):
+            lead_ps = 800 + 1000 * step
+            case.configure(0, 1, share=8)
+            case.ring_sync()
+            for n in range(flits):
+                case.topk(link, 0, global_address(1, 4 * step + n), random_pairs(rng))
+            case.traffic(settle=10)
+            case.write(hop, REG_COMMAND, 0x400)
+            case.command(RING_CYCLES, 8)
+            case.read(hop, address, wait=True)
+            snapshot = case.value(hop, address)
+            assert snapshot == flits
+            case.command(SNAPSHOT_RESET, lead_ps | (target << 16) | (hold << 24), reads,
+                         ring_header(hop, OP_READ, address), 0, ring_header(0, OP_RESPONSE, address), snapshot)
+            case.new_epoch()
+            case.command(WAIT, 30)
+            case.command(CREDITS, 4)
+    case.command(SNAPSHOT_COUNT, 1)
+
+    # A snapshot after the last reset is valid again
+    case.configure(0, 1, share=8)
+    case.ring_sync()
+    case.topk(1, 0, global_address(1, 60), random_pairs(rng))
+    case.traffic()
+    case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE), top=True)
+
+
+def scan_shift(case):
+    """Random shift and capture, then both resets at their minimum length and checked traffic."""
+    rng = case.rng
+    case.start()
+    case.command(CHECKS, 0)
+    case.command(SCAN_SHIFT, 400 | (RESET_PS << 16))
+    case.new_epoch()
+    case.scratch = [0] * 9
+    case.command(CHECKS, 1)
+    case.command(WAIT, 30)
+    case.command(CREDITS, 4)
+
+    case.configure(0, 2, share=8)
+    case.configure(1, 1, share=8)
+    case.seeds([rng.randrange(1, 1 << 16) for _ in range(LANES)])
+    case.ring_sync()
+    for s in range(SLICES):
+        for n in range(4):
+            address = global_address(s, n)
+            for _ in range(2):
+                case.contribution(s % 4, random_item(rng, 0, address), opens=1)
+            case.contribution(s % 4, random_item(rng, 1, global_address(s, 8 + n)), opens=1)
+    case.traffic()
+    case.check_counters(registers=(REG_CONTRIB, REG_COMPLETE, REG_PROTO), top=True)
     case.command(CREDITS, 4)
 
 
@@ -1443,6 +1510,8 @@ TESTS = {
     "resets": (resets, 9),
     "handshake": (handshake, 10),
     "groups": (groups, 11),
+    "snapshot_reset": (snapshot_reset, 12),
+    "scan_shift": (scan_shift, 13),
 }
 
 

@@ -31,6 +31,9 @@ module allreduce_tb;
   localparam logic [7:0] CMD_SCAN        = 8'h19;
   localparam logic [7:0] CMD_GRANT       = 8'h1A;
   localparam logic [7:0] CMD_MERGE_ORDER = 8'h1B;
+  localparam logic [7:0] CMD_SNAPSHOT_RESET = 8'h1C;
+  localparam logic [7:0] CMD_SNAPSHOT_COUNT = 8'h1D;
+  localparam logic [7:0] CMD_SCAN_SHIFT     = 8'h1E;
 
   localparam int COMMANDS = 4096;
   localparam longint WATCHDOG_CYCLES = 200000;
@@ -47,8 +50,22 @@ module allreduce_tb;
       period_ns = 0.941;
   end
 
-  always #(period_ns / 2.0) core_clk = ~core_clk;
-  always #2.0 ring_clk = ~ring_clk;
+  // Both functional clocks stop low once their enable is cleared
+  localparam real RING_PERIOD_NS = 4.0;
+  logic core_clock_on = 1'b1;
+  logic ring_clock_on = 1'b1;
+
+  always begin
+    #(period_ns / 2.0) core_clk = ~core_clk;
+    if (!core_clk && !core_clock_on)
+      wait (core_clock_on);
+  end
+
+  always begin
+    #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    if (!ring_clk && !ring_clock_on)
+      wait (ring_clock_on);
+  end
 
   // The test clock runs only in the scan test, at the 10 ns of the shift constraints.
   localparam real TEST_PERIOD_NS = 10.0;
@@ -243,14 +260,15 @@ module allreduce_tb;
     ring_rst_n = 1'b1;
   endtask
 
-  // A core reset that starts while ring reads run back to back, which must see the cleared snapshots
+  // A core reset that starts while snapshot reads of a slice run back to back. Each read returns the
+  // snapshot taken before the reset with E clear, or 0 with E set.
   task automatic reset_during_reads(input logic [127:0] command);
     int lead_cycles;
     int length_ps;
     lead_cycles = int'(command[103:96]);
     length_ps = int'(command[95:80]);
     fork
-      u_ring.burst(command[63:48], command[47:32], command[31:16], command[15:0], 8'h0A, int'(command[119:112]));
+      u_ring.burst(command[63:48], command[47:32], command[31:16], command[15:0], 8'h20, int'(command[119:112]));
       begin
         repeat (lead_cycles) @(posedge ring_clk);
         @(negedge core_clk);
@@ -264,6 +282,52 @@ module allreduce_tb;
     join
     ring_wait();
     u_ring.reset_mark = 1.0e12;
+  endtask
+
+  // Back-to-back snapshot reads with a core reset that falls lead_ps before the data word of one of
+  // them reaches its node. The fall is timed from the ring clock alone, so a sweep of lead_ps moves it
+  // across the ring edges.
+  task automatic reset_across_reads(input logic [127:0] command);
+    int         reads;
+    int         target;
+    int         hold_cycles;
+    real        lead_ns;
+    logic [3:0] hop;
+    logic [7:0] flags;
+    reads = int'(command[119:112]);
+    lead_ns = real'(command[95:80]) / 1000.0;
+    target = int'(command[103:96]);
+    hold_cycles = int'(command[111:104]);
+    hop = command[63:60];
+    flags = hop == 4'd0 ? 8'h60 : 8'h20;
+    fork
+      u_ring.burst(command[63:48], command[47:32], command[31:16], command[15:0], flags, reads);
+      begin
+        @(negedge ring_clk);
+        #(u_ring.sample_time(command[63:48]) - $realtime + 2.0 * RING_PERIOD_NS * target - lead_ns);
+        core_rst_n = 1'b0;
+        u_ring.reset_band = period_ns;
+        u_ring.reset_mark = $realtime;
+        #(RING_PERIOD_NS * hold_cycles);
+        core_rst_n = 1'b1;
+      end
+    join
+    ring_wait();
+    u_ring.reset_mark = 1.0e12;
+  endtask
+
+  task automatic snapshot_count(input int least);
+    string node [2] = '{"slice", "top"};
+    for (int n = 0; n < 2; n++) begin
+      $display("%s snapshot reads across a core reset: %0d E clear with the snapshot (%0d in the reset window), %0d E set with 0, %0d wrong",
+               node[n], u_ring.snapshot_kept[n], u_ring.snapshot_window[n], u_ring.snapshot_cleared[n],
+               u_ring.snapshot_wrong[n]);
+      if (u_ring.snapshot_window[n] < least) begin
+        $display("ERROR: %0d %s reads with E clear had their data word in the reset window, expected at least %0d",
+                 u_ring.snapshot_window[n], node[n], least);
+        bench_errors++;
+      end
+    end
   endtask
 
   // FIGURES
@@ -637,6 +701,72 @@ module allreduce_tb;
     bench_errors += ring_capture_errors + result_errors + credit_errors;
   endtask
 
+  // RANDOM SHIFT
+  // The tester's sequence with every functional input random and scan_en low in one cycle of 97. The
+  // state is garbage afterwards, so the engine leaves scan through both resets.
+  localparam int CAPTURE_EVERY = 97;
+
+  task automatic scan_shift(input int cycles, input int reset_ps);
+    int captures = 0;
+
+    // ENTRY
+    core_clock_on = 1'b0;
+    ring_clock_on = 1'b0;
+    fork
+      @(negedge core_clk);
+      @(negedge ring_clk);
+    join
+    #1.0;
+    scan_active = 1'b1;
+    scan_mode = 1'b1;
+    #1.0;
+    test_clock_on = 1'b1;
+
+    // SHIFT WITH RANDOM INPUTS
+    for (int k = 0; k < cycles; k++) begin
+      @(posedge test_clk);
+      #(TEST_DRIVE_NS);
+      scan_en = k % CAPTURE_EVERY != CAPTURE_EVERY - 1;
+      if (!scan_en)
+        captures++;
+      scan_in = 255'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
+      for (int link = 0; link < 4; link++)
+        scan_ingress_flit[link] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      scan_ingress_valid = 4'($urandom);
+      scan_egress_credit = 4'($urandom);
+      scan_ring_valid = 1'($urandom);
+      scan_ring_data = 16'($urandom);
+    end
+
+    // EXIT
+    test_clock_on = 1'b0;
+    @(negedge test_clk);
+    #1.0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    scan_ingress_valid = '0;
+    scan_ingress_flit = '0;
+    scan_egress_credit = '0;
+    scan_ring_valid = 1'b0;
+    scan_ring_data = '0;
+    #1.0;
+    scan_mode = 1'b0;
+    #1.0;
+    $display("random shift: %0d test clock cycles, %0d of them capture", cycles, captures);
+
+    // Both resets with the functional clocks running. The agents take the ports back once the
+    // resets are low, so they never see the state that scan left.
+    core_clock_on = 1'b1;
+    ring_clock_on = 1'b1;
+    fork
+      reset_pins(1'b1, 1'b1, reset_ps);
+      begin
+        wait (!core_rst_n);
+        scan_active = 1'b0;
+      end
+    join
+  endtask
+
   // COMMAND SEQUENCE
   // [127:120] code, [119:112] flags, [111:80] argument, [63:48] header, [47:32] data,
   // [31:16] expected header, [15:0] expected data
@@ -772,6 +902,9 @@ module allreduce_tb;
           end
         end
         CMD_SCAN:        scan_test();
+        CMD_SNAPSHOT_RESET: reset_across_reads(command);
+        CMD_SNAPSHOT_COUNT: snapshot_count(int'(argument));
+        CMD_SCAN_SHIFT:  scan_shift(int'(argument[15:0]), int'(argument[31:16]));
         CMD_GRANT:       u_egress.grant(argument[3:0], int'(argument[15:8]));
         CMD_MERGE_ORDER: bench_errors += u_egress.merge_errors(int'(argument[1:0]), int'(argument[15:8]));
         CMD_INTERVAL: begin

@@ -22,7 +22,9 @@ BENCH_RUNS = \
 	test=resets,verilator+rand+reset+2,verilator+seed+11 \
 	test=handshake \
 	test=groups \
-	test=scan
+	test=scan \
+	test=snapshot_reset \
+	test=scan_shift
 
 .PHONY: bench bench_build cases latency latency_limit_check
 
@@ -40,10 +42,11 @@ bench: $(BENCH_DIR)/obj/Vallreduce_tb
 	  log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '-_').log; \
 	  args=$$(echo $$run | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' '); \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/obj/Vallreduce_tb $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  status=0; \
+	  $(BENCH_DIR)/obj/Vallreduce_tb $$args +period_ns=$(PERIOD_NS) > $$log 2>&1 || status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  verdict=$$(sed '/^- .*Verilog \$$finish/,$$d' $$log | grep -v '^FIGURE' | tail -n 1); \
-	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+	  if [ $$status = 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log; then \
 	    printf "%-60s pass  %6.1f s\n" "$$run" $$seconds; \
 	  else \
 	    printf "%-60s FAIL  %6.1f s  (%s)\n" "$$run" $$seconds $$log; failed=1; \

@@ -14,7 +14,7 @@ module ring_agent (
 
   // EXPECTED RESPONSES
   // flags: [0] data not checked, [1] E flag not checked, [2] may be lost on a ring reset,
-  // [3] data reads 0 once the node samples it after reset_mark
+  // [5] snapshot read across a core reset, [6] from the top node
   typedef struct packed {
     logic [15:0] header;
     logic [15:0] data;
@@ -33,6 +33,13 @@ module ring_agent (
   longint      ring_cycle;
   int          in_reset;
 
+  // Snapshot reads across a core reset, slice [0] and top [1]
+  localparam real RESET_WINDOW_NS = 16.0;   // 4 ring cycles, in which the synchronised valid falls
+  int          snapshot_kept [2];      // E clear with the snapshot value
+  int          snapshot_window [2];    // of those, data word taken reset_band to RESET_WINDOW_NS after reset_mark
+  int          snapshot_cleared [2];   // E set with 0
+  int          snapshot_wrong [2];
+
   initial begin
     ring_in_valid = 1'b0;
     ring_in_data = '0;
@@ -43,6 +50,12 @@ module ring_agent (
     in_reset = 0;
     reset_mark = 1.0e12;
     reset_band = 1.0;
+    for (int n = 0; n < 2; n++) begin
+      snapshot_kept[n] = 0;
+      snapshot_window[n] = 0;
+      snapshot_cleared[n] = 0;
+      snapshot_wrong[n] = 0;
+    end
   end
 
   function automatic int pending();
@@ -109,6 +122,31 @@ module ring_agent (
     ring_in_valid = 1'b0;
   endtask
 
+  // SNAPSHOT READ ACROSS A CORE RESET
+  // E clear must come with the snapshot taken before the reset, and E set with 0
+  task automatic check_snapshot(input response_t front, input realtime taken);
+    int   node;
+    logic header_matches;
+    logic flagged;
+    node = int'(front.flags[6]);
+    header_matches = ((held_header ^ front.header) & 16'hFDFF) == 0;
+    flagged = held_header[9];
+    if (header_matches && !flagged && ring_out_data == front.data) begin
+      snapshot_kept[node]++;
+      if (taken > reset_mark + reset_band && taken <= reset_mark + RESET_WINDOW_NS)
+        snapshot_window[node]++;
+    end else if (header_matches && flagged && ring_out_data == 16'h0000) begin
+      snapshot_cleared[node]++;
+    end else begin
+      snapshot_wrong[node]++;
+      if (checks_on) begin
+        $display("ERROR: ring cycle %0d response %04h %04h, data word taken %0.3f ns after the core reset fell, expected %04h %04h or E set with 0",
+                 ring_cycle, held_header, ring_out_data, taken - reset_mark, front.header, front.data);
+        errors++;
+      end
+    end
+  endtask
+
   // RESPONSE CHECK
   always @(posedge ring_clk) begin
     response_t front;
@@ -156,15 +194,10 @@ module ring_agent (
           data_checked = !front.flags[0];
           data_expected = front.data;
 
-          // Words taken within one core cycle of the reset edge may see either value
-          if (front.flags[3]) begin
-            if (taken > reset_mark + reset_band)
-              data_expected = 16'h0000;
-            else if (taken > reset_mark)
-              data_checked = 1'b0;
-          end
-          if (checks_on && (((held_header ^ front.header) & header_mask) != 0 ||
-                            (data_checked && ring_out_data != data_expected))) begin
+          if (front.flags[5]) begin
+            check_snapshot(front, taken);
+          end else if (checks_on && (((held_header ^ front.header) & header_mask) != 0 ||
+                                     (data_checked && ring_out_data != data_expected))) begin
             $display("ERROR: ring cycle %0d response %04h %04h, expected %04h %04h%s", ring_cycle,
                      held_header, ring_out_data, front.header, data_expected, data_checked ? "" : " (data not checked)");
             errors++;

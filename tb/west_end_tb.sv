@@ -42,6 +42,7 @@ module west_end_tb;
       .clk             (clk),
       .rst             (rst),
       .scan_en         (1'b0),
+      .scan_mode       (1'b0),
       .link_valid      (link_valid[n]),
       .link_flit       (link_flit[n]),
       .link_credit     (link_credit[n]),
@@ -60,6 +61,7 @@ module west_end_tb;
   ingress_steering u_ingress_steering (
     .clk             (clk),
     .rst             (rst),
+    .scan_mode       (1'b0),
     .head_valid      (head_valid),
     .head_target     (head_target),
     .head_opens      (head_opens),

@@ -211,21 +211,16 @@ module slice_config #(
   end
 
   // SNAPSHOT
+  // The snapshot registers have no reset: they keep the last snapshot through
+  // a core reset, while the ring side may still read them for the two ring
+  // edges that its synchronised valid takes to fall.
   logic [7:0]  snap_status;
   logic [15:0] snap_counter [6];
   logic [7:0]  snap_group_done [32];
   logic        snap_valid;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      snap_status <= '0;
-      for (int c = 0; c < 6; c++) begin
-        snap_counter[c] <= '0;
-      end
-      for (int g = 0; g < 32; g++) begin
-        snap_group_done[g] <= '0;
-      end
-    end else if (take_snapshot) begin
+    if (take_snapshot) begin
       snap_status     <= {bist_fail, bist_running, bist_done};
       snap_counter[0] <= count_contrib;
       snap_counter[1] <= count_complete;
@@ -255,7 +250,9 @@ module slice_config #(
   end
 
   // RING READ
-  // Snapshot registers are read across the clock boundary only while the synchronized valid is high.
+  // The synchronised valid decides E while the header passes. The node keeps
+  // that decision for the data word, which it sets to 0 after E, so the data
+  // here is the snapshot whatever the valid does in between.
   logic snap_valid_sync;
 
   sync_2ff snapshot_synchronizer (
@@ -270,14 +267,12 @@ module slice_config #(
     reg_rd_error = 1'b0;
     if (is_snapshot(reg_addr)) begin
       reg_rd_error = !snap_valid_sync;
-      if (snap_valid_sync) begin
-        if (reg_addr == 9'h051) begin
-          reg_rd_data = {7'd0, snap_valid_sync, snap_status};
-        end else if (reg_addr[8:5] == 4'b0100) begin
-          reg_rd_data = {8'd0, snap_group_done[reg_addr[4:0]]};
-        end else begin
-          reg_rd_data = snap_counter[reg_addr[2:0]];
-        end
+      if (reg_addr == 9'h051) begin
+        reg_rd_data = {7'd0, 1'b1, snap_status};  // valid, since the data of a read with E set is 0
+      end else if (reg_addr[8:5] == 4'b0100) begin
+        reg_rd_data = {8'd0, snap_group_done[reg_addr[4:0]]};
+      end else begin
+        reg_rd_data = snap_counter[reg_addr[2:0]];
       end
     end else if (reg_addr == SCRATCH_ADDR) begin
       reg_rd_data = scratch;

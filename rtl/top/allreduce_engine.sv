@@ -123,6 +123,7 @@ module allreduce_engine (
       .clk          (group_clk[0]),
       .rst          (core_rst),
       .scan_en      (scan_en),
+      .scan_mode    (scan_mode),
       .link_valid   (link_valid[n]),
       .link_flit    (link_flit[n]),
       .link_credit  (link_credit[n]),
@@ -148,6 +149,7 @@ module allreduce_engine (
   ingress_steering u_ingress_steering (
     .clk         (group_clk[0]),
     .rst         (core_rst),
+    .scan_mode   (scan_mode),
     .head_valid  (head_valid),
     .head_target (head_target),
     .head_opens  (head_opens),

@@ -3,6 +3,7 @@ module ingress_port (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
+  input  logic         scan_mode,     // read only by the head check in simulation
 
   input  logic         link_valid,
   input  logic [191:0] link_flit,
@@ -176,25 +177,27 @@ module ingress_port (
 
   // HEAD CHECK
   // The head register equals the head that the input register and the buffer
-  // give, from the first reset on. Only the assertion reads this logic.
+  // give in func, from a core reset on. Scan overwrites every register, so
+  // scan_mode disarms the check until the next core reset. Only the assertion
+  // reads this logic.
   logic [208:0] current_head;
   logic         current_valid;
-  logic         reset_seen = 1'b0;
+  logic         check_armed = 1'b0;
 
   assign current_head  = bypass ? {input_scale, input_opens, input_target, input_flit} : buffer_head;
   assign current_valid = bypass ? input_valid : 1'b1;
 
   always_ff @(posedge clk) begin
-    reset_seen <= reset_seen || rst;
+    check_armed <= !scan_mode && (check_armed || rst);
   end
 
 `ifdef FORMAL
   always_comb begin
-    if (reset_seen) assert (head_present == current_valid && head == current_head);
+    if (check_armed) assert (head_present == current_valid && head == current_head);
   end
 `else
   always_ff @(posedge clk) begin
-    if (reset_seen && !rst) begin
+    if (check_armed && !rst && !scan_mode) begin
       assert (head_present == current_valid && head == current_head)
         else $error("ingress_port: head register %b %h, head of the input register and buffer %b %h",
                     head_present, head, current_valid, current_head);

@@ -2,6 +2,7 @@
 module ingress_steering (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_mode,         // read only by the look-ahead check in simulation
 
   input  logic [3:0]      head_valid,        // read only by the look-ahead check in simulation
   input  logic [3:0][7:0] head_target,       // read only by the look-ahead check in simulation
@@ -107,13 +108,14 @@ module ingress_steering (
 
     // LOOK-AHEAD CHECK
     // The registered grant equals the arbitration of this cycle's own heads,
-    // pointer and lock, from the first reset on. Only the assertion reads
-    // this logic, so synthesis removes it.
+    // pointer and lock in func, from a core reset on. Scan overwrites every
+    // register, so scan_mode disarms the check until the next core reset.
+    // Only the assertion reads this logic, so synthesis removes it.
     logic [3:0] request;
     logic [3:0] current_grant;
     logic [1:0] grant_link;
     logic       copies_agree;
-    logic       reset_seen = 1'b0;
+    logic       check_armed = 1'b0;
 
     assign grant_link   = {grant[2] || grant[3], grant[1] || grant[3]};
     assign copies_agree = (select == {4{grant_link}});
@@ -133,18 +135,18 @@ module ingress_steering (
     );
 
     always_ff @(posedge clk) begin
-      reset_seen <= reset_seen || rst;
+      check_armed <= !scan_mode && (check_armed || rst);
     end
 
     // The proof checks it at every step of its own clock, since the clocked
     // form needs more than twice the induction depth
 `ifdef FORMAL
     always_comb begin
-      if (reset_seen) assert (grant == current_grant && copies_agree);
+      if (check_armed) assert (grant == current_grant && copies_agree);
     end
 `else
     always_ff @(posedge clk) begin
-      if (reset_seen && !rst) begin
+      if (check_armed && !rst && !scan_mode) begin
         assert (grant == current_grant && copies_agree)
           else $error("ingress_steering: slice %0d registered grant %b and selects %b, arbitration of the current heads %b",
                       s, grant, select, current_grant);

@@ -116,6 +116,7 @@ module top_ring_node (
   logic       pending_read;
   logic       pending_scratch;
   logic       pending_command;
+  logic       pending_valid;      // the synchronised valid as the header passed
   logic [8:0] pending_address;
 
   always_ff @(posedge clk) begin
@@ -124,6 +125,7 @@ module top_ring_node (
       pending_read    <= 1'b0;
       pending_scratch <= 1'b0;
       pending_command <= 1'b0;
+      pending_valid   <= 1'b0;
       pending_address <= '0;
     end else if (input_valid) begin
       data_expected <= !data_expected;
@@ -131,12 +133,16 @@ module top_ring_node (
         pending_read    <= is_read;
         pending_scratch <= is_write && address == ADDR_SCRATCH;
         pending_command <= is_write && address == ADDR_COMMAND && !busy;
+        pending_valid   <= snapshot_valid_synced;
         pending_address <= address;
       end
     end
   end
 
   // READ DATA
+  // A snapshot read gives data only where its header found the valid high and
+  // so set no E. The snapshot holds through a core reset, and the data word
+  // does not sample the valid again.
   logic [15:0] scratch;
   logic [15:0] read_value;
 
@@ -146,7 +152,7 @@ module top_ring_node (
       read_value = ID_VALUE;
     end else if (pending_address == ADDR_SCRATCH) begin
       read_value = scratch;
-    end else if (snapshot_valid_synced) begin
+    end else if (pending_valid) begin
       if (pending_address[8:3] == 6'b000010) begin
         read_value = snapshot_count[pending_address[2:0]];
       end else if (pending_address == ADDR_STATUS) begin

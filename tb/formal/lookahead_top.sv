@@ -46,6 +46,7 @@ module lookahead_top (
       .clk             (clk),
       .rst             (rst_q),
       .scan_en         (1'b0),
+      .scan_mode       (1'b0),
       .link_valid      (link_valid_q[n]),
       .link_flit       (link_flit_q[n]),
       .link_credit     (link_credit[n]),
@@ -64,6 +65,7 @@ module lookahead_top (
   ingress_steering u_steering (
     .clk             (clk),
     .rst             (rst_q),
+    .scan_mode       (1'b0),
     .head_valid      (head_valid),
     .head_target     (head_target),
     .head_opens      (head_opens),
