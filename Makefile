@@ -359,7 +359,7 @@ ci-latency:
 # One folder per run, because a run empties it
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := $(BUILD)/signoff
-OWN_SIGNOFF_TARGETS ?= own-flat-timing own-clocks own-shift-hold own-vt-share own-floor own-ir
+OWN_SIGNOFF_TARGETS ?= own-flat-timing own-clocks own-shift-hold own-vt-share own-floor own-ir own-reset-skew
 
 .PHONY: signoff signoff-slice signoff-top signoff-own
 

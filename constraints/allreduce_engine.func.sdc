@@ -80,8 +80,16 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]  ;# a
 # Both resets assert asynchronously at the reset_sync clear pins and release
 # through two flops, so the port paths are bounded, not timed. The slice reset
 # pins are named as endpoints, because their views have no check there.
-set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
-set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_slice_*/core_rst_n]
-set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins u_slice_*/ring_rst_n]
+# The bounds keep the top and every slice within one cycle of each other at
+# release. Port to slice pin 450 ps and the slice's own 200 ps put every core
+# release between 0 and 650 ps, the port-wide bound, which also holds in a
+# flat design. With 100 ps of clock skew and 75 ps of recovery plus removal
+# (DFFASRHQNx1_ASAP7_75t_L at SS, the largest entry of each table), 116 ps of
+# the 941 ps period is left, and 39 ps with the SLVT twin's 152 ps. The
+# ring's 1000 ps and 400 ps leave 2525 ps of its 4000 ps period for the ring
+# clock's skew.
+set_max_delay 650 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 1400 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay 450 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_slice_*/core_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins u_slice_*/ring_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]  ;# asynchronous assertion, bounded above

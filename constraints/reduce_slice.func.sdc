@@ -69,7 +69,12 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]  ;# a
 
 # RESETS
 # Both resets assert asynchronously at the reset_sync clear pins and release
-# through two flops, so the port paths are bounded, not timed.
-set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# through two flops, so the port paths are bounded, not timed. The top and
+# every slice synchronise each reset on their own, and they must release at
+# most one cycle apart (the specification's Link credits): the slice's share
+# of the release skew is its pin-to-clear-pin delay, bounded here, and the
+# top bounds its port-to-pin delays so that every release lands in a window
+# well inside one period.
+set_max_delay 200 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 400 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]  ;# asynchronous assertion, bounded above

@@ -47,8 +47,14 @@ Targets
      - static drop per rail at 1.25 times the power of each workload, slice
        and top added
      - 3% of 0.7 V
+   * - ``make own-reset-skew``
+     - window of the reset release at the clear pins of all nine core and
+       nine ring synchronisers in ``func``, at SS and FF, less each flop's
+       recovery and removal
+     - a margin of at least 0 within the period (Resets in the
+       specification)
 
-``make -k own-checks`` runs all six, and ``make own-checks-bad`` their
+``make -k own-checks`` runs all seven, and ``make own-checks-bad`` their
 rejection targets. The limits stand in ``scripts/own_limits.tcl``, except the
 core period and the IR shares of the two levels, which are read from the
 locked limits files. The scripts and the make fragment are
@@ -373,6 +379,11 @@ the case of the shift VCD made from the good one.
    * - ``make own-floor-bad``
      - ``own_floor_damage.tcl``, slice 5 moved 4 um east in memory
      - FAIL, channel 14.76 um
+   * - ``make own-reset-skew-bad``
+     - the figures of the last session with slice 5's core release 1000 ps
+       later and slice 7's ring synchroniser removed
+     - FAIL, margins -138.1 ps at SS and -117.1 ps at FF, 8 ring
+       synchronisers (synthesized netlists, ideal clocks)
    * - ``make own-ir-vcd-bad``
      - the slice's shift VCD of E2 cut to its ports and nets
        (``--depth 2``)

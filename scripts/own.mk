@@ -44,13 +44,13 @@ OWN_LEVELS := reduce_slice allreduce_engine
 OWN_FLAT_ENV := KIT_DIR=$(OWN_KIT) THREADS=$(OWN_THREADS) OWN_TOP_NETLIST=$(OWN_TOP_NETLIST) \
     OWN_SLICE_NETLIST=$(OWN_SLICE_NETLIST) OWN_TOP_SPEF=$(OWN_TOP_SPEF) OWN_SLICE_SPEF=$(OWN_SLICE_SPEF)
 
-.PHONY: own-checks own-flat-timing own-clocks own-shift-hold own-vt-share own-floor own-ir \
-    own-checks-bad own-flat-timing-bad own-clocks-bad own-shift-hold-bad own-vt-share-bad \
+.PHONY: own-checks own-flat-timing own-clocks own-shift-hold own-reset-skew own-vt-share own-floor own-ir \
+    own-checks-bad own-flat-timing-bad own-clocks-bad own-shift-hold-bad own-reset-skew-bad own-vt-share-bad \
     own-floor-bad own-ir-bad own-ir-vcd-bad own-power-slice own-netlists own-inputs-changed
 
-own-checks: own-flat-timing own-clocks own-shift-hold own-vt-share own-floor own-ir
-own-checks-bad: own-flat-timing-bad own-clocks-bad own-shift-hold-bad own-vt-share-bad own-floor-bad own-ir-bad \
-    own-ir-vcd-bad
+own-checks: own-flat-timing own-clocks own-shift-hold own-reset-skew own-vt-share own-floor own-ir
+own-checks-bad: own-flat-timing-bad own-clocks-bad own-shift-hold-bad own-reset-skew-bad own-vt-share-bad \
+    own-floor-bad own-ir-bad own-ir-vcd-bad
 
 # INPUT STAMP
 # The flow's outputs are never prerequisites, so that no check starts a flow
@@ -107,6 +107,27 @@ own-clocks: $(OWN_FLAT)
 
 own-shift-hold: $(OWN_RUN)/flat/shift_fast.txt
 	@$(OWN_JUDGE) shift-hold $(OWN_RUN)/shift_hold.rpt $^
+
+# RESET RELEASE
+# Clocks stay ideal before the tree is built, because an unbuffered clock net
+# gives no arrival worth comparing.
+OWN_RESET_CLOCKS ?= $(if $(filter 1_% 2_% 3_% 4_%,$(OWN_STAGE)),ideal,propagated)
+OWN_RESET_SKEW := $(foreach corner,$(OWN_CORNERS),$(OWN_RUN)/reset_skew/func_$(corner).txt)
+
+$(OWN_RESET_SKEW) &: $(OWN_RUN)/inputs.stamp scripts/own_reset_skew.tcl scripts/own_read_flat.tcl \
+        $(filter $(OWN_RUN)/%,$(OWN_SLICE_NETLIST) $(OWN_TOP_NETLIST))
+	@mkdir -p $(OWN_RUN)/reset_skew
+	@for corner in $(OWN_CORNERS); do \
+	    echo "reset release session at $$corner, clocks $(OWN_RESET_CLOCKS)"; \
+	    $(OWN_FLAT_ENV) OWN_CORNER=$$corner OWN_CLOCKS=$(OWN_RESET_CLOCKS) OWN_OUT=$(OWN_RUN)/reset_skew/func_$$corner.txt \
+	        $(OWN_STA) scripts/own_reset_skew.tcl > $(OWN_RUN)/reset_skew/func_$$corner.log 2>&1 \
+	    || { grep -E "^Error" $(OWN_RUN)/reset_skew/func_$$corner.log | tail -3 || true; \
+	         echo "own: CANNOT RUN, the reset release session at $$corner failed ($(OWN_RUN)/reset_skew/func_$$corner.log)"; \
+	         exit 1; }; \
+	done
+
+own-reset-skew: $(OWN_RESET_SKEW)
+	@$(OWN_JUDGE) reset-skew $(OWN_RUN)/reset_skew.rpt $^
 
 # LAYOUT FIGURES
 # $(1) script, $(2) folder, $(3) damage script or nothing
@@ -217,6 +238,18 @@ own-shift-hold-bad: $(OWN_RUN)/flat/shift_fast.txt
 
 own-ir-bad: $(OWN_DROPS)
 	@$(call own_rejects,ir,$(OWN_TIGHT) ir $(OWN_RUN)/ir_bad.rpt $^)
+
+# Slice 5's first core flop released 1000 ps later, and slice 7's ring
+# synchroniser left out
+OWN_RESET_SKEW_BAD := $(foreach corner,$(OWN_CORNERS),$(OWN_RUN)/bad/reset_skew_func_$(corner).txt)
+
+own-reset-skew-bad: $(OWN_RESET_SKEW)
+	@mkdir -p $(OWN_RUN)/bad
+	@for corner in $(OWN_CORNERS); do \
+	    awk '$$2 ~ /^release_latest[.]core[.]slice5[.]stage1[.]/ { $$3 += 1000 } $$2 !~ /[.]ring[.]slice7[.]/' \
+	        $(OWN_RUN)/reset_skew/func_$$corner.txt > $(OWN_RUN)/bad/reset_skew_func_$$corner.txt || exit 1; \
+	done
+	@$(call own_rejects,reset-skew,$(OWN_JUDGE) reset-skew $(OWN_RUN)/reset_skew_bad.rpt $(OWN_RESET_SKEW_BAD))
 
 # Shift VCD without the cell pins
 own-ir-vcd-bad:

@@ -44,6 +44,20 @@ proc value {name} {
     return [dict get $::figures $name]
 }
 
+proc is_number {text} {
+    return [regexp {^[-+]?[0-9]+(\.[0-9]+)?$} $text]
+}
+
+# Required figure that must be a number
+proc number {name} {
+    set text [value $name]
+    if {$text ne "" && ![is_number $text]} {
+        lappend ::problems "figure $name is not a number: $text"
+        return ""
+    }
+    return $text
+}
+
 proc at_most {name value bound unit} {
     if {$value eq ""} return
     lappend ::items [list $name [expr {$value <= $bound}] "$value $unit (at most $bound)"]
@@ -52,6 +66,11 @@ proc at_most {name value bound unit} {
 proc at_least {name value bound unit} {
     if {$value eq ""} return
     lappend ::items [list $name [expr {$value >= $bound}] "$value $unit (at least $bound)"]
+}
+
+proc exactly {name value expected unit} {
+    if {$value eq ""} return
+    lappend ::items [list $name [expr {$value == $expected}] "$value $unit (exactly $expected)"]
 }
 
 set corners {slow fast}
@@ -204,6 +223,55 @@ if {$check eq "ir"} {
                 [expr {$scale * [limit ir_slice_share]}] %
             at_most share.$workload.allreduce_engine.$net [format %.2f [expr {100.0 * $top / $supply_mv}]] \
                 [expr {$scale * [limit ir_top_share]}] %
+        }
+    }
+}
+
+# RESET RELEASE SKEW
+# The window and the synchroniser count are taken again from each flop's
+# releases, and the session's own window must agree.
+if {$check eq "reset-skew"} {
+    foreach port {core ring} {
+        set period [number period.$port]
+        foreach corner $corners {
+            set stages [dict create]
+            set latest {}
+            set earliest {}
+            dict for {name release} $figures {
+                if {[regexp "^release_(latest|earliest)\\.$port\\.(top|slice\[0-7\])\\.stage(\[12\])\\.$corner\$" $name -> side level stage]} {
+                    if {![is_number $release]} {
+                        lappend problems "release $name is not a number: $release"
+                        continue
+                    }
+                    dict lappend stages $level $side$stage
+                    lappend $side $release
+                }
+            }
+            set complete 0
+            dict for {level found} $stages {
+                if {[lsort $found] eq {earliest1 earliest2 latest1 latest2}} {
+                    incr complete
+                } else {
+                    lappend notes "the $port synchroniser of $level at $corner has only [lsort $found]"
+                }
+            }
+            exactly synchronisers.$port.$corner $complete 9 synchronisers
+            at_most strays.$port.$corner [number strays.$port.$corner] 0 pins
+            at_most no_arrival.$port.$corner [number no_arrival.$port.$corner] 0 flops
+
+            set recovery [number recovery.$port.$corner]
+            set removal [number removal.$port.$corner]
+            set window [number window.$port.$corner]
+            set margin [number margin.$port.$corner]
+            if {![llength $latest] || $period eq "" || $recovery eq "" || $removal eq "" || $window eq "" || $margin eq ""} {
+                continue
+            }
+            set own_window [expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$earliest]}]
+            set own_margin [expr {$period - $own_window - ($recovery + $removal)}]
+            lappend items [list window_agrees.$port.$corner [expr {abs($own_window - $window) <= 0.25}] \
+                [format "%.1f ps from the flops, %s ps in the file" $own_window $window]]
+            lappend items [list margin.$port.$corner [expr {$own_margin >= 0 && $margin >= 0}] \
+                [format "%.1f ps = %s - %.1f - (%s + %s) (at least 0)" $own_margin $period $own_window $recovery $removal]]
         }
     }
 }
