@@ -41,20 +41,20 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/logs/congestion.rpt -verbose
 
 # REPAIR
-# With blocks, route again in full after each repair, because the incremental
-# route failed with GRT-0116 on wire buffers in the narrow channels.
+# Route again in full after each repair. With blocks the incremental route
+# failed with GRT-0116 on wire buffers in the narrow channels, and on the slice
+# the detailed placement inside an incremental route stopped with a segfault
+# in the router's dirty-net callback.
 source flow/blocks.tcl
 
 proc route_repaired {report} {
     if {[llength $::env(BLOCK_LEFS)]} {
         move_off_blocks
         detailed_placement -max_displacement {100 100}
-        global_route -congestion_iterations 50 -congestion_report_file $report -verbose
     } else {
-        global_route -start_incremental
         detailed_placement
-        global_route -end_incremental -congestion_report_file $report
     }
+    global_route -congestion_iterations 50 -congestion_report_file $report -verbose
 }
 
 repair_design {*}$wire_limit

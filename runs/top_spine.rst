@@ -208,3 +208,70 @@ memory in its detailed route (22.8 GB), beside S17 (19 GB) and CI. It had
 upsized 822 spine repeaters (setup from -130.4 to -109.8 ps in its
 session) and changed 1,726 cells before the route. The stage was started
 again alone.
+
+The ECO stage on D9, alone
+--------------------------
+
+Run alone, the ECO stage upsized the same 822 repeaters and rerouted every
+signal wire. Its own extraction afterwards read setup -208.67 ps at SS
+(TNS -29,566 ps) and hold -83.98 ps at FF. The worst paths had moved to
+``ingress[1]``'s head, input flit and input scale registers (-167 to
+-208 ps): the stage's hold repair at the ingress ports had put delay
+cells on pin nets that the look-ahead logic shares, so the port paths into
+the select and head registers took the hold buffers' delay as well. The
+threshold stage found no swap, and the port hold stage ended with no port
+endpoint under 0 ps in its ``func``, ``shift`` and ``capture`` sessions.
+The machine was replaced during the reroute that follows, so no later
+stage ran, and no database of these stages is kept.
+
+A fifth attempt, placed, clocked and routed globally (T15, K13, G11)
+---------------------------------------------------------------------
+
+Two of the steps named above were tried together on D9's inputs, outside
+``make``:
+
+- all 392 egress port registers (link flits, link valid and merge credit)
+  placed FIRM in the row of the east strip nearest their pin, the worst 13
+  um from it, with six free sites to the right of each;
+- the top registers' tree target lowered by the 45 ps that the top's
+  leaves grew more than the slices' pins between K12 and G10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Note
+   * - T15
+     - placement
+     - -81.3
+     - 
+     - a scan output timed at the core period; the egress class is gone
+       (T14: -11.8 ps at ``egress_0_flit``), the heads at -2.3 ps
+   * - K13
+     - tree
+     - -81.5
+     - -8,583
+     - leaves 531 to 582 ps against a 539 ps target (K12: 575.7 to
+       607.8 ps against 583.4 ps); worst the pins into the heads and
+       selects
+   * - G11
+     - global route
+     - -147.1
+     - -27,471
+     - against G10's -116.5 ps and -30,143 ps; worst
+       ``u_ingress_steering.slice[0].select[*]`` at -147 ps and
+       ``u_slice_7/in_scale[1]`` at -143 ps; hold repair found 3,802
+       violating endpoints (G10: 750), hold WNS -93.8 ps
+
+The egress registers at their pins removed that class of misses, but G11
+is worse than G10 on the ingress paths, and its hold repair had five times
+as many endpoints. The cause was not traced: a class analysis of G11 (clock
+arrivals by register group and the failing classes) was started but its
+report was lost with the machine before it was read. The candidates are the
+wider spread of the top's leaves, the port delays' reference register moving
+with the earlier leaves, and hold buffers on the pin nets that the
+look-ahead logic shares. Neither change was adopted, and the worktree of the
+attempt was lost with its machine.
