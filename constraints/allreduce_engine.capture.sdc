@@ -13,7 +13,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 set_case_analysis 1 [get_ports scan_mode]  ;# test clocks, SRAMs bypassed
-set_case_analysis 0 [get_ports scan_en]    ;# flops capture their functional D input
 # The tap select is scan_en registered on the falling edge of tap 3, so its QN
 # output is high through every capture cycle and each group mux passes tap 0.
 set_case_analysis 1 [get_pins u_test_clock_control.shift_select_reg/QN]
@@ -32,6 +31,11 @@ set_input_delay {*}$test_outside -max 4000 [get_ports scan_in[*]]
 set_input_delay {*}$test_outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$test_outside -max 4000 [get_ports scan_out[*]]
 set_output_delay {*}$test_outside -min 0 [get_ports scan_out[*]]
+# scan_en falls 3.5 ns after the last shift edge of test_clk and rises 3.5 ns
+# after the capture edge, which every group takes from tap 0. Both edges come
+# after tap 0 reaches the registers and within the 4 ns scan budget of it.
+set_input_delay {*}$test_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$test_outside -min 0 [get_ports scan_en]
 
 # FUNCTIONAL PORTS
 set ingress_inputs [get_ports {ingress_*_valid ingress_*_flit[*]}]

@@ -23,10 +23,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 set_case_analysis 1 [get_ports scan_mode]  ;# test clocks, SRAMs bypassed
-set_case_analysis 1 [get_ports scan_en]    ;# flops take SI, clock gates held open
-# The tap select is scan_en registered on the falling edge of tap 3, so its QN
-# output is low through every shift cycle and each group mux passes its own tap.
-set_case_analysis 0 [get_pins u_test_clock_control.shift_select_reg/QN]
+# scan_en and the tap select stay free, so that scan_en is timed into the
+# select and the select against both clocks of each group mux. Each mux passes
+# its own tap in shift, so the arcs that shift never uses are disabled in place
+# of case analysis on the select.
+for {set group 0} {$group < 4} {incr group} {
+    set tap_mux [get_cells "u_test_clock_control.group\\\[$group\\\].u_test_mux.select_cell"]
+    set_disable_timing -from A1 -to Y $tap_mux  ;# tap 0, which every group takes only in capture
+    set_disable_timing -from A2 -to Y $tap_mux  ;# select, which changes only while both clocks are low
+    set_disable_timing -from B2 -to Y $tap_mux  ;# select, which changes only while both clocks are low
+}
 
 # DERATES
 set_timing_derate -early 0.95
@@ -71,6 +77,37 @@ for {set group 0} {$group < 4} {incr group} {
     set_output_delay {*}$outside -min 0 $outputs
 }
 
+# SCAN ENABLE
+# The tester drives scan_en 3.5 ns after the rising edge of test_clk. The scan
+# budget becomes a window that holds that edge at SS and FF: it opens when tap
+# 3 reaches the tap select, the latest of scan_en's registers here, and closes
+# 4 ns after the mean arrival at group 0's registers, the earliest.
+set_input_delay {*}[at_mean_arrival [group_clock 0]] -max 4000 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival test_clk] -min 0 -add_delay [get_ports scan_en]
+
+# TAP SELECT
+# The kit has no clock mux cell, and OpenSTA infers no clock gating check on the
+# AO22 of clock_mux, so each select pin is checked against the clock pin that it
+# gates: it may change only while that clock is low. The checks wait for the
+# tree, because OpenSTA always propagates a data check's clock, and against an
+# ideal launch the select would miss hold by the tap delay.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set select_pins {}
+    for {set group 0} {$group < 4} {incr group} {
+        set tap_mux "u_test_clock_control.group\\\[$group\\\].u_test_mux.select_cell"
+        foreach {clock_pin select_pin} {A1 A2 B1 B2} {
+            set_data_check -rise_from [get_pins $tap_mux/$clock_pin] -to [get_pins $tap_mux/$select_pin] -setup 0
+            set_data_check -fall_from [get_pins $tap_mux/$clock_pin] -to [get_pins $tap_mux/$select_pin] -hold 0
+            lappend select_pins [get_pins $tap_mux/$select_pin]
+        }
+    }
+    # OpenSTA times a data check within the cycle of its launch. These move its
+    # setup to the next rising edge of the mux clock, and its hold to the falling
+    # edge in the cycle in which tap 3 launches the select.
+    set_multicycle_path -setup 1 -through $select_pins
+    set_multicycle_path -hold -1 -through $select_pins
+}
+
 # FUNCTIONAL PORTS
 set test_outside [at_mean_arrival [group_clock 0]]
 set ingress_inputs [get_ports {ingress_*_valid ingress_*_flit[*]}]
@@ -89,9 +126,10 @@ set_output_delay {*}$test_outside -max 2000 [get_ports {ring_out_valid ring_out_
 set_output_delay {*}$test_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # SHIFT PATHS ONLY
-# With scan_en high every scan flop samples SI and every clock gate is held
-# open, so functional D inputs and gate enables are never sampled. The shift
-# simulation holds scan_en high in every shift cycle.
+# scan_en is high at every shift edge, so each scan flop samples SI and each
+# clock gate is held open. Functional D inputs and gate enables are sampled only
+# at the capture edge, which the capture mode times. The shift simulation holds
+# scan_en high in every shift cycle.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # A netlist from before the scan swap has no scan flops yet.

@@ -11,7 +11,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 set_case_analysis 1 [get_ports scan_mode]  ;# test clocks, SRAMs bypassed
-set_case_analysis 0 [get_ports scan_en]    ;# flops capture their functional D input
 
 # DERATES
 set_timing_derate -early 0.95
@@ -30,6 +29,12 @@ set_input_delay {*}$test_outside -max 4000 [get_ports scan_in[*]]
 set_input_delay {*}$test_outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$test_outside -max 4000 [get_ports scan_out[*]]
 set_output_delay {*}$test_outside -min 0 [get_ports scan_out[*]]
+# scan_en falls 3.5 ns after the last shift edge of test_clk at the top port and
+# rises 3.5 ns after the capture edge. The top's route to this pin takes at
+# most 0.5 ns, and tap 0 reaches the registers 0.35 ns (FF) to 0.6 ns (SS)
+# after test_clk, so scan_en lands 2.9 to 3.65 ns after the mean arrival here.
+set_input_delay {*}$test_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$test_outside -min 0 [get_ports scan_en]
 
 # FUNCTIONAL PORTS
 set_input_delay {*}$test_outside -max 620 [get_ports {in_valid in_flit[*] in_scale[*]}]

@@ -11,7 +11,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 set_case_analysis 1 [get_ports scan_mode]  ;# test clocks, SRAMs bypassed
-set_case_analysis 1 [get_ports scan_en]    ;# flops take SI, clock gates held open
 
 # DERATES
 set_timing_derate -early 0.95
@@ -30,6 +29,14 @@ set_input_delay {*}$test_outside -max 4000 [get_ports scan_in[*]]
 set_input_delay {*}$test_outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$test_outside -max 4000 [get_ports scan_out[*]]
 set_output_delay {*}$test_outside -min 0 [get_ports scan_out[*]]
+# The tester drives scan_en 3.5 ns after test_clk at the top port, the top's
+# route to this pin takes at most 0.5 ns, and the group clocks reach the
+# registers 0.35 ns (group 0 at FF) to 3.2 ns (group 3 at SS) after test_clk.
+# scan_en thus lands 0.3 to 3.65 ns after the mean clock arrival here, inside
+# the 4 ns scan budget below, and group 0's 3.65 ns also covers the capture
+# edge of the other groups, which all take tap 0 there.
+set_input_delay {*}$test_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$test_outside -min 0 [get_ports scan_en]
 
 # FUNCTIONAL PORTS
 set_input_delay {*}$test_outside -max 620 [get_ports {in_valid in_flit[*] in_scale[*]}]
@@ -44,9 +51,10 @@ set_output_delay {*}$test_outside -max 2000 [get_ports {ring_out_valid ring_out_
 set_output_delay {*}$test_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # SHIFT PATHS ONLY
-# With scan_en high every scan flop samples SI and every clock gate is held
-# open, so functional D inputs and gate enables are never sampled. The shift
-# simulation holds scan_en high in every shift cycle.
+# scan_en is high at every shift edge, so each scan flop samples SI and each
+# clock gate is held open. Functional D inputs and gate enables are sampled only
+# at the capture edge, which the capture mode times. The shift simulation holds
+# scan_en high in every shift cycle.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]

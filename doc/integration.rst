@@ -251,8 +251,8 @@ about 50 um of the pin.
      - held 1
    * - ``scan_en``
      - held 0
-     - held 1
-     - held 0
+     - 4.0 ns on group 0's clock, minimum 0 on tap 3 at the tap select
+     - 4.0 ns on ``test_clk``
    * - ``core_rst_n``, ``ring_rst_n``
      - asynchronous
      - held
@@ -670,14 +670,14 @@ wrote. Nothing in the list is committed.
        Clocks are propagated, and the shift SDC names the four group
        clocks.
 
-Our own flat timing check found two further settings that a flat session
-of the engine needs:
+Our own flat timing check found two things that a flat session of the
+engine must know:
 
 - The top's SDC does not reach the SRAMs, so the 10% derate of the slice's
   SRAM views is set again.
 - OpenSTA loses the kit clock gate's clock arc once its test enable is held
-  high, so a shift session holds ``scan_en`` at the scan flops' SE pins and
-  leaves the clock gates' SE pins free, with the kit's Liberty as it is.
+  high. The shift and capture SDCs therefore leave ``scan_en`` free and time
+  it, and a flat session must not hold it by case analysis either.
 
 The IR reports of both workloads come from ``make own-ir`` and are written
 under ``build/own/6_final/``.

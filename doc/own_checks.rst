@@ -87,69 +87,24 @@ clock is propagated and the shift SDC names ``shift_group_0`` to
 ``shift_group_3`` at the group muxes.
 
 The top's SDC never reaches the SRAMs, so the session repeats the slice's 10%
-derate on the two SRAM views. The kit Liberty is read as it is. OpenSTA drops
-the rising arc from CLK to GCLK of the kit's clock gate as soon as case
-analysis holds its SE or its ENA pin constant, and the shift SDC holds
-``scan_en`` at 1, so every flop behind a gate would go unclocked. In ``shift``
-the session therefore takes the case off the ``scan_en`` port and sets it on
-the SE pin of every scan flop, which keeps SI selected, and leaves the gates'
-SE pins free. Holding ENA at 1 instead loses the arc as well. In ``func`` and
-``capture`` the SDCs hold ``scan_en`` at 0, which keeps the arc, and they are
-read unchanged. A session takes about 4 to 5 GB and two to five minutes on
-three threads before parasitics, and the six run one after another.
+derate on the two SRAM views. The kit Liberty and the SDCs are read as they
+are. OpenSTA drops the rising arc from CLK to GCLK of the kit's clock gate
+when case analysis holds its SE or ENA pin constant. No SDC holds
+``scan_en`` in ``shift`` or ``capture`` any longer, since both time it, and
+in ``func`` it is held at 0, which keeps the arc. A session takes about 4 to
+5 GB and two to five minutes on three threads before parasitics, and the six
+run one after another.
 
 In ``shift`` the session times the clock of every flop, the gated ones
-included, the SI setup and hold of every scan flop, the lockup latches and the
-ports as the SDC bounds them. It leaves untimed:
-
-- the SE pins of the clock gates, which carry ``scan_en`` with no input delay
-  (``untimed_gate_test_enables``, reported and not judged),
-- the D pin of the tap select flop in ``test_clock_control``, for the same
-  reason,
-- the SE pins of the scan flops, which are held at 1.
-
-All three carry a constant under the SDC's own case analysis as well. The
-change of ``scan_en`` between shift and capture is timed in no mode. A flop
-without a rising clock arrival fails ``own-clocks``, and the session reports
-the number of SI pins without a setup check (``untimed_scan_inputs``), which
-must be 0.
-
-We tried this on the slice alone, since the flat sessions were not rerun.
-The session read the E2 netlist with its SPEF and the slice's shift SDC at SS
-and FF, and took the ``free_gate_test_enables`` procedure of
-``scripts/own_read_flat.tcl`` and its call in ``scripts/own_flat.tcl`` from
-the scripts as written. The slice has 60 clock gates and 7,769 flops behind
-them. Each session took 45 to 55 s
-on two threads.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 14 22
-
-   * - Liberty and case analysis
-     - Gated flops with a rising arrival
-     - SI pins without a setup check
-     - Unconstrained endpoints
-     - Setup and hold WNS (SS), hold WNS (FF)
-   * - kit as is, SDC alone
-     - 0 of 7,769
-     - 8,164 of 11,209
-     - 10,381
-     - 4,826.4, 31.5 and 8.5 ps
-   * - mended copy of the kit's sequential views (before)
-     - 7,769
-     - 0
-     - 0
-     - 4,752.1, 10.9 and 4.3 ps
-   * - kit as is, case moved to the scan flops' SE pins (now)
-     - 7,769
-     - 0
-     - 60, the gates' SE pins
-     - 4,752.1, 10.9 and 4.3 ps
-
-The new session gives the slacks of the mended copy. The kit as is with the
-SDC alone hides the worst hold paths, which end at gated flops, and its
-7,769 flops without a rising arrival are what ``own-clocks`` fails on.
+included, the SI setup and hold of every scan flop, the lockup latches, the
+ports as the SDC bounds them, and ``scan_en`` into the SE pins of the scan
+flops and clock gates, into the tap select's D pin, and the tap select
+against its group muxes. It counts the pins of each of these four sets that
+have no setup or no hold check (``untimed_scan_enables``,
+``untimed_gate_test_enables``, ``untimed_tap_select``,
+``untimed_mux_selects``) and the SI pins without a setup check
+(``untimed_scan_inputs``). The judge requires the first four to be 0, and a
+flop without a rising clock arrival fails ``own-clocks``.
 
 What it leaves out:
 

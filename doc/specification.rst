@@ -1002,7 +1002,8 @@ The tap select is not ``scan_en`` itself. It is a copy of ``scan_en``
 registered on the falling edge of tap 3, in ``scan_mode`` only. The
 multiplexers therefore switch only while every tap is low, and no group sees
 an extra or runt edge between shift and capture. ``scan_en`` is timed against
-that register. ``scan_mode`` changes only with both clocks stopped.
+that register, and the select against the multiplexers, as set out below.
+``scan_mode`` changes only with both clocks stopped.
 
 Spacing is measured at the flops. The earliest shift-clock arrival in group
 k+1 must be at least 200 ps after the latest in group k, at FF and at SS with
@@ -1029,6 +1030,37 @@ latest group's edge and within the 4 ns budget of the earliest, at both
 corners. It strobes ``scan_out`` 0.5 ns before the next rising edge.
 ``test_clk`` runs at 100 MHz with a duty cycle between 40% and 60%. In
 ``capture`` all groups take tap 0, so capture has no stagger.
+
+The constraints of both levels time ``scan_en`` in ``shift`` and
+``capture`` instead of holding it. At the top the 4 ns scan budget becomes a
+window that holds the tester's edge at SS and FF:
+
+- In ``shift`` it opens when tap 3 reaches the tap select, the latest of the
+  top's registers, and closes 4 ns after the mean arrival at group 0's
+  registers. The tap select takes ``scan_en`` on the falling edge of tap 3,
+  and every SE pin and clock-gate test enable at its group's shift edge.
+- In ``capture`` it spans 0 to 4 ns after the mean arrival of tap 0, so each
+  SE pin and test enable is timed against the capture edge.
+
+At a slice pin ``scan_en`` arrives 3.5 ns after ``test_clk`` plus the top's
+route, which we budget at 0.5 ns. The group clocks reach the registers 0.35
+ns (group 0 at FF) to 3.2 ns (group 3 at SS) after ``test_clk``, so
+``scan_en`` lands 0.3 to 3.65 ns after a slice's mean clock arrival in
+``shift``, and 2.9 to 3.65 ns in ``capture``. Both lie inside the 0 to 4 ns
+that the slice constraints give it. Every group takes its capture edge from
+tap 0, so group 0's bound of 3.65 ns covers setup at the capture edge of the
+other groups as well.
+
+OpenSTA infers no clock gating check on the AO22 of ``clock_mux``. The shift
+constraints therefore check each select pin of the four test multiplexers
+against the clock pin that it gates. The select must be stable from the
+rising edge of that clock to its falling edge. Group 3 is the tight case,
+since tap 3 both launches the select and is the clock that it gates there.
+
+The top's window opens about 0.9 ns (SS) and 2.3 ns (FF) before the tester's
+edge, because the locked budget sets its minimum at 0. Flat timing applies
+that window to the slices' registers as well, so its hold figures on the SE
+pins of groups 1 to 3 are pessimistic by up to that much.
 
 
 Floorplan

@@ -21,13 +21,6 @@ set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
 
-# CLOCK GATES IN SHIFT
-# Leave the gates' SE pins and the tap select's D pin untimed, as the SDC's
-# constant scan_en does.
-if {$mode eq "shift"} {
-    free_gate_test_enables
-}
-
 # TIMING
 proc picoseconds {seconds} {
     return [format %.1f [sta::time_sta_ui $seconds]]
@@ -104,9 +97,42 @@ dict for {clock entries} $arrivals {
 }
 
 # UNTIMED IN SHIFT
+# The shift SDC times scan_en into every scan flop, clock gate and the tap
+# select, and the select against its group muxes, so each of these pins must
+# have a setup and a hold check.
+proc untimed_pins {name pins} {
+    global corner
+    set untimed {}
+    set worst_setup ""
+    set worst_hold ""
+    foreach pin $pins {
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {![finite $setup] || ![finite $hold]} {
+            lappend untimed [get_full_name $pin]
+            continue
+        }
+        if {$worst_setup eq "" || $setup < [lindex $worst_setup 0]} {
+            set worst_setup [list $setup [get_full_name $pin]]
+        }
+        if {$worst_hold eq "" || $hold < [lindex $worst_hold 0]} {
+            set worst_hold [list $hold [get_full_name $pin]]
+        }
+    }
+    figure untimed_$name.shift.$corner [llength $untimed]
+    if {[llength $untimed]} {
+        note "$name without a setup or hold check: [lrange $untimed 0 4]"
+    }
+    if {$worst_setup ne ""} {
+        note [format "%s: %d pins, worst setup %.1f ps at %s, worst hold %.1f ps at %s" $name [llength $pins] \
+            {*}$worst_setup {*}$worst_hold]
+    }
+}
+
 if {$mode eq "shift"} {
     set untimed {}
-    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"] {
+    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+    foreach pin [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"] {
         if {![finite [get_property $pin slack_max]]} {
             lappend untimed [get_full_name $pin]
         }
@@ -115,8 +141,16 @@ if {$mode eq "shift"} {
     if {[llength $untimed]} {
         note "no setup check at [lrange $untimed 0 4]"
     }
-    set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
-    figure untimed_gate_test_enables.shift.$corner [llength $gate_enables]
+    untimed_pins scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    untimed_pins gate_test_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+    untimed_pins tap_select [get_pins u_test_clock_control.shift_select_reg/D]
+    set mux_selects {}
+    for {set group 0} {$group < 4} {incr group} {
+        foreach pin {A2 B2} {
+            lappend mux_selects [get_pins "u_test_clock_control.group\\\[$group\\\].u_test_mux.select_cell/$pin"]
+        }
+    }
+    untimed_pins mux_selects $mux_selects
 }
 
 # Extremes of a set of arrivals

@@ -89,6 +89,9 @@ if {$check eq "flat-timing"} {
                 }
             }
         }
+        foreach pins {scan_enables gate_test_enables tap_select mux_selects} {
+            exactly untimed_$pins.$corner [number untimed_$pins.shift.$corner] 0 pins
+        }
     }
 }
 

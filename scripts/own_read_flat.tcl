@@ -31,7 +31,6 @@ if {[llength $slices] != 8 || [llength [get_cells u_slice_0/*]] < 1000} {
 }
 
 # PARASITICS
-# PARASITICS
 # One extraction for both corners
 set parasitics extracted
 if {$::env(OWN_TOP_SPEF) eq "none" || $::env(OWN_SLICE_SPEF) eq "none"} {
@@ -46,13 +45,4 @@ if {$::env(OWN_TOP_SPEF) eq "none" || $::env(OWN_SLICE_SPEF) eq "none"} {
     for {set slice 0} {$slice < 8} {incr slice} {
         read_spef -path u_slice_$slice $::env(OWN_SLICE_SPEF)
     }
-}
-
-# SHIFT CASE ANALYSIS
-# Move the case on scan_en from the port to the scan flops' SE pins after the
-# shift SDC, because OpenSTA drops the kit clock gate's CLK to GCLK arc once SE
-# or ENA is constant, and every gated flop would lose its clock.
-proc free_gate_test_enables {} {
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 }
