@@ -66,13 +66,14 @@ names = ["scan_lockup_0"]
 reason = "lockup latch where a scan chain passes between stagger groups"
 
 # CROSSINGS
-# Reset and ring entries for capture come first, because in scan mode reset_sync
-# is held inactive and the ring registers run on the capture clock.
+# Reset entries for shift and capture and ring entries for capture come first,
+# because in scan mode reset_sync is held inactive and the ring registers run
+# on the capture clock.
 [[crossing]]
 scheme = "other"
-modes = ["capture"]
+modes = ["shift", "capture"]
 from = ["core_rst_n", "ring_rst_n"]
-reason = "In scan mode every reset_sync holds its output inactive, so the reset ports reach only its clear pins and the slices' reset pins, and the tester holds both resets steady through capture."
+reason = "In scan mode every reset_sync holds its output inactive, so the reset ports reach only its clear pins and the slices' reset pins, and the tester holds both resets steady through shift and capture."
 
 [[crossing]]
 scheme = "other"

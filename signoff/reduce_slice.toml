@@ -97,12 +97,12 @@ registers = ["tracker.in_use", "tracker.slot_count"]
 reason = "Yosys infers both arrays as memories, and opt_mem_widen packs sixteen groups or slots into each word. Their flops are named by word and bit (tracker.in_use[0..1][0..95], tracker.slot_count[0..1][0..111]), and the netlist's in_use[1][*] and slot_count[1][*] hold entry 16 rather than entry 1."
 
 # CROSSINGS
-# Reset entries come first in capture, where reset_sync holds its output inactive.
+# Reset entries come first in shift and capture, where reset_sync holds its output inactive.
 [[crossing]]
 scheme = "other"
-modes = ["capture"]
+modes = ["shift", "capture"]
 from = ["core_rst_n", "ring_rst_n"]
-reason = "In scan mode every reset_sync holds its output inactive, so the reset ports reach only its clear pins, and the tester holds both resets steady through capture."
+reason = "In scan mode every reset_sync holds its output inactive, so the reset ports reach only its clear pins, and the tester holds both resets steady through shift and capture."
 
 [[crossing]]
 scheme = "reset"
