@@ -346,8 +346,8 @@ ci-lookahead:
 	$(MAKE) -f tb/formal/formal.mk lookahead-proof lookahead-mutants FORMAL_DIR=$(CI)/formal FORMAL_JOBS=$(CI_JOBS)
 
 # EQUIVALENT MUTANTS
-# The slice's three surviving sign-off mutants, each proved equivalent, and each
-# proof seen to fail with its premise removed
+# The surviving sign-off mutants, three of the slice and one of the top, each
+# proved equivalent, and each proof seen to fail with its premise removed
 ci-equivalent:
 	$(MAKE) -f tb/formal/equivalent.mk equivalent-proofs equivalent-negative FORMAL_DIR=$(CI)/formal
 

@@ -92,9 +92,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=handshake",
       "+test=groups",
-      "+test=scan",
-      "+test=snapshot_reset",
-      "+test=scan_shift"
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -87,8 +87,7 @@
       "+test=bist",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=handshake",
-      "+test=groups",
-      "+test=snapshot_reset"
+      "+test=groups"
     ]
   },
   "spec": "doc/specification.rst",

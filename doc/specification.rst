@@ -1807,7 +1807,19 @@ FIFO depth, and the scoreboard checks every result and the counters.
        in the first cycle after it ends, a core reset during residual
        write-back, ring words lost only on ring reset, both resets at their
        minimum length with an ingress flit at the first credit, and a core
-       reset with egress credits withheld.
+       reset with egress credits withheld. Two further sections follow in
+       the same run:
+
+       * Back-to-back snapshot reads of ``CNT_CONTRIB`` at slice 1 and of
+         ``CNT_INGRESS[0]`` at the top with a core reset of 60 ring cycles
+         among them, its fall moved in quarter ring cycles over three ring
+         cycles. Each response must be 0 with E set or the pre-reset
+         snapshot with E clear, and at each node some reads with E clear
+         must have their data word within 4 ring cycles of the fall.
+       * Scan mode entered with every clock stopped, 400 test clock cycles
+         with ``scan_en`` low in one of 97 and random ``scan_in``, ingress,
+         egress credit and ring inputs, then both resets at their minimum
+         length and checked traffic and counters. No assertion may fire.
    * - ``test=handshake``
      - Core, ring and both resets at their minimum length in each cycle of a
        ring-to-core transfer, each followed by a ring-side and a core-side
@@ -1820,18 +1832,6 @@ FIFO depth, and the scoreboard checks every result and the counters.
        in scan mode. Catches the mutants of the bypass register and of the
        delay line's taps. The kit's delay cells have no delay in the RTL, so
        the tap step is seen only in the netlist scan test.
-   * - ``test=snapshot_reset``
-     - Back-to-back snapshot reads of ``CNT_CONTRIB`` at slice 1 and of
-       ``CNT_INGRESS[0]`` at the top with a core reset of 60 ring cycles
-       among them, its fall moved in quarter ring cycles over three ring
-       cycles. Each response must be 0 with E set or the pre-reset snapshot
-       with E clear, and at each node some reads with E clear must have
-       their data word within 4 ring cycles of the fall.
-   * - ``test=scan_shift``
-     - Scan mode entered with every clock stopped, 400 test clock cycles
-       with ``scan_en`` low in one of 97 and random ``scan_in``, ingress,
-       egress credit and ring inputs, then both resets at their minimum
-       length and checked traffic and counters. No assertion may fire.
 
 Each counterexample of the Murphi models is covered by one of these runs, as
 listed in Protocol and pipeline models.

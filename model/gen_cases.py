@@ -1133,15 +1133,21 @@ def resets(case):
     case.command(EGRESS, 12)
     case.command(CREDITS, 4)
 
+    snapshot_reset(case)
+    scan_shift(case)
+
 
 def snapshot_reset(case):
     """Back-to-back snapshot reads of slice 1 and of the top with a core reset falling among them.
 
-    Each step moves the fall a quarter ring cycle earlier against the data word of the fourth read,
-    from 0.2 to 2.95 ring cycles, so that some data words pass the node after the reset has cleared
-    the snapshot valid in the core while the synchronised valid is still high."""
+    A section of the resets test. Each step moves the fall a quarter ring cycle earlier against the
+    data word of the fourth read, from 0.2 to 2.95 ring cycles, so that some data words pass the node
+    after the reset has cleared the snapshot valid in the core while the synchronised valid is still
+    high."""
     rng = case.rng
     case.start()
+    case.new_epoch()
+    case.scratch = [0] * 9
     steps = 12
     reads = 8
     target = 3
@@ -1175,9 +1181,10 @@ def snapshot_reset(case):
 
 
 def scan_shift(case):
-    """Random shift and capture, then both resets at their minimum length and checked traffic."""
+    """Random shift and capture, then both resets at their minimum length and checked traffic.
+
+    A section of the resets test, after the snapshot reads."""
     rng = case.rng
-    case.start()
     case.command(CHECKS, 0)
     case.command(SCAN_SHIFT, 400 | (RESET_PS << 16))
     case.new_epoch()
@@ -1510,8 +1517,6 @@ TESTS = {
     "resets": (resets, 9),
     "handshake": (handshake, 10),
     "groups": (groups, 11),
-    "snapshot_reset": (snapshot_reset, 12),
-    "scan_shift": (scan_shift, 13),
 }
 
 

@@ -125,9 +125,9 @@ reason = "request and acknowledge of the ring-to-core configuration handshake, a
 
 [[crossing]]
 scheme = "other"
-from = ["config_regs.snapshot_synchronizer.stage2_reg"]
-to = ["scan_out[*]"]
-reason = "a chain of the 169 um slice ends on the snapshot synchroniser's second stage, and scan_out is read only in shift, where it is timed against the shift clock"
+from = ["config_regs.hold_addr[7]_reg"]
+to = ["scan_out[28]"]
+reason = "the ring domain's chain ends on a ring-clocked address register, placed there by the scan reorder of the final layout, and scan_out is read only in shift, where it is timed against the shift clock"
 
 [[crossing]]
 scheme = "qualified"

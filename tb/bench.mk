@@ -22,9 +22,7 @@ BENCH_RUNS = \
 	test=resets,verilator+rand+reset+2,verilator+seed+11 \
 	test=handshake \
 	test=groups \
-	test=scan \
-	test=snapshot_reset \
-	test=scan_shift
+	test=scan
 
 .PHONY: bench bench_build cases latency latency_limit_check
 

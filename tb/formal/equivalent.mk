@@ -11,10 +11,11 @@ OLDER_SAME_FILES = rtl/common/clock_gate.sv tb/formal/icg_model.sv rtl/slice/lea
                    $(HARNESS_DIR)/older_same.sv $(HARNESS_DIR)/older_same.sby
 FREE_GROUP_FILES = rtl/common/sync_2ff.sv rtl/slice/slice_config.sv \
                    $(HARNESS_DIR)/free_group.sv $(HARNESS_DIR)/free_group.sby
+PICK_GRANT_FILES = rtl/top/round_robin_pick.sv $(HARNESS_DIR)/pick_grant.sv $(HARNESS_DIR)/pick_grant.sby
 
 .PHONY: equivalent-proofs equivalent-negative \
-        group-open-proof older-same-proof free-group-proof \
-        group-open-negative older-same-negative free-group-cover free-group-negative
+        group-open-proof older-same-proof free-group-proof pick-grant-proof \
+        group-open-negative older-same-negative free-group-cover free-group-negative pick-grant-negative
 
 # SBY RUN
 # Arguments: run name, sby file, task, sources. The log is $(EQUIVALENT_DIR)/NAME/TASK.log.
@@ -58,7 +59,7 @@ fi
 endef
 
 # PROOFS
-equivalent-proofs: group-open-proof older-same-proof free-group-proof
+equivalent-proofs: group-open-proof older-same-proof free-group-proof pick-grant-proof
 
 group-open-proof: $(GROUP_OPEN_FILES)
 	$(call sby_prepare,group_open_prove,,,$(GROUP_OPEN_FILES))
@@ -75,11 +76,17 @@ free-group-proof: $(FREE_GROUP_FILES)
 	$(call sby_run,free_group_prove,free_group.sby,prove)
 	$(call judge_proof,free_group_prove,prove,1,free_group_equal)
 
+pick-grant-proof: $(PICK_GRANT_FILES)
+	$(call sby_prepare,pick_grant_prove,,,$(PICK_GRANT_FILES))
+	$(call sby_run,pick_grant_prove,pick_grant.sby,prove)
+	$(call judge_proof,pick_grant_prove,prove,2,pick_grant_equal)
+
 # NEGATIVE RUNS
 # Each argument is checked again with its premise removed, and the equivalence
 # assertion must then fail. The cover shows that a free command is reached
 # under the ring clock limit of the proof.
-equivalent-negative: group-open-negative older-same-negative free-group-cover free-group-negative
+equivalent-negative: group-open-negative older-same-negative free-group-cover free-group-negative \
+                     pick-grant-negative
 
 # Group enabled on any count up to 64, zero included
 group-open-negative: $(GROUP_OPEN_FILES)
@@ -111,3 +118,10 @@ free-group-negative: $(FREE_GROUP_FILES)
 	$(call sby_prepare,free_group_negative,,,$(FREE_GROUP_FILES))
 	$(call sby_run,free_group_negative,free_group.sby,fast_ring)
 	$(call judge_negative,free_group_negative,fast_ring,free_group_equal)
+
+# Bit 1 of masked_grant tied to 0 in the mutant form instead of bit 0
+pick-grant-negative: $(PICK_GRANT_FILES)
+	$(call sby_prepare,pick_grant_negative,,,$(PICK_GRANT_FILES))
+	$(call edit_copy,pick_grant_negative,$(HARNESS_DIR)/pick_grant.sv,s/(masked_grant \& ~WIDTH.(1))/(masked_grant \& ~WIDTH'"'"'(2))/)
+	$(call sby_run,pick_grant_negative,pick_grant.sby,bmc)
+	$(call judge_negative,pick_grant_negative,bmc,pick_grant_equal)

@@ -1,4 +1,4 @@
-// Sign-off mutant 109 inverts apply as the load enable of cmd_free_group, so
+// Sign-off mutant 108 inverts apply as the load enable of cmd_free_group, so
 // the register loads hold_data in every cycle except the apply cycle. The
 // group is read only with cmd_free_valid, in the cycle after apply, and
 // hold_data has not changed since the cycle before apply, so both forms hold
