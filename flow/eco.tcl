@@ -99,6 +99,12 @@ foreach inst [$block getInsts] {
     incr lockup_buffers
 }
 
+# LEVEL STEPS BEFORE REPAIR
+set level_steps flow/eco_first_$::env(LEVEL).tcl
+if {[file exists $level_steps]} {
+    source $level_steps
+}
+
 # SLEW AND TIMING
 # Repair slew and setup with margins, because the reroute below moves slew by
 # tens of picoseconds and setup by up to 28 ps. Hold comes last.
