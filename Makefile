@@ -131,7 +131,7 @@ $(eval $(call stage_rules,reduce_slice,5_2_grt,flow/global_route.tcl,$(SLICE)/5_
     constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc))
 $(eval $(call stage_rules,reduce_slice,5_3_route,flow/detail_route.tcl,$(SLICE)/5_2_grt.odb))
 $(eval $(call stage_rules,reduce_slice,5_4_eco,flow/eco.tcl,$(SLICE)/5_3_route.odb flow/eco_reduce_slice.tcl flow/blocks.tcl \
-    flow/eco_first_reduce_slice.tcl flow/gate_balance.tcl \
+    flow/eco_first_reduce_slice.tcl flow/gate_balance.tcl flow/launch_advance.tcl \
     constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc))
 $(eval $(call stage_rules,reduce_slice,5_5_vt,flow/vt_swap.tcl,$(SLICE)/5_4_eco.odb \
     constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc))
