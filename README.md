@@ -12,36 +12,66 @@ are staggered over four groups of two slices.
 
 ![Routed allreduce_engine, run D9](runs/allreduce_engine_routed.png)
 
-The picture is the routed top D9 on the look-ahead RTL and the slice R2
-(signal metals M2 to M7, without the supply meshes on M8 and M9), drawn by
+The picture is the routed top D9 on the look-ahead RTL of b81d0d8 and the
+slice R2, both from before the RTL and constraint changes below (signal
+metals M2 to M7, without the supply meshes on M8 and M9), drawn by
 `scripts/layout_picture.py` from a GDS of its final stage written outside
 `make`, before the ECO stages: two rows of four slices facing the spine,
 which carries the broadcast bus and the egress links, with the ingress
 FIFOs and the steering in the west strip. `runs/reduce_slice_routed.png` is
-the routed slice E7, whose wires E8 keeps, and the `_placed` pictures show
-the units of the placed levels by colour.
+the routed slice E7, and the `_placed` pictures show the units of the
+placed levels by colour. No picture of a layout on the current RTL is
+committed yet.
 
 ## Status
 
-The slice is **signed off** as `make` builds it now: the whole run S16 on
-R2, the slice rebuilt from the committed files, reads SIGNOFF PASS with 28
-checks (setup +3.87 ps at SS, hold +4.49 ps at FF, recorded in
-`runs/signoff.csv`). The engine as a whole is **not signed off**, and there
-is no release.
+**Neither level is signed off, and there is no release.** Every layout
+and sign-off run before R3 predates the current RTL and constraints, so the
+earlier SIGNOFF PASS of the slice (S16 on R2) no longer stands for what
+`make` builds.
 
-The top's RTL changed after D8 (see RTL freeze): each slice's grant and
-link select and each ingress link's head are now registers loaded a cycle
-ahead, with behaviour and latency unchanged, to take the arbitration and the
-link buffers' read logic off the spine paths that miss setup. Every top
-figure from D4 to D8 below is on the RTL before that change, and no
-database of those runs is kept. The new top was placed, given its tree and
-routed on R2's views (T14, K12, G10, D9, `runs/top_spine.rst`). Its global
-route reads -116.5 ps at SS with the flow's SDC (G9 on the RTL before:
--317.1 ps), and its detailed route D9 has no violation and reads -130.4 ps
-of setup and -138.9 ps of hold with its own extraction, before the ECO
-stages. The look-ahead moved the worst paths from the spine onto the
-ingress pins' cycle: the slice hash and the round-robin pick now follow
-the 420 ps input delay. No sign-off run on the new top has ended.
+What changed since those layouts:
+
+- RTL (944c590): a snapshot read is decided once, at its header, at the
+  slice and at the top; the slice's snapshot registers are no longer
+  cleared by the core reset; the RTL checks of the ingress ports and the
+  steering are disarmed by `scan_mode` until the next core reset. The bench
+  gained the snapshot-read and scan-shift sections of `test=resets`, which
+  fail on the RTL before (eight responses 0 with E clear) and pass now.
+- Constraints (bc71664, a81ebc1): the release skew of both resets between
+  the top and the slices is bounded (slice pin to synchronisers 200 ps for
+  the core reset and 400 ps for the ring reset; the top 650/1400 ps port
+  wide and 450/1000 ps port to slice pins), with the flat check
+  `make own-reset-skew`; `scan_en` is timed in shift and capture at both
+  levels, and at the top the tap select against the group multiplexers.
+- Slice flow (3d9c9c1, 2cce47c): clock gates balanced to the ungated
+  registers after the tree and again on the routed extraction, and a
+  useful-skew step in the ECO stage (launch advance and capture delay);
+  `scan_en` hold repaired in the ECO stage.
+
+| Level | Layout | Last sign-off | Verdict | Open |
+|---|---|---|---|---|
+| `reduce_slice` | R4, current RTL and flow (2cce47c) | S19, partial (`--only slack,crossings,clocks,electrical`), see `runs/slice_signoff.rst` | SIGNOFF FAIL in the checks run; `crossings` and `electrical` pass, hold +4.49 ps at FF in every mode | setup -43.32 ps at SS on 43 endpoints (`queue.port_word[4]` into `tracker.alloc_slot[0]`, -0.96 ns in all); clock slew 76.9 ps at TT on one pin (`decoder.stage1_offset[0]_reg/CLK`, moved up a level by the launch advance) |
+| `reduce_slice` | R3, current RTL, flow of a81ebc1 | S18, whole run | SIGNOFF FAIL, 25 checks pass | setup -40.59 ps at SS on 394 endpoints (`queue.head_select` into the decoder's stage 1); hold -13.1 ps at FF in shift and capture from `scan_en` (since repaired in the flow); the scan-chain-end crossing entry (since renamed); `gatesim` on a bench case removed during the run |
+| `reduce_slice` | R2, RTL before 944c590 | S16, whole run with `--record` | SIGNOFF PASS on that RTL | superseded |
+| `allreduce_engine` | T17, K14, G12: current RTL placed, clocked and routed globally on R3's views | none | not judged | setup -143.95 ps at global route (TNS -30,033 ps, `u_slice_7/in_scale[4]`), hold -90.52 ps; no detailed route |
+| `allreduce_engine` | D9, look-ahead RTL of b81d0d8 on R2's views | S17, partial, stopped | `equiv` passed | setup -130.4 ps, hold -138.9 ps in the flow; the ECO stage on D9 read -208.67 ps |
+
+The slice's setup misses by about 40 ps on the paths from the queue's head
+select registers into the tracker's allocation registers and the decoder's
+first stage. R2, on the RTL before, had met them by 3.87 ps; R3, with the
+same flow, placed at -40.3 ps against -6.4 ps for the earlier placements
+P5 and P6, so synthesis of the changed netlist (66,823 cells against
+66,374) gave a slower structure on that path class. The gate balance and
+the useful-skew steps (R4) cut the slice's total negative slack from
+-5,568 to -962 ps, but not the worst path, whose launch registers have only
+about 27 ps of slack on their own inputs and whose capture registers share
+them with paths that have no slack to give. This is the slice's setup
+attempt list in `signoff/pending` (R3, R4).
+
+The older sections below keep the figures of the layouts before the
+current RTL, each named by its run; they are history, not the state of
+the current build.
 
 The rebuilt slice did not repeat E8 at first, because the detailed route
 does not give the same wires on every run: R1, with the useful-skew and
@@ -54,7 +84,7 @@ slack, and the drivers of pins over the slew limit, take their SLVT twins,
 with no new wire. R2 is that stage on R1's routed database
 (`runs/slice_signoff.rst`).
 
-| Level | Layout | Last sign-off | Verdict | Open |
+| Level | Layout (before the current RTL) | Last sign-off | Verdict | Open |
 |---|---|---|---|---|
 | `reduce_slice` | R2, the rebuilt slice R1 with the register threshold stage (flow of a56b463) | S16, whole run with `--record` (commit 6d7c244) | **SIGNOFF PASS**, 28 checks pass | none |
 | `reduce_slice` | E8, E7 with slower threshold twins of two buffers on the requantizer's stage 1 clock branch | S7, whole run with `--record` (commit 15769fd) | **SIGNOFF PASS**, 28 checks pass | none |
@@ -123,7 +153,10 @@ with no new wire. R2 is that stage on R1's routed database
 ## RTL freeze
 
 The RTL was frozen at commit f75f768. Later RTL changes cite the report,
-review row or failing test that needs them. One was made since: the top's
+review row or failing test that needs them. Two were made since. The
+second (944c590) mends snapshot reads during a core reset and the RTL
+checks in scan mode, each with a bench section that fails before it (see
+Status); it changed the slice as well. The first: the top's
 steering registers each slice's grant a cycle ahead, from the next cycle's
 heads, pointer and lock, and each ingress link registers its head a cycle
 ahead, because the spine path from the FIFOs into the slices missed setup by
@@ -132,12 +165,24 @@ arbitration in it (`signoff/pending`, the specification's Spine transport).
 Its behaviour is cycle for cycle that of the design before it, and its
 proof, its mutants, the west-end testbench of its review, the bench and the
 latency test pass. Every top figure below was measured on the RTL before
-this change, and the slice's RTL did not change. The last changes before the
+this change. The last changes before the
 freeze came from the placed top (run T2: the ingress scale, two commits) and
 from the stagger spacing measured on the placed top (eight delay cells per
 tap).
 
 ## Targets and measured results
+
+Figures on the current RTL: the slice R3 (S18, whole run, commit 259f533
+with the flow of a81ebc1) and R4 (the flow's final report and S19, partial,
+flow of 2cce47c); the top's placement, tree and global route T17, K14 and
+G12 on R3's views (flow of a81ebc1); `own-reset-skew` on R3's placed slice
+with the early top placement T16 on its placed views: the core reset's
+release window 92.4 ps wide with a margin of 774.1 ps at SS (50.9 and
+834.2 ps at FF), the ring reset's 121.9 ps with 3,803.6 ps at SS. S18 on R3
+also passed `equiv`, `lvs`, `drc`, `routing`, `grid`, `macros`,
+`placement`, `parasitics`, `electrical`, `clocks`, `corners`, `power`
+(78.81 mW), `ir`, `mutants`, `coverage` and `rtl`. Everything below this
+paragraph is on the RTL before 944c590 unless its row says otherwise.
 
 Slice figures come from the whole sign-off run S16 on the slice R2 (flow
 of commit 73685d1 to the threshold stage, register threshold stage of
@@ -223,6 +268,37 @@ The top's runs have not been repeated on E8 or on the patch stage's result.
 
 ## What is closed and open
 
+On the current RTL (commit 2cce47c and later):
+
+- closed: the snapshot-read and scan-mode mends with their bench sections;
+  the reset release skew bounds with `make own-reset-skew` (passes on the
+  placed R3 and T16; fails its bad case); `scan_en` timed in shift and
+  capture at both levels; the top's surviving sign-off mutant 27 and the
+  slice's survivors 1, 92 and 108 proved equivalent in CI
+  (`tb/formal/equivalent.mk`), each with a negative run;
+- open: the slice's setup at SS (R3 -40.59 ps in S18, R4 -43.32 ps in the
+  flow), so the slice is not signed off; the top's layout beyond global
+  route (G12: -143.95 ps, hold -90.52 ps) and its sign-off; the hand-off
+  views, netlist simulations and own flat checks on a layout of the current
+  RTL;
+- weaknesses found: the multicycle pair on the top's tap-select data checks
+  (`constraints/allreduce_engine.shift.sdc`) has a written reason but no
+  proof or testbench assertion; the top's flat group 3 `scan_en` hold is
+  pessimistic from the locked [0, 4] ns input window; the flow SDC leaves
+  `scan_en` without hold up to the slice's ECO stage; the look-ahead
+  harness's gated clock is ignored by `read_slang`, so its clocks are free;
+  the slice's bench list has no `test=scan`; the `test=scan` cases have no
+  generator; redundant RTL terms at `block_tracker.sv:160` and
+  `requantizer.sv:114` (mutants 1 and 92); the argument for mutant 1 holds
+  in `func` only; the top's reset path to the far slices is tight (450 ps
+  against about 410 ps of wire in T16); `own_power.tcl` reads the shift SDC;
+  the hand-off SDC's `-hold -1` rests on OpenSTA's semantics; R4's
+  stamps: the ECO stage of R4 ran with `flow/launch_advance.tcl` but the
+  make that started it had read the Makefile before that file was listed
+  as an input, so a new `make` runs that stage again.
+
+Earlier layouts, on the RTL before:
+
 Closed:
 
 - specification, interface document (complete enough to verify from, with
@@ -257,7 +333,7 @@ Closed:
 - the hand-off target (`make handoff`, 20 files and a manifest with
   checksums), run on D8 and E8 (891 MB, 11 min 19 s) and on D5 and E4;
   those views are not kept and predate the look-ahead RTL;
-- CI at 14 to 34 minutes (33 min 4 s on 65746e8 on a loaded machine).
+- CI at 14 to 34 minutes; 20 min 11 s on a clean clone of 2cce47c beside S19 and the slice's final stages.
 
 Open (also listed in `signoff/pending` where the sign-off command judges
 them):
