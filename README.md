@@ -404,10 +404,10 @@ Weaknesses found and left open:
   views' own clock-pin power (5.85 and 2.99 mW), so each slice counts
   57.4 mW of SRAM where the requirements count 28 mW, and every IR figure is
   pessimistic by about 29 mW a slice;
-- the interface document lists four behaviours of the frozen RTL that look
-  like faults (snapshot reads in two windows, the first top snapshot read
-  after a ring reset, egress credits in the first two cycles after reset),
-  each with the rule that avoids it;
+- the interface document lists three behaviours of the RTL that look like
+  faults (snapshot reads inside the spacing after a snapshot command, the
+  first snapshot read after a ring reset, egress credits in the first two
+  cycles after reset), each with the rule that avoids it;
 - the floorplan check holds the utilisation at 54 +-1 only on the filled
   layout, since the locked outline is sized for the tree and hold buffers,
   so CI's placed slice is reported at 50.15% and not judged;
