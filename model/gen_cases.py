@@ -15,6 +15,7 @@ END, RING, TRAFFIC, DRAIN, WAIT, CORE_RESET, RING_RESET, BOTH_RESET = range(8)
 EPOCH, EGRESS, FIG_START, FIG_STOP, POLL, CREDITS, EGRESS_SEEN, RANDOM = range(8, 16)
 CHECKS, ORDERED, OPEN_LIMIT, RING_SYNC, RING_CYCLES, NO_RESULT = range(16, 22)
 RESET_READS, GAP, INTERVAL = range(22, 25)
+SCAN = 25
 GRANT, MERGE_ORDER, SNAPSHOT_RESET, SNAPSHOT_COUNT, SCAN_SHIFT = range(26, 31)
 
 NO_DATA_CHECK = 0x01
@@ -1208,6 +1209,23 @@ def scan_shift(case):
     case.command(CREDITS, 4)
 
 
+def scan(case):
+    """Both resets, group 3 enabled in every slice, then the bench's own scan test.
+
+    The bench drives the scan ports itself in that test (chain flush, shift and capture);
+    this case only brings the engine out of reset with one group configured."""
+    case.command(CHECKS, 0)
+    case.command(BOTH_RESET, RESET_PS)
+    case.command(CHECKS, 1)
+    case.command(WAIT, 30)
+    case.command(CREDITS, 4)
+    case.broadcast(REG_GROUP_A + 3, 1 | (1 << 7))
+    case.broadcast(REG_GROUP_B + 3, 32 << 8)
+    case.ring_sync()
+    case.command(RING_CYCLES, 8)
+    case.command(SCAN)
+
+
 def handshake(case):
     rng = case.rng
     case.start()
@@ -1517,6 +1535,7 @@ TESTS = {
     "resets": (resets, 9),
     "handshake": (handshake, 10),
     "groups": (groups, 11),
+    "scan": (scan, 12),
 }
 
 
