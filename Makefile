@@ -141,8 +141,49 @@ $(eval $(call stage_rules,reduce_slice,5_5_vt,flow/vt_swap.tcl,$(SLICE)/5_4_eco.
 # wires (flow/seq_vt.tcl)
 $(eval $(call stage_rules,reduce_slice,5_6_seqvt,flow/seq_vt.tcl,$(SLICE)/5_5_vt.odb $(SLICE)/5_4_eco.spef \
     constraints/reduce_slice.flow.sdc))
-$(SLICE)/6_final.odb: export FINISH_SOURCE = 5_6_seqvt
-$(eval $(call stage_rules,reduce_slice,6_final,flow/finish.tcl,$(SLICE)/5_6_seqvt.odb \
+# ROUTED PATCH
+# Register clock pins over the slew limit and the registers that start the
+# last setup misses get private clock buffers, higher in their own branch of
+# the tree; sizing and hold repair follow, every signal wire is routed again,
+# and setup and hold are repaired once more on the new global routes ahead of
+# the detailed route (flow/patch_reduce_slice.tcl)
+SLICE_PATCH_INPUTS := $(SLICE)/5_6_seqvt.odb $(SLICE)/5_4_eco.spef flow/patch_reduce_slice.tcl flow/gate_balance.tcl \
+    flow/launch_advance.tcl constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc
+$(SLICE)/5_7_patch.stamp: $(SLICE_PATCH_INPUTS) FORCE
+	@$(call stamp,$@,$(reduce_slice_SETTINGS),$(FLOW_COMMON) $(SLICE_PATCH_INPUTS))
+
+$(SLICE)/5_7_patch.odb: $(SLICE)/5_7_patch.stamp
+	@mkdir -p $(@D)/logs
+	$(reduce_slice_SETTINGS) PATCH_IN=$(SLICE)/5_6_seqvt.odb PATCH_SPEF=$(SLICE)/5_4_eco.spef PATCH_OUT=$@ \
+	    PATCH_LOG=$(@D)/logs/5_7_patch.log \
+	    $(OPENROAD) flow/patch_reduce_slice.tcl > $(@D)/logs/5_7_patch.log 2>&1 \
+	    || { tail -30 $(@D)/logs/5_7_patch.log; exit 1; }
+	@grep -E "^patch: .*(registers|pins|removed)" $(@D)/logs/5_7_patch.log
+	@! grep -E "$(UNMATCHED)|$(UNCONSTRAINED)|$(MISMATCHED)" $(@D)/logs/5_7_patch.log
+
+# THRESHOLD SWAPS ON THE PATCH
+# Both threshold stages again on the patch's own route and extraction, since
+# its new wires move paths by some ps; neither changes a footprint or a wire
+$(SLICE)/5_8_vt.odb: export VT_IN = 5_7_patch
+$(SLICE)/5_8_vt.odb: export VT_SPEF = 5_7_patch
+$(SLICE)/5_8_vt.odb: export VT_OUT = 5_8_vt
+$(eval $(call stage_rules,reduce_slice,5_8_vt,flow/vt_swap.tcl,$(SLICE)/5_7_patch.odb \
+    constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc))
+$(SLICE)/5_9_seqvt.odb: export VT_IN = 5_8_vt
+$(SLICE)/5_9_seqvt.odb: export VT_SPEF = 5_7_patch
+$(SLICE)/5_9_seqvt.odb: export VT_OUT = 5_9_seqvt
+$(eval $(call stage_rules,reduce_slice,5_9_seqvt,flow/seq_vt.tcl,$(SLICE)/5_8_vt.odb $(SLICE)/5_7_patch.odb \
+    constraints/reduce_slice.flow.sdc))
+# CLOCK BUFFER THRESHOLD SWAP
+# Clock buffers above the last setup misses take slower threshold twins where
+# the capture registers have room, again without new wires (flow/clock_vt.tcl)
+$(SLICE)/5_10_clockvt.odb: export VT_IN = 5_9_seqvt
+$(SLICE)/5_10_clockvt.odb: export VT_SPEF = 5_7_patch
+$(SLICE)/5_10_clockvt.odb: export VT_OUT = 5_10_clockvt
+$(eval $(call stage_rules,reduce_slice,5_10_clockvt,flow/clock_vt.tcl,$(SLICE)/5_9_seqvt.odb $(SLICE)/5_7_patch.odb \
+    constraints/reduce_slice.flow.sdc))
+$(SLICE)/6_final.odb: export FINISH_SOURCE = 5_10_clockvt
+$(eval $(call stage_rules,reduce_slice,6_final,flow/finish.tcl,$(SLICE)/5_10_clockvt.odb \
     constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc))
 
 $(eval $(call stage_rules,allreduce_engine,2_floorplan,flow/floorplan_top.tcl,$(TOP)/synth.v $(TOP_VIEWS) flow/scan_swap.tcl))

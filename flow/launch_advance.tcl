@@ -98,20 +98,11 @@ proc skew_slacks {name} {
     return $result
 }
 
-proc capture_delay {most chain keep hold_keep} {
+# Registers behind the functional inputs and ahead of the functional outputs,
+# found through the netlist's combinational cells, as a dict of names without
+# escapes
+proc port_registers {} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-    set ends {}
-    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \
-                      -slack_max 0] {
-        set end [sta::sta_to_db_pin [get_property $path endpoint]]
-        if {$end eq "" || $end eq "NULL"} {
-            continue
-        }
-        lappend ends [list [[$end getInst] getName] [[$end getMTerm] getName]]
-    }
-    # Registers behind the functional inputs and ahead of the functional outputs,
-    # found through the netlist's combinational cells
     set port_registers {}
     set forward {}
     set backward {}
@@ -175,6 +166,22 @@ proc capture_delay {most chain keep hold_keep} {
             }
         }
     }
+    return $port_registers
+}
+
+proc capture_delay {most chain keep hold_keep} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \
+                      -slack_max 0] {
+        set end [sta::sta_to_db_pin [get_property $path endpoint]]
+        if {$end eq "" || $end eq "NULL"} {
+            continue
+        }
+        lappend ends [list [[$end getInst] getName] [[$end getMTerm] getName]]
+    }
+    set port_registers [port_registers]
     puts "capture delay: [dict size $port_registers] port registers left alone"
     set delayed 0
     set buffers 0

@@ -1,15 +1,20 @@
 source flow/setup.tcl
 set build $::env(BUILD_DIR)
-read_db $build/5_5_vt.odb
+# Stages read and written: after the first threshold stage by default, after
+# the routed patch's where the Makefile names them (VT_IN, VT_SPEF, VT_OUT)
+proc stage_name {variable default} {
+    return [expr {[info exists ::env($variable)] ? $::env($variable) : $default}]
+}
+read_db $build/[stage_name VT_IN 5_5_vt].odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source flow/settings.tcl
 set block [ord::get_db_block]
 
 # PARASITICS
-# The ECO stage's extraction stands, because no stage since has changed a wire.
+# The routing stage's extraction stands, because no stage since has changed a wire.
 foreach corner $corners {
-    read_spef -corner $corner $build/5_4_eco.spef
+    read_spef -corner $corner $build/[stage_name VT_SPEF 5_4_eco].spef
 }
 puts "seq vt: before"
 report_worst_slack -max
@@ -138,4 +143,4 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-write_db $build/5_6_seqvt.odb
+write_db $build/[stage_name VT_OUT 5_6_seqvt].odb

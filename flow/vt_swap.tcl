@@ -1,6 +1,11 @@
 source flow/setup.tcl
 set build $::env(BUILD_DIR)
-read_db $build/5_4_eco.odb
+# Stages read and written: the ECO stage's by default, the routed patch's where
+# the Makefile names them (VT_IN, VT_SPEF, VT_OUT)
+proc stage_name {variable default} {
+    return [expr {[info exists ::env($variable)] ? $::env($variable) : $default}]
+}
+read_db $build/[stage_name VT_IN 5_4_eco].odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set tree_sdc constraints/$::env(LEVEL).tree.sdc
@@ -11,10 +16,10 @@ source flow/settings.tcl
 set block [ord::get_db_block]
 
 # PARASITICS
-# Read the ECO stage's extraction, because extracting here would drop the
+# Read the routing stage's extraction, because extracting here would drop the
 # router's patches from the database written below.
 foreach corner $corners {
-    read_spef -corner $corner $build/5_4_eco.spef
+    read_spef -corner $corner $build/[stage_name VT_SPEF 5_4_eco].spef
 }
 puts "vt swap: before"
 report_worst_slack -max
@@ -147,4 +152,4 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
-write_db $build/5_5_vt.odb
+write_db $build/[stage_name VT_OUT 5_5_vt].odb
