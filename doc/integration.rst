@@ -5,17 +5,19 @@ The switch places two engines, one for each half of its port crossbar. Each
 engine is one hard block, ``allreduce_engine``, with eight copies of the
 hardened ``reduce_slice`` inside it. The block is 751.68 x 413.64 um with
 169.02 um slices (the routed tops D4 to D8; the hand-off views in
-``build/handoff/`` are those of D8 on the signed-off slice E8). It takes ingress links
+``build/handoff/`` are those of D8 on the slice E8, signed off on the RTL before). It takes ingress links
 on its west edge, sends egress links on its east edge, has the register ring
 on its north edge and test and ``core_clk`` on its south edge. Its own
 signals use M1 to M7 over its whole outline, and M8 and M9 over it carry only
 its supply, fed from the chip's bumps.
 
-The slice is signed off (SIGNOFF PASS, run S7 on E8); the engine as a whole
-is not. Figures below name the run that measured them. D8 and its views
-predate the steering's look-ahead registers, which widened ``scan_in`` and
-``scan_out`` from 252 to 255 bits (three more top chains). No top has been
-routed since, so no views of the current RTL exist yet.
+The slice of the current RTL is signed off (SIGNOFF PASS, run S21 on R5);
+the engine as a whole is not. Figures below name the run that measured
+them. D8 and its views predate the steering's look-ahead registers, which
+widened ``scan_in`` and ``scan_out`` from 252 to 255 bits (three more top
+chains), and the RTL changes of 944c590. No top has been routed since, so
+no engine views of the current RTL exist yet; the slice's own views of R5
+are written by ``make abstract-slice``.
 Targets that the current layout misses are marked as misses and stand in the
 sign-off pending list. Derivations are in the specification, and the port
 and register lists in Engine interfaces. Figures that name D2 come from the

@@ -415,6 +415,15 @@ in 400 core cycles of the four-state run, ``scan_out`` excluded with 21 of
 of 10 ns with 356,968 variables in a 74 MB VCD (build 302 s, run 6 s). No
 top netlist run exists on the look-ahead RTL.
 
+The slice of the current RTL (944c590), R5, passes the scan and four-state
+runs (``NETSIM_DIR=build/netsim_r5``): 29 chains of 386 to 387 flops,
+11,209 scan flops and 1 lockup latch, shift, load and capture match, 5,486
+flops captured, ``scan_en`` high at all 1,556 shift edges (build 184 s,
+run 11 s); no control output unknown in 400 core cycles after a 16 ns
+reset, ``scan_out`` excluded with 26 of 29 bits unknown (build 13 s, run
+14 s). Its shift workload was not run, and no top netlist of the current
+RTL exists.
+
 Results on the placed netlists
 ------------------------------
 

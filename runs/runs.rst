@@ -571,6 +571,76 @@ sign-off figure.
      - 0
      - 0 (route; drc not judged)
      - not read
+   * - R3
+     - ``reduce_slice``
+     - 944c590, a81ebc1 (RTL with the snapshot-read and scan-mode mends)
+     - synthesis to GDS; placement -40.3, tree -66.8 (TNS -37k), global route -77.04 (TNS -28,268); ECO -60.97 before the threshold stages
+     - -40.59 after ``5_6_seqvt``; S18: -40.59 on 394 endpoints (SIGNOFF FAIL, 25 checks pass)
+     - -5,568
+     - S18: -13.1 ps at FF in shift and capture (``scan_en``), +4.5 ps in func
+     - 0
+     - 0 (S18 drc passes)
+     - not read
+   * - R4
+     - ``reduce_slice``
+     - 944c590, 2cce47c
+     - R3's flow with the clock gates balanced after the tree (three passes on placement estimates) and again on the routed extraction, and launch advance and capture delay in the ECO stage; tree -55.6 after repair, global route -76.19 (TNS -15,956), ECO -49.23 before, -51.66 after the skew steps, -57.74 after the reroute
+     - -43.32 after ``5_6_seqvt``; S19 (partial): -43.32 on 43 endpoints, all from ``queue.port_word[4]``
+     - -962
+     - S19: +4.49 ps at FF
+     - 0
+     - 0 (route; drc not run in S19)
+     - not read
+   * - R5
+     - ``reduce_slice``
+     - 944c590, a13fb43
+     - R4 through ``5_6_seqvt``, then the routed patch (launch advance on the routed extraction, sizing, hold, every wire routed again, repair on the new guides; -5.50 after its route), the threshold stages again and the clock buffer threshold stage (12 buffers to RVT: 9 for setup, 3 for the port window)
+     - +3.76 after ``5_10_clockvt``; S20: +4.21 (before the port step; SIGNOFF FAIL on the port window, 49.2 ps); S21: +3.76 (SIGNOFF PASS)
+     - 0
+     - S21: +5.40 ps at FF in every mode
+     - 0
+     - 0 (patch route); S21 drc passes
+     - 14,850 um2, 54%
+   * - T16
+     - ``allreduce_engine``
+     - 944c590, bc71664
+     - placed and repaired on R3's placed views, for the reset release skew check alone
+     - +0.049 after repair; ``core_rst_n`` to the ``u_slice_0`` pin +7.3 against its 450 ps bound
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+   * - T17
+     - ``allreduce_engine``
+     - 944c590, a81ebc1
+     - placed and repaired on R3's final views
+     - -26.69 (``scan_out``, at the core period in the flow SDC); functional paths -2.1
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+   * - K14
+     - ``allreduce_engine``
+     - 944c590, a81ebc1
+     - tree and repair on T17; top registers at 558.2 ps, slice flops at 555.1 ps
+     - -79.86
+     - -8,543
+     - -76.82 ps
+     - not run
+     - not run
+     - not read
+   * - G12
+     - ``allreduce_engine``
+     - 944c590, a81ebc1
+     - global route of K14
+     - -143.95 (``u_slice_7/in_scale[4]``)
+     - -30,033
+     - -90.52 ps
+     - 0 (18.32% use)
+     - not run
+     - 237,318 um2, 78%
 
 The records of the runs that decided something are Slice placement, Top
 placement, Top placement on the look-ahead steering (T11 to T13), Slice clock tree, Top clock tree and Slice sign-off, which holds the figures of the slice's first whole
@@ -602,7 +672,7 @@ slews remain on the scan input nets that detour around the bottom row.
 E1, E2 and V2 are the slice's ECO stages on the routed database and D2 the
 top's detailed route (Slice sign-off, Top route). Their WNS
 and hold come from OpenRCX extraction in the ECO stage. ``reduce_slice_routed.png``
-is now E7 and ``allreduce_engine_routed.png`` is D9 (M2 to M7, from a final stage written outside ``make``), drawn by ``make pictures``
+is now R5 and ``allreduce_engine_routed.png`` is D9 (M2 to M7, from a final stage written outside ``make``), drawn by ``make pictures``
 (``scripts/layout_picture.py``) from the GDS with the platform's layer
 colours. ``allreduce_engine_placed.png`` is T13 (the look-ahead steering in orange at the east end of the ingress ports in blue, the slices' multiplexers among the light grey logic of the spine) and
 ``reduce_slice_placed.png`` is P5, drawn by

@@ -16,16 +16,16 @@ allreduce_engine,timed_endpoints,44823
 allreduce_engine,wire_length_um,1.12602e+06
 reduce_slice,bench_contribution_interval_cycles,4
 reduce_slice,bench_requant_interval_cycles,8
-reduce_slice,cell_area_um2,10714.2
+reduce_slice,cell_area_um2,10809.5
 reduce_slice,core_area_um2,27662.3
 reduce_slice,die_area_um2,28567.8
 reduce_slice,excepted_endpoints,12854
-reduce_slice,exceptions,21
-reduce_slice,hold_slack_ns,0.004489
-reduce_slice,max_delays_ns,14.941
+reduce_slice,exceptions,19
+reduce_slice,hold_slack_ns,0.005398
+reduce_slice,max_delays_ns,11.541
 reduce_slice,period_ns,0.941
-reduce_slice,power_mw,78.4796
-reduce_slice,setup_slack_ns,0.003866
-reduce_slice,synth_cells,66374
-reduce_slice,timed_endpoints,58329
-reduce_slice,wire_length_um,516825
+reduce_slice,power_mw,79.5784
+reduce_slice,setup_slack_ns,0.003757
+reduce_slice,synth_cells,66823
+reduce_slice,timed_endpoints,80867
+reduce_slice,wire_length_um,523422

@@ -637,3 +637,173 @@ SDC, which leaves ``scan_en`` free and times the scan ports at the core
 period. Sign-off times each mode with its own SDC and passes. The cause of
 the difference from the 4.49 ps that the same SDC gave on the ECO stage's
 extraction was not traced.
+
+R3 to R5, the slice on the current RTL
+--------------------------------------
+
+R3 is the slice of the current RTL (944c590) built by ``make`` from
+synthesis to GDS with the flow of a81ebc1, the flow that gave R2
++3.87 ps on the RTL before. Synthesis gave 66,823 cells against 66,374,
+and the placed slice read -40.3 ps against -6.4 ps for the earlier
+placements P5 and P6, on the paths from the queue's head select and port
+word registers into the tracker's allocation registers and the decoder's
+first stage. The tree read -66.8 ps, the global route -77.04 ps (TNS
+-28,268 ps), the ECO stage -60.97 ps and ``5_6_seqvt`` -40.59 ps (TNS
+-5,568 ps). The whole run S18 read SIGNOFF FAIL with 25 checks passing:
+setup -40.59 ps at SS on 394 endpoints, and hold -13.1 ps at FF in shift
+and capture from ``scan_en``, which the flow SDC left free; the ECO stage
+has repaired that hold since (3d9c9c1).
+
+R4 is the flow of 2cce47c: the clock gates balanced to the ungated
+registers after the tree and again on the routed extraction, and a
+useful-skew step in the ECO stage (launch advance and capture delay). It
+cut the total negative slack to -962 ps but not the worst path: -43.32 ps
+on 43 endpoints after ``5_6_seqvt``, all from ``queue.port_word[4]``,
+clocked at 317 ps behind the queue's port gate and its two delay buffers,
+against about 265 ps at the allocation registers that capture its paths.
+S19, a partial run (``--only slack,crossings,clocks,electrical``), passed
+crossings and electrical with hold +4.49 ps at FF in every mode, and
+failed slack and clocks: one register clock pin at 76.9 ps of slew at TT
+(``decoder.stage1_offset[0]_reg/CLK``), which the ECO stage's launch
+advance had hung on the decoder gate's trunk net.
+
+R5 adds four stages after ``5_6_seqvt``, on R4's routed database:
+
+- ``5_7_patch`` (``flow/patch_reduce_slice.tcl``), on R4's database and
+  the ECO stage's extraction: a private ``BUFx4f`` for each register clock
+  pin over 55 ps of slew at SS (one); the gate advance, which removes the
+  delay buffers in front of a clock gate whose registers start setup
+  misses while their outgoing setup rises and their incoming setup keeps
+  10 ps (one each in front of ``queue.port_gate`` and the entry gates of
+  slots 0, 1 and 3); three rounds of deep launch advance, which clock a
+  register at the start of a miss from a net higher in its own branch
+  through a private buffer, up to the clock gate's output, within 40 ps of
+  the core_clk mean for a port register; the ECO stage's capture delay;
+  sizing (``repair_timing`` without buffering); hold repair. Then every
+  signal wire is removed, the design is routed globally again, setup and
+  hold are repaired once more on the new guides, and the detailed route
+  starts from those guides;
+- ``5_8_vt`` and ``5_9_seqvt``: the two threshold stages again, on the
+  patch's extraction;
+- ``5_10_clockvt`` (``flow/clock_vt.tcl``): clock buffers above the
+  endpoints still under 3 ps at SS take slower threshold twins (LVT, then
+  RVT), which share footprint, pins and wires, where the registers below
+  each buffer keep their setup and keep hold at 5 ps at FF; then the same
+  for the buffers above any port register more than 40 ps early against
+  the mean of the core_clk registers.
+
+The first run of ``5_7_patch`` routed again only the nets of the changed
+cells, of the moved clock pins and of the changed cells' neighbours, over
+the kept wires of every other net. Its detailed route stopped at 1,669
+violations (shorts and spacing on M2 to M4 around the queue's registers
+and the tracker, most with clock nets), unchanged from the fourth to the
+64th iteration, and read setup -12.12 ps and hold -3.47 ps. That run was
+not kept; the stage now routes every wire again, as the ECO stage does.
+
+Figures of ``5_7_patch`` on R4's database (``logs/5_7_patch.log``; setup
+at SS and hold at FF with the flow SDC):
+
+.. code-block:: text
+
+   patch: before                          setup -43.32 ps, TNS -961.79 ps, hold +4.49 ps
+   patch: after the gate advance          setup -37.40 ps, TNS -770.34 ps
+   patch: launch advance round 1          setup -30.27 ps, TNS -541.54 ps (16 registers)
+   patch: launch advance round 2          setup  -4.51 ps, TNS  -31.52 ps (22 registers)
+   patch: launch advance round 3          setup  -4.51 ps, TNS  -31.52 ps (5 registers)
+   patch: after the capture delay         setup  -5.79 ps, TNS  -45.91 ps
+   patch: after the sizing                setup +10.39 ps, TNS 0
+   patch: after hold repair               hold +8.14 ps (97 hold buffers)
+   patch: 139 cells added, resized or moved; wires of 75219 nets removed
+   patch: on the new guides               setup -29.71 ps, TNS -715.03 ps, hold +1.86 ps
+   patch: after the repair on the new guides  setup -24.03 ps, TNS -323.23 ps, hold +8.02 ps
+                                          (41 buffers, 110 cells resized, 79 of them threshold swaps, 4 hold buffers)
+   detailed route                         20,868 / 2,970 / 2,074 / 43 / 1 / 1 / 0 violations
+   patch: after                           setup -5.50 ps, TNS -14.96 ps, hold +7.25 ps
+
+The global-route estimate read the worst setup 18.5 ps lower than the
+detailed route, as in the ECO stage (16 ps). The threshold stages then
+found nothing to gain: ``5_8_vt`` swapped 2 cells and left -5.50 ps, and
+``5_9_seqvt`` swapped no register, since every cell and register of the
+remaining paths (``queue.head_select[1]`` into the tracker's allocation
+registers) was SLVT already. ``5_10_clockvt`` took the capture side
+later on 9 clock buffers (6 leaves of the allocation and decoder stage 2
+registers and 3 capture delay buffers, each SLVT to RVT), which took
+setup to +3.01 ps and hold to +5.40 ps at FF.
+
+S20, the whole run on that layout (``--record``, 39 minutes beside an
+ECO stage that was started by mistake and stopped), read SIGNOFF FAIL with
+27 checks passing, setup +4.21 ps at SS and hold +5.40 ps at FF, and one
+failure: the port register window at SS, ``queue.port_word[4]_reg/CLK``
+at 248.8 ps against a mean of 298 ps (49.2 ps against 47.05 ps, 2 of
+297 port registers over). The patch had placed it within 40 ps of its own
+mean, and the new wires moved it. The port step of ``5_10_clockvt`` was
+added for that: it read the same 248.8 ps against a mean of 297.9 ps,
+and took the private clock buffers of ``queue.port_word[3]``,
+``queue.port_word[4]`` and ``queue.port_word[6]`` from SLVT to RVT
+(248.8 to 261.0 ps for ``port_word[4]``); the port registers then lie
+within 37.0 ps of the mean, setup reads +3.76 ps and hold +5.40 ps.
+
+The stamps of ``5_4_eco``, ``5_5_vt`` and ``5_6_seqvt`` changed with
+edits that keep their behaviour (``port_registers`` taken out of
+``flow/launch_advance.tcl`` as a procedure, and the threshold scripts'
+stage names taken from the environment with the old names as defaults).
+Their databases were kept from R4 and their stamps refreshed by hand,
+after which ``make`` finds the chain up to date.
+
+S21 is ``signoff run signoff/reduce_slice.toml --record -j 6`` on R5 with
+the slice's slack and clocks rows taken out of ``signoff/pending``
+(40 minutes, alone on the machine):
+
+.. code-block:: text
+
+   SIGNOFF PASS reduce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S21 (R5)
+     - S20 (R5 before the port step)
+     - S16 (R2, RTL before 944c590)
+   * - setup, func SS
+     - +3.76 ps, ``queue.port_word[4]`` to ``tracker.alloc_onehot[28]``
+     - +4.21 ps
+     - +3.87 ps
+   * - setup, func TT and FF
+     - +101.0 ps, +136.1 ps
+     - not read
+     - +120.5 ps, +161.7 ps
+   * - hold, FF
+     - +5.40 ps in every mode (``tracker.alloc_onehot[12]`` to
+       ``tracker.alloc_onehot[15]/SI``)
+     - +5.40 ps
+     - +4.49 ps
+   * - port register skew, SS
+     - 37.0 ps (``queue.port_word[4]`` at 260.9 ps, mean 298 ps)
+     - 49.2 ps, 2 of 297 over (fail)
+     - 32.2 ps
+   * - clock slew, TT
+     - 39.4 ps
+     - 39.4 ps
+     - 47.6 ps
+   * - signal slew
+     - 277.2 ps at SS, 0 pins over 320 ps
+     - pass
+     - pass
+   * - IR drop
+     - 0.417% (2.92 mV) at 79.58 mW
+     - 0.417%
+     - 0.42% at 78.48 mW
+   * - mutants
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+     - pass
+   * - DRC, LVS, routing, equivalence, gatesim, coverage
+     - pass (coverage 819 of 819 lines, 339 of 340 branches)
+     - pass
+     - pass
+
+``runs/signoff.csv`` holds S21's figures. The netlist scan and four-state
+runs pass on R5 (``doc/netlist_simulation.rst``). Hold at FF is 5.40 ps;
+hold inside a block has read a few ps worse in flat timing than alone on
+the earlier tops, and no flat check of a top with R5 has run.

@@ -19,16 +19,15 @@ metals M2 to M7, without the supply meshes on M8 and M9), drawn by
 `make`, before the ECO stages: two rows of four slices facing the spine,
 which carries the broadcast bus and the egress links, with the ingress
 FIFOs and the steering in the west strip. `runs/reduce_slice_routed.png` is
-the routed slice E7, and the `_placed` pictures show the units of the
-placed levels by colour. No picture of a layout on the current RTL is
-committed yet.
+the signed-off slice R5 on the current RTL, and the `_placed` pictures show
+the units of the placed levels by colour. No picture of a top on the current
+RTL is committed yet.
 
 ## Status
 
-**Neither level is signed off, and there is no release.** Every layout
-and sign-off run before R3 predates the current RTL and constraints, so the
-earlier SIGNOFF PASS of the slice (S16 on R2) no longer stands for what
-`make` builds.
+**The slice is signed off on the current RTL (SIGNOFF PASS, S21 on R5,
+flow of a13fb43); the top is not, and there is no release.** Every layout
+and sign-off run before R3 predates the current RTL and constraints.
 
 What changed since those layouts:
 
@@ -44,30 +43,37 @@ What changed since those layouts:
   wide and 450/1000 ps port to slice pins), with the flat check
   `make own-reset-skew`; `scan_en` is timed in shift and capture at both
   levels, and at the top the tap select against the group multiplexers.
-- Slice flow (3d9c9c1, 2cce47c): clock gates balanced to the ungated
-  registers after the tree and again on the routed extraction, and a
+- Slice flow (3d9c9c1, 2cce47c, a13fb43): clock gates balanced to the
+  ungated registers after the tree and again on the routed extraction, and a
   useful-skew step in the ECO stage (launch advance and capture delay);
-  `scan_en` hold repaired in the ECO stage.
+  `scan_en` hold repaired in the ECO stage; a routed patch stage
+  (`5_7_patch`: gate advance, launch advance from higher in each register's
+  branch, sizing and hold on the routed extraction, then every wire routed
+  again), the threshold stages again on its route, and a clock buffer
+  threshold stage (`5_10_clockvt`) for the last setup misses and the port
+  register window.
 
 | Level | Layout | Last sign-off | Verdict | Open |
 |---|---|---|---|---|
-| `reduce_slice` | R4, current RTL and flow (2cce47c) | S19, partial (`--only slack,crossings,clocks,electrical`), see `runs/slice_signoff.rst` | SIGNOFF FAIL in the checks run; `crossings` and `electrical` pass, hold +4.49 ps at FF in every mode | setup -43.32 ps at SS on 43 endpoints (`queue.port_word[4]` into `tracker.alloc_slot[0]`, -0.96 ns in all); clock slew 76.9 ps at TT on one pin (`decoder.stage1_offset[0]_reg/CLK`, moved up a level by the launch advance) |
+| `reduce_slice` | R5, current RTL and flow (a13fb43) | S21, whole run with `--record`, see `runs/slice_signoff.rst` | **SIGNOFF PASS**, 28 checks pass | none; setup +3.76 ps at SS, hold +5.40 ps at FF in every mode, port register skew 37.0 ps |
+| `reduce_slice` | R5 before the port step of `5_10_clockvt` | S20, whole run | SIGNOFF FAIL, 27 checks pass | port register skew 49.2 ps at SS (`queue.port_word[4]` early), since taken by the port step |
+| `reduce_slice` | R4, flow of 2cce47c | S19, partial (`--only slack,crossings,clocks,electrical`), see `runs/slice_signoff.rst` | SIGNOFF FAIL in the checks run; `crossings` and `electrical` pass, hold +4.49 ps at FF in every mode | setup -43.32 ps at SS on 43 endpoints (`queue.port_word[4]` into `tracker.alloc_slot[0]`, -0.96 ns in all); clock slew 76.9 ps at TT on one pin (`decoder.stage1_offset[0]_reg/CLK`, moved up a level by the launch advance) |
 | `reduce_slice` | R3, current RTL, flow of a81ebc1 | S18, whole run | SIGNOFF FAIL, 25 checks pass | setup -40.59 ps at SS on 394 endpoints (`queue.head_select` into the decoder's stage 1); hold -13.1 ps at FF in shift and capture from `scan_en` (since repaired in the flow); the scan-chain-end crossing entry (since renamed); `gatesim` on a bench case removed during the run |
 | `reduce_slice` | R2, RTL before 944c590 | S16, whole run with `--record` | SIGNOFF PASS on that RTL | superseded |
 | `allreduce_engine` | T17, K14, G12: current RTL placed, clocked and routed globally on R3's views | none | not judged | setup -143.95 ps at global route (TNS -30,033 ps, `u_slice_7/in_scale[4]`), hold -90.52 ps; no detailed route |
 | `allreduce_engine` | D9, look-ahead RTL of b81d0d8 on R2's views | S17, partial, stopped | `equiv` passed | setup -130.4 ps, hold -138.9 ps in the flow; the ECO stage on D9 read -208.67 ps |
 
-The slice's setup misses by about 40 ps on the paths from the queue's head
-select registers into the tracker's allocation registers and the decoder's
-first stage. R2, on the RTL before, had met them by 3.87 ps; R3, with the
-same flow, placed at -40.3 ps against -6.4 ps for the earlier placements
-P5 and P6, so synthesis of the changed netlist (66,823 cells against
-66,374) gave a slower structure on that path class. The gate balance and
-the useful-skew steps (R4) cut the slice's total negative slack from
--5,568 to -962 ps, but not the worst path, whose launch registers have only
-about 27 ps of slack on their own inputs and whose capture registers share
-them with paths that have no slack to give. This is the slice's setup
-attempt list in `signoff/pending` (R3, R4).
+On the current RTL the slice's setup missed by about 40 ps on the paths
+from the queue's head select and port word registers into the tracker's
+allocation registers and the decoder's first stage: R3 placed at -40.3 ps
+against -6.4 ps for the earlier placements P5 and P6, so synthesis of the
+changed netlist (66,823 cells against 66,374) gave a slower structure on
+that path class. The gate balance and the useful-skew steps (R4) cut the
+total negative slack from -5,568 to -962 ps but left -43.32 ps. R5's routed
+patch moved the launching registers' clocks on the routed extraction and
+closed the rest by sizing, to -5.50 ps after its new route, and the clock
+buffer threshold stage took the capture side later without new wires
+(`runs/slice_signoff.rst`, R3 to R5).
 
 The older sections below keep the figures of the layouts before the
 current RTL, each named by its run; they are history, not the state of
@@ -172,9 +178,10 @@ tap).
 
 ## Targets and measured results
 
-Figures on the current RTL: the slice R3 (S18, whole run, commit 259f533
-with the flow of a81ebc1) and R4 (the flow's final report and S19, partial,
-flow of 2cce47c); the top's placement, tree and global route T17, K14 and
+Figures on the current RTL: the slice R5 (S21, whole run with `--record`,
+flow of a13fb43, pending file of the commit that records it), R3 (S18,
+whole run, commit 259f533 with the flow of a81ebc1) and R4 (the flow's
+final report and S19, partial, flow of 2cce47c); the top's placement, tree and global route T17, K14 and
 G12 on R3's views (flow of a81ebc1); `own-reset-skew` on R3's placed slice
 with the early top placement T16 on its placed views: the core reset's
 release window 92.4 ps wide with a margin of 774.1 ps at SS (50.9 and
@@ -182,7 +189,8 @@ release window 92.4 ps wide with a margin of 774.1 ps at SS (50.9 and
 also passed `equiv`, `lvs`, `drc`, `routing`, `grid`, `macros`,
 `placement`, `parasitics`, `electrical`, `clocks`, `corners`, `power`
 (78.81 mW), `ir`, `mutants`, `coverage` and `rtl`. Everything below this
-paragraph is on the RTL before 944c590 unless its row says otherwise.
+paragraph is on the RTL before 944c590 unless its row says otherwise; the
+slice rows name S21 on R5 first where it measured them.
 
 Slice figures come from the whole sign-off run S16 on the slice R2 (flow
 of commit 73685d1 to the threshold stage, register threshold stage of
@@ -204,12 +212,12 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Slice setup at SS in `func` | 941 ps | +3.87 ps (S16 on R2); +0.78 ps (S7 on E8); -10.73 ps on 17 endpoints (S14 on R1) | `make signoff-slice` |
-| Slice hold, every mode | met | +4.49 ps at FF in every mode (S16 on R2); +5.7 ps (S7 on E8) | `make signoff-slice` |
-| Slice IR drop | 0.6% (its share) | 0.42% (2.92 mV) at 78.48 mW (S16 on R2; S5 to S7 the same) | `make signoff-slice` |
-| Slice clock slew | 60 ps | 47.6 ps (S16 on R2) | `make signoff-slice` |
-| Slice port register skew | 47.05 ps | 32.2 ps at SS (S16 on R2); 17.5 ps (S7 on E8) | `make signoff-slice` |
-| Slice DRC, LVS, routing, electrical, crossings | clean | pass (S16 on R2) | `make signoff-slice` |
+| Slice setup at SS in `func` | 941 ps | +3.76 ps (S21 on R5, current RTL); +3.87 ps (S16 on R2); +0.78 ps (S7 on E8); -10.73 ps on 17 endpoints (S14 on R1) | `make signoff-slice` |
+| Slice hold, every mode | met | +5.40 ps at FF in every mode (S21 on R5); +4.49 ps (S16 on R2); +5.7 ps (S7 on E8) | `make signoff-slice` |
+| Slice IR drop | 0.6% (its share) | 0.417% (2.92 mV) at 79.58 mW (S21 on R5); 0.42% at 78.48 mW (S16 on R2; S5 to S7 the same) | `make signoff-slice` |
+| Slice clock slew | 60 ps | 39.4 ps (S21 on R5); 47.6 ps (S16 on R2) | `make signoff-slice` |
+| Slice port register skew | 47.05 ps | 37.0 ps at SS (S21 on R5); 32.2 ps (S16 on R2); 17.5 ps (S7 on E8) | `make signoff-slice` |
+| Slice DRC, LVS, routing, electrical, crossings | clean | pass (S21 on R5; S16 on R2) | `make signoff-slice` |
 | Slice outline | at most 28,600 um2 | 28,568 um2, 169.02 um (S5) | `make signoff-slice` |
 | Slice utilisation | 54% +-1 | 53.12% (S3, own-floor on E3) | `make own-floor` |
 | Slice hold cells | fewest | 2,458, 250.9 um2, against 4,776 in E2 | `runs/slice_signoff.rst` |
@@ -235,22 +243,25 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Stagger spacing at the flops | at least 200 ps, FF and SS | at SS 520.2, 481.3 and 501.0 ps; at FF 183.8, 188.6 and 217.4 ps with the common path credit (O6, open at FF; O3: 128.9, 176.6, 233.9 ps) | `make own-clocks` |
 | Hold in shift at FF across groups | met | +119.2 ps through the lockup latches (O6) | `make own-shift-hold` |
 | Static IR drop at 1.25 x power | 3%, the slice's share 0.75% and the top's 2.25% | `func` 2.55% on VDD and 2.69% on VSS (top 2.02% and 2.17%, slice 0.52%), `shift` 0.32% and 0.35% (O5 on D5 and E4, `runs/ir_workloads.rst`) | `make own-ir` |
-| Coverage | 90% lines and branches | pass (S5) | `signoff run ... --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, slice 29 of 30 and 17 of 20 (CI on 65746e8) | `signoff run ... --only mutants` |
+| Coverage | 90% lines and branches | slice 819 of 819 lines, 339 of 340 branches (S21 on R5); pass (S5) | `signoff run ... --only coverage` |
+| Mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 18 of 20 (S21 on R5); top 29 of 30 and 20 of 20, slice 29 of 30 and 17 of 20 (CI on 65746e8) | `signoff run ... --only mutants` |
 | CI | toward 20 minutes | 33 min 4 s on a clean clone of 65746e8 beside the top's ECO stage and an early sign-off run; 32 min 15 s of b81d0d8 beside the slice's detailed route; 14 min 7 s of f3d6767 on a quieter machine | `make ci` |
 
-The slice has 66,374 cells (11,213 flops) and the top 34,596 (8,776
+The slice has 66,823 cells on the current RTL (66,374 with 11,213 flops
+on the RTL before) and the top 34,596 (8,776
 flops, 31,120 and 7,872 before the look-ahead registers) at synthesis,
 about 565,000 cells in all. The specification explains
 the difference from the planned 27,000 and 15,000.
 
 Netlist simulations (`tb/netlist.mk`) on the netlists of D5 and E4, the
-top and slice of the first hand-off, of the signed-off slice E8, and of the
-slice R2 that `make` builds now (the slice's RTL did not change with the
-look-ahead steering; no top netlist exists on the look-ahead RTL):
+top and slice of the first hand-off, of the signed-off slice E8, of the
+slice R2, and of the slice R5 of the current RTL that `make` builds now (no
+top netlist exists on the look-ahead or the current RTL):
 
 | Run | Level | Result |
 |---|---|---|
+| scan shift, load and capture through every chain | slice (R5) | pass, 29 chains of 386 to 387 flops, one lockup latch, 5,486 flops captured, `scan_en` high at all 1,556 shift edges (build 184 s, run 11 s) |
+| four-state, no control output unknown after reset | slice (R5) | pass, 400 core cycles, `scan_out` excluded (14 s) |
 | scan shift, load and capture through every chain | slice (R2) | pass, 29 chains of 386 to 387 flops, one lockup latch, `scan_en` high at all 1,556 shift edges (build 201 s, run 11 s) |
 | four-state, no control output unknown after reset | slice (R2) | pass, 400 core cycles (16 s) |
 | random shift workload for the IR check | slice (R2) | pass, 356,968 variables (run 6 s) |
@@ -268,34 +279,46 @@ The top's runs have not been repeated on E8 or on the patch stage's result.
 
 ## What is closed and open
 
-On the current RTL (commit 2cce47c and later):
+On the current RTL (commit a13fb43 and later):
 
-- closed: the snapshot-read and scan-mode mends with their bench sections;
+- closed: the slice R5 signed off (S21, SIGNOFF PASS, recorded in
+  `runs/signoff.csv`), with its three timing views from `make
+  abstract-slice` (one session a corner) and its netlist scan and
+  four-state runs; the snapshot-read and scan-mode mends with their bench
+  sections;
   the reset release skew bounds with `make own-reset-skew` (passes on the
   placed R3 and T16; fails its bad case); `scan_en` timed in shift and
   capture at both levels; the top's surviving sign-off mutant 27 and the
   slice's survivors 1, 92 and 108 proved equivalent in CI
   (`tb/formal/equivalent.mk`), each with a negative run;
-- open: the slice's setup at SS (R3 -40.59 ps in S18, R4 -43.32 ps in the
-  flow), so the slice is not signed off; the top's layout beyond global
-  route (G12: -143.95 ps, hold -90.52 ps) and its sign-off; the hand-off
-  views, netlist simulations and own flat checks on a layout of the current
-  RTL;
+- open: the top on the current RTL: its layout beyond global route (G12,
+  on R3's views: -143.95 ps, hold -90.52 ps; not run on R5's views) and its
+  sign-off; the top's hand-off views, its netlist simulations and the own
+  flat checks on a layout of the current RTL; the slice's shift workload
+  netlist run on R5;
 - weaknesses found: the multicycle pair on the top's tap-select data checks
   (`constraints/allreduce_engine.shift.sdc`) has a written reason but no
   proof or testbench assertion; the top's flat group 3 `scan_en` hold is
   pessimistic from the locked [0, 4] ns input window; the flow SDC leaves
   `scan_en` without hold up to the slice's ECO stage; the look-ahead
   harness's gated clock is ignored by `read_slang`, so its clocks are free;
-  the slice's bench list has no `test=scan`; the `test=scan` cases have no
-  generator; redundant RTL terms at `block_tracker.sv:160` and
+  the slice's bench list has no `test=scan`, and the slice netlist runs did
+  not try it; redundant RTL terms at `block_tracker.sv:160` and
   `requantizer.sv:114` (mutants 1 and 92); the argument for mutant 1 holds
   in `func` only; the top's reset path to the far slices is tight (450 ps
   against about 410 ps of wire in T16); `own_power.tcl` reads the shift SDC;
-  the hand-off SDC's `-hold -1` rests on OpenSTA's semantics; R4's
-  stamps: the ECO stage of R4 ran with `flow/launch_advance.tcl` but the
-  make that started it had read the Makefile before that file was listed
-  as an input, so a new `make` runs that stage again.
+  the hand-off SDC's `-hold -1` rests on OpenSTA's semantics; R5's
+  stamps: the databases of `5_4_eco`, `5_5_vt` and `5_6_seqvt` are R4's,
+  made before edits that keep their behaviour (a procedure taken out of
+  `flow/launch_advance.tcl`, stage names read from the environment in the
+  threshold scripts), and their stamps were refreshed by hand, so a `make`
+  from a clean build runs those stages afresh and its detailed routes need
+  not give R5's wires; R5's hold at FF is 5.40 ps, and no flat check of a
+  top with R5 has run; the port step of `5_10_clockvt` takes the mean of
+  all core_clk registers, since its own walk of the port registers gives a
+  set with a lower mean than sign-off's (279.9 against 298 ps); the flow
+  still has three near-copies of the wire removal and detailed route loop
+  (`flow/eco.tcl`, `flow/eco_reroute.tcl`, `flow/patch_reduce_slice.tcl`).
 
 Earlier layouts, on the RTL before:
 
@@ -313,11 +336,11 @@ Closed:
   that the proof rejects (`tb/formal/formal.mk`), the west-end testbench of
   its review with ten rule mutants that it rejects (`tb/west_end.mk`), the
   bench and the latency test, all in CI;
-- the slice at its locked outline through GDS, **signed off** as `make`
-  rebuilds it: R2 passes every sign-off check in the whole run S16
-  (SIGNOFF PASS, recorded in `runs/signoff.csv`), as E8 did in S7; the
-  netlist scan and four-state runs passed on E8 and have not run on R2,
-  and E8's hold inside the top's flat timing was +5.04 ps at FF;
+- the slice at its locked outline through GDS, signed off on that RTL: R2
+  passed every sign-off check in the whole run S16 (SIGNOFF PASS, recorded
+  in `runs/signoff.csv` until S21 on R5 replaced the figures), as E8 did in
+  S7; the netlist scan and four-state runs passed on E8 and R2, and E8's
+  hold inside the top's flat timing was +5.04 ps at FF;
 - the top D4 through GDS with a whole sign-off run (S9): 24 checks pass,
   among them `equiv`, `lvs`, `drc`, `routing`, `crossings`, `grid`,
   `macros` and `power`; its four-state and BIST netlist runs pass;
