@@ -188,9 +188,11 @@ $(eval $(call stage_rules,reduce_slice,6_final,flow/finish.tcl,$(SLICE)/5_10_clo
 
 $(eval $(call stage_rules,allreduce_engine,2_floorplan,flow/floorplan_top.tcl,$(TOP)/synth.v $(TOP_VIEWS) flow/scan_swap.tcl))
 $(eval $(call stage_rules,allreduce_engine,3_pdn,flow/pdn_top.tcl,$(TOP)/2_floorplan.odb))
-$(eval $(call stage_rules,allreduce_engine,4_1_global,flow/global_place.tcl,$(TOP)/3_pdn.odb \
+# The placement stages time the slices through their views, so a new slice
+# with the same outline places the top again
+$(eval $(call stage_rules,allreduce_engine,4_1_global,flow/global_place.tcl,$(TOP)/3_pdn.odb $(TOP_VIEWS) \
     constraints/allreduce_engine.flow.sdc constraints/allreduce_engine.func.sdc flow/scan_stitch.tcl))
-$(eval $(call stage_rules,allreduce_engine,4_place,flow/place.tcl,$(TOP)/4_1_global.odb \
+$(eval $(call stage_rules,allreduce_engine,4_place,flow/place.tcl,$(TOP)/4_1_global.odb $(TOP_VIEWS) \
     constraints/allreduce_engine.flow.sdc constraints/allreduce_engine.func.sdc))
 
 $(eval $(call stage_rules,allreduce_engine,5_1_cts,flow/cts.tcl,$(TOP)/4_place.odb $(TOP_VIEWS) flow/cts_allreduce_engine.tcl flow/leaf_balance.tcl flow/scan_reorder.tcl \

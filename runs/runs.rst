@@ -641,6 +641,36 @@ sign-off figure.
      - 0 (18.32% use)
      - not run
      - 237,318 um2, 78%
+   * - T18
+     - ``allreduce_engine``
+     - 944c590, a13fb43 (placement stages now restamped on the slice's views)
+     - placed and repaired on R5's final views
+     - -15.41 (``scan_out[15]``, at the core period in the flow SDC); functional paths -3.07
+     - -52
+     - -0.11 ps
+     - not run
+     - not run
+     - 236,212 um2, 78%
+   * - K15
+     - ``allreduce_engine``
+     - 944c590, a13fb43
+     - tree and repair on T18
+     - -81.69 (``u_ingress_steering.slice[1].select[7]``)
+     - -9,565
+     - -93.14 ps
+     - not run
+     - not run
+     - 237,187 um2, 78%
+   * - G13
+     - ``allreduce_engine``
+     - 944c590, a13fb43
+     - global route of K15
+     - -169.62 (``u_ingress_steering.slice[0].select``)
+     - -30,834
+     - -114.26 ps
+     - 0 (18.41% use)
+     - not run
+     - 237,368 um2, 78%
 
 The records of the runs that decided something are Slice placement, Top
 placement, Top placement on the look-ahead steering (T11 to T13), Slice clock tree, Top clock tree and Slice sign-off, which holds the figures of the slice's first whole

@@ -60,6 +60,7 @@ What changed since those layouts:
 | `reduce_slice` | R4, flow of 2cce47c | S19, partial (`--only slack,crossings,clocks,electrical`), see `runs/slice_signoff.rst` | SIGNOFF FAIL in the checks run; `crossings` and `electrical` pass, hold +4.49 ps at FF in every mode | setup -43.32 ps at SS on 43 endpoints (`queue.port_word[4]` into `tracker.alloc_slot[0]`, -0.96 ns in all); clock slew 76.9 ps at TT on one pin (`decoder.stage1_offset[0]_reg/CLK`, moved up a level by the launch advance) |
 | `reduce_slice` | R3, current RTL, flow of a81ebc1 | S18, whole run | SIGNOFF FAIL, 25 checks pass | setup -40.59 ps at SS on 394 endpoints (`queue.head_select` into the decoder's stage 1); hold -13.1 ps at FF in shift and capture from `scan_en` (since repaired in the flow); the scan-chain-end crossing entry (since renamed); `gatesim` on a bench case removed during the run |
 | `reduce_slice` | R2, RTL before 944c590 | S16, whole run with `--record` | SIGNOFF PASS on that RTL | superseded |
+| `allreduce_engine` | T18, K15, G13: current RTL placed, clocked and routed globally on R5's views (flow of the commit that records them) | none | not judged | setup -169.62 ps at global route (TNS -30,834 ps, `u_ingress_steering.slice[0].select`), hold -114.26 ps; no detailed route |
 | `allreduce_engine` | T17, K14, G12: current RTL placed, clocked and routed globally on R3's views | none | not judged | setup -143.95 ps at global route (TNS -30,033 ps, `u_slice_7/in_scale[4]`), hold -90.52 ps; no detailed route |
 | `allreduce_engine` | D9, look-ahead RTL of b81d0d8 on R2's views | S17, partial, stopped | `equiv` passed | setup -130.4 ps, hold -138.9 ps in the flow; the ECO stage on D9 read -208.67 ps |
 
@@ -291,9 +292,9 @@ On the current RTL (commit a13fb43 and later):
   capture at both levels; the top's surviving sign-off mutant 27 and the
   slice's survivors 1, 92 and 108 proved equivalent in CI
   (`tb/formal/equivalent.mk`), each with a negative run;
-- open: the top on the current RTL: its layout beyond global route (G12,
-  on R3's views: -143.95 ps, hold -90.52 ps; not run on R5's views) and its
-  sign-off; the top's hand-off views, its netlist simulations and the own
+- open: the top on the current RTL: its layout beyond global route (G13,
+  on R5's views: -169.62 ps, hold -114.26 ps; G12 on R3's views: -143.95 ps,
+  hold -90.52 ps) and its sign-off; the top's hand-off views, its netlist simulations and the own
   flat checks on a layout of the current RTL; the slice's shift workload
   netlist run on R5;
 - weaknesses found: the multicycle pair on the top's tap-select data checks
