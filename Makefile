@@ -19,6 +19,7 @@ TOP := $(BUILD)/allreduce_engine
 -include model/model.mk
 -include tb/bench.mk
 -include tb/netlist.mk
+-include tb/tap_select.mk
 -include scripts/own.mk
 
 .PHONY: synth-slice place-slice cts-slice route-slice eco-slice final-slice abstract-slice \
@@ -348,7 +349,7 @@ CI_JOBS := 3
 CI_MAKE = $(MAKE) --keep-going --output-sync=target --no-print-directory THREADS=$(CI_THREADS)
 
 .PHONY: ci ci-flow ci-sources ci-slice-early ci-top-early ci-slice-function ci-top-function ci-latency \
-        ci-west-end ci-lookahead ci-equivalent
+        ci-west-end ci-lookahead ci-equivalent ci-tap-select
 
 # The slice's stages run in a make of their own with the flow's eight threads,
 # which give the same databases as a default build. In a single make a flow
@@ -363,7 +364,7 @@ ci-flow: ci-slice-early check-floorplan check-floorplan-bad
 
 # Longest first: the top's mutants, then the top's synthesis ahead of its early
 # run, then the west-end builds, one mutant a job where slots are free
-ci-sources: ci-top-function ci-top-early ci-west-end ci-slice-function ci-lookahead ci-equivalent ci-latency
+ci-sources: ci-top-function ci-top-early ci-west-end ci-slice-function ci-lookahead ci-equivalent ci-latency ci-tap-select
 
 # FUNCTION CHECKS
 ci-slice-function:
@@ -395,6 +396,11 @@ ci-lookahead:
 # proved equivalent, and each proof seen to fail with its premise removed
 ci-equivalent:
 	$(MAKE) -f tb/formal/equivalent.mk equivalent-proofs equivalent-negative FORMAL_DIR=$(CI)/formal
+
+# TAP SELECT
+# The timed testbench behind the tap select's multicycle pair, with its damaged copies
+ci-tap-select:
+	$(MAKE) -f tb/tap_select.mk tap-select tap-select-bad TAP_SELECT_DIR=$(CI)/tap_select
 
 # LATENCY
 ci-latency:

@@ -103,7 +103,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     }
     # OpenSTA times a data check within the cycle of its launch. These move its
     # setup to the next rising edge of the mux clock, and its hold to the falling
-    # edge in the cycle in which tap 3 launches the select.
+    # edge in the cycle in which tap 3 launches the select. The timed testbench
+    # of the tap select (make tap-select) asserts that every select change falls
+    # while both clocks of each group's mux are low, at FF and SS cell delays.
     set_multicycle_path -setup 1 -through $select_pins
     set_multicycle_path -hold -1 -through $select_pins
 }
