@@ -259,8 +259,12 @@ $(TOP)/5_7_patch.odb: $(TOP)/5_7_patch.stamp
 	    || { tail -30 $(@D)/logs/5_7_reroute.log; exit 1; }
 	@! grep -E "$(UNMATCHED)|$(UNCONSTRAINED)|$(MISMATCHED)" $(@D)/logs/5_7_reroute.log
 
-$(TOP)/6_final.odb: export FINISH_SOURCE = 5_7_patch
-$(eval $(call stage_rules,allreduce_engine,6_final,flow/finish.tcl,$(TOP)/5_7_patch.odb \
+# The top's final stage reads the detailed route. The ECO, port hold and patch
+# stages above were written for the layouts of the RTL before 944c590 and have
+# not run on the current one; TOP_FINISH_SOURCE = 5_7_patch puts them back.
+TOP_FINISH_SOURCE ?= 5_3_route
+$(TOP)/6_final.odb: export FINISH_SOURCE = $(TOP_FINISH_SOURCE)
+$(eval $(call stage_rules,allreduce_engine,6_final,flow/finish.tcl,$(TOP)/$(TOP_FINISH_SOURCE).odb \
     constraints/allreduce_engine.flow.sdc constraints/allreduce_engine.func.sdc constraints/allreduce_engine.tree.sdc))
 
 # GDS

@@ -4,8 +4,9 @@ Integrating the engine
 The switch places two engines, one for each half of its port crossbar. Each
 engine is one hard block, ``allreduce_engine``, with eight copies of the
 hardened ``reduce_slice`` inside it. The block is 751.68 x 413.64 um with
-169.02 um slices (the routed tops D4 to D8; the hand-off views in
-``build/handoff/`` are those of D8 on the slice E8, signed off on the RTL before). It takes ingress links
+169.02 um slices (the routed tops D4 to D10; the hand-off views that
+``make handoff`` writes to ``build/handoff/`` are those of D10 on the slice
+R5, both of the current RTL). It takes ingress links
 on its west edge, sends egress links on its east edge, has the register ring
 on its north edge and test and ``core_clk`` on its south edge. Its own
 signals use M1 to M7 over its whole outline, and M8 and M9 over it carry only
@@ -13,11 +14,12 @@ its supply, fed from the chip's bumps.
 
 The slice of the current RTL is signed off (SIGNOFF PASS, run S21 on R5);
 the engine as a whole is not. Figures below name the run that measured
-them. D8 and its views predate the steering's look-ahead registers, which
-widened ``scan_in`` and ``scan_out`` from 252 to 255 bits (three more top
-chains), and the RTL changes of 944c590. No top has been routed since, so
-no engine views of the current RTL exist yet; the slice's own views of R5
-are written by ``make abstract-slice``.
+them. The views of D10 come from its detailed route without ECO stages,
+and its partial sign-off run S22 misses setup by 175.8 ps at SS and hold by
+109.5 ps in ``func``, so they serve floorplanning and early chip timing,
+not sign-off. Figures that name D8 or earlier predate the steering's
+look-ahead registers, which widened ``scan_in`` and ``scan_out`` from 252
+to 255 bits (three more top chains), and the RTL changes of 944c590.
 Targets that the current layout misses are marked as misses and stand in the
 sign-off pending list. Derivations are in the specification, and the port
 and register lists in Engine interfaces. Figures that name D2 come from the

@@ -671,6 +671,16 @@ sign-off figure.
      - 0 (18.41% use)
      - not run
      - 237,368 um2, 78%
+   * - D10
+     - ``allreduce_engine``
+     - 944c590, the commit that records it
+     - detailed route of G13, 1 h 31 min on 8 threads, peak 20.3 GB; final stage without ECO stages
+     - S22: -175.8 at SS in ``func`` on 681 endpoints (``u_ingress_steering.slice[0].select[3]``)
+     - not read
+     - S22: -109.5 ps at SS, -87.9 ps at FF in ``func``; -28.6 ps at FF in ``shift``
+     - 0
+     - 0 (route); S22 drc not ended
+     - 237,368 um2, 78%
 
 The records of the runs that decided something are Slice placement, Top
 placement, Top placement on the look-ahead steering (T11 to T13), Slice clock tree, Top clock tree and Slice sign-off, which holds the figures of the slice's first whole

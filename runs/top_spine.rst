@@ -275,3 +275,96 @@ wider spread of the top's leaves, the port delays' reference register moving
 with the earlier leaves, and hold buffers on the pin nets that the
 look-ahead logic shares. Neither change was adopted, and the worktree of the
 attempt was lost with its machine.
+
+T18, K15, G13 and D10: the top on the current RTL
+--------------------------------------------------
+
+T18, K15 and G13 are the top of the current RTL (944c590) placed, clocked
+and routed globally by ``make`` on the views of the signed-off slice R5.
+G13 ends at -169.62 ps with TNS -30,834 ps and hold -114.26 ps, with no
+overflow (18.41% of the resources). A session on G13's database with its
+global routes estimated (the flow's SDC, ``build/ana/g13.tcl``, not
+committed) listed the 715 setup endpoints below zero at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+   * - ``u_slice_7`` and ``u_slice_3`` pins (from the link heads)
+     - 348
+   * - ``ingress[*].u_port.head[*]``
+     - 179
+   * - ``u_ingress_steering.slice[*].select[*]`` and ``grant[*]``
+     - 96
+   * - ``ingress[*].u_port.input_scale[*]``
+     - 32
+   * - ``egress_0_flit`` and ``egress_0_valid``
+     - 28
+
+The top holds 6,182 hold cells. 122 of the 715 failing paths pass through
+one, and each of those 122 would meet setup without its hold cell. The
+worst path shows the pattern:
+
+.. code-block:: text
+
+   420.0 1073.5 v input external delay
+    38.3 1114.4 v input23503/Y (BUFx2_ASAP7_75t_SL)
+    69.9 1184.2 v wire28222/Y (BUFx12f_ASAP7_75t_SL)
+   239.7 1423.9 v hold35507/Y (HB4xp67_ASAP7_75t_R)
+    66.8 1490.7 v _30878_/Y (AO221x1_ASAP7_75t_SL)
+   ...
+                -169.6   slack (VIOLATED)   u_ingress_steering.slice[0].select[1]_reg/D
+
+The hold cell sits on the look-ahead branch of ``ingress_3_valid`` and
+drives a 12 fF wire at 212 ps of slew. The hold misses themselves are at
+the ingress input registers, which the tree clocks late against the
+ports' reference. At FF the reference (the mean arrival, early derate)
+stands at 396.9 ps, and ``ingress[3].u_port.input_flit[53]``'s clock at
+487.1 ps (late derate), so that a pin reached through one input buffer
+misses hold by 91 ps. The select and grant registers sit 31 ps before
+the mean at SS instead. Both are the wrong way round for the port paths:
+the input registers want an early clock and the look-ahead registers a
+late one, within the port window of 47 ps. Without the hold cells the
+worst setup path is -108 ps, from the link heads into ``u_slice_3``.
+
+D10 is the detailed route of G13 by ``make`` (8 threads, 1 h 31 min,
+peak 20.3 GB): no violation after five iterations, 625,244 vias and
+1,104,506 um of wire, no antenna. Its final stage was written by ``make
+final-top TOP_FINISH_SOURCE=5_3_route``, without the ECO stages, for a
+sign-off run on the current RTL. The ECO stages of the top were not run
+on D10.
+
+S22 is D10's sign-off, run in three parts side by side (``--only`` the
+timing checks, the logic and layout checks, and ``drc``, each with its own
+``--out``). Its timing sessions, one mode and corner at a time, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - ``func``, SS
+     - -175.8 ps, 681 endpoints, ``u_ingress_steering.slice[0].select[3]`` from ``ingress_3_valid``
+     - -109.5 ps, 34 endpoints, ``ingress[3].u_port.input_flit[53]``
+   * - ``func``, FF
+     - +98.5 ps
+     - -87.9 ps, 115 endpoints, the same register
+   * - ``shift``, TT
+     - +1.95 ns (``scan_en`` into ``u_test_clock_control.shift_select_reg``)
+     - +7.0 ps
+   * - ``shift``, FF
+     - +1.56 ns (the same path)
+     - -28.6 ps, 6 scan inputs of ``ingress[2]``'s buffer slots
+
+``equiv``, ``structure``, ``placement``, ``grid``, ``lvs``, ``power``,
+``macros``, ``routing`` and ``levels`` pass, and ``ir`` stays open on VSS
+at 1.876% (13.1 mV inside ``u_slice_4``) against 1.8%, at 666.37 mW, as on
+D8. ``crossings`` failed at first on the ring path between
+``u_slice_4``, the top ring node and ``u_slice_0`` in ``shift`` mode: since
+the shift SDC times ``scan_en``, the check reaches those data paths in shift
+as it did in capture, where an entry already listed them. With ``shift``
+added to that entry's modes, ``--only crossings`` passes (15 of 15). The
+capture sessions, ``clocks``, ``electrical`` and ``drc`` had not ended
+when these figures were recorded.

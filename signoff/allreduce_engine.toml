@@ -77,10 +77,10 @@ reason = "In scan mode every reset_sync holds its output inactive, so the reset 
 
 [[crossing]]
 scheme = "other"
-modes = ["capture"]
+modes = ["shift", "capture"]
 from = ["u_top_ring_node.node_out_valid_reg", "u_top_ring_node.node_out_data[*]_reg", "u_slice_4.ring_out_valid", "u_slice_4.ring_out_data"]
 to = ["u_slice_0.ring_in_valid", "u_slice_0.ring_in_data", "u_top_ring_node.ring_out_valid_reg", "u_top_ring_node.ring_out_data[*]_reg"]
-reason = "In scan mode the top ring node and every slice's ring registers run on the capture clock through their clock muxes, so this ring path is synchronous. Only the slice views, written for the functional mode, still time the ring ports against ring_clk."
+reason = "In scan mode the top ring node and every slice's ring registers run on their stagger group's test clock through their clock muxes, the shift taps and the capture edge alike, so this ring path is synchronous to test_clk. Only the slice views, written for the functional mode, still time the ring ports against ring_clk. The shift SDC times scan_en, so shift mode now reaches these data paths too."
 
 [[crossing]]
 scheme = "reset"

@@ -10,24 +10,23 @@ merged onto four 96-bit egress links. The kit is ASAP7 and the core clock is
 256x128 single-port SRAMs, so the engine places 48 macros. Scan shift clocks
 are staggered over four groups of two slices.
 
-![Routed allreduce_engine, run D9](runs/allreduce_engine_routed.png)
+![Routed allreduce_engine, run D10](runs/allreduce_engine_routed.png)
 
-The picture is the routed top D9 on the look-ahead RTL of b81d0d8 and the
-slice R2, both from before the RTL and constraint changes below (signal
-metals M2 to M7, without the supply meshes on M8 and M9), drawn by
-`scripts/layout_picture.py` from a GDS of its final stage written outside
-`make`, before the ECO stages: two rows of four slices facing the spine,
-which carries the broadcast bus and the egress links, with the ingress
-FIFOs and the steering in the west strip. `runs/reduce_slice_routed.png` is
-the signed-off slice R5 on the current RTL, and the `_placed` pictures show
-the units of the placed levels by colour. No picture of a top on the current
-RTL is committed yet.
+The picture is the routed top D10 on the current RTL with the signed-off
+slice R5 (signal metals M2 to M7, without the supply meshes on M8 and M9),
+drawn by `scripts/layout_picture.py` from the GDS of `make final-top`: two
+rows of four slices facing the spine, which carries the broadcast bus and
+the egress links, with the ingress FIFOs and the steering in the west
+strip. `runs/reduce_slice_routed.png` is the slice R5, and the `_placed`
+pictures show the units of the placed levels by colour.
 
 ## Status
 
 **The slice is signed off on the current RTL (SIGNOFF PASS, S21 on R5,
-flow of a13fb43); the top is not, and there is no release.** Every layout
-and sign-off run before R3 predates the current RTL and constraints.
+flow of a13fb43); the top is not, and there is no release.** The top of the
+current RTL is routed (D10) and its partial sign-off S22 fails on setup and
+hold. Every layout and sign-off run before R3 predates the current RTL and
+constraints.
 
 What changed since those layouts:
 
@@ -60,6 +59,7 @@ What changed since those layouts:
 | `reduce_slice` | R4, flow of 2cce47c | S19, partial (`--only slack,crossings,clocks,electrical`), see `runs/slice_signoff.rst` | SIGNOFF FAIL in the checks run; `crossings` and `electrical` pass, hold +4.49 ps at FF in every mode | setup -43.32 ps at SS on 43 endpoints (`queue.port_word[4]` into `tracker.alloc_slot[0]`, -0.96 ns in all); clock slew 76.9 ps at TT on one pin (`decoder.stage1_offset[0]_reg/CLK`, moved up a level by the launch advance) |
 | `reduce_slice` | R3, current RTL, flow of a81ebc1 | S18, whole run | SIGNOFF FAIL, 25 checks pass | setup -40.59 ps at SS on 394 endpoints (`queue.head_select` into the decoder's stage 1); hold -13.1 ps at FF in shift and capture from `scan_en` (since repaired in the flow); the scan-chain-end crossing entry (since renamed); `gatesim` on a bench case removed during the run |
 | `reduce_slice` | R2, RTL before 944c590 | S16, whole run with `--record` | SIGNOFF PASS on that RTL | superseded |
+| `allreduce_engine` | D10: detailed route of G13 on R5's views, final stage without ECO stages (flow of the commit that records it) | S22, partial, in three runs (timing; logic and layout; DRC) and `--only crossings` again after the shift-mode crossing entry | SIGNOFF FAIL in the checks that ended; `equiv`, `structure`, `crossings`, `placement`, `grid`, `lvs`, `power`, `macros`, `routing` and `levels` pass | setup -175.8 ps at SS in `func` on 681 endpoints (`u_ingress_steering.slice[0].select[3]`); hold -109.5 ps at SS and -87.9 ps at FF in `func` at the ingress input registers, -28.6 ps at FF in `shift` on 6 scan inputs; VSS drop 1.876% inside `u_slice_4` against 1.8% (open, as on D8); the capture sessions, clocks, electrical and DRC had not ended when this was written |
 | `allreduce_engine` | T18, K15, G13: current RTL placed, clocked and routed globally on R5's views (flow of the commit that records them) | none | not judged | setup -169.62 ps at global route (TNS -30,834 ps, `u_ingress_steering.slice[0].select`), hold -114.26 ps; no detailed route |
 | `allreduce_engine` | T17, K14, G12: current RTL placed, clocked and routed globally on R3's views | none | not judged | setup -143.95 ps at global route (TNS -30,033 ps, `u_slice_7/in_scale[4]`), hold -90.52 ps; no detailed route |
 | `allreduce_engine` | D9, look-ahead RTL of b81d0d8 on R2's views | S17, partial, stopped | `equiv` passed | setup -130.4 ps, hold -138.9 ps in the flow; the ECO stage on D9 read -208.67 ps |
@@ -222,15 +222,15 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Slice outline | at most 28,600 um2 | 28,568 um2, 169.02 um (S5) | `make signoff-slice` |
 | Slice utilisation | 54% +-1 | 53.12% (S3, own-floor on E3) | `make own-floor` |
 | Slice hold cells | fewest | 2,458, 250.9 um2, against 4,776 in E2 | `runs/slice_signoff.rst` |
-| Top setup in `func` | 941 ps | -282.4 ps at SS on 1,624 endpoints, outputs -92.6 ps on 79, -5.4 ps at TT on 3 (S13 on D8); -279.1 ps at SS (S10 on D5, the best); -281.6 ps (S9 on D4); open after four attempts; on the look-ahead RTL -116.5 ps at global route (G10) and -130.4 ps on the routed D9 before its ECO stages, in the flow | `make signoff-top` |
-| Top hold, every mode | met | D8 (S13): `func` +4.6 ps at SS, -21.5 ps at TT and -38.3 ps at FF, `capture` -21.5 and -38.3 ps at TT and FF, `shift` -10.3 and -30.0 ps at TT and FF, all at `egress[0].u_merge.source[1]`'s slot registers; D5 (S10): -6.4 ps at FF on 10 ingress scale registers in `func`, -5.0 ps on 7 in `capture`, `shift` met; D4 (S9): -29.5, -32.8 and -46.8 ps at FF | `make signoff-top` |
+| Top setup in `func` | 941 ps | -175.8 ps at SS on 681 endpoints (S22 on D10, current RTL, no ECO stages); -282.4 ps at SS on 1,624 endpoints, outputs -92.6 ps on 79, -5.4 ps at TT on 3 (S13 on D8); -279.1 ps at SS (S10 on D5, the best); -281.6 ps (S9 on D4); open after four attempts; on the look-ahead RTL -116.5 ps at global route (G10) and -130.4 ps on the routed D9 before its ECO stages, in the flow | `make signoff-top` |
+| Top hold, every mode | met | D10 (S22): `func` -109.5 ps at SS and -87.9 ps at FF at the ingress input registers, `shift` -28.6 ps at FF on 6 scan inputs; D8 (S13): `func` +4.6 ps at SS, -21.5 ps at TT and -38.3 ps at FF, `capture` -21.5 and -38.3 ps at TT and FF, `shift` -10.3 and -30.0 ps at TT and FF, all at `egress[0].u_merge.source[1]`'s slot registers; D5 (S10): -6.4 ps at FF on 10 ingress scale registers in `func`, -5.0 ps on 7 in `capture`, `shift` met; D4 (S9): -29.5, -32.8 and -46.8 ps at FF | `make signoff-top` |
 | Top port register skew | 47.05 ps | 53.0 ps at SS, 57 of 1,236 over, `egress[3].u_port.link_flit[67]` early (S13 on D8); 45.7 ps at TT and 42.3 ps at FF pass; 52.2 ps on D4 (S9) | `make signoff-top` |
 | Top clock slew | 60 ps at TT | 80.2 ps at `ingress[2].u_port.input_flit[27]_reg/CLK`, 37 of 7,873 pins over (S13 on D8); 134.2 ps, 79 over on D4 (S9) | `make signoff-top` |
 | Top slew | 320 ps | 1 pin over in every mode and corner, `wire32184/A` at 461 ps at SS (S13 on D8); 133 on D5 (S10), 94 on D4 (S9) | `make signoff-top` |
-| Top IR drop | 1.8% (its share) | VDD 1.73% (12.1 mV), VSS 1.843% (12.9 mV) inside `u_slice_4`, fed at the bumps (S13 on D8; the same on D4 in S9 and D5 in S10) | `make signoff-top` |
+| Top IR drop | 1.8% (its share) | VSS 1.876% (13.1 mV) inside `u_slice_4`, VDD passes, 666.37 mW (S22 on D10); VDD 1.73% (12.1 mV), VSS 1.843% (12.9 mV) inside `u_slice_4`, fed at the bumps (S13 on D8; the same on D4 in S9 and D5 in S10) | `make signoff-top` |
 | Top DRC, routing, crossings, constraints | clean | pass (S9 on D4, DRC on 639 of 3,192 windows) | `make signoff-top` |
-| Top netlist equivalence | proved | pass on D4 (S9), D5 (S10) and D8 (S13) | `make signoff-top` |
-| Top LVS | clean | pass on D4 (S9), D5 (S10) and D8 (S13) | `make signoff-top` |
+| Top netlist equivalence | proved | pass on D10 (S22), on D4 (S9), D5 (S10) and D8 (S13) | `make signoff-top` |
+| Top LVS | clean | pass on D10 (S22), on D4 (S9), D5 (S10) and D8 (S13) | `make signoff-top` |
 | Flat setup and hold | met | D8 with E8 (O6): setup -316.6 ps at SS; hold -54.8 ps at FF in `func` and `capture`, -30.0 ps in `shift`, all behind the moved clock wire buffer; inside the slices +5.04 ps at FF (D5 with E8); O3 on D2: setup -674.5 ps, hold -58.4, -130.6 and -106.2 ps | `make own-flat-timing` |
 | Contribution interval, worst slice | at most 4.0 cycles | 4.000 (S5) | `test=workload`, `make -f tb/bench.mk bench` |
 | Requantized block interval, worst slice | at most 8.0 cycles | 8.000 (S5) | `test=requant` |
@@ -263,6 +263,7 @@ top netlist exists on the look-ahead or the current RTL):
 |---|---|---|
 | scan shift, load and capture through every chain | slice (R5) | pass, 29 chains of 386 to 387 flops, one lockup latch, 5,486 flops captured, `scan_en` high at all 1,556 shift edges (build 184 s, run 11 s) |
 | four-state, no control output unknown after reset | slice (R5) | pass, 400 core cycles, `scan_out` excluded (14 s) |
+| random shift workload for the IR check | slice (R5) | pass, 300 cycles of 10 ns, 360,209 variables (run 6 s) |
 | scan shift, load and capture through every chain | slice (R2) | pass, 29 chains of 386 to 387 flops, one lockup latch, `scan_en` high at all 1,556 shift edges (build 201 s, run 11 s) |
 | four-state, no control output unknown after reset | slice (R2) | pass, 400 core cycles (16 s) |
 | random shift workload for the IR check | slice (R2) | pass, 356,968 variables (run 6 s) |
@@ -284,22 +285,35 @@ On the current RTL (commit a13fb43 and later):
 
 - closed: the slice R5 signed off (S21, SIGNOFF PASS, recorded in
   `runs/signoff.csv`), with its three timing views from `make
-  abstract-slice` (one session a corner) and its netlist scan and
-  four-state runs; the snapshot-read and scan-mode mends with their bench
-  sections;
-  the reset release skew bounds with `make own-reset-skew` (passes on the
-  placed R3 and T16; fails its bad case); `scan_en` timed in shift and
-  capture at both levels; the top's surviving sign-off mutant 27 and the
-  slice's survivors 1, 92 and 108 proved equivalent in CI
-  (`tb/formal/equivalent.mk`), each with a negative run;
-- open: the top on the current RTL: its layout beyond global route (G13,
-  on R5's views: -169.62 ps, hold -114.26 ps; G12 on R3's views: -143.95 ps,
-  hold -90.52 ps) and its sign-off; the top's hand-off views, its netlist simulations and the own
-  flat checks on a layout of the current RTL; the slice's shift workload
-  netlist run on R5;
-- weaknesses found: the multicycle pair on the top's tap-select data checks
-  (`constraints/allreduce_engine.shift.sdc`) has a written reason but no
-  proof or testbench assertion; the top's flat group 3 `scan_en` hold is
+  abstract-slice` (one session a corner) and its netlist scan, four-state
+  and shift workload runs; the snapshot-read and scan-mode mends with their
+  bench sections; the reset release skew bounds with `make
+  own-reset-skew`, which passes on the routed top D10 with R5 (core reset
+  margin 445.3 ps at SS and 588.0 ps at FF, ring reset 3,585.2 and 3,774.8
+  ps, nine synchronisers each, `build/own_d10`) and on the placed R3 and
+  T16, and fails its bad case; `scan_en` timed in shift and capture at
+  both levels (S22 times `scan_en` into the tap select register at +1.56 ns
+  at FF in `shift`); the tap select's multicycle pair with its timed
+  testbench (`make tap-select`, both corners, three damaged copies
+  rejected, in CI); the top's surviving sign-off mutant 27 and the slice's
+  survivors 1, 92 and 108 proved equivalent in CI
+  (`tb/formal/equivalent.mk`), each with a negative run; the top D10 routed
+  with no violation, and `make handoff` (20
+  files, 894 MB, manifest with checksums) from D10 and R5;
+- open: the top's sign-off on the current RTL. S22 on D10 fails setup
+  (-175.8 ps at SS) and hold (-109.5 ps at SS, -87.9 ps at FF in `func`,
+  -28.6 ps at FF in `shift`), its VSS drop reads 1.876% inside `u_slice_4` against
+  the top's 1.8% share (VDD passes, 666.37 mW), and its capture sessions,
+  `clocks`, `electrical` and `drc` had not ended when this was written. The top's ECO, port hold and patch stages were written for the
+  layouts of the RTL before 944c590 and last ran at eb61b07 (D8); they stay
+  in the flow behind `TOP_FINISH_SOURCE=5_7_patch` and did not run on D10.
+  The top's netlist simulations on D10 (the scan build was ended by the
+  kernel for memory beside S22) and the own flat timing, clock and IR
+  checks on D10 have not run;
+- weaknesses found: the timed testbench of the tap select (`make
+  tap-select`) runs the RTL with one Liberty table entry a cell at FF and
+  SS and no wires, and its select register switches with no
+  clock-to-output delay; the top's flat group 3 `scan_en` hold is
   pessimistic from the locked [0, 4] ns input window; the flow SDC leaves
   `scan_en` without hold up to the slice's ECO stage; the look-ahead
   harness's gated clock is ignored by `read_slang`, so its clocks are free;
