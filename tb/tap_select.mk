@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 TAP_SELECT_DIR     ?= build/tap_select
 TAP_SELECT_CORNERS ?= FF SS
 TAP_SELECT_TIMEOUT ?= 120
