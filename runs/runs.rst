@@ -679,7 +679,7 @@ sign-off figure.
      - not read
      - S22: -109.5 ps at SS, -87.9 ps at FF in ``func``; -28.6 ps at FF in ``shift``
      - 0
-     - 0 (route); S22 drc not ended
+     - 0 (route); S22 drc stopped before its verdict
      - 237,368 um2, 78%
 
 The records of the runs that decided something are Slice placement, Top

@@ -351,6 +351,9 @@ timing checks, the logic and layout checks, and ``drc``, each with its own
    * - ``func``, FF
      - +98.5 ps
      - -87.9 ps, 115 endpoints, the same register
+   * - ``func``, TT
+     - +1.9 ps
+     - -94.9 ps, 45 endpoints, ``ingress[3].u_port.input_flit[32]``
    * - ``shift``, TT
      - +1.95 ns (``scan_en`` into ``u_test_clock_control.shift_select_reg``)
      - +7.0 ps
@@ -366,5 +369,6 @@ D8. ``crossings`` failed at first on the ring path between
 the shift SDC times ``scan_en``, the check reaches those data paths in shift
 as it did in capture, where an entry already listed them. With ``shift``
 added to that entry's modes, ``--only crossings`` passes (15 of 15). The
-capture sessions, ``clocks``, ``electrical`` and ``drc`` had not ended
-when these figures were recorded.
+timing and DRC parts were stopped after 2 h 10 min to free the machine for
+CI, so ``shift`` at SS, the capture sessions, ``clocks``, ``electrical``
+and ``drc`` (387 windows written) have no verdict.

@@ -59,7 +59,7 @@ What changed since those layouts:
 | `reduce_slice` | R4, flow of 2cce47c | S19, partial (`--only slack,crossings,clocks,electrical`), see `runs/slice_signoff.rst` | SIGNOFF FAIL in the checks run; `crossings` and `electrical` pass, hold +4.49 ps at FF in every mode | setup -43.32 ps at SS on 43 endpoints (`queue.port_word[4]` into `tracker.alloc_slot[0]`, -0.96 ns in all); clock slew 76.9 ps at TT on one pin (`decoder.stage1_offset[0]_reg/CLK`, moved up a level by the launch advance) |
 | `reduce_slice` | R3, current RTL, flow of a81ebc1 | S18, whole run | SIGNOFF FAIL, 25 checks pass | setup -40.59 ps at SS on 394 endpoints (`queue.head_select` into the decoder's stage 1); hold -13.1 ps at FF in shift and capture from `scan_en` (since repaired in the flow); the scan-chain-end crossing entry (since renamed); `gatesim` on a bench case removed during the run |
 | `reduce_slice` | R2, RTL before 944c590 | S16, whole run with `--record` | SIGNOFF PASS on that RTL | superseded |
-| `allreduce_engine` | D10: detailed route of G13 on R5's views, final stage without ECO stages (flow of the commit that records it) | S22, partial, in three runs (timing; logic and layout; DRC) and `--only crossings` again after the shift-mode crossing entry | SIGNOFF FAIL in the checks that ended; `equiv`, `structure`, `crossings`, `placement`, `grid`, `lvs`, `power`, `macros`, `routing` and `levels` pass | setup -175.8 ps at SS in `func` on 681 endpoints (`u_ingress_steering.slice[0].select[3]`); hold -109.5 ps at SS and -87.9 ps at FF in `func` at the ingress input registers, -28.6 ps at FF in `shift` on 6 scan inputs; VSS drop 1.876% inside `u_slice_4` against 1.8% (open, as on D8); the capture sessions, clocks, electrical and DRC had not ended when this was written |
+| `allreduce_engine` | D10: detailed route of G13 on R5's views, final stage without ECO stages (flow of the commit that records it) | S22, partial, in three runs (timing; logic and layout; DRC) and `--only crossings` again after the shift-mode crossing entry | SIGNOFF FAIL in the checks that ended; `equiv`, `structure`, `crossings`, `placement`, `grid`, `lvs`, `power`, `macros`, `routing` and `levels` pass | setup -175.8 ps at SS in `func` on 681 endpoints (`u_ingress_steering.slice[0].select[3]`); hold -109.5 ps at SS and -87.9 ps at FF in `func` at the ingress input registers, -28.6 ps at FF in `shift` on 6 scan inputs; VSS drop 1.876% inside `u_slice_4` against 1.8% (open, as on D8); `func` at TT: setup +1.9 ps, hold -94.9 ps; S22 was stopped after 2 h 10 min to free the machine for CI, before `shift` at SS, the capture sessions, `clocks`, `electrical` and `drc` (387 windows written) ended |
 | `allreduce_engine` | T18, K15, G13: current RTL placed, clocked and routed globally on R5's views (flow of the commit that records them) | none | not judged | setup -169.62 ps at global route (TNS -30,834 ps, `u_ingress_steering.slice[0].select`), hold -114.26 ps; no detailed route |
 | `allreduce_engine` | T17, K14, G12: current RTL placed, clocked and routed globally on R3's views | none | not judged | setup -143.95 ps at global route (TNS -30,033 ps, `u_slice_7/in_scale[4]`), hold -90.52 ps; no detailed route |
 | `allreduce_engine` | D9, look-ahead RTL of b81d0d8 on R2's views | S17, partial, stopped | `equiv` passed | setup -130.4 ps, hold -138.9 ps in the flow; the ECO stage on D9 read -208.67 ps |
@@ -246,7 +246,7 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Static IR drop at 1.25 x power | 3%, the slice's share 0.75% and the top's 2.25% | `func` 2.55% on VDD and 2.69% on VSS (top 2.02% and 2.17%, slice 0.52%), `shift` 0.32% and 0.35% (O5 on D5 and E4, `runs/ir_workloads.rst`) | `make own-ir` |
 | Coverage | 90% lines and branches | slice 819 of 819 lines, 339 of 340 branches (S21 on R5); pass (S5) | `signoff run ... --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 18 of 20 (S21 on R5); top 29 of 30 and 20 of 20, slice 29 of 30 and 17 of 20 (CI on 65746e8) | `signoff run ... --only mutants` |
-| CI | toward 20 minutes | 33 min 4 s on a clean clone of 65746e8 beside the top's ECO stage and an early sign-off run; 32 min 15 s of b81d0d8 beside the slice's detailed route; 14 min 7 s of f3d6767 on a quieter machine | `make ci` |
+| CI | toward 20 minutes | 32 min 21 s on a clean clone of 3348fa3 while the top's sign-off ran beside it until that run was stopped; 33 min 4 s on a clean clone of 65746e8 beside the top's ECO stage and an early sign-off run; 32 min 15 s of b81d0d8 beside the slice's detailed route; 14 min 7 s of f3d6767 on a quieter machine | `make ci` |
 
 The slice has 66,823 cells on the current RTL (66,374 with 11,213 flops
 on the RTL before) and the top 34,596 (8,776
@@ -303,8 +303,9 @@ On the current RTL (commit a13fb43 and later):
 - open: the top's sign-off on the current RTL. S22 on D10 fails setup
   (-175.8 ps at SS) and hold (-109.5 ps at SS, -87.9 ps at FF in `func`,
   -28.6 ps at FF in `shift`), its VSS drop reads 1.876% inside `u_slice_4` against
-  the top's 1.8% share (VDD passes, 666.37 mW), and its capture sessions,
-  `clocks`, `electrical` and `drc` had not ended when this was written. The top's ECO, port hold and patch stages were written for the
+  the top's 1.8% share (VDD passes, 666.37 mW), and S22 was stopped after 2 h 10 min,
+  before `shift` at SS, the capture sessions, `clocks`, `electrical` and
+  `drc` ended. The top's ECO, port hold and patch stages were written for the
   layouts of the RTL before 944c590 and last ran at eb61b07 (D8); they stay
   in the flow behind `TOP_FINISH_SOURCE=5_7_patch` and did not run on D10.
   The top's netlist simulations on D10 (the scan build was ended by the
