@@ -712,7 +712,7 @@ slews remain on the scan input nets that detour around the bottom row.
 E1, E2 and V2 are the slice's ECO stages on the routed database and D2 the
 top's detailed route (Slice sign-off, Top route). Their WNS
 and hold come from OpenRCX extraction in the ECO stage. ``reduce_slice_routed.png``
-is now R5 and ``allreduce_engine_routed.png`` is D9 (M2 to M7, from a final stage written outside ``make``), drawn by ``make pictures``
+is now R5 and ``allreduce_engine_routed.png`` is D10 (M2 to M7, from the GDS of ``make final-top``), drawn by ``make pictures``
 (``scripts/layout_picture.py``) from the GDS with the platform's layer
 colours. ``allreduce_engine_placed.png`` is T13 (the look-ahead steering in orange at the east end of the ingress ports in blue, the slices' multiplexers among the light grey logic of the spine) and
 ``reduce_slice_placed.png`` is P5, drawn by

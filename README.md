@@ -171,8 +171,8 @@ ahead, because the spine path from the FIFOs into the slices missed setup by
 arbitration in it (`signoff/pending`, the specification's Spine transport).
 Its behaviour is cycle for cycle that of the design before it, and its
 proof, its mutants, the west-end testbench of its review, the bench and the
-latency test pass. Every top figure below was measured on the RTL before
-this change. The last changes before the
+latency test pass. Top figures below that do not name D10, S22 or T18 to
+G13 were measured on the RTL before this change. The last changes before the
 freeze came from the placed top (run T2: the ingress scale, two commits) and
 from the stagger spacing measured on the placed top (eight delay cells per
 tap).
@@ -182,11 +182,16 @@ tap).
 Figures on the current RTL: the slice R5 (S21, whole run with `--record`,
 flow of a13fb43, pending file of the commit that records it), R3 (S18,
 whole run, commit 259f533 with the flow of a81ebc1) and R4 (the flow's
-final report and S19, partial, flow of 2cce47c); the top's placement, tree and global route T17, K14 and
-G12 on R3's views (flow of a81ebc1); `own-reset-skew` on R3's placed slice
-with the early top placement T16 on its placed views: the core reset's
-release window 92.4 ps wide with a margin of 774.1 ps at SS (50.9 and
-834.2 ps at FF), the ring reset's 121.9 ps with 3,803.6 ps at SS. S18 on R3
+final report and S19, partial, flow of 2cce47c); the top's placement, tree
+and global route T18, K15 and G13 on R5's views, its detailed route D10 and
+D10's partial sign-off S22 (flow of e24ae94); `own-reset-skew` on D10 with
+R5: core reset margin 445.3 ps at SS and 588.0 ps at FF, ring reset margin
+3,585.2 ps at SS and 3,774.8 ps at FF; the top's placement, tree and
+global route T17, K14 and G12 on R3's views (flow of a81ebc1);
+`own-reset-skew` on R3's placed slice with the early top placement T16 on
+its placed views: the core reset's release window 92.4 ps wide with a
+margin of 774.1 ps at SS (50.9 and 834.2 ps at FF), the ring reset's
+121.9 ps with 3,803.6 ps at SS. S18 on R3
 also passed `equiv`, `lvs`, `drc`, `routing`, `grid`, `macros`,
 `placement`, `parasitics`, `electrical`, `clocks`, `corners`, `power`
 (78.81 mW), `ir`, `mutants`, `coverage` and `rtl`. Everything below this
@@ -206,7 +211,8 @@ file of 42dc109) where the row names them, and the own checks'
 figures from the runs named in the row (`runs/top_signoff.rst`,
 `runs/own_checks_o4.rst`, `runs/own_checks_o6.rst`, `runs/ir_workloads.rst`;
 own-ir on D5 and E4 with the scripts of 7d1002d, O6 on D8 and E8 with those
-of eb61b07). All are on the RTL of f75f768. Figures through
+of eb61b07). All are on the RTL of f75f768, except the rows that name
+D10, S22 or T18 to G13. Figures through
 the SRAMs rest on their typical-only views and are estimates, and sign-off's
 power adds the locked SRAM figures to the views' own clock-pin power, which
 counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
