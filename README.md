@@ -171,8 +171,10 @@ ahead, because the spine path from the FIFOs into the slices missed setup by
 arbitration in it (`signoff/pending`, the specification's Spine transport).
 Its behaviour is cycle for cycle that of the design before it, and its
 proof, its mutants, the west-end testbench of its review, the bench and the
-latency test pass. Top figures below that do not name D10, S22 or T18 to
-G13 were measured on the RTL before this change. The last changes before the
+latency test pass. Top figures below from T11 to T14, K12, G10, D9 and S17
+are on this change's RTL (T11 and T12 on its first two commits, 42fe097 and
+0ff66c0), those from T16 to T18, K14, K15, G12, G13, D10 and S22 on the
+current RTL, and all others on the RTL before it. The last changes before the
 freeze came from the placed top (run T2: the ingress scale, two commits) and
 from the stagger spacing measured on the placed top (eight delay cells per
 tap).
@@ -211,8 +213,9 @@ file of 42dc109) where the row names them, and the own checks'
 figures from the runs named in the row (`runs/top_signoff.rst`,
 `runs/own_checks_o4.rst`, `runs/own_checks_o6.rst`, `runs/ir_workloads.rst`;
 own-ir on D5 and E4 with the scripts of 7d1002d, O6 on D8 and E8 with those
-of eb61b07). All are on the RTL of f75f768, except the rows that name
-D10, S22 or T18 to G13. Figures through
+of eb61b07). The look-ahead figures are on the RTL of b81d0d8, those that
+name T16 to T18, K14, K15, G12, G13, D10 or S22 on the current RTL, and
+all others on the RTL of f75f768. Figures through
 the SRAMs rest on their typical-only views and are estimates, and sign-off's
 power adds the locked SRAM figures to the views' own clock-pin power, which
 counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
