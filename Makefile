@@ -134,6 +134,16 @@ $(eval $(call stage_rules,reduce_slice,5_3_route,flow/detail_route.tcl,$(SLICE)/
 $(eval $(call stage_rules,reduce_slice,5_4_eco,flow/eco.tcl,$(SLICE)/5_3_route.odb flow/eco_reduce_slice.tcl flow/blocks.tcl \
     flow/eco_first_reduce_slice.tcl flow/gate_balance.tcl flow/launch_advance.tcl \
     constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc))
+# The threshold stages below name their databases as target variables, which
+# make passes on to every prerequisite that it builds for that target: each
+# threshold stage names its own, or a whole build from synthesis would run
+# 5_5_vt and 5_6_seqvt on the patch's names.
+$(SLICE)/5_5_vt.odb: export VT_IN = 5_4_eco
+$(SLICE)/5_5_vt.odb: export VT_SPEF = 5_4_eco
+$(SLICE)/5_5_vt.odb: export VT_OUT = 5_5_vt
+$(SLICE)/5_6_seqvt.odb: export VT_IN = 5_5_vt
+$(SLICE)/5_6_seqvt.odb: export VT_SPEF = 5_4_eco
+$(SLICE)/5_6_seqvt.odb: export VT_OUT = 5_6_seqvt
 $(eval $(call stage_rules,reduce_slice,5_5_vt,flow/vt_swap.tcl,$(SLICE)/5_4_eco.odb \
     constraints/reduce_slice.flow.sdc constraints/reduce_slice.func.sdc))
 # REGISTER THRESHOLD SWAP
