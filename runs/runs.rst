@@ -681,6 +681,16 @@ sign-off figure.
      - 0
      - 0 (route); S22 drc stopped before its verdict
      - 237,368 um2, 78%
+   * - R6
+     - ``reduce_slice``
+     - 944c590, a13fb43 (unchanged at 36940d4)
+     - R5's flow rebuilt by ``make`` on another machine, 8 threads; global route -76.19 (TNS -15,956) and the ECO stage's first figures (-49.23 before its steps, -51.66 after the useful-skew steps) as R4; ECO stage -57.74 after its reroute, ``5_6_seqvt`` -43.32 (TNS -961.79, hold +4.49), all as R4; ``5_7_patch`` had started and had no figure at the commit that records this row
+     - -43.32 after ``5_6_seqvt``
+     - -962
+     - +4.49 ps at FF
+     - 0
+     - 0 (``5_3_route``)
+     - not read
 
 The records of the runs that decided something are Slice placement, Top
 placement, Top placement on the look-ahead steering (T11 to T13), Slice clock tree, Top clock tree and Slice sign-off, which holds the figures of the slice's first whole

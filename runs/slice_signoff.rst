@@ -807,3 +807,68 @@ the slice's slack and clocks rows taken out of ``signoff/pending``
 runs pass on R5 (``doc/netlist_simulation.rst``). Hold at FF is 5.40 ps;
 hold inside a block has read a few ps worse in flat timing than alone on
 the earlier tops, and no flat check of a top with R5 has run.
+
+R6, the slice rebuilt on another machine
+----------------------------------------
+
+The databases of R5 and of the top D10 were lost with the machine they
+were built on. R6 is the slice rebuilt by ``make final-slice
+abstract-slice`` (8 threads) from the committed files: the RTL of
+944c590 and the slice flow of a13fb43, unchanged at 36940d4. Its stages
+are started one after another by that one command, and each figure below
+is the stage log's (setup at SS and hold at FF with the flow SDC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Figures
+   * - synthesis to ``4_place``
+     - 22 min
+     - 11,209 scan flops in 29 chains of 386 to 387, one lockup latch; setup -40.00 ps, TNS -6,446.61 ps, hold -2.02 ps
+   * - ``5_1_cts``
+     - 28 min
+     - setup -56.29 ps, TNS -14,933.04 ps, hold +9.96 ps
+   * - ``5_2_grt``
+     - 42 min
+     - setup -76.19 ps, TNS -15,955.73 ps, hold +4.79 ps, as R4
+   * - ``5_3_route``
+     - 1 h 9 min (detailed route 1 h 5 min, peak 27.9 GB)
+     - 0 violations
+   * - ``5_4_eco``, before its steps
+     -
+     - setup -49.23 ps, TNS -3,954.13 ps, hold +4.54 ps, as R4
+   * - ``5_4_eco``, after the useful-skew steps
+     -
+     - setup -51.66 ps, TNS -2,128.21 ps, hold -5.55 ps, as R4
+   * - ``5_4_eco``, on the new guides (wires of 72,174 nets removed)
+     -
+     - setup -95.20 ps, TNS -12,201.76 ps, hold -1.14 ps
+   * - ``5_4_eco``, after the repair on the new guides
+     -
+     - setup -73.52 ps, TNS -3,901.33 ps, hold +7.34 ps (2,362 cells added, resized or moved)
+   * - ``5_4_eco``, after its detailed route (0 violations)
+     - 1 h 30 min for the stage
+     - setup -57.74 ps, TNS -1,720.31 ps, hold +4.49 ps, as R4
+   * - ``5_5_vt`` and ``5_6_seqvt``
+     - 3 and 3 min
+     - setup -43.32 ps, TNS -961.79 ps, hold +4.49 ps after ``5_6_seqvt`` (100 registers to SLVT), as R4
+
+Where R4's records give the figure, R6 repeats it to the hundredth of a
+picosecond, the detailed route included: R4's ECO stage read -49.23 ps
+before its steps, -51.66 ps after them and -57.74 ps after its reroute,
+and -43.32 ps (TNS -961.79 ps) after ``5_6_seqvt``, which is also the
+figure that ``5_7_patch`` starts from in R5's record above. The flow is
+deterministic at 8 threads to that point, so the databases of
+``5_4_eco`` to ``5_6_seqvt`` that R5 was built on, whose stamps were
+refreshed by hand, are what the committed flow gives.
+
+The first ``make`` of R6 stopped after the ECO stage: ``5_5_vt`` read
+``5_7_patch.odb``, because make passes a target's variables on to the
+prerequisites it builds for that target, and ``5_8_vt`` names its
+databases that way. R5's stages had each been built on their own, which
+hid it. ``5_5_vt`` and ``5_6_seqvt`` now name their own databases in the
+Makefile (b391a9d), and the second ``make`` went on from ``5_5_vt``.
+``5_7_patch`` had started, with no figure yet, at the commit that records
+R6; the later stages, the views and a sign-off run of R6 have not run.

@@ -372,3 +372,22 @@ added to that entry's modes, ``--only crossings`` passes (15 of 15). The
 timing and DRC parts were stopped after 2 h 10 min to free the machine for
 CI, so ``shift`` at SS, the capture sessions, ``clocks``, ``electrical``
 and ``drc`` (387 windows written) have no verdict.
+
+No session of S22 has run since: D10's and R5's databases were lost with
+the machine they were built on, and a layout is needed to run them again.
+So these have no figure at the top, and none of them is met or a listed
+miss:
+
+- ``scan_en`` into ``u_test_clock_control.shift_select_reg`` at SS in
+  ``shift``, setup and hold (TT and FF are above);
+- ``scan_en`` to every SE pin and clock-gate test enable against the
+  capture edge, in ``capture`` at SS, TT and FF;
+- the check of each group multiplexer's select against the clocks that it
+  switches, at SS;
+- the verdicts of ``clocks``, ``electrical`` and ``drc`` on D10.
+
+The last finished layouts are R5 (slice flow of a13fb43, signed off in
+S21) and D10 (flow of e24ae94, S22 as above, recorded at 7220a55). A
+rebuild of both levels by ``make`` from the committed files began with the
+slice, R6 (Slice sign-off); the top's stages wait for its final views, and
+a whole sign-off run on the rebuilt top is to give the figures above.

@@ -28,6 +28,19 @@ current RTL is routed (D10) and its partial sign-off S22 fails on setup and
 hold. Every layout and sign-off run before R3 predates the current RTL and
 constraints.
 
+The last finished layouts are the slice R5 (flow of a13fb43, S21) and the
+top D10 (flow of e24ae94, partial sign-off S22, recorded at 7220a55).
+Their databases were lost with the machine they were built on, so the S22
+sessions that never ended (`shift` at SS, the capture sessions, `clocks`,
+`electrical` and `drc`) have not run since. A rebuild of both levels by
+`make` from the committed files began with the slice, R6, which repeats
+R4's figures to the hundredth of a picosecond as far as R4's records give
+them (`runs/slice_signoff.rst`), through `5_6_seqvt` (setup -43.32 ps,
+TNS -961.79 ps, hold +4.49 ps), after a Makefile mend (b391a9d) that lets
+one `make` run every slice stage in order. Its patch stage had started,
+with no figure yet, at the commit that records R6. The top waits for R6's
+final views.
+
 What changed since those layouts:
 
 - RTL (944c590): a snapshot read is decided once, at its header, at the
@@ -233,6 +246,7 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Slice hold cells | fewest | 2,458, 250.9 um2, against 4,776 in E2 | `runs/slice_signoff.rst` |
 | Top setup in `func` | 941 ps | -175.8 ps at SS on 681 endpoints (S22 on D10, current RTL, no ECO stages); -282.4 ps at SS on 1,624 endpoints, outputs -92.6 ps on 79, -5.4 ps at TT on 3 (S13 on D8); -279.1 ps at SS (S10 on D5, the best); -281.6 ps (S9 on D4); open after four attempts; on the look-ahead RTL -116.5 ps at global route (G10) and -130.4 ps on the routed D9 before its ECO stages, in the flow | `make signoff-top` |
 | Top hold, every mode | met | D10 (S22): `func` -109.5 ps at SS and -87.9 ps at FF at the ingress input registers, `shift` -28.6 ps at FF on 6 scan inputs; D8 (S13): `func` +4.6 ps at SS, -21.5 ps at TT and -38.3 ps at FF, `capture` -21.5 and -38.3 ps at TT and FF, `shift` -10.3 and -30.0 ps at TT and FF, all at `egress[0].u_merge.source[1]`'s slot registers; D5 (S10): -6.4 ps at FF on 10 ingress scale registers in `func`, -5.0 ps on 7 in `capture`, `shift` met; D4 (S9): -29.5, -32.8 and -46.8 ps at FF | `make signoff-top` |
+| Top `scan_en` and tap select timing | met | no figure at the top for `scan_en` into `u_test_clock_control.shift_select_reg` at SS in `shift` (setup and hold), `scan_en` to every SE pin and clock-gate test enable in `capture` at SS, TT and FF, and the group multiplexers' select check at SS: S22 on D10 was stopped before those sessions ended; `shift` setup into that register +1.95 ns at TT and +1.56 ns at FF (S22) | `make signoff-top` |
 | Top port register skew | 47.05 ps | 53.0 ps at SS, 57 of 1,236 over, `egress[3].u_port.link_flit[67]` early (S13 on D8); 45.7 ps at TT and 42.3 ps at FF pass; 52.2 ps on D4 (S9) | `make signoff-top` |
 | Top clock slew | 60 ps at TT | 80.2 ps at `ingress[2].u_port.input_flit[27]_reg/CLK`, 37 of 7,873 pins over (S13 on D8); 134.2 ps, 79 over on D4 (S9) | `make signoff-top` |
 | Top slew | 320 ps | 1 pin over in every mode and corner, `wire32184/A` at 461 ps at SS (S13 on D8); 133 on D5 (S10), 94 on D4 (S9) | `make signoff-top` |
@@ -255,7 +269,7 @@ counts 57.4 mW of SRAM a slice where the requirements count 28 mW.
 | Static IR drop at 1.25 x power | 3%, the slice's share 0.75% and the top's 2.25% | `func` 2.55% on VDD and 2.69% on VSS (top 2.02% and 2.17%, slice 0.52%), `shift` 0.32% and 0.35% (O5 on D5 and E4, `runs/ir_workloads.rst`) | `make own-ir` |
 | Coverage | 90% lines and branches | slice 819 of 819 lines, 339 of 340 branches (S21 on R5); pass (S5) | `signoff run ... --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | slice 29 of 30 and 18 of 20 (S21 on R5); top 29 of 30 and 20 of 20, slice 29 of 30 and 17 of 20 (CI on 65746e8) | `signoff run ... --only mutants` |
-| CI | toward 20 minutes | 32 min 21 s on a clean clone of 3348fa3 while the top's sign-off ran beside it until that run was stopped; 33 min 4 s on a clean clone of 65746e8 beside the top's ECO stage and an early sign-off run; 32 min 15 s of b81d0d8 beside the slice's detailed route; 14 min 7 s of f3d6767 on a quieter machine | `make ci` |
+| CI | toward 20 minutes | 22 min 57 s on a clean clone of 36940d4 beside the slice's rebuild R6 (another machine); 32 min 21 s on a clean clone of 3348fa3 while the top's sign-off ran beside it until that run was stopped; 33 min 4 s on a clean clone of 65746e8 beside the top's ECO stage and an early sign-off run; 32 min 15 s of b81d0d8 beside the slice's detailed route; 14 min 7 s of f3d6767 on a quieter machine | `make ci` |
 
 The slice has 66,823 cells on the current RTL (66,374 with 11,213 flops
 on the RTL before) and the top 34,596 (8,776
@@ -314,7 +328,9 @@ On the current RTL (commit a13fb43 and later):
   -28.6 ps at FF in `shift`), its VSS drop reads 1.876% inside `u_slice_4` against
   the top's 1.8% share (VDD passes, 666.37 mW), and S22 was stopped after 2 h 10 min,
   before `shift` at SS, the capture sessions, `clocks`, `electrical` and
-  `drc` ended. The top's ECO, port hold and patch stages were written for the
+  `drc` ended; none of those has a figure on D10, whose database was lost
+  with its machine, and the rebuild has not yet reached the top (R6, the
+  slice, was in its patch stage at the commit that records it). The top's ECO, port hold and patch stages were written for the
   layouts of the RTL before 944c590 and last ran at eb61b07 (D8); they stay
   in the flow behind `TOP_FINISH_SOURCE=5_7_patch` and did not run on D10.
   The top's netlist simulations on D10 (the scan build was ended by the
@@ -336,9 +352,11 @@ On the current RTL (commit a13fb43 and later):
   stamps: the databases of `5_4_eco`, `5_5_vt` and `5_6_seqvt` are R4's,
   made before edits that keep their behaviour (a procedure taken out of
   `flow/launch_advance.tcl`, stage names read from the environment in the
-  threshold scripts), and their stamps were refreshed by hand, so a `make`
-  from a clean build runs those stages afresh and its detailed routes need
-  not give R5's wires; R5's hold at FF is 5.40 ps, and no flat check of a
+  threshold scripts), and their stamps were refreshed by hand; the rebuild
+  R6 by `make` from a clean build repeats R4's figures through
+  `5_6_seqvt` to the hundredth of a picosecond, the ECO stage's detailed
+  route included, but R6's patch and later stages have not ended, so the
+  rebuilt slice is not yet shown to be R5; R5's hold at FF is 5.40 ps, and no flat check of a
   top with R5 has run; the port step of `5_10_clockvt` takes the mean of
   all core_clk registers, since its own walk of the port registers gives a
   set with a lower mean than sign-off's (279.9 against 298 ps); the flow
@@ -524,7 +542,8 @@ judges each level's constraints early, and runs the project's own floorplan
 and scan check (and its planted-fault case), the latency test (and its
 lowered-limit case), the look-ahead proof with its mutants and the west-end
 testbench with its mutants. The slice's flow runs beside the other checks on at most
-14 cores. A run took 33 min 4 s on a clean clone of commit 65746e8 beside
+14 cores. A run took 22 min 57 s on a clean clone of 36940d4 beside the
+slice's rebuild R6, 33 min 4 s on a clean clone of commit 65746e8 beside
 the top's ECO stage and an early sign-off run of the top, 32 min 15 s of b81d0d8 beside
 the slice's detailed route, 18 min 50 s of b53a805 beside
 the top's detailed route, 26 min 6 s of bc3d723 while a
